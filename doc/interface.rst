@@ -1,0 +1,402 @@
+Bellflower-RS interface
+=======================
+
+Bellflower-RS is one cluster ring of eight stops. Each stop serves one core
+and L3-slice agent through an injection port and an eject port. This note
+gives what is seen at the block's ports and registers, fully enough to verify
+from. Internal ring encodings are in the specification (section "Ring
+protocol").
+
+All times are at the ports of ``bf_ring``. A transfer on a valid/ready port
+happens at a rising edge of ``clk_ring`` where valid and ready are both
+high.
+
+Top-level ports
+---------------
+
+Agent buses are stop-index major: bit ``b`` of stop ``s`` on a port of width
+``W`` per stop is bit ``s*W + b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_ring``
+     - in
+     - 1
+     - 
+     - ring clock, 1.06 GHz
+   * - ``clk_reg``
+     - in
+     - 1
+     - 
+     - register-port clock, 200 MHz, asynchronous to ``clk_ring``
+   * - ``clk_test``
+     - in
+     - 1
+     - 
+     - test clock, 400 MHz (100 MHz in the controller's own shift)
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects the shift clocks for every flop
+   * - ``ag_inj_valid``
+     - in
+     - 8
+     - ring
+     - agent offers a flit
+   * - ``ag_inj_ready``
+     - out
+     - 8
+     - ring
+     - stop accepts a flit
+   * - ``ag_inj_dest``
+     - in
+     - 8 x 3
+     - ring
+     - destination stop
+   * - ``ag_inj_type``
+     - in
+     - 8 x 2
+     - ring
+     - message type, mapped to a class by ``CLASSMAP``
+   * - ``ag_inj_payload``
+     - in
+     - 8 x 128
+     - ring
+     - payload
+   * - ``ag_ej_valid``
+     - out
+     - 8
+     - ring
+     - stop presents a flit
+   * - ``ag_ej_ready``
+     - in
+     - 8
+     - ring
+     - agent takes the flit
+   * - ``ag_ej_src``
+     - out
+     - 8 x 3
+     - ring
+     - source stop
+   * - ``ag_ej_class``
+     - out
+     - 8 x 1
+     - ring
+     - class
+   * - ``ag_ej_payload``
+     - out
+     - 8 x 128
+     - ring
+     - payload
+   * - ``pt_in``
+     - in
+     - 256
+     - ring
+     - I/O fabric bus into row 0 (west edge)
+   * - ``pt_east_out``
+     - out
+     - 256
+     - ring
+     - the same bus after four stages (east edge)
+   * - ``pt_east_in``
+     - in
+     - 256
+     - ring
+     - I/O fabric bus into row 1 (east edge)
+   * - ``pt_out``
+     - out
+     - 256
+     - ring
+     - the same bus after four stages (west edge)
+   * - ``rp_req``
+     - in
+     - 1
+     - reg
+     - register request
+   * - ``rp_we``
+     - in
+     - 1
+     - reg
+     - 1 write, 0 read
+   * - ``rp_addr``
+     - in
+     - 12
+     - reg
+     - ``[11:8]`` unit (0 to 7 a stop, 8 the top), ``[7:0]`` word
+   * - ``rp_wdata``
+     - in
+     - 32
+     - reg
+     - write data
+   * - ``rp_ack``
+     - out
+     - 1
+     - reg
+     - acknowledge
+   * - ``rp_rdata``
+     - out
+     - 32
+     - reg
+     - read data, valid while ``rp_ack`` is high
+   * - ``scan_en``
+     - in
+     - 4
+     - shift
+     - scan enable of phase ``p``: stops ``p`` and ``p+4``; bit 0 also the top
+   * - ``scan_in``
+     - in
+     - 102
+     - shift
+     - chain inputs: ``[12s+c]`` chain ``c`` of stop ``s``, ``[101:96]`` the top's chains
+   * - ``scan_out``
+     - out
+     - 102
+     - shift
+     - chain outputs, numbered as ``scan_in``
+   * - ``scan_tcc_en``
+     - in
+     - 1
+     - test
+     - shifts the test clock controller's chain and stops the four phases
+   * - ``scan_tcc_in``
+     - in
+     - 1
+     - test
+     - controller chain input
+   * - ``scan_tcc_out``
+     - out
+     - 1
+     - test
+     - controller chain output
+   * - ``scan_phase_mark``
+     - out
+     - 1
+     - shift
+     - toggles at every rising edge of phase 0 while ``test_mode`` is 1 and the phase-0 enable is 0
+
+Injection port
+--------------
+
+The agent of stop ``s`` offers a flit with ``ag_inj_valid``, ``ag_inj_dest``,
+``ag_inj_type`` and ``ag_inj_payload``, and holds them until the transfer.
+``ag_inj_ready`` is a registered output. It is high while the stop's
+injection queue (eight entries) has a free entry, and low while the stop is
+in reset.
+
+- The class of the flit is ``CLASSMAP[type]``. A flow is one source, one
+  class and one destination.
+- A flit whose destination is its own stop is accepted, discarded and sets
+  ``STATUS.self_dest``. It is never ejected.
+- Flits of one flow are ejected at the destination in the order in which
+  they were accepted. Flits of different flows have no order.
+- Every accepted flit is ejected exactly once, unless a ring reset comes
+  first. A ring reset discards every flit in the block.
+
+Eject port
+----------
+
+``ag_ej_valid``, ``ag_ej_src``, ``ag_ej_class`` and ``ag_ej_payload`` come from
+the eject register. They stay unchanged while valid is high and ready is
+low. ``ag_ej_valid`` is low while the stop is in reset.
+
+The agent must never make ``ag_ej_ready`` wait on ``ag_inj_ready``. An eject
+port may stall for any time. Flits for a stalled port then wait in its
+reorder buffer or circulate on the ring, and the other stops go on injecting
+at a lower rate.
+
+Latency and throughput
+----------------------
+
+- Without other traffic, a flit to the next stop in its row (for example 0
+  to 1, or 4 to 5) is presented on ``ag_ej_valid`` at most 7 rising edges
+  after the edge at which it was accepted.
+- Under uniform random traffic, every stop injecting whenever it can, to
+  destinations drawn evenly from the other seven stops, with random types and
+  payloads and every eject port always ready, each stop accepts at least 0.7
+  flits per cycle.
+- A stop whose staged flit cannot enter the ring because every passing slot
+  is full reserves a slot after ``STARVE.limit`` cycles. Its wait is
+  therefore bounded while any flit on the ring can be delivered.
+
+Pass-through bus
+----------------
+
+``pt_east_out`` is ``pt_in`` delayed by four ``clk_ring`` cycles, and
+``pt_out`` is ``pt_east_in`` delayed by four. The stages have no reset and
+no enable. The I/O fabric makes the turn between ``pt_east_out`` and
+``pt_east_in`` outside the block.
+
+Register port
+-------------
+
+The port runs a four-phase handshake on ``clk_reg``:
+
+#. The requester drives ``rp_we``, ``rp_addr`` and ``rp_wdata`` and raises
+   ``rp_req``. It holds all four until ``rp_ack`` is high.
+#. The block performs the access and raises ``rp_ack``. For a read,
+   ``rp_rdata`` is valid while ``rp_ack`` is high.
+#. The requester lowers ``rp_req``.
+#. The block lowers ``rp_ack``. The requester may raise ``rp_req`` again at
+   the next edge after it sees ``rp_ack`` low.
+
+An access takes about 12 ``clk_ring`` cycles and 6 ``clk_reg`` cycles.
+Accesses are one at a time, so two requests never meet. A write to a
+register meets the ring's own updates of that register only for
+``STATUS`` and the top's counters: in one cycle the write is applied after
+the update, so a clearing write wins over an increment in the same cycle.
+Reads of unused words give 0, and writes to them and to read-only words
+are ignored. An address with ``[11:8]`` above 8 is acknowledged, reads 0 and
+writes nothing.
+
+Stop registers (``rp_addr[11:8]`` = stop number)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``[2:0]`` stop number, ``[7:4]`` reorder depth, ``[11:8]`` credits K per destination
+     - 
+   * - 0x01
+     - ``ARB``
+     - RW
+     - ``[3:0]`` weight_hop, ``[7:4]`` weight_est, ``[11:8]`` margin
+     - 0x211
+   * - 0x02
+     - ``FILTER``
+     - RW
+     - ``[1:0]`` filter shift, ``[7:4]`` decay shift (an idle entry loses 1 every 2^shift cycles)
+     - 0x42
+   * - 0x03
+     - ``CLASSMAP``
+     - RW
+     - ``[3:0]`` class of types 0 to 3
+     - 0xC
+   * - 0x04
+     - ``STARVE``
+     - RW
+     - ``[5:0]`` limit: cycles a staged flit or message waits before it reserves a slot (0 reads as 1)
+     - 0x10
+   * - 0x05
+     - ``STATUS``
+     - RW1C
+     - ``[0]`` self_dest
+     - 0
+   * - 0x10 to 0x1F
+     - ``EST``
+     - RO
+     - ``[3:0]`` estimate table entry: word ``0x10 + 2*stop + dir`` (dir 0 clockwise)
+     - 0
+
+Top registers (``rp_addr[11:8]`` = 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Meaning
+   * - 0x00 to 0x07
+     - ``INJECT[s]``
+     - RW
+     - flits accepted at stop ``s`` (32 bits, wraps)
+   * - 0x08 to 0x0F
+     - ``EJECT[s]``
+     - RW
+     - flits ejected at stop ``s``
+   * - 0x10 to 0x17
+     - ``REVERSE[s]``
+     - RW
+     - reversal grants taken by flows of source ``s``
+   * - 0x18 to 0x1F
+     - ``BOUNCE[s]``
+     - RW
+     - flits for stop ``s`` that could not be taken off and passed it, both directions
+   * - 0x20
+     - ``COUNT_CTRL``
+     - RW
+     - ``[0]`` enable (reset 1); writing 1 to ``[1]`` clears every counter
+
+A write to a counter loads it. Counters reset to 0.
+
+Clocks and test
+---------------
+
+``test_mode`` selects for each flop either its functional clock or one of
+four 100 MHz shift phases, made at the top from ``clk_test``. Phase ``p``
+rises ``2.5 * p`` ns after phase 0, and phase ``p`` clocks stops ``p`` and
+``p+4``. The top's ring-clock flops and register-port flops take phase 0.
+
+After every release of the divider's reset and after every shift of the
+controller's chain, the tester finds phase 0 from ``scan_phase_mark``, which
+toggles at each rising edge of phase 0 while ``test_mode`` is 1 and
+``scan_en[0]`` is 0. The tester aligns its 10 ns cycle to it before it
+shifts. Within each cycle the phases capture in the order 0, 1, 2, 3.
+
+Resets
+------
+
+Both reset inputs are asynchronous to every clock. Each is synchronized
+into the domain that it clears. All flops reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+     - What it leaves
+   * - ``rst_ring_n``
+     - 32 ns
+     - every stop (queues, ring stages, buffers, estimates, registers), the
+       wrap-around registers, the counters, the register port's ring side,
+       the test clock divider
+     - the register port's ``clk_reg`` side, the pass-through stages
+   * - ``rst_reg_n``
+     - 40 ns
+     - the register port's ``clk_reg`` side
+     - everything on the ring clock
+
+Ring reset alone:
+
+- Flits in the block are lost. ``ag_inj_ready`` and ``ag_ej_valid`` are low
+  from at most 4 ``clk_ring`` edges after ``rst_ring_n`` falls until at most
+  8 edges after it rises.
+- An access in flight on the register port is held: ``rp_ack`` does not
+  rise until the ring side is out of reset. The access is then performed,
+  so a write may take effect twice and the second time lands on reset
+  values.
+
+Register-port reset alone:
+
+- ``rp_ack`` and ``rp_rdata`` are 0. An access in flight is abandoned. A
+  write may or may not have taken effect. A request raised in the first
+  cycle after the reset ends is acknowledged once the ring side has
+  finished the abandoned access.
+- The ring carries traffic throughout.
