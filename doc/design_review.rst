@@ -1,0 +1,212 @@
+Bellflower-RS design review
+===========================
+
+We reviewed the plan before any design work, working concrete cases through
+it step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Only faults with a failing case were kept. Each was fixed in the
+plan, and the fixes are now part of the Bellflower-RS specification and the
+Bellflower-RS interface. A second pass over the fixed plan found five more
+cases (C1 to C5), which changed the ring protocol.
+
+The table gives each failing case, its severity, the fix and the check that
+covers it. Bench runs are named by their plusarg. The message model and the
+ejection model are the two Murphi models (the ring protocol's messages, and
+the ejection pipeline cycle by cycle), and the reference model is the cycle
+model of the whole ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Only the head of the injection queue could enter a slot, and it was
+       bound to one direction. Under uniform traffic at 0.7 flits per stop
+       a passing slot is free about 55% of the time in each direction, so
+       a stop injects only about 0.61 flits per cycle. Two cycle models
+       gave 0.60 at depths 8 and 12.
+     - blocking
+     - One staging register per direction, refilled with the oldest queued
+       flit bound that way. Up to two flits leave a stop per cycle, and a
+       flit never waits behind one bound the other way. The models then
+       gave 0.73 to 0.82.
+     - Reference model at D = 8 and D = 12. ``+test=sustained``
+       (``FIGURE sustained_flits_per_stop`` at least 0.7).
+   * - R2
+     - The four opposite pairs cost 5 cycles either way and the estimates
+       start at zero. A ``<=`` compare sent all of them clockwise, which
+       loads every clockwise link fully at 0.7 and gave 0.58 to 0.68.
+     - serious
+     - Ties go clockwise from even sources and counterclockwise from odd
+       ones. A busy flow reverses only when the other way is cheaper by
+       more than ``ARB.margin``.
+     - Reference model with ``weight_est`` = 0 (both directions near 80%
+       busy). ``+test=sustained``.
+   * - R3
+     - The decision to take a flit off the ring needed the flow's expected
+       sequence number (16-to-1 select and a 5-bit compare) ahead of the
+       slot's pass/inject select, about 968 ps at SS against a 943 ps
+       cycle. Dropping the in-order test instead lets a buffer full of
+       later flits bounce the in-order flit for ever.
+     - serious
+     - The select reads only the destination compare, the registered
+       "two or more free" flag, the reservation compare and the staging
+       valid bit. The in-order test gates only the outgoing valid bit and
+       the write enables. The select path is now about 640 ps and the
+       valid path about 770 ps.
+     - Hop path group at SS in the tile's functional timing. Ejection
+       model with the buffer full of later flits when the in-order flit
+       returns. ``+test=stall``.
+   * - R4
+     - A source took the destination's only reversal credit and then sent
+       nothing the new way (burst over, or its direction swung back). The
+       destination never saw the first new-way number, the credit never
+       returned, and no other flow into that stop could reverse. A request
+       that met a held credit had no answer.
+     - serious
+     - On a grant the source switches at once and sends a switch message
+       with the first new-way sequence number ``m``. The credit returns
+       when the flow's expected number reaches ``m``. A request that finds
+       the credit out gets a retry and may ask again after 32 cycles.
+     - Message model with idle sources and swinging directions.
+       ``+test=reorder`` (burst, reversal, idle gap, then a second flow's
+       request).
+   * - R5
+     - Agent 5 holds ``ag_ej_ready`` low. Once its buffer and eject
+       register hold 13 flits, every further flit for stop 5 circulates.
+       Within 70 to 140 cycles all 20 ring registers hold such flits and
+       no stop can inject. An agent whose eject waits on its injection
+       then deadlocks the ring.
+     - serious
+     - End-to-end credits, returned on delivery (now per source and
+       destination, see C3). The agent rule that ``ag_ej_ready`` never
+       waits on ``ag_inj_ready``.
+     - ``+test=stall``. Message model with such an agent.
+   * - R6
+     - ``clk_test`` was defined only in the test modes, so the divider and
+       its reset synchronizer had no clock in function. Their chain enable
+       was 0 in every mode, so its shift path was never timed, and 4 ns
+       port budgets could not fit a 2.5 ns clock.
+     - serious
+     - ``clk_test`` is defined in function too. The divider and its reset
+       synchronizer form a four-flop chain with ``scan_tcc_en``,
+       ``scan_tcc_in`` and ``scan_tcc_out``, shifted only in the mode
+       ``tcc_shift`` with ``clk_test`` at 10 ns and the phases stopped.
+     - ``signoff run --early`` on ``bf_ring`` in all four modes.
+       ``+test=shift`` (controller shift). Scan shift simulation of the
+       controller chain.
+   * - R7
+     - One ``scan_en`` timed 4 ns after ``clk_sh0`` must reach the flops of
+       tiles 1 and 5, which capture at 2.5 ns. Slack is about -2 ns, and
+       any other reference fails the phase after it.
+     - serious
+     - ``scan_en[3:0]``, one per phase, each timed 4 ns against its own
+       phase.
+     - Capture-mode setup and hold at SS and FF from every scan port, at
+       the top and in flat timing.
+   * - R8
+     - A 72 x 86 um tile at 52% holds 3,220 um2 of cells, the synthesized
+       average for 24,000 cells. Swapping about 4,200 flops to SDFHx1 adds
+       306 um2 and hold and clock buffers about 110 um2, which ends at
+       58.7%.
+     - serious
+     - The outline is sized from the area after the scan swap and
+       buffering, 76 x 92 um. The top grows to 364 x 196 um.
+     - Floorplan check in CI (utilization after the swap). Sign-off
+       ``utilisation_pct`` of ``bf_tile``.
+   * - R9
+     - At the east end the ring's U-turn and the bus's U-turn both cross
+       the 12 um end channel, which has about 770 vertical tracks on M3,
+       M5 and M7 and 578 after the router's 25% layer adjustment. The ring
+       needs 352 of them (176 a direction) and the bus 256 more. Over the
+       tiles the top routes only on M7, so nothing can move sideways.
+     - serious
+     - The bus turn leaves the block through ``pt_east_out`` and
+       ``pt_east_in`` and is made by the I/O fabric. Each end channel
+       then carries only the ring's 352 nets.
+     - Crossing count against tracks in the top floorplan script. Global
+       route congestion report of ``bf_ring``.
+   * - R10
+     - Both directions bounce a flit for a full stop in one cycle, and one
+       ``ev_bounce`` pulse counts 1.
+     - minor
+     - One pulse per direction, ``ev_bounce_cw`` and ``ev_bounce_ccw``.
+     - ``+test=stall`` and ``+test=regport`` (``BOUNCE`` against the
+       bench's own counts).
+   * - R11
+     - The plan named a clock mux cell, and ASAP7 has none.
+     - minor
+     - An AO22 with an inverter on ``test_mode``, instantiated behind a
+       wrapper with dont_touch.
+     - Sign-off clock check (a built tree through each mux in every mode).
+       ``+test=shift``.
+   * - C1
+     - With K = 2, stop 0 streams clockwise to stops 2, 3 and 4 while
+       stops 6 and 7 stream clockwise to stop 2. Every clockwise slot
+       reaches stop 1 full and addressed past it, a passing flit always
+       wins, and stop 1's staged flit for stop 2 never enters.
+     - serious
+     - Slot reservation. After ``STARVE.limit`` cycles of waiting, a stop
+       marks a full passing slot (``rsv`` for data, ``mrsv`` for messages)
+       and only it may fill the slot once it empties.
+     - ``+test=starve`` (stop 1's flits to stop 2 delivered within a
+       bound).
+   * - C2
+     - The divider's reset release can land on different ``clk_test``
+       edges because the port is driven anywhere from 0 to 4 ns, which is
+       wider than 2.5 ns. All phases then move by 2.5 ns and the capture
+       order becomes 3, 0, 1, 2, while timing and a simulation with a
+       fixed release both pass.
+     - serious
+     - Output ``scan_phase_mark``, a phase-0 flop that toggles at each
+       phase-0 edge in test mode while ``scan_en[0]`` is low, timed as a
+       scan port against ``clk_sh0``. The tester aligns to it after every
+       divider reset and every controller shift.
+     - ``+test=shift`` (releases at several offsets). Shift and capture
+       timing of the port.
+   * - C3
+     - With K = 2 credits per flow and 14 flows into a stalled stop, 28
+       flits are in flight, 13 are held and 15 circulate. That is more
+       than the 10 registers of one direction, so a whole direction
+       stops.
+     - serious
+     - Credits per source and destination, shared by both classes. K is
+       the largest value with ``7K - D - 1`` under 10 that still meets
+       0.7 (K = 3 at D = 12 leaves 8, K = 2 at D = 8 leaves 5).
+     - ``+test=stall`` (stop 1 to stop 2 keeps flowing). Reference model
+       at the chosen K.
+   * - C4
+     - If flit ``m`` is delivered before the switch message arrives, the
+       expected number passes ``m`` and the destination's only reversal
+       credit never returns.
+     - serious
+     - The switch message travels in the new direction, and no flit of the
+       flow is staged that way until the message has entered the ring.
+       When both arrive in one cycle the message is taken first.
+     - Message model. ``+test=reorder``.
+   * - C5
+     - A burst leaves an estimate at 15 and flow 0 to 1 reversed. When all
+       traffic stops the table no longer changes, the flow stays
+       reversed, and a later lone flit takes 9 hops, which breaks the
+       7-cycle latency.
+     - minor
+     - An entry that no field updates for ``2^decay`` cycles loses one. A
+       flow whose source holds all K credits has nothing in flight and
+       takes the cheaper direction at once.
+     - ``+test=latency`` (burst, idle gap, then next-stop latency).
+       Reference model.
+
+The review also recomputed these points and found them sound: the 24-bit
+header, the 5-bit sequence window, an uncontended next-stop latency of 3 to
+4 cycles against 7, the divider's edge lists, at least 2.5 ns of hold
+margin between phases, 12 chains of about 350 flops per tile, pins per edge
+against the pin-layer tracks, the 0.6% and 1.8% IR split and the planar
+U-turns of row 1.
+
+A later change to the architecture gets the same review before it is built,
+and its rows are added here.
