@@ -721,6 +721,8 @@ static void starve_case(int k, bool reservation) {
 
 // C3: STALLED EJECT PORT
 
+// Stop 1 sends only to stop 2.  The other agents draw destinations evenly,
+// the stalled stop included, unless told to avoid it.
 static void stall_case(int depth, int k, bool avoid_stalled) {
   Config cfg;
   cfg.depth = depth;
@@ -732,40 +734,37 @@ static void stall_case(int depth, int k, bool avoid_stalled) {
   auto offer = [&](int s) {
     Offer o;
     o.valid = true;
-    o.dest = uniform_dest(traffic, s, avoid_stalled ? stalled : -1);
+    o.dest = s == 1 ? 2 : uniform_dest(traffic, s, avoid_stalled ? stalled : -1);
     o.type = (int)(traffic() % 4);
     return o;
   };
   run_cycles(r, agents, 2000, offer);
-  Stats before = r.stats;
-  r.stats.max_circulating = 0;
   r.stops[stalled].eject_ready = false;
-  long circulating = 0;
-  long last_12 = 0;
-  for (long i = 0; i < 2000; i++) {
+  run_cycles(r, agents, 1000, offer);
+  Stats middle = r.stats;
+  long circulating[2] = {0, 0}, both = 0;
+  for (long i = 0; i < 1000; i++) {
     run_cycles(r, agents, 1, offer);
-    long n = 0;
+    long n[2] = {0, 0};
     for (int d = 0; d < 2; d++)
       for (int p = 0; p < POSITIONS; p++)
-        if (r.ring[d][p].flit.valid && r.ring[d][p].flit.dest == stalled) n++;
-    circulating = std::max(circulating, n);
-    if (r.stats.pair_delivered[1][2] != before.pair_delivered[1][2]) last_12 = i;
+        if (r.ring[d][p].flit.valid && r.ring[d][p].flit.dest == stalled) n[d]++;
+    for (int d = 0; d < 2; d++) circulating[d] = std::max(circulating[d], n[d]);
+    both = std::max(both, n[0] + n[1]);
   }
-  Stats during = r.stats;
-  printf("C3 D=%d K=%d dest %s: during 2000 stalled cycles, accepted per stop:", depth, k,
-         avoid_stalled ? "avoids stop 5" : "uniform incl. stop 5");
-  for (int s = 0; s < STOPS; s++) printf(" %.3f", double(during.accepted[s] - before.accepted[s]) / 2000);
-  printf("\n   1->2 delivered %ld (last in cycle %ld), flits for stop 5 circulating at most %ld (7K-D-1 = %d)\n",
-         during.pair_delivered[1][2] - before.pair_delivered[1][2], last_12, circulating, 7 * k - depth - 1);
+  Stats late = r.stats;
+  printf("C3 D=%d K=%d, others %s: accepted per stop in stall cycles 1000 to 2000:", depth, k,
+         avoid_stalled ? "avoid stop 5" : "include stop 5");
+  for (int s = 0; s < STOPS; s++) printf(" %.3f", double(late.accepted[s] - middle.accepted[s]) / 1000);
+  printf("\n   1->2 delivered %ld, flits for stop 5 circulating at most %ld (clockwise %ld, counterclockwise %ld), 7K-D-1 = %d\n",
+         late.pair_delivered[1][2] - middle.pair_delivered[1][2], both, circulating[CW], circulating[CCW], 7 * k - depth - 1);
   r.stops[stalled].eject_ready = true;
-  run_cycles(r, agents, 2000, offer);
-  printf("   after release, 2000 cycles: least stop rate %.3f\n",
-         [&] {
-           double least = 1e9;
-           for (int s = 0; s < STOPS; s++)
-             least = std::min(least, double(r.stats.accepted[s] - during.accepted[s]) / 2000);
-           return least;
-         }());
+  run_cycles(r, agents, 3000, offer);
+  double least = 1e9;
+  for (int s = 0; s < STOPS; s++)
+    if (s != 1) least = std::min(least, double(r.stats.accepted[s] - late.accepted[s]) / 3000);
+  printf("   after release, 3000 cycles: least rate of the uniform stops %.3f, stop 1 %.3f\n", least,
+         double(r.stats.accepted[1] - late.accepted[1]) / 3000);
 }
 
 // C5: LATENCY AFTER BURST AND IDLE
@@ -797,7 +796,7 @@ static void burst_case(bool decay, bool idle_rule, long gap) {
   auto burst = [&](int s) {
     Offer o;
     o.valid = true;
-    o.dest = (s + 1 + (int)(traffic() % 3)) % STOPS;
+    o.dest = (s + 1) % STOPS;
     o.type = (int)(traffic() % 4);
     return o;
   };
@@ -841,9 +840,10 @@ int main(int argc, char** argv) {
       for (bool rsv : {false, true}) starve_case(k, rsv);
   }
   if (what == "stall" || what == "all") {
-    stall_case(12, 3, false);
-    stall_case(12, 3, true);
-    stall_case(8, 2, true);
+    for (int avoid : {0, 1}) {
+      stall_case(12, 3, avoid);
+      stall_case(8, 2, avoid);
+    }
   }
   if (what == "burst" || what == "all") {
     for (bool decay : {true, false})
