@@ -150,6 +150,10 @@ Every scan port is timed 4 ns in and out against its own phase.
    description states this order.
 #. Shift out, loading the next pattern at the same time.
 
+In test mode the ring reset does not initialize the flops. While the
+divider is in reset the four phases stand still, so no synchronous reset
+is clocked in, and every flop takes its state from the shift instead.
+
 The test clock controller has its own chain of four flops (the divider and
 its reset synchronizer). To shift it, run ``clk_test`` at 100 MHz and hold
 ``scan_tcc_en`` high, which stops all four phases, and use ``scan_tcc_in``
