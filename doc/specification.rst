@@ -1,14 +1,131 @@
 Bellflower-RS specification
 ===========================
 
+Bellflower-RS is one cluster ring of a 32-core server processor, which
+carries four of them. Eight stops sit on a slotted bidirectional ring in
+ASAP7 at 1.06 GHz, and each stop serves one core and L3-slice agent. A flit
+of 152 bits (128-bit payload, 24-bit header) goes the cheaper way round,
+where cost is the hop count plus the congestion estimates along the path,
+and a reorder buffer at the destination restores order within each flow. A
+256-bit bus of the chip's I/O fabric passes through every stop on the ring
+clock. A 200 MHz register port sets the arbiter weights, filter constants
+and flow classes.
+
+We build the ring as eight copies of one hardened stop tile in two rows of
+four, and a top level that joins them. The block is about 206,000 placed
+cells (estimate) and has no macros. What is seen at the block's ports and registers is
+given in the Bellflower-RS interface.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Cells (estimate)
+   * - tile
+     - ``bf_tile``
+     - one stop, hardened, placed eight times as ``u_stop0`` to
+       ``u_stop7`` in ring order
+     - 24,000 at a reorder depth of 12
+   * - top
+     - ``bf_ring``
+     - wrap-around link registers, register port, test clock controller,
+       traffic counters and the eight tiles
+     - 14,000 of its own
+
+The cell counts are the plan's estimates until the first synthesis replaces
+them. ``bf_tile`` has two parameters, ``DEPTH`` = 12 (reorder buffer
+entries) and ``CREDITS`` = 3 (end-to-end credits per destination), and the
+top uses both at their defaults. Clockwise is direction 0, the direction of
+rising stop numbers. Both levels have the modes ``func``, ``shift`` and
+``capture``, and the top has a fourth, ``tcc_shift``, in which only the test
+clock controller's own chain shifts.
+
+The stop tile
+-------------
+
+Each stop holds two ring stages, an injection queue, a direction arbiter,
+an estimate table, an ejection unit with its reorder buffer, one stage of
+the pass-through bus and its configuration registers. We list the units
+from the hardest to close. The rules that they implement are in Ring
+protocol below.
+
+Ejection and reorder (``stop_eject``)
+  A data slot whose ``dest`` is this stop is taken off the ring when the
+  buffer's registered "two or more free" flag is set, or when the flit is
+  next in order for its flow and the eject register is free. For this
+  test the eject register counts as free only when it is empty at the start
+  of the cycle, because ``ag_ej_ready`` must not reach the ring's valid
+  path. A flit that cannot be taken passes and returns after one loop.
+  The buffer is a flop array of ``DEPTH`` entries with two write ports
+  (one per direction) and one read port, which moves a flit that is next in
+  order for its flow through a ``DEPTH``-to-1 mux into the eject register.
+  The eject register is loaded from the ring or from the buffer whenever it
+  is empty or its flit leaves at the same edge. For each of the 16 flows
+  (source and class) the unit keeps the expected sequence number, which
+  advances when a flit enters the eject register. It also counts the
+  credit returns owed to each source, holds the stop's reversal credit and
+  the table of answers owed.
+
+End-to-end credits
+  Each source holds ``CREDITS`` credits for each destination, shared by
+  both classes. One is spent when a flit is staged and returns in a credit
+  message once the destination moves the flit into its eject register. The
+  credits bound what a stalled eject port can hold on the ring, so the
+  other stops keep injecting.
+
+Direction arbiter and reversal (``stop_route``)
+  A registered direction vector, one bit per destination and class, is
+  recomputed every cycle from the estimate table and the ``ARB`` weights.
+  It sits off the hop and off the injection path, so it may take as many
+  pipeline stages as it needs. The unit holds each flow's current
+  direction, its reversal request state and the 32-cycle retry wait.
+
+Estimates (``stop_estimate``)
+  Each direction keeps its occupancy ``occ`` over the last 15 cycles. The
+  table has 16 entries of 4 bits (stop by direction), is filtered from the
+  fields of every arriving flit and decays when no field updates an entry.
+  The entry relayed in outgoing flits is taken in turn.
+
+Ring stages (``stop_ring``, one per direction)
+  A stage is a 176-bit slot register (valid, flit, message, ``rsv``,
+  ``mrsv``), the destination and reservation compares, and the pass/inject
+  mux that drives the opposite edge. One hop is one cycle from this
+  register to the next stop's register. The stage writes the stop's ``occ``
+  and relay field into every flit that it drives.
+
+Injection queue (``stop_inject``)
+  Eight entries behind ``ag_inj_*`` and one staging register per direction.
+  Each staging register is refilled with the oldest queued flit bound its
+  way whose source holds a credit for the destination. ``src``, ``class``
+  and ``seq`` are added at staging. All queued flits of a flow share the
+  flow's direction, so order within a flow holds, and a flit bound one way
+  never waits behind one bound the other.
+
+Pass-through stage (``stop_passthru``)
+  256 flops on ``clk``, without reset or enable, and on the scan chains.
+
+Configuration and events (``stop_config``)
+  The stop's registers behind the ``cfg_*`` bus, and registered event
+  pulses for the top's counters.
+
+A tile holds about 4,200 flops (estimate): 1,660 in the reorder buffer,
+1,370 in the injection queue and staging registers, 352 in the ring
+stages, 256 in the pass-through stage and the rest in the tables,
+counters and registers.
+
 Stop tile ports
 ---------------
 
 The tile ``bf_tile`` is placed eight times. Edges are named in the tile's
-own frame: west and east carry the ring and the pass-through bus, the outer
-edge (north) the agent port, and the inner edge (south) clock, reset,
-configuration and scan. Each east pin sits at the height of its west
-partner.
+own frame. The west and east edges carry the ring and the pass-through bus,
+the outer edge (north) the agent port, and the inner edge (south) the
+clock, reset, configuration and scan. Each east pin sits at the height of
+its west partner.
 
 .. list-table::
    :header-rows: 1
@@ -92,16 +209,18 @@ partner.
      - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 12, 12
-     - scan; ``scan_out`` is tied low in the RTL and driven by the chains after insertion
+     - scan (``scan_out`` is tied low in the RTL and driven by the chains
+       after insertion)
 
-Configuration bus timing: ``cfg_valid`` is high for one cycle. The tile
-registers the bus at its edge, performs the access in the next cycle and
-loads ``cfg_rdata``, which holds its value until the next read. The top
-samples ``cfg_rdata`` three cycles after it raised ``cfg_valid``. Event
-pulses are high for one cycle per event. ``ev_bounce_cw`` and
-``ev_bounce_ccw`` count flits for this stop that pass it on the clockwise and
-counterclockwise ring. ``ev_reverse`` is high in the cycle in which a flow of
-this stop takes a reversal grant.
+``cfg_valid`` is high for one cycle. The tile registers the bus at that
+edge, performs the access in the next cycle and loads ``cfg_rdata``, which
+holds its value until the next read. The top samples ``cfg_rdata`` three
+cycles after it raised ``cfg_valid``.
+
+Each event pulse is high for one cycle per event. ``ev_bounce_cw`` and
+``ev_bounce_ccw`` count flits for this stop that pass it on the clockwise
+and the counterclockwise ring. ``ev_reverse`` is high in the cycle in which
+a flow of this stop takes a reversal grant.
 
 Ring protocol
 -------------
@@ -111,12 +230,13 @@ Slots
 
 Each direction is a ring of slots that move one stop per ``clk_ring``
 cycle, and two cycles across each wrap-around link (3 to 4 and 7 to 0
-clockwise, and back). Clockwise is the direction of rising stop numbers.
-A slot holds a data flit (``valid``, ``flit``), a message (``msg``) and two
-reservation fields (``rsv`` for the data half and ``mrsv`` for the message
-half). The two halves are filled and emptied independently.
+clockwise, and back). A slot holds a data flit (``valid``, ``flit``), a
+message (``msg``) and two reservation fields, ``rsv`` for the data half and
+``mrsv`` for the message half. The two halves are filled and emptied
+independently.
 
-Flit, 152 bits: ``flit[127:0]`` payload, ``flit[151:128]`` header:
+The flit has 152 bits, ``flit[127:0]`` the payload and ``flit[151:128]``
+the header:
 
 .. list-table::
    :header-rows: 1
@@ -143,12 +263,26 @@ Flit, 152 bits: ``flit[127:0]`` payload, ``flit[151:128]`` header:
      - ``relay_stop``, ``relay_dir``, ``relay_est``
      - one estimate table entry of the stop that last drove the slot
 
-Message, 15 bits: ``[14:12]`` kind, ``[11:9]`` from, ``[8:6]`` to, ``[5]``
-class, ``[4:0]`` value. Kinds: 0 none, 1 credit return (value = credits
-returned, 1 to K), 2 reversal request, 3 grant, 4 retry, 5 switch (value =
-first sequence number sent the new way).
+.. list-table::
+   :header-rows: 1
 
-Reservation, 4 bits: ``[3]`` reserved, ``[2:0]`` the stop that holds it.
+   * - Message bits
+     - Field
+   * - ``[14:12]``
+     - kind: 0 none, 1 credit return (value = credits returned, 1 to K),
+       2 reversal request, 3 grant, 4 retry, 5 switch (value = first
+       sequence number sent the new way)
+   * - ``[11:9]``
+     - from
+   * - ``[8:6]``
+     - to
+   * - ``[5]``
+     - class
+   * - ``[4:0]``
+     - value
+
+A reservation field has 4 bits, ``[3]`` reserved and ``[2:0]`` the stop
+that holds it.
 
 Flow state
 ~~~~~~~~~~
@@ -158,30 +292,31 @@ Flow state
 - Each source holds K end-to-end credits for each destination, shared by
   both classes. It spends one when a flit is staged and gets it back in a
   credit-return message when the destination moves the flit into its eject
-  register. With 7 sources, K credits and a reorder buffer of D entries,
-  at most ``7K - D - 1`` flits for one destination circulate. K is the
-  largest value that keeps this under 10 (one direction's slot count) and
+  register. With 7 sources, K credits and a reorder buffer of D entries, at
+  most ``7K - D - 1`` flits for one destination circulate. K is the largest
+  value that keeps this under 10 (the slot count of one direction) and
   meets 0.7 flits per stop per cycle in the reference model.
 - Each flow has a direction, held at the source. A flow whose source holds
-  all K credits for its destination has no flit in flight, and it takes
-  the cheaper direction at once, without the reversal protocol.
+  all K credits for its destination has no flit in flight, and it takes the
+  cheaper direction at once, without the reversal protocol.
 
 Direction choice
 ~~~~~~~~~~~~~~~~
 
-Cost of direction ``d`` from source ``s`` to destination ``t`` is
-``weight_hop * cycles + weight_est * sum(est[k][d])`` over the stops ``k``
-that the flit leaves on the way, ``s`` included and ``t`` excluded. The
-four opposite pairs tie at 5 cycles. On a tie a flow takes clockwise from
-an even source and counterclockwise from an odd one. A busy flow asks to
-reverse only when the other direction is cheaper by more than ``margin``.
+The cost of direction ``d`` from source ``s`` to destination ``t`` is
+``weight_hop * cycles + weight_est * sum(est[k][d])``, summed over the stops
+``k`` that the flit leaves on the way, ``s`` included and ``t`` excluded.
+The four opposite pairs tie at 5 cycles. On a tie a flow goes clockwise
+from an even source and counterclockwise from an odd one. A busy flow asks
+to reverse only when the other direction is cheaper by more than
+``margin``.
 
 Reversal
 ~~~~~~~~
 
-#. The source sends a reversal request to the destination, in the flow's
-   current direction, and sends no second request for the flow until it has
-   an answer.
+#. The source sends a reversal request to the destination in the flow's
+   current direction, and sends no second request for the flow until it
+   has an answer.
 #. The destination has one reversal credit. If it holds it, it answers
    grant and records the flow, otherwise retry. A flow that gets retry may
    ask again after 32 cycles.
@@ -192,26 +327,26 @@ Reversal
    the destination no later than flit ``m``. In a cycle in which both
    arrive, the message is taken first.
 #. The destination takes the credit back in the first cycle in which the
-   flow's expected sequence number equals ``m`` (at once if it already
-   does).
+   flow's expected sequence number equals ``m``, at once if it already
+   does.
 
-Messages are never refused. Credit returns owed to a source are counted in
+Messages are never refused. Credit returns owed to a source are counted at
 the destination and sent as one message with the count. Answers owed are
 held in a table of one entry per flow.
 
 Ejection
 ~~~~~~~~
 
-A data slot whose ``dest`` is this stop is taken off the ring if the reorder
-buffer has two or more free entries (a registered flag), or if the flit is
-the next in order for its flow and the eject register is free. Otherwise it
-passes and returns after one loop (a bounce, counted). The pass/inject
-select reads only the destination compare, the free flag, the reservation
-compare and the staging register's valid bit. The in-order test gates only
-the outgoing valid bit and the buffer and eject write enables, so a slot
-freed by the in-order bypass leaves empty. The eject register is loaded
-with the flit that is next in order for its flow, from the buffer or from
-the ring.
+A data slot whose ``dest`` is this stop is taken off the ring if the
+reorder buffer has two or more free entries (a registered flag), or if the
+flit is the next in order for its flow and the eject register is free.
+Otherwise it passes and returns after one loop. This is a bounce, and it is
+counted. The pass/inject select reads only the destination compare, the
+free flag, the reservation compare and the staging register's valid bit.
+The in-order test gates only the outgoing valid bit and the buffer and
+eject write enables, so a slot freed by the in-order bypass leaves empty.
+The eject register is loaded with the flit that is next in order for its
+flow, from the buffer or from the ring.
 
 Injection
 ~~~~~~~~~
@@ -219,21 +354,21 @@ Injection
 The injection queue holds eight flits. Each direction has a staging
 register, refilled with the oldest queued flit bound that way whose source
 holds a credit for its destination. Up to two flits leave a stop per cycle,
-one a direction. A staged flit enters a passing slot whose data half is
-empty, or is being taken off at this stop by the destination compare, and
-whose reservation is clear or this stop's own.
+one in each direction. A staged flit enters a passing slot whose data half
+is empty, or is being taken off at this stop by the destination compare,
+and whose reservation is clear or this stop's own.
 
 Slot reservation
 ~~~~~~~~~~~~~~~~
 
 When a staged flit has waited ``STARVE.limit`` cycles, the stop marks the
-next passing slot whose data half is full and whose ``rsv`` is clear, with
+next passing slot whose data half is full and whose ``rsv`` is clear with
 its own number. The mark travels with the slot. Once the slot's data half
 is empty, only the marking stop may fill it. The marking stop clears the
 mark when it fills the slot, or when the slot returns empty and the stop
 has nothing staged. A stop holds at most one mark per direction. The
-message half has the same rule with ``mrsv``, for a message that has waited
-``STARVE.limit`` cycles.
+message half follows the same rule with ``mrsv``, for a message that has
+waited ``STARVE.limit`` cycles.
 
 Estimates
 ~~~~~~~~~
@@ -241,9 +376,571 @@ Estimates
 A stop's occupancy ``occ`` in a direction is the number of the last 15
 cycles in which its outgoing data slot in that direction was full. Every
 flit that a stop drives carries the stop's ``occ`` and one entry of its
-estimate table in the relay field, the entries taken in turn. The table has
-16 entries (stop by direction) and starts at zero. A stop's own entries are
-its own ``occ``. Every valid flit that arrives updates the entry of the stop
-that drove it and the entry named in its relay field:
+estimate table in the relay field, the entries taken in turn. The table
+has 16 entries (stop by direction) and starts at zero. A stop's own entries
+are its own ``occ``. Every valid flit that arrives updates the entry of the
+stop that drove it and the entry named in its relay field by
 ``est += (field - est) >>> shift``, rounding towards the field. An entry
 that no field has updated for ``2^decay`` cycles loses one, down to zero.
+
+The top level
+-------------
+
+Row 0 holds ``u_stop0`` to ``u_stop3`` from west to east, unrotated. Row 1
+holds ``u_stop4`` to ``u_stop7`` from east to west, rotated by 180 degrees.
+The clockwise ring runs 0-1-2-3-4-5-6-7-0 and the pass-through bus follows
+it. The rotation turns each tile's west-to-east flow around in row 1, puts
+its outer edge on the block's south side and makes the U-turns at both
+ends planar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - wrap-around links
+     - ``bf_ring``
+     - one 176-bit slot register per direction on links 3-4 and 7-0, in
+       the end channels, so these hops take two cycles
+   * - register port
+     - ``ring_regport``
+     - four-phase handshake on ``clk_reg``. The request is synchronized
+       into the ring domain, address and data are held while it is high,
+       and the ring side drives the ``cfg_*`` bus of the tile selected by
+       ``rp_addr[11:8]`` or reads the top's counters.
+   * - traffic counters
+     - ``ring_counters``
+     - 32-bit inject, eject, reversal and bounce counts for each stop,
+       fed by the tiles' event pulses
+   * - test clock controller
+     - ``ring_tcc``
+     - divider, phase gates, clock muxes and ``scan_phase_mark``
+   * - resets
+     - ``bf_reset_sync``
+     - ``rst_ring_n`` and ``rst_reg_n`` synchronized into their domains,
+       and ``rst_ring_n`` into ``clk_test`` for the divider. The tiles get a
+       pipelined synchronous ``rst_n``.
+
+All flops that have a reset reset synchronously, because ASAP7 has no scan
+flop with an asynchronous reset. Clock gates, clock muxes, phase gates and
+synchronizers are instantiated behind wrappers (``bf_clock_gate``,
+``bf_clock_mux``, ``bf_clock_phase_gate``, ``bf_sync``). The top holds
+about 1,950 flops (estimate): 704 in the wrap-around registers, 1,024 in
+the counters and the rest in the register port and reset pipeline.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk_ring``
+     - top port ``clk_ring``, tile port ``clk``
+     - 0.943 ns (1.06 GHz)
+     - func
+   * - ``clk_reg``
+     - top port ``clk_reg``
+     - 5.0 ns
+     - func
+   * - ``clk_test``
+     - top port ``clk_test``
+     - 2.5 ns, 10 ns in ``tcc_shift``
+     - all four
+   * - ``clk_sh0`` to ``clk_sh3``
+     - generated at the phase gates' outputs, divide by 4, edges
+       {1 5 9}, {3 7 11}, {5 9 13} and {7 11 15} of ``clk_test``
+     - 10 ns, 2.5 ns apart
+     - shift, capture
+   * - ``clk_sh``
+     - tile port ``clk`` in the tile's own test-mode constraints
+     - 10 ns
+     - shift, capture
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. Timing is closed at SS (0.63 V, 100 C),
+and hold also at FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en[p]``
+     - ``scan_tcc_en``
+     - Running clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``clk_ring``, ``clk_reg``, ``clk_test`` (the divider runs, the muxes
+       pass ``clk_ring``)
+   * - shift
+     - 1
+     - 1
+     - 0
+     - ``clk_test``, ``clk_sh0`` to ``clk_sh3``
+   * - capture
+     - 1
+     - free, each timed against its own phase
+     - 0
+     - ``clk_test``, ``clk_sh0`` to ``clk_sh3``, staggered as in shift
+   * - tcc_shift
+     - 1
+     - 0
+     - 1
+     - ``clk_test`` at 10 ns, the phases stopped
+
+Capture keeps the stagger, so the clocks depend on ``test_mode`` alone and
+no scan enable switches a clock.
+
+Test clock controller and scan
+------------------------------
+
+The controller divides ``clk_test`` with a two-flop Johnson counter. Its
+two outputs and their complements give four 100 MHz phases a quarter period
+apart. Each phase leaves through a gate that also stops it while
+``scan_tcc_en`` is high, and the generated clocks sit on the gates'
+outputs. Per phase ``p`` a clock mux gives ``test_mode ? clk_sh<p> :
+clk_ring`` to tiles ``p`` and ``p+4``. These are diagonal pairs, so no two
+neighbours share a phase. The top's ring-clock flops take the phase-0 mux,
+and the register-port flops take ``test_mode ? clk_sh0 : clk_reg``. ASAP7
+has no mux cell, so each clock mux is an AO22 with an inverter on
+``test_mode``, instantiated with dont_touch.
+
+``scan_phase_mark`` is a phase-0 flop that toggles at each rising edge of
+phase 0 while ``test_mode`` is 1 and ``scan_en[0]`` is 0. It is timed as a
+scan port against ``clk_sh0``. The divider's reset release can land on any
+of four ``clk_test`` edges, so the tester aligns its 10 ns cycle to this
+output after every divider reset and every shift of the controller's chain.
+
+Scan
+~~~~
+
+Flops are mapped to DFFHQNx1 and swapped for SDFHx1 by a database script
+after the floorplan. The core is sized for the swapped area. SDFHx1 has an
+inverting output, so every chain's parity is recorded in the chain
+description. Chains are stitched by location after a first global
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Enable
+     - Ports
+     - Length
+   * - 12 per tile, 96 in all
+     - the tile's own phase
+     - ``scan_en[s mod 4]`` for stop ``s``
+     - ``scan_in[12s+c]``, ``scan_out[12s+c]``
+     - about 350 (4,200 / 12), balanced within 10%
+   * - 6 at the top
+     - phase 0
+     - ``scan_en[0]``
+     - ``scan_in[101:96]``, ``scan_out[101:96]``
+     - about 325 (1,950 / 6)
+   * - 1 controller chain (divider and its reset synchronizer)
+     - ``clk_test``
+     - ``scan_tcc_en``
+     - ``scan_tcc_in``, ``scan_tcc_out``
+     - 4
+
+Every chain holds at most 400 flops. No chain crosses phases in this plan,
+because each one stays within its tile or within the top. Where stitching
+joins two phases after all, a DLLx1 lockup latch on the launching clock is
+placed at the crossing and the chain description lists it. Clock gates are
+ICG cells with SE on the tile's ``scan_en``.
+
+The tester captures in the order 0, 1, 2, 3 within each 10 ns cycle. Paths
+between different phases have at least 2.5 ns of hold margin. The paths
+where hold must be closed at FF are the same-phase paths between the top's
+phase-0 flops and tiles 0 and 4.
+
+Tile floorplan
+--------------
+
+We size the tile from its area after the scan swap. The synthesized area
+is the plan's average for 24,000 cells and will be replaced by the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - cells of one tile, synthesized (estimate)
+     - 3,220
+   * - scan swap, 4,200 flops x (0.3645 - 0.2916) for SDFHx1 over DFFHQNx1
+     - 306
+   * - hold and clock buffers (estimate)
+     - 110
+   * - total
+     - 3,636
+
+At 52% utilization this needs 3,636 / 0.52 = 6,992 um2. At 1.2 times as
+tall as wide the sides are sqrt(6,992 / 1.2) = 76.3 um and 91.6 um, so the
+outline is 76 x 92 um. Without the swap in the sizing, the same cells would
+fill a 72 x 86 um outline to 58.7%.
+
+The tile is laid out in three bands from the outer edge inwards. The
+agent interface, injection queue and reorder buffer lie along the outer
+edge. The two ring stages and the arbiter lie in the middle band. The
+pass-through stage, the configuration registers and the scan ends lie
+along the inner edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Edge used
+   * - west, east
+     - 352 ring pins at the ring band's height, 256 pass-through pins below
+       them
+     - M4, M6
+     - about 33 um of 92 at every second track
+   * - outer
+     - 269 agent pins
+     - M5
+     - about 26 um of 76 at every second track
+   * - inner
+     - 109 clock, reset, configuration, event and scan pins
+     - M5
+     - about 10 um of 76
+
+The tile routes on M1 to M6. Its supply grid is M1 and M2 rails with M5 and
+M6 straps, and its supply pins are the M6 straps.
+
+Top floorplan
+-------------
+
+The top is two rows of four tiles with 12 um channels:
+
+- width 12 + 4 x 76 + 3 x 12 + 12 = 364 um (an end channel, four tiles,
+  three channels between tiles, the other end channel),
+- height 92 + 12 + 92 = 196 um (two rows and the channel between them).
+
+The channels between tiles in a row carry the ring links and the bus
+straight across, since each east pin faces its partner at the same height.
+The channel between the rows holds the register port, the counters, the
+test clock controller and the clock roots. Each end channel holds the
+wrap-around registers of its link. The top's own cells, about 2,000 um2
+after the swap (estimate), use 13% of the 15,400 um2 of channels.
+
+The agent ports of stops 0 to 3 sit on the north edge and those of stops 4
+to 7 on the south edge, each beside its own tile. ``pt_in`` and ``pt_out``
+sit on the west edge and ``pt_east_out`` and ``pt_east_in`` on the east
+edge, at the height of the rows' pass-through pins. Clocks, resets, the
+register port and the test ports sit on the west and east edges near the
+channel between the rows.
+
+The top routes signals on M2 to M7, and over the tiles only on M7. M8 and
+M9 carry power only. So a net that must turn from one row to the other
+does so inside an end channel, on its vertical layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks in 12 um
+   * - M3
+     - 0.036
+     - 333
+   * - M5
+     - 0.048
+     - 250
+   * - M7
+     - 0.064
+     - 187
+   * - total, after the router's 25% adjustment
+     - 
+     - 770, 578 usable
+
+The ring's U-turn needs 2 x 176 = 352 of the 578 tracks (61%). The bus's
+U-turn would need 256 more, 608 in all, so the I/O fabric makes that turn
+outside the block between ``pt_east_out`` and ``pt_east_in``. The floorplan
+script counts the nets that cross each end channel against its tracks before
+the tile pins are frozen. The channel between the rows carries about 106
+nets per tile (configuration, events, reset and scan). With the register
+port at its middle, its busiest cross-section carries those of four tiles,
+424 nets against 578 horizontal tracks (estimate until the top's netlist
+exists).
+
+Power grid and IR drop
+----------------------
+
+The block takes its supply from a bump array at 50 um pitch over its whole
+area, VDD and VSS alternating. The top's M9 straps run under the bump
+columns. Its M8 straps lie above the tiles' M6 straps and join them through
+stacked vias. M7 carries no supply straps. The channels' own cells get M1
+and M2 rails joined to the same stack. The bumps are the sources of the IR
+analysis.
+
+The requirement is a static drop of at most 3% per rail at 1.25 times the
+power of each of two workloads. Static drop is linear in the load current,
+so at the workload's own power the limit is 3% / 1.25 = 2.4%. The drop of
+the top (bump to tile supply pin) and of the tile (supply pin to cell) add,
+so we share the 2.4% between the levels.
+
+- The tile gets 0.6%. Its current flows at most half an M5 strap pitch
+  along the rails and down one via stack, and every copy sees the same
+  drop, so a fixed small share can be closed once on the tile.
+- The top gets 1.8%. Its current spreads on M9 and M8 from bumps up to one
+  pitch (50 um) away, since every other site of the array belongs to the
+  other supply, and it carries the current of every tile under a bump. M8 and M9 hold no signals, so
+  their straps can be widened to meet the larger share.
+
+The two workloads are the functional one (every stop injecting every cycle
+with random payloads, the bench's sustained run) and the shift one (every
+chain shifting random patterns on its phase, the bench's shift run).
+
+Timing budgets
+--------------
+
+Hop
+~~~
+
+A hop has one cycle of 943 ps, less 30 ps of uncertainty, from a stop's
+slot register to the next stop's. It crosses the destination compare, the
+select tree to the slot's 176 muxes, the AO22 mux, about 84 um of wire
+(most of the tile and one channel) and the next register's setup. No
+arbiter, estimate or queue-selection logic sits on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS with 5% OCV
+     - Estimate (ps)
+     - Available (ps)
+   * - select path (destination and reservation compare, select tree, mux,
+       wire, setup)
+     - 640
+     - 913
+   * - valid path (in-order test on the outgoing valid bit)
+     - 770
+     - 913
+   * - eject decision ahead of the select (not used)
+     - 968
+     - 913
+
+The wrap-around links take two cycles with a register in the end channel,
+so each half is shorter than a hop between neighbours.
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+Port budgets are external delays against the mean clock arrival at the
+block's registers, with a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - In and out
+   * - ``ag_*``
+     - func
+     - ``clk_ring``
+     - 425 ps
+   * - ``pt_*``
+     - func
+     - ``clk_ring``
+     - 470 ps
+   * - ``rp_*``
+     - func
+     - ``clk_reg``
+     - 2.0 ns
+   * - ``scan_*``, ``test_mode`` and every other port driven or strobed by
+       the tester
+     - shift, capture, tcc_shift
+     - the port's own phase (``clk_test`` for the controller chain)
+     - 4 ns
+
+Inputs are driven by BUFx2 cells and outputs load 4 fF. The clock ports are
+driven by BUFx4 cells.
+
+Ports of the tile
+~~~~~~~~~~~~~~~~~
+
+The tile budgets follow from the top's and from the hop. A ring output at
+200 ps and input at 750 ps give the driving tile 713 ps to its pin, the
+channel 37 ps and the receiving tile 163 ps to its register, which adds up
+to the hop's 913 ps. The bus uses 500 ps on both sides, which also covers
+the top's ports at 470 ps with 30 ps of end-channel wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - func in / out
+     - shift and capture in / out
+     - Basis
+   * - ring (``cw_*``, ``ccw_*``)
+     - 750 / 200 ps
+     - 8.8 / 8.8 ns
+     - the hop split above
+   * - ``pt_in``, ``pt_out``
+     - 500 / 500 ps
+     - 8.8 / 8.8 ns
+     - top's 470 ps plus 30 ps of end-channel wire
+   * - ``ag_*``
+     - 450 / 450 ps
+     - 5.0 / 5.0 ns
+     - top's budget plus 25 ps (func) or 1 ns (test) for the top's wiring
+   * - ``cfg_*``, ``rst_n``, ``stop_id``, ``ev_*``
+     - 500 / 500 ps
+     - 8.8 / 8.8 ns
+     - registers of the top in the middle channel, 413 ps on each side
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en`` held at 0
+     - 5.0 / 5.0 ns
+     - top's 4 ns plus 1 ns for the wiring in the middle channel
+
+In test modes a tile sees only its own phase. Neighbouring phases are 2.5 ns
+apart, so 8.8 ns budgets on a 10 ns clock hold each side to 1.17 ns and
+leave 130 ps of the 2.5 ns window, less uncertainty, for the channel. The paths between
+phases are then judged at the top and in flat timing.
+
+Vt mix
+~~~~~~
+
+SLVT cells may be at most 25% of the cells at each level, counting the
+top's own cells at the top. LVT is unrestricted. The hop's select tree and
+muxes are the first claim on the SLVT share.
+
+Limits of the protocol
+----------------------
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+A flow's flits in flight (staged, on the ring, in the buffer) never exceed
+K, because each holds a credit until it enters the eject register. Their
+sequence numbers are therefore K consecutive values from the flow's
+expected number, and the 5-bit compare against the expected number is
+exact for any K up to 32. The switch value ``m`` lies in the same window.
+Without credits the count would be bounded only by the ring registers (20),
+the staging registers (2) and the buffer (12), which is 34 and exceeds the
+window.
+
+Credits and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+With D = 12 and K = 3, at most 7 x 3 - 12 - 1 = 8 flits for a stalled stop
+circulate, which leaves two registers of each direction free. At D = 8, K
+= 2 leaves 5. Under uniform random traffic every stop must accept at least
+0.7 flits per cycle. From reset estimates the reference model gives the
+least stop 0.804 at D = 12 and K = 3, and 0.724 at D = 8 and K = 2
+(Bellflower-RS models, section Reference model of the ring). Below K = 3
+the credits limit the rate, and above it the links do.
+
+Latency
+~~~~~~~
+
+A flit to the next stop in its row (0 to 1, 1 to 2, 2 to 3, 4 to 5, 5 to 6,
+6 to 7) on an idle ring is presented at the eject port at most 7 rising
+edges after the edge at which it was accepted. The plan's pipeline uses 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - The flit is in
+     - Unit
+   * - 0
+     - the source's injection queue
+     - ``stop_inject``
+   * - 1
+     - the staging register of its direction, with ``src``, ``class`` and
+       ``seq`` added and a credit spent
+     - ``stop_inject``
+   * - 2
+     - the next stop's slot register, after injection and one hop
+     - ``stop_ring``
+   * - 3
+     - the next stop's eject register, with ``ag_ej_valid`` high
+     - ``stop_eject``
+
+A flit that goes through the buffer takes one edge more. Every register
+added for timing counts against the spare edges. A wrap-around link adds one
+edge to the pairs 3 to 4 and 7 to 0. An idle flow takes the cheaper
+direction at once and idle estimates decay, so the count also holds after
+a burst and an idle gap.
+
+Verification plan
+-----------------
+
+Before the reorder RTL, two Murphi models check the ordering protocol at
+the smallest size at which requests collide. The message model covers
+sources, both directions, reversal with its credit, the switch message,
+retry, bounces, end-to-end credits and an agent that stalls its eject
+port. The ejection model steps the ejection pipeline cycle by cycle with
+all its tables. A reference model of the whole ring gives throughput,
+per-link busy time and latency at D = 8 and D = 12 and sets K. Each
+counterexample becomes a bench case. ``make model`` runs them outside CI.
+
+The self-checking top-level bench ``bf_ring_tb`` is written from this
+specification and the interface by someone other than the RTL's author.
+It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=sustained``
+     - every agent injecting every cycle to uniform random destinations,
+       eject always ready, ``FIGURE sustained_flits_per_stop`` at least 0.7.
+       It is also the functional IR workload.
+   * - ``+test=latency``
+     - next-stop latency at most 7 edges, idle and again after a burst and
+       an idle gap
+   * - ``+test=reorder``
+     - reversals forced by bursts, idle flows, a reversal while another
+       flow to the same stop asks (retry), order within every flow
+   * - ``+test=stall``
+     - one eject port stalled for 2,000 cycles, every other stop keeps a
+       nonzero rate and stop 1 to stop 2 keeps flowing
+   * - ``+test=starve``
+     - stop 0 streaming to stops 2, 3 and 4 and stops 6 and 7 to stop 2,
+       stop 1's flits to stop 2 delivered within a bound
+   * - ``+test=regport``
+     - every register of every unit, counters against the bench's own
+       counts, unused addresses
+   * - ``+test=reset_ring``
+     - ring reset alone in mid-traffic and mid-handshake, access in the
+       first cycle after, minimum length
+   * - ``+test=reset_reg``
+     - register-port reset alone, mid-handshake, access in the first cycle
+       after
+   * - ``+test=reset_both``
+     - both resets at their minimum lengths in each cycle of a register
+       transfer
+   * - ``+test=shift``
+     - random patterns through every chain on the four phases (the shift
+       IR workload), ``scan_phase_mark`` after divider releases at several
+       offsets, the controller's own shift
+   * - ``+test=mixed``
+     - traffic mixed with random register accesses
+
+Beyond the bench and sign-off at each level, our own scripts cover:
+
+- a scan shift simulation through every chain on the final netlists, with
+  the staggered clocks,
+- a four-state simulation in which no control output is unknown after
+  reset,
+- flat timing of all nine netlists with their parasitics, in every mode at
+  SS and FF, which judges the hop across tiles and the paths between
+  phases,
+- a floorplan check in CI of utilization after the swap, pin sides, chains,
+  routing layers and the end channels' crossing count,
+- the SLVT share at each level.
