@@ -3,13 +3,13 @@ Bellflower-RS interface
 
 Bellflower-RS is one cluster ring of eight stops. Each stop serves one core
 and L3-slice agent through an injection port and an eject port. This note
-gives what is seen at the block's ports and registers, fully enough to verify
-from. Internal ring encodings are in the specification (section "Ring
-protocol").
+gives what is seen at the block's ports and registers, fully enough to
+verify from. The ring's internal encodings are in the Bellflower-RS
+specification, section Ring protocol.
 
 All times are at the ports of ``bf_ring``. A transfer on a valid/ready port
-happens at a rising edge of ``clk_ring`` where valid and ready are both
-high.
+takes place at a rising edge of ``clk_ring`` at which valid and ready are
+both high.
 
 Top-level ports
 ---------------
@@ -208,6 +208,11 @@ in reset.
   they were accepted. Flits of different flows have no order.
 - Every accepted flit is ejected exactly once, unless a ring reset comes
   first. A ring reset discards every flit in the block.
+- Flits that several agents send to one destination in the same cycle
+  belong to different flows, and the order in which they are ejected is
+  free.
+- A flit accepted around a write to ``CLASSMAP``, or still queued at that
+  time, may take the old or the new class.
 
 Eject port
 ----------
@@ -216,10 +221,16 @@ Eject port
 the eject register. They stay unchanged while valid is high and ready is
 low. ``ag_ej_valid`` is low while the stop is in reset.
 
-The agent must never make ``ag_ej_ready`` wait on ``ag_inj_ready``. An eject
-port may stall for any time. Flits for a stalled port then wait in its
-reorder buffer or circulate on the ring, and the other stops go on injecting
-at a lower rate.
+The agent must never make ``ag_ej_ready`` wait on ``ag_inj_ready``. An
+eject port may stall for any time. Flits for a stalled port then wait in
+its reorder buffer or circulate on the ring, and the other stops go on
+injecting at a lower rate.
+
+At most one flit leaves an eject port per cycle. When flits of different
+flows reach one stop together (one from each direction, or one from the
+ring while the buffer holds another that is next in order), the order in
+which they are presented is free, and either may pass the stop once more
+and be counted in ``BOUNCE``.
 
 Latency and throughput
 ----------------------
@@ -257,13 +268,26 @@ The port runs a four-phase handshake on ``clk_reg``:
    the next edge after it sees ``rp_ack`` low.
 
 An access takes about 12 ``clk_ring`` cycles and 6 ``clk_reg`` cycles.
-Accesses are one at a time, so two requests never meet. A write to a
-register meets the ring's own updates of that register only for
-``STATUS`` and the top's counters: in one cycle the write is applied after
-the update, so a clearing write wins over an increment in the same cycle.
-Reads of unused words give 0, and writes to them and to read-only words
-are ignored. An address with ``[11:8]`` above 8 is acknowledged, reads 0 and
-writes nothing.
+Accesses are one at a time, so two requests never meet. Reads of unused
+words give 0, and writes to them and to read-only words are ignored. An
+address with ``[11:8]`` above 8 is acknowledged, reads 0 and writes
+nothing.
+
+A write meets the ring's own updates of the same register only for
+``STATUS`` and the top's counters. In a cycle with both, the write is
+applied after the update:
+
+- a write to a counter in the cycle of an increment loads the written
+  value,
+- a clear through ``COUNT_CTRL`` in the cycle of an increment leaves every
+  counter at 0,
+- writing 1 to ``STATUS.self_dest`` in the cycle in which a self-addressed
+  flit sets it leaves the bit at 0.
+
+A read in the cycle of an update returns the value from before or after
+it, and which is free. A write to ``ARB``, ``FILTER``, ``CLASSMAP`` or
+``STARVE`` acts on the stop's decisions from a cycle shortly after the
+access, and the exact cycle is free.
 
 Stop registers (``rp_addr[11:8]`` = stop number)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,7 +361,7 @@ Top registers (``rp_addr[11:8]`` = 8)
    * - 0x18 to 0x1F
      - ``BOUNCE[s]``
      - RW
-     - flits for stop ``s`` that could not be taken off and passed it, both directions
+     - flits for stop ``s`` that could not be taken off and passed it, both directions (two in one cycle count two)
    * - 0x20
      - ``COUNT_CTRL``
      - RW
@@ -363,7 +387,8 @@ Resets
 ------
 
 Both reset inputs are asynchronous to every clock. Each is synchronized
-into the domain that it clears. All flops reset synchronously.
+into the domain that it clears. Every flop that has a reset resets
+synchronously, so its clock must run while the reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +425,10 @@ Register-port reset alone:
   cycle after the reset ends is acknowledged once the ring side has
   finished the abandoned access.
 - The ring carries traffic throughout.
+
+Both resets together:
+
+- Each clears what the table gives. A write in flight may or may not take
+  effect, and the order in which the two resets end is free. A request
+  raised after ``rst_reg_n`` ends is acknowledged once the ring side is out
+  of reset.

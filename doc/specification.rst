@@ -362,8 +362,8 @@ Slot reservation
 ~~~~~~~~~~~~~~~~
 
 When a staged flit has waited ``STARVE.limit`` cycles, the stop marks the
-next passing slot whose data half is full and whose ``rsv`` is clear with
-its own number. The mark travels with the slot. Once the slot's data half
+next passing slot whose data half is full and whose ``rsv`` is clear,
+with its own number. The mark travels with the slot. Once the slot's data half
 is empty, only the marking stop may fill it. The marking stop clears the
 mark when it fills the slot, or when the slot returns empty and the stop
 has nothing staged. A stop holds at most one mark per direction. The
