@@ -159,7 +159,7 @@ Agent buses are stop-index major: bit ``b`` of stop ``s`` on a port of width
      - in
      - 4
      - shift
-     - scan enable of phase ``p``: stops ``p`` and ``p+4``; bit 0 also the top
+     - scan enable of phase ``p``, for stops ``p`` and ``p+4`` (bit 0 also for the top)
    * - ``scan_in``
      - in
      - 102
@@ -284,8 +284,8 @@ applied after the update:
 - writing 1 to ``STATUS.self_dest`` in the cycle in which a self-addressed
   flit sets it leaves the bit at 0.
 
-A read in the cycle of an update returns the value from before or after
-it, and which is free. A write to ``ARB``, ``FILTER``, ``CLASSMAP`` or
+A read in the cycle of an update may return the value from before or
+after it. A write to ``ARB``, ``FILTER``, ``CLASSMAP`` or
 ``STARVE`` acts on the stop's decisions from a cycle shortly after the
 access, and the exact cycle is free.
 
@@ -365,7 +365,7 @@ Top registers (``rp_addr[11:8]`` = 8)
    * - 0x20
      - ``COUNT_CTRL``
      - RW
-     - ``[0]`` enable (reset 1); writing 1 to ``[1]`` clears every counter
+     - ``[0]`` enable (reset 1). Writing 1 to ``[1]`` clears every counter.
 
 A write to a counter loads it. Counters reset to 0.
 
