@@ -13,8 +13,8 @@ and flow classes.
 
 We build the ring as eight copies of one hardened stop tile in two rows of
 four, and a top level that joins them. The block is about 206,000 placed
-cells (estimate) and has no macros. What is seen at the block's ports and registers is
-given in the Bellflower-RS interface.
+cells (estimate) and has no macros. What is seen at the block's ports and
+registers is given in the Bellflower-RS interface.
 
 Levels and names
 ----------------
@@ -400,7 +400,7 @@ ends planar.
      - Module
      - Function
    * - wrap-around links
-     - ``bf_ring``
+     - ``ring_link``
      - one 176-bit slot register per direction on links 3-4 and 7-0, in
        the end channels, so these hops take two cycles
    * - register port
@@ -417,7 +417,7 @@ ends planar.
      - ``ring_tcc``
      - divider, phase gates, clock muxes and ``scan_phase_mark``
    * - resets
-     - ``bf_reset_sync``
+     - ``ring_reset``
      - ``rst_ring_n`` and ``rst_reg_n`` synchronized into their domains,
        and ``rst_ring_n`` into ``clk_test`` for the divider. The tiles get a
        pipelined synchronous ``rst_n``.
@@ -586,7 +586,9 @@ synthesis.
 At 52% utilization this needs 3,636 / 0.52 = 6,992 um2. At 1.2 times as
 tall as wide the sides are sqrt(6,992 / 1.2) = 76.3 um and 91.6 um, so the
 outline is 76 x 92 um. Without the swap in the sizing, the same cells would
-fill a 72 x 86 um outline to 58.7%.
+fill a 72 x 86 um outline to 58.7%. The 6,992 um2 is the core. The die adds
+the core margin on each side, and the first synthesis fixes the outline
+again.
 
 The tile is laid out in three bands from the outer edge inwards. The
 agent interface, injection queue and reorder buffer lie along the outer
