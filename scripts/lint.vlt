@@ -1,0 +1,7 @@
+`verilator_config
+
+// Kit cell models are read only for their ports and functions.
+lint_off -file "*/platforms/asap7/verilog/stdcell/*"
+
+// The top's scan inputs are joined to its chains when the flops are stitched.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/bf_ring.sv" -match "*scan_in*"
