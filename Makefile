@@ -16,4 +16,4 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
--include scripts/checks.mk
+-include $(wildcard scripts/*.mk)
