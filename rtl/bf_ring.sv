@@ -1,4 +1,4 @@
-// Bellflower-RS ring: eight stop tiles, the wrap-around links and the top's own logic.
+// Bellflower-RS ring of eight stop tiles with the wrap-around links and the top's own logic.
 module bf_ring
   import bf_pkg::*;
 (

@@ -67,8 +67,8 @@ module ring_counters
   end
 
   // COUNTERS
-  // A register write lands after the increment of the same cycle, so a
-  // clearing write or a load wins over an event.
+  // A register write is applied after the increment of the same cycle and
+  // wins over the event.
   for (genvar index = 0; index < 32; index++) begin : g_counter
     logic [31:0] value;
 

@@ -1,8 +1,8 @@
-// Register port: four-phase handshake on clk_reg, register accesses on the ring clock.
+// Register port with a four-phase handshake on clk_reg and register accesses on the ring clock.
 module ring_regport
   import bf_pkg::*;
 (
-  // register port side
+  // REGISTER PORT SIDE
   input  logic                        clk_regport,
   input  logic                        regport_rst_n,
   input  logic                        rp_req,
@@ -12,7 +12,7 @@ module ring_regport
   output logic                        rp_ack,
   output logic [31:0]                 rp_rdata,
 
-  // ring side
+  // RING SIDE
   input  logic                        clk,
   input  logic                        rst_n,
   output logic [STOPS-1:0]            cfg_valid,
@@ -26,7 +26,6 @@ module ring_regport
 
   localparam logic [3:0] TOP_UNIT = 4'd8;
 
-  // register port side
   logic        start;
   logic        request;      // held high from capture until the ring side acknowledges
   logic        hold_we;
@@ -34,7 +33,6 @@ module ring_regport
   logic [31:0] hold_wdata;
   logic        done_sync;
 
-  // ring side
   logic        request_sync;
   logic        busy;
   logic [1:0]  wait_count;

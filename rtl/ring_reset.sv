@@ -24,8 +24,8 @@ module ring_reset (
     top_rst_n <= ring_sync_n;
   end
 
-  // One flop per stop, clocked on the stop's own phase, so the reset leaves
-  // the top as a short registered net near each tile.
+  // Each stop gets its own flop on the stop's phase, placed at the tile's
+  // inner edge.
   for (genvar stop = 0; stop < 8; stop++) begin : g_stop
     logic stage;
 

@@ -1,4 +1,4 @@
-// Test clock controller: the shift phase divider and the clock selects.
+// Test clock controller with the shift phase divider and the clock selects.
 module ring_tcc (
   input  logic       clk_ring,
   input  logic       clk_reg,
