@@ -1,0 +1,34 @@
+# CONTROLLER SHIFT MODE
+# Only the divider and its reset synchronizer shift, on clk_test. scan_tcc_en
+# holds the phase gates low, so every other flop has a stopped clock.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en[*]}]
+set_case_analysis 1 [get_ports scan_tcc_en]
+
+# CLOCK
+create_clock -name clk_test -period 10000 [get_ports clk_test]
+set_clock_uncertainty -setup 30 [get_clocks clk_test]
+set_clock_uncertainty -hold 8 [get_clocks clk_test]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_ring clk_reg clk_test}]
+set_load 4 [all_outputs]
+
+# PORTS
+# The tester drives and strobes every port 4 ns from clk_test.
+source /opt/signoff/sdc.tcl
+set test [at_mean_arrival clk_test]
+set inputs [get_ports {ag_inj_valid* ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready* pt_in* pt_east_in* rp_req rp_we rp_addr* rp_wdata* scan_in* scan_tcc_in}]
+set outputs [all_outputs]
+set_input_delay {*}$test -max 4000 $inputs
+set_input_delay {*}$test -min 0 $inputs
+set_output_delay {*}$test -max 4000 $outputs
+set_output_delay {*}$test -min 0 $outputs
+

@@ -1,0 +1,69 @@
+# CLOCK
+create_clock -name clk_ring -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers. The
+# derivation from the hop and the top's port budgets is in the specification.
+source /opt/signoff/sdc.tcl
+set ring [at_mean_arrival clk_ring]
+
+# RING LINKS
+set ring_inputs [get_ports {cw_in_* ccw_in_*}]
+set ring_outputs [get_ports {cw_out_* ccw_out_*}]
+set_input_delay {*}$ring -max 813 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 130 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# PASS-THROUGH
+set_input_delay {*}$ring -max 500 [get_ports pt_in*]
+set_input_delay {*}$ring -min 0 [get_ports pt_in*]
+set_output_delay {*}$ring -max 500 [get_ports pt_out*]
+set_output_delay {*}$ring -min 0 [get_ports pt_out*]
+
+# AGENT PORT
+set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
+set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
+set_input_delay {*}$ring -max 450 $agent_inputs
+set_input_delay {*}$ring -min 0 $agent_inputs
+set_output_delay {*}$ring -max 450 $agent_outputs
+set_output_delay {*}$ring -min 0 $agent_outputs
+
+# CONFIGURATION, EVENTS AND RESET
+set top_inputs [get_ports {cfg_valid cfg_we cfg_addr* cfg_wdata*}]
+set top_outputs [get_ports {cfg_rdata* ev_*}]
+set_input_delay {*}$ring -max 400 $top_inputs
+set_input_delay {*}$ring -min 0 $top_inputs
+set_output_delay {*}$ring -max 400 $top_outputs
+set_output_delay {*}$ring -min 0 $top_outputs
+set_input_delay {*}$ring -max 300 [get_ports rst_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_n]
+
+# SCAN
+# The scan ports are idle in function. They get the share of the ring period
+# that the 4 ns scan budget takes of the 10 ns shift period, so that the
+# layout buffers scan_en and repairs hold on the chains.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$ring -max 530 $scan_inputs
+set_input_delay {*}$ring -min 0 $scan_inputs
+set_output_delay {*}$ring -max 530 [get_ports scan_out*]
+set_output_delay {*}$ring -min 0 [get_ports scan_out*]
+
+# STOP NUMBER
+# stop_id is tied at the top and never switches, yet it feeds the destination
+# compare on the hop. Bound it to one period from the port instead of giving it
+# an input delay, which would load a path that never toggles onto the hop.
+set_max_delay 943 -ignore_clock_latency -from [get_ports stop_id*]
+set_false_path -hold -from [get_ports stop_id*]

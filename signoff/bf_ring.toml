@@ -1,0 +1,106 @@
+include = "signoff/bf_ring.limits.toml"
+name = "bf_ring-$power_mode"
+design = "design.json"
+
+# The shift IR workload is a variant of this file:
+#   signoff run signoff/bf_ring.toml -D power_mode=shift -D power_run=test=shift
+[vars]
+power_mode = "func"
+power_run = "test=sustained"
+
+[files]
+synth = "build/bf_ring/synth/bf_ring.v"
+def = "build/bf_ring/results/asap7/bf_ring/base/6_final.def"
+gds = "build/bf_ring/results/asap7/bf_ring/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bf_ring_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bf_ring_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bf_ring_capture.sdc"]
+
+[[mode]]
+name = "tcc_shift"
+sdc = ["constraints/bf_ring_tcc_shift.sdc"]
+
+# PORT BUDGETS IN FUNCTION
+# Scan ports are idle in function. They are timed at 40% of their clock's
+# period, the share that 4 ns takes of the 10 ns shift period.
+[[timing.port]]
+name = ["scan_en*", "scan_in*", "scan_out*", "scan_phase_mark"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = ["scan_tcc_*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# THE STOP TILE
+[[macro]]
+name = "bf_tile"
+lef = "build/bf_tile/views/bf_tile.lef"
+gds = "build/bf_tile/results/asap7/bf_tile/base/6_final.gds"
+lib = { slow = "build/bf_tile/views/bf_tile_slow.lib", typical = "build/bf_tile/views/bf_tile_typical.lib", fast = "build/bf_tile/views/bf_tile_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous inputs, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ring_n", "rst_reg_n"]
+modes = ["shift", "capture", "tcc_shift"]
+reason = "the tester holds both resets steady through shift and capture, and the synchronizer flops sit on scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request*", "u_regport.done*"]
+modes = ["func"]
+reason = "four-phase handshake between clk_reg and the ring clock, one level each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_*", "u_regport.read_data*"]
+modes = ["func"]
+reason = "address, data and write flag are held while the request is high, and read data while done is high"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops and stitched into six chains after the floorplan"
+
+# POWER
+# Bumps at 50 um pitch over the 364 x 196 um block, VDD and VSS in alternate
+# columns, each fed where it meets its M9 strap.
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+
+[power.sources]
+VDD = [
+  ["M9", 7.0, 23.0], ["M9", 7.0, 73.0], ["M9", 7.0, 123.0], ["M9", 7.0, 173.0],
+  ["M9", 107.0, 23.0], ["M9", 107.0, 73.0], ["M9", 107.0, 123.0], ["M9", 107.0, 173.0],
+  ["M9", 207.0, 23.0], ["M9", 207.0, 73.0], ["M9", 207.0, 123.0], ["M9", 207.0, 173.0],
+  ["M9", 307.0, 23.0], ["M9", 307.0, 73.0], ["M9", 307.0, 123.0], ["M9", 307.0, 173.0]
+]
+VSS = [
+  ["M9", 57.0, 23.0], ["M9", 57.0, 73.0], ["M9", 57.0, 123.0], ["M9", 57.0, 173.0],
+  ["M9", 157.0, 23.0], ["M9", 157.0, 73.0], ["M9", 157.0, 123.0], ["M9", 157.0, 173.0],
+  ["M9", 257.0, 23.0], ["M9", 257.0, 73.0], ["M9", 257.0, 123.0], ["M9", 257.0, 173.0],
+  ["M9", 357.0, 23.0], ["M9", 357.0, 73.0], ["M9", 357.0, 123.0], ["M9", 357.0, 173.0]
+]
