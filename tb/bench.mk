@@ -1,0 +1,39 @@
+# TESTBENCH
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_TOP     := bf_ring_tb
+BENCH_TESTS   := sustained latency reorder stall starve regport reset_ring reset_reg reset_both shift mixed
+BENCH_FILES   := tb/bf_ring_agents.sv tb/bf_ring_passthru.sv tb/bf_ring_regport.sv tb/bf_ring_tb.sv
+BENCH_RTL     ?= $(wildcard rtl/bf_pkg.sv) $(sort $(filter-out rtl/bf_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_PERIOD  ?= 0.943
+BENCH_THREADS ?= 2
+
+.PHONY: bench bench-verilator
+
+# Every run in the simulator, through its own script.
+bench: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/sim
+	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_FILES)) > $(BENCH_DIR)/sim/files.f
+	@SIM_EXE=$(SIM_EXE) tools/bench_sim.sh $(BENCH_DIR)/sim/files.f $(BENCH_TOP) $(BENCH_DIR)/sim $(BENCH_PERIOD) $(BENCH_TESTS)
+
+# Every run in Verilator, built and run as sign-off does.
+$(BENCH_DIR)/verilator/bench: $(BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -Wno-UNOPTFLAT --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o bench \
+	  -Irtl $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-verilator: $(BENCH_DIR)/verilator/bench
+	@failed=0; total=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/verilator/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_DIR)/verilator/bench +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  time=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + time)); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-12s %-5s %6d ms  %s\n' $$test $$result $$time "$$(grep -m 1 '^FIGURE sustained_flits' $$log)"; \
+	done; \
+	printf 'all runs %d ms\n' $$total; \
+	exit $$failed

@@ -1,0 +1,1221 @@
+`timescale 1ns/1ps
+
+module bf_ring_tb;
+
+  localparam int TOP        = 8;
+  localparam int ID         = 8'h00;
+  localparam int ARB        = 8'h01;
+  localparam int FILTER     = 8'h02;
+  localparam int CLASSMAP   = 8'h03;
+  localparam int STARVE     = 8'h04;
+  localparam int STATUS     = 8'h05;
+  localparam int EST        = 8'h10;
+  localparam int INJECT     = 8'h00;
+  localparam int EJECT      = 8'h08;
+  localparam int REVERSE    = 8'h10;
+  localparam int BOUNCE     = 8'h18;
+  localparam int COUNT_CTRL = 8'h20;
+
+  localparam logic [31:0] ARB_RESET      = 32'h211;
+  localparam logic [31:0] FILTER_RESET   = 32'h42;
+  localparam logic [31:0] CLASSMAP_RESET = 32'hC;
+  localparam logic [31:0] STARVE_RESET   = 32'h10;
+  localparam logic [31:0] ID_MASK        = 32'hFF7;
+
+  // CLOCKS AND RESETS
+  real  ring_period_ns;
+  logic clk_ring = 1'b0;
+  logic clk_reg = 1'b0;
+  logic clk_test = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic test_mode = 1'b0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", ring_period_ns))
+      ring_period_ns = 0.943;
+    period_ps = $rtoi(ring_period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    #0.5;
+    forever begin
+      clk_ring = 1'b1;
+      #(high_ps / 1000.0);
+      clk_ring = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      clk_reg = 1'b1;
+      #2.5;
+      clk_reg = 1'b0;
+      #2.5;
+    end
+  end
+
+  initial begin
+    #0.9;
+    forever begin
+      clk_test = 1'b1;
+      #1.25;
+      clk_test = 1'b0;
+      #1.25;
+    end
+  end
+
+  // DUT
+  logic [7:0]    ag_inj_valid;
+  logic [7:0]    ag_inj_ready;
+  logic [23:0]   ag_inj_dest;
+  logic [15:0]   ag_inj_type;
+  logic [1023:0] ag_inj_payload;
+  logic [7:0]    ag_ej_valid;
+  logic [7:0]    ag_ej_ready;
+  logic [23:0]   ag_ej_src;
+  logic [7:0]    ag_ej_class;
+  logic [1023:0] ag_ej_payload;
+  logic [255:0]  pt_in;
+  logic [255:0]  pt_east_out;
+  logic [255:0]  pt_east_in;
+  logic [255:0]  pt_out;
+  logic          rp_req;
+  logic          rp_we;
+  logic [11:0]   rp_addr;
+  logic [31:0]   rp_wdata;
+  logic          rp_ack;
+  logic [31:0]   rp_rdata;
+  logic [3:0]    scan_en = '0;
+  logic [101:0]  scan_in = '0;
+  logic [101:0]  scan_out;
+  logic          scan_tcc_en = 1'b0;
+  logic          scan_tcc_in = 1'b0;
+  logic          scan_tcc_out;
+  logic          scan_phase_mark;
+
+  bf_ring dut (
+    .clk_ring        (clk_ring),
+    .clk_reg         (clk_reg),
+    .clk_test        (clk_test),
+    .rst_ring_n      (rst_ring_n),
+    .rst_reg_n       (rst_reg_n),
+    .test_mode       (test_mode),
+    .ag_inj_valid    (ag_inj_valid),
+    .ag_inj_ready    (ag_inj_ready),
+    .ag_inj_dest     (ag_inj_dest),
+    .ag_inj_type     (ag_inj_type),
+    .ag_inj_payload  (ag_inj_payload),
+    .ag_ej_valid     (ag_ej_valid),
+    .ag_ej_ready     (ag_ej_ready),
+    .ag_ej_src       (ag_ej_src),
+    .ag_ej_class     (ag_ej_class),
+    .ag_ej_payload   (ag_ej_payload),
+    .pt_in           (pt_in),
+    .pt_east_out     (pt_east_out),
+    .pt_east_in      (pt_east_in),
+    .pt_out          (pt_out),
+    .rp_req          (rp_req),
+    .rp_we           (rp_we),
+    .rp_addr         (rp_addr),
+    .rp_wdata        (rp_wdata),
+    .rp_ack          (rp_ack),
+    .rp_rdata        (rp_rdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_tcc_en     (scan_tcc_en),
+    .scan_tcc_in     (scan_tcc_in),
+    .scan_tcc_out    (scan_tcc_out),
+    .scan_phase_mark (scan_phase_mark)
+  );
+
+  // AGENTS, PASS-THROUGH AND REGISTER PORT
+  bf_ring_agents agents (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ag_inj_valid   (ag_inj_valid),
+    .ag_inj_ready   (ag_inj_ready),
+    .ag_inj_dest    (ag_inj_dest),
+    .ag_inj_type    (ag_inj_type),
+    .ag_inj_payload (ag_inj_payload),
+    .ag_ej_valid    (ag_ej_valid),
+    .ag_ej_ready    (ag_ej_ready),
+    .ag_ej_src      (ag_ej_src),
+    .ag_ej_class    (ag_ej_class),
+    .ag_ej_payload  (ag_ej_payload)
+  );
+
+  bf_ring_passthru pt (
+    .clk_ring        (clk_ring),
+    .clk_test        (clk_test),
+    .rst_ring_n      (rst_ring_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_tcc_en     (scan_tcc_en),
+    .scan_phase_mark (scan_phase_mark),
+    .pt_in           (pt_in),
+    .pt_east_in      (pt_east_in),
+    .pt_east_out     (pt_east_out),
+    .pt_out          (pt_out)
+  );
+
+  bf_ring_regport regs (
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .rp_req    (rp_req),
+    .rp_we     (rp_we),
+    .rp_addr   (rp_addr),
+    .rp_wdata  (rp_wdata),
+    .rp_ack    (rp_ack),
+    .rp_rdata  (rp_rdata)
+  );
+
+  // BENCH STATE
+  string       test;
+  int          errors;
+  logic [31:0] config_shadow [8][6];     // stop words 0x01 to 0x04
+  int          self_at_clear [8];
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, agents.cycle, what);
+  endtask
+
+  task automatic note(input string what);
+    $display("NOTE %0.3f ns cycle %0d: %s", $realtime, agents.cycle, what);
+  endtask
+
+  task automatic reset_shadows();
+    for (int s = 0; s < 8; s++) begin
+      config_shadow[s][ARB] = ARB_RESET;
+      config_shadow[s][FILTER] = FILTER_RESET;
+      config_shadow[s][CLASSMAP] = CLASSMAP_RESET;
+      config_shadow[s][STARVE] = STARVE_RESET;
+      self_at_clear[s] = 0;
+    end
+  endtask
+
+  always @(posedge rst_ring_n)
+    reset_shadows();
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(posedge clk_ring);
+  endtask
+
+  function automatic logic [31:0] mask_of(input int unit, input int word);
+    if (unit == TOP)
+      return word == COUNT_CTRL ? 32'h1 : 32'hFFFF_FFFF;
+    case (word)
+      ID:       return ID_MASK;
+      ARB:      return 32'hFFF;
+      FILTER:   return 32'hF3;
+      CLASSMAP: return 32'hF;
+      STARVE:   return 32'h3F;
+      STATUS:   return 32'h1;
+      default:  return word >= EST && word < EST + 16 ? 32'hF : 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // REGISTER ACCESS
+  task automatic reg_write(input int unit, input int word, input logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    regs.access(1'b1, {unit[3:0], word[7:0]}, data, unused, ok);
+    if (!ok)
+      fail($sformatf("write of unit %0d word %h did not complete", unit, word));
+    if (unit < 8 && word >= ARB && word <= STARVE)
+      config_shadow[unit][word] = data & mask_of(unit, word);
+    if (unit < 8 && word == STARVE && data[5:0] == 0)
+      config_shadow[unit][word] = 32'h1;
+    if (unit < 8 && word == CLASSMAP)
+      agents.classmap[unit] = data[3:0];
+  endtask
+
+  task automatic reg_read(input int unit, input int word, output logic [31:0] data);
+    bit ok;
+    regs.access(1'b0, {unit[3:0], word[7:0]}, 32'h0, data, ok);
+    if (!ok)
+      fail($sformatf("read of unit %0d word %h did not complete", unit, word));
+    if ($isunknown(data))
+      fail($sformatf("read of unit %0d word %h returned unknown bits %h", unit, word, data));
+  endtask
+
+  task automatic reg_expect(input int unit, input int word, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    logic [31:0] mask;
+    mask = mask_of(unit, word);
+    reg_read(unit, word, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (unit %0d word %h) read %h, expected %h", name, unit, word, data & mask, expected & mask));
+  endtask
+
+  task automatic expect_config(input int s);
+    reg_expect(s, ID, 32'h3C0 | s, "ID");
+    reg_expect(s, ARB, config_shadow[s][ARB], "ARB");
+    reg_expect(s, FILTER, config_shadow[s][FILTER], "FILTER");
+    reg_expect(s, CLASSMAP, config_shadow[s][CLASSMAP], "CLASSMAP");
+    reg_expect(s, STARVE, config_shadow[s][STARVE], "STARVE");
+  endtask
+
+  // Counters are compared only once the ring is idle, since the events of a
+  // flit can reach them some cycles after its transfer at the port.
+  task automatic check_traffic_counters();
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(TOP, INJECT + s, agents.inject_count[s], $sformatf("INJECT[%0d]", s));
+      reg_expect(TOP, EJECT + s, agents.eject_count[s], $sformatf("EJECT[%0d]", s));
+    end
+  endtask
+
+  task automatic read_counters(input int word, output int unsigned values [8]);
+    logic [31:0] data;
+    for (int s = 0; s < 8; s++) begin
+      reg_read(TOP, word + s, data);
+      values[s] = data;
+    end
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic traffic_uniform(input int rate, input int ready);
+    agents.traffic_off();
+    for (int s = 0; s < 8; s++) begin
+      agents.generate_on[s] = 1;
+      agents.rate[s] = rate;
+      agents.ready_percent[s] = ready;
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    for (int s = 0; s < 8; s++) begin
+      agents.generate_on[s] = 0;
+      agents.ready_percent[s] = 100;
+    end
+    waited = 0;
+    while (!agents.idle() && waited < limit) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (!agents.idle()) begin
+      fail($sformatf("%0d flits still undelivered %0d cycles after traffic stopped", agents.outstanding, limit));
+      for (int i = 0; i < 64; i++)
+        if (agents.board[i].size() != 0)
+          note($sformatf("flow %0d->%0d holds %0d flits, oldest accepted at cycle %0d", i / 8, i % 8,
+                         agents.board[i].size(), agents.board[i][0].accepted));
+      for (int i = 0; i < 64; i++)
+        agents.board[i].delete();
+      agents.outstanding = 0;
+    end
+    wait_ring(40);
+    if (agents.prev_ready !== 8'hFF)
+      fail($sformatf("ag_inj_ready %b low with every queue empty", agents.prev_ready));
+  endtask
+
+  task automatic measure(input int s, input int d, input int kind, output int latency);
+    int previous;
+    int waited;
+    previous = agents.delivered[s*8 + d];
+    agents.send(s, d, kind);
+    waited = 0;
+    while (agents.delivered[s*8 + d] == previous && waited < 600) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (agents.delivered[s*8 + d] == previous) begin
+      fail($sformatf("flit %0d->%0d not delivered within 600 cycles", s, d));
+      latency = 9999;
+    end else
+      latency = agents.last_latency[s*8 + d];
+  endtask
+
+  // Next stops within a row, both ways.
+  int neighbour [12][2] = '{'{0, 1}, '{1, 2}, '{2, 3}, '{4, 5}, '{5, 6}, '{6, 7},
+                            '{1, 0}, '{2, 1}, '{3, 2}, '{5, 4}, '{6, 5}, '{7, 6}};
+
+  task automatic check_neighbour_latency(input string when);
+    int latency;
+    int worst;
+    worst = 0;
+    for (int i = 0; i < 12; i++)
+      for (int kind = 0; kind < 4; kind += 3) begin
+        measure(neighbour[i][0], neighbour[i][1], kind, latency);
+        if (latency > 7)
+          fail($sformatf("%s: flit %0d->%0d type %0d took %0d cycles, limit 7", when, neighbour[i][0], neighbour[i][1], kind, latency));
+        if (latency > worst)
+          worst = latency;
+      end
+    note($sformatf("%s: worst next-stop latency %0d cycles", when, worst));
+  endtask
+
+  // START AND FINISH
+  task automatic start_up();
+    rst_ring_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #60.3;
+    rst_reg_n = 1'b1;
+    #0.4;
+    rst_ring_n = 1'b1;
+    wait_ring(16);
+    agents.active = 1;
+    pt.func_on = 1;
+    pt.mark_checks = 1;
+    regs.checks_on = 1;
+    wait_ring(4);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + agents.errors + regs.errors + pt.errors;
+    $display("SUMMARY test %s: %0d cycles, %0d flits accepted, %0d delivered, %0d register accesses, %0d pass-through checks",
+             test, agents.cycle, agents.total_accepted, agents.total_delivered, regs.accesses, pt.func_checks + pt.test_checks);
+    $display("FIGURE cycles %0d", agents.cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  real watchdog_us = 300.0;
+
+  initial begin
+    #(watchdog_us * 1000.0);
+    $display("ERROR watchdog: test %s still running after %0.1f us", test, watchdog_us);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // ==========================================================================
+  // SUSTAINED THROUGHPUT
+  task automatic test_sustained();
+    localparam int WINDOW = 2000;
+    real least;
+    real flits;
+    string line;
+    start_up();
+    traffic_uniform(100, 100);
+    wait_ring(400);
+
+    agents.window_clear();
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    wait_ring(WINDOW);
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    least = 1.0;
+    line = "";
+    for (int s = 0; s < 8; s++) begin
+      flits = real'(agents.window_accepted[s]) / WINDOW;
+      line = {line, $sformatf(" %0.3f", flits)};
+      if (flits < least)
+        least = flits;
+    end
+    note($sformatf("accepted flits per cycle by stop:%s", line));
+    $display("FIGURE sustained_flits_per_stop %0.4f", least);
+    if (least < 0.7)
+      fail($sformatf("sustained throughput %0.4f flits per stop per cycle, below 0.7", least));
+
+    drain(3000);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // LATENCY, ALSO AFTER A BURST AND AN IDLE GAP
+  task automatic test_latency();
+    int unsigned reversals [8];
+    int unsigned bounces [8];
+    logic [31:0] data;
+    int latency;
+    start_up();
+
+    // idle ring from reset
+    check_neighbour_latency("idle ring");
+    read_counters(REVERSE, reversals);
+    read_counters(BOUNCE, bounces);
+    for (int s = 0; s < 8; s++)
+      if (reversals[s] != 0 || bounces[s] != 0)
+        fail($sformatf("stop %0d counted %0d reversals and %0d bounces on an idle ring", s, reversals[s], bounces[s]));
+    check_traffic_counters();
+
+    // clockwise burst through stops 0 and 4 from sources that never reverse
+    for (int s = 2; s < 8; s++)
+      if (s != 4 && s != 5)
+        reg_write(s, ARB, 32'h201);
+    agents.traffic_off();
+    agents.dest_mask[6] = 8'b0000_0110;
+    agents.dest_mask[7] = 8'b0000_0110;
+    agents.dest_mask[2] = 8'b0110_0000;
+    agents.dest_mask[3] = 8'b0110_0000;
+    for (int s = 2; s < 8; s++)
+      if (s != 4 && s != 5)
+        agents.generate_on[s] = 1;
+    wait_ring(100);
+    for (int i = 0; i < 14; i++) begin
+      agents.send(0, 1, i % 4);
+      agents.send(4, 5, i % 4);
+      if (i == 6) begin
+        reg_read(0, EST + 0, data);
+        note($sformatf("stop 0 clockwise estimate during the burst: %0d", data[3:0]));
+        if (data[3:0] == 0)
+          fail("stop 0 reads a zero clockwise estimate while its clockwise slots are full");
+      end else
+        wait_ring(40);
+    end
+    note($sformatf("worst latency during the burst: 0->1 %0d, 4->5 %0d cycles", agents.max_latency[1], agents.max_latency[4*8 + 5]));
+    drain(3000);
+
+    // estimates decay to zero, and idle flows take the short way again
+    wait_ring(500);
+    for (int i = 0; i < 16; i++) begin
+      reg_expect(0, EST + i, 0, $sformatf("stop 0 EST word %h after the idle gap", EST + i));
+      reg_expect(4, EST + i, 0, $sformatf("stop 4 EST word %h after the idle gap", EST + i));
+    end
+    check_neighbour_latency("after burst and idle gap");
+
+    for (int s = 2; s < 8; s++)
+      if (s != 4 && s != 5)
+        reg_write(s, ARB, ARB_RESET);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // REVERSALS AND ORDER
+  task automatic test_reorder();
+    int unsigned granted [8];
+    int unsigned counted [8];
+    int unsigned total;
+    logic [31:0] data;
+    int s1;
+    int s2;
+    start_up();
+
+    // Estimates dominate the cost and no margin holds a flow back, so busy
+    // flows reverse often, also while other flows to the same stop ask.
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, 32'h0F1);
+    for (int round = 0; round < 6; round++) begin
+      agents.traffic_off();
+      for (int s = 0; s < 8; s++) begin
+        agents.generate_on[s] = $urandom_range(99, 0) < 70;
+        agents.rate[s] = $urandom_range(100, 50);
+        agents.dest_mask[s] = 8'h0;
+        for (int i = 0; i < 3; i++)
+          agents.dest_mask[s][$urandom_range(7, 0)] = 1'b1;
+        agents.dest_mask[s][s] = 1'b0;
+        if (agents.dest_mask[s] == 0)
+          agents.dest_mask[s][(s + 4) % 8] = 1'b1;
+        agents.ready_percent[s] = $urandom_range(99, 0) < 25 ? 60 : 100;
+      end
+      wait_ring(300);
+      for (int s = 0; s < 8; s++)
+        agents.generate_on[s] = 0;
+      wait_ring(100);
+    end
+    drain(3000);
+    read_counters(REVERSE, granted);
+    total = 0;
+    for (int s = 0; s < 8; s++)
+      total += granted[s];
+    note($sformatf("%0d reversals during the bursts", total));
+    if (total == 0)
+      fail("no reversal was granted during the bursts");
+
+    // After all that, every stop must still grant reversals: a lost reversal
+    // credit would leave its flows with retries for ever.
+    for (int d = 0; d < 8; d++) begin
+      s1 = (d + 4) % 8;
+      s2 = (d + 3) % 8;
+      agents.traffic_off();
+      agents.dest_mask[s1] = 8'd1 << d;
+      agents.dest_mask[s2] = 8'd1 << d;
+      agents.generate_on[s1] = 1;
+      agents.generate_on[s2] = 1;
+      wait_ring(250);
+      drain(2000);
+      reg_read(TOP, REVERSE + s1, data);
+      counted[s1] = data;
+      reg_read(TOP, REVERSE + s2, data);
+      counted[s2] = data;
+      if (counted[s1] == granted[s1] && counted[s2] == granted[s2])
+        fail($sformatf("no reversal granted into stop %0d after the bursts", d));
+      granted[s1] = counted[s1];
+      granted[s2] = counted[s2];
+    end
+
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, ARB_RESET);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // ONE EJECT PORT STALLED
+  task automatic test_stall();
+    localparam int WINDOW = 250;
+    int unsigned bounces [8];
+    string line;
+    start_up();
+    traffic_uniform(100, 100);
+    agents.dest_mask[1] = 8'b0000_0101;
+    wait_ring(200);
+
+    // Each source offers stop 0 more flits than it has credits for, so some
+    // wait in its queue while its other flits go past them.
+    for (int s = 1; s < 8; s++)
+      agents.dest_budget[s][0] = 6;
+    agents.ready_percent[0] = 0;
+    for (int w = 0; w < 2000 / WINDOW; w++) begin
+      agents.window_clear();
+      wait_ring(WINDOW);
+      line = "";
+      for (int s = 1; s < 8; s++) begin
+        line = {line, $sformatf(" %0d", agents.window_accepted[s])};
+        if (agents.window_accepted[s] < 5)
+          fail($sformatf("stop %0d accepted %0d flits in %0d cycles while stop 0 stalls", s, agents.window_accepted[s], WINDOW));
+      end
+      if (agents.window_delivered[1*8 + 2] < 5)
+        fail($sformatf("only %0d flits from stop 1 reached stop 2 in %0d cycles while stop 0 stalls",
+                       agents.window_delivered[1*8 + 2], WINDOW));
+      if (w == 0 || w == 7)
+        note($sformatf("stall window %0d: accepted by stops 1 to 7:%s, 1->2 delivered %0d", w, line, agents.window_delivered[1*8 + 2]));
+    end
+    agents.ready_percent[0] = 100;
+
+    drain(3000);
+    check_traffic_counters();
+    read_counters(BOUNCE, bounces);
+    note($sformatf("bounces at stop 0: %0d", bounces[0]));
+    if (bounces[0] == 0)
+      fail("BOUNCE[0] is zero after stop 0 stalled with flits circulating for it");
+  endtask
+
+  // ==========================================================================
+  // A STOP STARVED BY PASSING TRAFFIC
+  task automatic test_starve();
+    int latency;
+    int worst;
+    int least;
+    int limit;
+    start_up();
+
+    // Estimates are ignored, so no flow leaves the clockwise ring.
+    for (int s = 0; s < 8; s++)
+      if (s <= 1 || s >= 6)
+        reg_write(s, ARB, 32'h201);
+    for (int round = 0; round < 2; round++) begin
+      limit = round == 0 ? 16 : 40;
+      reg_write(1, STARVE, limit);
+      agents.traffic_off();
+      agents.dest_mask[0] = 8'b0001_1100;
+      agents.dest_mask[6] = 8'b0000_0100;
+      agents.dest_mask[7] = 8'b0000_0100;
+      agents.generate_on[0] = 1;
+      agents.generate_on[6] = 1;
+      agents.generate_on[7] = 1;
+      wait_ring(150);
+      worst = 0;
+      least = 9999;
+      for (int i = 0; i < 10; i++) begin
+        measure(1, 2, i % 4, latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency < least)
+          least = latency;
+      end
+      note($sformatf("STARVE.limit %0d: flits 1->2 took %0d to %0d cycles", limit, least, worst));
+      if (worst > limit + 60)
+        fail($sformatf("a flit 1->2 took %0d cycles with STARVE.limit %0d", worst, limit));
+      if (worst < limit)
+        fail($sformatf("no flit 1->2 waited STARVE.limit %0d cycles, so the streams left gaps", limit));
+      drain(3000);
+    end
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, ARB_RESET);
+    reg_write(1, STARVE, STARVE_RESET);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // REGISTER MAP
+  task automatic test_regport();
+    int unsigned counters [8];
+    logic [31:0] data;
+    logic [31:0] value;
+    int latency;
+    int short_latency;
+    int s;
+    start_up();
+
+    // reset values
+    for (s = 0; s < 8; s++) begin
+      expect_config(s);
+      reg_expect(s, STATUS, 0, "STATUS");
+      for (int i = 0; i < 16; i += (s == 3 ? 1 : 5))
+        reg_expect(s, EST + i, 0, "EST");
+    end
+    for (int i = 0; i < 32; i++)
+      reg_expect(TOP, i, 0, "counter");
+    reg_expect(TOP, COUNT_CTRL, 1, "COUNT_CTRL");
+
+    // read-write fields, read-only words and unused words
+    for (s = 0; s < 8; s++) begin
+      value = $urandom;
+      reg_write(s, ARB, 32'hFFFF_FFFF);
+      reg_write(s, FILTER, 32'hFFFF_FFFF);
+      reg_write(s, CLASSMAP, 32'hFFFF_FFFF);
+      reg_write(s, STARVE, 32'hFFFF_FFFF);
+      reg_write(s, ID, 32'hFFFF_FFFF);
+      reg_write(s, STATUS, 32'hFFFF_FFFF);
+      reg_write(s, EST + s, 32'hFFFF_FFFF);
+      expect_config(s);
+      reg_expect(s, STATUS, 0, "STATUS");
+      reg_expect(s, EST + s, 0, "EST after a write");
+      reg_write(s, ARB, value);
+      reg_write(s, FILTER, ~value);
+      reg_write(s, CLASSMAP, value >> 4);
+      reg_write(s, STARVE, 0);
+      expect_config(s);
+      reg_write(s, STARVE, value >> 8);
+      reg_expect(s, STARVE, config_shadow[s][STARVE], "STARVE");
+      for (int w = 0; w < 2; w++) begin
+        int word;
+        word = w == 0 ? 8'h06 + s : 8'h20 + s * 29;
+        reg_write(s, word, 32'hFFFF_FFFF);
+        reg_expect(s, word, 0, "unused stop word");
+      end
+      reg_write(s, ARB, ARB_RESET);
+      reg_write(s, FILTER, FILTER_RESET);
+      reg_write(s, CLASSMAP, CLASSMAP_RESET);
+      reg_write(s, STARVE, STARVE_RESET);
+    end
+    reg_write(0, 8'h0F, 32'h5555_5555);
+    reg_expect(0, 8'h0F, 0, "unused stop word");
+    reg_write(7, 8'hFF, 32'hAAAA_AAAA);
+    reg_expect(7, 8'hFF, 0, "unused stop word");
+    reg_write(TOP, 8'h21, 32'hFFFF_FFFF);
+    reg_expect(TOP, 8'h21, 0, "unused top word");
+    reg_write(TOP, 8'hFF, 32'hFFFF_FFFF);
+    reg_expect(TOP, 8'hFF, 0, "unused top word");
+    for (int unit = 9; unit < 16; unit++) begin
+      reg_write(unit, unit * 17, 32'hFFFF_FFFF);
+      reg_expect(unit, unit * 17, 0, "unit above 8");
+    end
+
+    // counters load, hold while disabled, clear and count
+    for (int i = 0; i < 32; i++)
+      reg_write(TOP, i, 32'h0100_0000 * i + 32'h0001_0203 * (i + 1));
+    for (int i = 0; i < 32; i++)
+      reg_expect(TOP, i, 32'h0100_0000 * i + 32'h0001_0203 * (i + 1), "loaded counter");
+    reg_write(TOP, COUNT_CTRL, 0);
+    reg_expect(TOP, COUNT_CTRL, 0, "COUNT_CTRL");
+    agents.count_enable = 0;
+    traffic_uniform(50, 100);
+    wait_ring(200);
+    drain(2000);
+    for (int i = 0; i < 16; i++)
+      reg_expect(TOP, i, 32'h0100_0000 * i + 32'h0001_0203 * (i + 1), "counter while disabled");
+    reg_write(TOP, COUNT_CTRL, 3);
+    reg_expect(TOP, COUNT_CTRL, 1, "COUNT_CTRL");
+    for (int i = 0; i < 32; i++)
+      reg_expect(TOP, i, 0, "cleared counter");
+    agents.count_enable = 1;
+    for (s = 0; s < 8; s++) begin
+      agents.inject_count[s] = 0;
+      agents.eject_count[s] = 0;
+    end
+    traffic_uniform(60, 80);
+    wait_ring(300);
+    drain(2000);
+    check_traffic_counters();
+    reg_write(TOP, INJECT + 2, 32'hFFFF_FFFF);
+    agents.inject_count[2] = 32'hFFFF_FFFF;
+    agents.send(2, 3, 0);
+    agents.send(2, 5, 2);
+    wait_ring(10);
+    drain(500);
+    reg_expect(TOP, INJECT + 2, 1, "INJECT[2] after wrapping");
+    reg_write(TOP, COUNT_CTRL, 2);
+    reg_expect(TOP, COUNT_CTRL, 0, "COUNT_CTRL");
+    reg_expect(TOP, INJECT + 2, 0, "INJECT[2] after a clear");
+    reg_write(TOP, COUNT_CTRL, 1);
+    for (s = 0; s < 8; s++) begin
+      agents.inject_count[s] = 0;
+      agents.eject_count[s] = 0;
+    end
+
+    // self-destination flits
+    for (s = 0; s < 8; s++)
+      agents.send(s, s, s % 4);
+    wait_ring(30);
+    drain(500);
+    for (s = 0; s < 8; s++)
+      reg_expect(s, STATUS, 1, "STATUS after a self-destination flit");
+    reg_write(3, STATUS, 0);
+    reg_expect(3, STATUS, 1, "STATUS after writing 0");
+    for (s = 0; s < 8; s++) begin
+      reg_write(s, STATUS, 1);
+      reg_expect(s, STATUS, 0, "STATUS after writing 1");
+    end
+    check_traffic_counters();
+
+    // class map
+    for (s = 0; s < 8; s++)
+      reg_write(s, CLASSMAP, (s * 5 + 3) & 4'hF);
+    traffic_uniform(60, 90);
+    wait_ring(300);
+    drain(2000);
+    for (s = 0; s < 8; s++)
+      reg_write(s, CLASSMAP, CLASSMAP_RESET);
+
+    // With both weights zero every direction ties, so odd sources go
+    // counterclockwise and even ones clockwise, the long way to these stops.
+    measure(1, 2, 0, short_latency);
+    reg_write(1, ARB, 0);
+    measure(1, 2, 0, latency);
+    if (latency < short_latency + 8)
+      fail($sformatf("flit 1->2 took %0d cycles with zero weights, %0d the short way", latency, short_latency));
+    reg_write(1, ARB, ARB_RESET);
+    measure(2, 1, 0, short_latency);
+    reg_write(2, ARB, 0);
+    measure(2, 1, 0, latency);
+    if (latency < short_latency + 8)
+      fail($sformatf("flit 2->1 took %0d cycles with zero weights, %0d the short way", latency, short_latency));
+    reg_write(2, ARB, ARB_RESET);
+    measure(2, 1, 1, latency);
+    if (latency > 7)
+      fail($sformatf("flit 2->1 took %0d cycles after ARB was restored", latency));
+
+    // A long decay holds what stop 0 learnt about stop 7, and a short one
+    // clears it.
+    reg_write(0, FILTER, 32'hF2);
+    agents.traffic_off();
+    agents.dest_mask[7] = 8'b0000_0110;
+    agents.dest_mask[6] = 8'b0000_0110;
+    agents.generate_on[6] = 1;
+    agents.generate_on[7] = 1;
+    wait_ring(300);
+    drain(2000);
+    wait_ring(200);
+    reg_read(0, EST + 14, data);
+    note($sformatf("stop 0 estimate of stop 7 clockwise 200 cycles after the burst: %0d", data[3:0]));
+    if (data[3:0] == 0)
+      fail("stop 0 lost its estimate of stop 7 with a decay shift of 15");
+    reg_write(0, FILTER, 32'h02);
+    wait_ring(60);
+    reg_expect(0, EST + 14, 0, "EST of stop 7 at stop 0 with a decay shift of 0");
+    reg_write(0, FILTER, FILTER_RESET);
+
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // RING RESET ALONE
+  // Outcome of an access that a ring reset met, from the time of rp_ack
+  // against the reset.
+  typedef enum int {BEFORE, EARLY, AFTER, BROKEN} outcome_t;
+
+  task automatic ring_reset_during_access(input bit we, input int unit, input int word, input logic [31:0] wdata,
+                                          input int delay, input real offset_ns, input real length_ns,
+                                          output logic [31:0] rdata, output outcome_t outcome);
+    realtime fall_time;
+    realtime rise_time;
+    realtime grace;
+    bit ok;
+    fork
+      regs.access(we, {unit[3:0], word[7:0]}, wdata, rdata, ok);
+      begin
+        wait (rp_req === 1'b1);
+        repeat (delay) @(posedge clk_reg);
+        #(offset_ns);
+        fall_time = $realtime;
+        rst_ring_n = 1'b0;
+        #(length_ns);
+        rst_ring_n = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+    // The ring side is in reset within 4 ring edges, and its acknowledge
+    // then needs a few register-port cycles to reach rp_ack.
+    grace = 4 * ring_period_ns + 21.0;
+    if (!ok) begin
+      fail("access met by a ring reset did not complete");
+      outcome = BROKEN;
+    end else if (regs.ack_time < fall_time)
+      outcome = BEFORE;
+    else if (regs.ack_time < fall_time + grace)
+      outcome = EARLY;
+    else if (regs.ack_time <= rise_time) begin
+      fail($sformatf("rp_ack rose %0.1f ns into a %0.1f ns ring reset", regs.ack_time - fall_time, length_ns));
+      outcome = BROKEN;
+    end else
+      outcome = AFTER;
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] data;
+    logic [31:0] written;
+    outcome_t outcome;
+    int s;
+    start_up();
+    traffic_uniform(70, 85);
+    for (s = 0; s < 8; s++)
+      agents.self_percent[s] = 2;
+
+    // mid-traffic, at the minimum length, with an access in the first cycle after
+    for (int i = 0; i < 3; i++) begin
+      reg_write(i + 2, ARB, 32'h3A5);
+      wait_ring($urandom_range(350, 150));
+      #($urandom_range(900, 0) / 1000.0);
+      rst_ring_n = 1'b0;
+      #32.0;
+      rst_ring_n = 1'b1;
+      reg_expect(i + 2, ID, 32'h3C0 | (i + 2), "ID in the first cycle after a ring reset");
+      reg_expect(i + 2, ARB, ARB_RESET, "ARB after a ring reset");
+    end
+
+    // mid-handshake, at each register-port cycle of the access
+    for (int k = 0; k < 8; k++) begin
+      s = k;
+      wait_ring($urandom_range(120, 40));
+      if (k % 2 == 0) begin
+        written = 32'h300 | (k << 4) | 2;
+        reg_write(s, FILTER, 32'h31);
+        ring_reset_during_access(1'b1, s, ARB, written, k, $urandom_range(4000, 0) / 1000.0,
+                                 k == 4 ? 200.0 : 32.0, data, outcome);
+        reg_read(s, ARB, data);
+        if (outcome == AFTER && data[11:0] != written[11:0])
+          fail($sformatf("ARB %h after a write held across a ring reset, expected %h", data[11:0], written[11:0]));
+        if (outcome != AFTER && data[11:0] != written[11:0] && data[11:0] != ARB_RESET)
+          fail($sformatf("ARB %h after a write met by a ring reset", data[11:0]));
+        reg_expect(s, FILTER, FILTER_RESET, "FILTER after a ring reset");
+        config_shadow[s][ARB] = data & 32'hFFF;
+      end else begin
+        reg_write(s, FILTER, 32'h31);
+        ring_reset_during_access(1'b0, s, FILTER, 0, k, $urandom_range(4000, 0) / 1000.0,
+                                 k == 5 ? 200.0 : 32.0, data, outcome);
+        if (outcome == AFTER && data[7:0] != FILTER_RESET)
+          fail($sformatf("FILTER read %h across a ring reset, expected the reset value", data[7:0]));
+        if (outcome == BEFORE && data[7:0] != 8'h31)
+          fail($sformatf("FILTER read %h before a ring reset, expected 31", data[7:0]));
+        if (outcome == EARLY && data[7:0] != 8'h31 && data[7:0] != FILTER_RESET)
+          fail($sformatf("FILTER read %h as a ring reset began", data[7:0]));
+      end
+      note($sformatf("ring reset met an access at cycle %0d: %s", k, outcome.name()));
+    end
+
+    drain(3000);
+    for (s = 0; s < 8; s++)
+      expect_config(s);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // REGISTER-PORT RESET ALONE
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] written;
+    bit ok;
+    int s;
+    start_up();
+    traffic_uniform(70, 90);
+
+    for (int k = 0; k < 9; k++) begin
+      s = k % 8;
+      old = config_shadow[s][ARB];
+      written = {20'h0, 4'(k % 3), 4'(k % 5), 4'(1 + k % 4)};
+      wait_ring($urandom_range(60, 20));
+      fork
+        if (k == 8)
+          #20.0;
+        else if (k % 3 == 1)
+          regs.access(1'b0, {4'(s), 8'(ID)}, 0, data, ok);
+        else
+          regs.access(1'b1, {4'(s), 8'(ARB)}, written, data, ok);
+        begin
+          if (k < 8) begin
+            wait (rp_req === 1'b1);
+            repeat (k % 7) @(posedge clk_reg);
+          end
+          #($urandom_range(4500, 200) / 1000.0);
+          rst_reg_n = 1'b0;
+          #40.0;
+          rst_reg_n = 1'b1;
+        end
+      join
+
+      // first cycle after the reset
+      reg_read(s, ARB, data);
+      if (k % 3 != 1 && k < 8 && data[11:0] != old[11:0] && data[11:0] != written[11:0])
+        fail($sformatf("ARB %h after an abandoned write of %h over %h", data[11:0], written[11:0], old[11:0]));
+      if ((k % 3 == 1 || k == 8) && data[11:0] != old[11:0])
+        fail($sformatf("ARB %h changed by a register-port reset, expected %h", data[11:0], old[11:0]));
+      reg_write(s, ARB, written);
+      reg_expect(s, ARB, written, "ARB written after a register-port reset");
+      reg_expect(s, ID, 32'h3C0 | s, "ID");
+    end
+
+    drain(3000);
+    for (s = 0; s < 8; s++)
+      reg_write(s, ARB, ARB_RESET);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // BOTH RESETS TOGETHER
+  task automatic test_reset_both();
+    logic [31:0] data;
+    bit ok;
+    int s;
+    start_up();
+    traffic_uniform(40, 90);
+
+    for (int k = 0; k < 8; k++) begin
+      s = k;
+      reg_write(s, STARVE, 5);
+      reg_write(s, FILTER, 32'h31);
+      wait_ring($urandom_range(80, 20));
+      fork
+        regs.access(1'b1, {4'(s), 8'(ARB)}, 32'h5A3, data, ok);
+        begin
+          wait (rp_req === 1'b1);
+          repeat (k) @(posedge clk_reg);
+          #($urandom_range(4500, 200) / 1000.0);
+          rst_ring_n = 1'b0;
+          rst_reg_n = 1'b0;
+          #32.0;
+          rst_ring_n = 1'b1;
+          #8.0;
+          rst_reg_n = 1'b1;
+        end
+      join
+
+      reg_read(s, ARB, data);
+      if (data[11:0] != ARB_RESET && data[11:0] != 12'h5A3)
+        fail($sformatf("ARB %h after both resets met a write of 5A3", data[11:0]));
+      config_shadow[s][ARB] = data & 32'hFFF;
+      reg_expect(s, STARVE, STARVE_RESET, "STARVE after both resets");
+      reg_expect(s, FILTER, FILTER_RESET, "FILTER after both resets");
+      reg_expect(s, ID, 32'h3C0 | s, "ID after both resets");
+      reg_expect(TOP, COUNT_CTRL, 1, "COUNT_CTRL after both resets");
+    end
+
+    drain(3000);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // TEST MODE: PHASES, PHASE MARK, SHIFT AND THE CONTROLLER'S OWN SHIFT
+  task automatic wait_for_phase_mark(input string when);
+    int waited;
+    int checks;
+    waited = 0;
+    while (!pt.aligned && waited < 48) begin
+      @(posedge clk_test);
+      waited++;
+    end
+    if (!pt.aligned) begin
+      fail($sformatf("%s: scan_phase_mark did not toggle every fourth clk_test edge", when));
+      return;
+    end
+    checks = pt.test_checks;
+    repeat (120) @(posedge clk_test);
+    if (pt.test_checks - checks < 20)
+      fail($sformatf("%s: pass-through not checked on the shift phases", when));
+  endtask
+
+  task automatic shift_chains(input int edges);
+    int phase;
+    for (int e = 0; e < edges; e++) begin
+      @(negedge clk_test);
+      phase = pt.phase_now;
+      for (int c = 0; c < 102; c++)
+        if (phase < 0 || (c < 96 ? (c / 12) % 4 : 0) == phase)
+          scan_in[c] = $urandom_range(1, 0);
+    end
+  endtask
+
+  task automatic test_shift();
+    start_up();
+    wait_ring(40);
+
+    // test mode, with the divider released at several offsets into clk_test
+    @(negedge clk_test);
+    agents.active = 0;
+    pt.func_on = 0;
+    test_mode = 1'b1;
+    pt.test_on = 1;
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk_test);
+      rst_ring_n = 1'b0;
+      #32.0;
+      repeat (i % 4) @(posedge clk_test);
+      @(posedge clk_test);
+      #(0.15 + 0.4 * i);
+      rst_ring_n = 1'b1;
+      wait_for_phase_mark($sformatf("divider released %0.2f ns after a clk_test edge", 0.15 + 0.4 * i));
+    end
+
+    // shift workload: random patterns into every chain on its own phase
+    @(negedge clk_test);
+    scan_en = 4'hF;
+    shift_chains(800);
+    @(negedge clk_test);
+    scan_en = 4'h0;
+    wait_for_phase_mark("after the shift");
+
+    // one phase shifting at a time
+    for (int p = 0; p < 4; p++) begin
+      @(negedge clk_test);
+      scan_en = 4'b0001 << p;
+      shift_chains(40);
+    end
+    @(negedge clk_test);
+    scan_en = 4'h0;
+    wait_for_phase_mark("after shifting each phase alone");
+
+    // the controller's own chain
+    @(negedge clk_test);
+    scan_tcc_en = 1'b1;
+    for (int e = 0; e < 48; e++) begin
+      @(negedge clk_test);
+      scan_tcc_in = $urandom_range(1, 0);
+    end
+    scan_tcc_en = 1'b0;
+    wait_for_phase_mark("after the controller's own shift");
+
+    // back to function
+    @(negedge clk_test);
+    pt.test_on = 0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    start_up();
+    for (int i = 0; i < 24; i++)
+      agents.send(i % 8, (i + 1 + i / 8) % 8, i % 4);
+    drain(1000);
+    expect_config(5);
+    check_traffic_counters();
+  endtask
+
+  // ==========================================================================
+  // RANDOM TRAFFIC WITH RANDOM REGISTER ACCESSES
+  task automatic test_mixed();
+    int unsigned last_count [32];
+    logic [31:0] data;
+    logic [31:0] value;
+    longint segment_end;
+    int s;
+    int word;
+    int unit;
+    start_up();
+    for (int i = 0; i < 32; i++)
+      last_count[i] = 0;
+
+    for (int segment = 0; segment < 8; segment++) begin
+      agents.traffic_off();
+      for (s = 0; s < 8; s++) begin
+        agents.generate_on[s] = $urandom_range(99, 0) < 85;
+        agents.rate[s] = $urandom_range(100, 20);
+        agents.dest_mask[s] = $urandom_range(255, 1);
+        agents.dest_mask[s][s] = 1'b0;
+        if (agents.dest_mask[s] == 0)
+          agents.dest_mask[s] = ~(8'd1 << s);
+        agents.self_percent[s] = $urandom_range(99, 0) < 30 ? 3 : 0;
+        agents.ready_percent[s] = $urandom_range(99, 0) < 30 ? $urandom_range(90, 30) : 100;
+        agents.fixed_kind[s] = $urandom_range(99, 0) < 20 ? $urandom_range(3, 0) : -1;
+      end
+
+      segment_end = agents.cycle + 400;
+      while (agents.cycle < segment_end) begin
+        s = $urandom_range(7, 0);
+        case ($urandom_range(5, 0))
+          0: expect_config(s);
+          1: begin
+            value = $urandom;
+            reg_write(s, ARB, value);
+            reg_write(s, STARVE, value >> 16);
+          end
+          2: reg_write(s, FILTER, $urandom);
+          3: begin
+            word = $urandom_range(31, 0);
+            reg_read(TOP, word, data);
+            if (data < last_count[word])
+              fail($sformatf("top counter word %h went back from %0d to %0d", word, last_count[word], data));
+            if (word < 8 && data > agents.inject_count[word])
+              fail($sformatf("INJECT[%0d] %0d ahead of the %0d flits accepted", word, data, agents.inject_count[word]));
+            if (word >= 8 && word < 16 && data > agents.eject_count[word - 8] + 1)
+              fail($sformatf("EJECT[%0d] %0d ahead of the %0d flits taken", word - 8, data, agents.eject_count[word - 8]));
+            last_count[word] = data;
+          end
+          4: begin
+            reg_read(s, STATUS, data);
+            if (data[0] && agents.self_accepted[s] == self_at_clear[s])
+              fail($sformatf("STATUS.self_dest set at stop %0d with no self-destination flit", s));
+          end
+          default: begin
+            reg_read(s, EST + $urandom_range(15, 0), data);
+            if (data[31:4] != 0)
+              fail($sformatf("EST read %h, wider than 4 bits", data));
+          end
+        endcase
+      end
+
+      // quiet point: class maps, status and the counter enable change here
+      drain(3000);
+      s = $urandom_range(7, 0);
+      reg_write(s, CLASSMAP, $urandom);
+      unit = $urandom_range(7, 0);
+      reg_read(unit, STATUS, data);
+      if (data[0] != (agents.self_accepted[unit] != self_at_clear[unit]))
+        fail($sformatf("STATUS.self_dest %0d at stop %0d after %0d self-destination flits", data[0], unit,
+                       agents.self_accepted[unit] - self_at_clear[unit]));
+      reg_write(unit, STATUS, 1);
+      self_at_clear[unit] = agents.self_accepted[unit];
+      if (segment == 3) begin
+        reg_write(TOP, COUNT_CTRL, 0);
+        agents.count_enable = 0;
+      end
+      if (segment == 4) begin
+        reg_write(TOP, COUNT_CTRL, 1);
+        agents.count_enable = 1;
+      end
+    end
+
+    check_traffic_counters();
+    for (s = 0; s < 8; s++)
+      expect_config(s);
+  endtask
+
+  // ==========================================================================
+  // RUN SELECTION
+  initial begin
+    int seed;
+    reset_shadows();
+    if (!$value$plusargs("test=%s", test))
+      test = "sustained";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    agents.skew_ns = 0.25 * ring_period_ns;
+    pt.skew_ns = 0.25 * ring_period_ns;
+    #0.1;
+    agents.skew_ns = 0.25 * ring_period_ns;
+    pt.skew_ns = 0.25 * ring_period_ns;
+    case (test)
+      "sustained":  test_sustained();
+      "latency":    test_latency();
+      "reorder":    test_reorder();
+      "stall":      test_stall();
+      "starve":     test_starve();
+      "regport":    test_regport();
+      "reset_ring": test_reset_ring();
+      "reset_reg":  test_reset_reg();
+      "reset_both": test_reset_both();
+      "shift":      test_shift();
+      "mixed":      test_mixed();
+      default:      fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
