@@ -110,7 +110,7 @@ module bf_ring
 
   // RESETS
   ring_reset u_reset (
-    .clk_phase     (clk_phase),
+    .clk_top       (clk_phase[0]),
     .clk_regport   (clk_regport),
     .rst_ring_n    (rst_ring_n),
     .rst_reg_n     (rst_reg_n),
