@@ -1,0 +1,53 @@
+# FLOORPLAN AND TARGET CHECKS
+# Each check reads a placed database of its level and the level's flow
+# settings. A later database (the routed one) can be given on the command line.
+TARGET_CHECKS    := $(BUILD)/target_checks
+TILE_RESULTS     ?= $(BUILD)/bf_tile/results/asap7/bf_tile/base
+RING_RESULTS     ?= $(BUILD)/bf_ring/results/asap7/bf_ring/base
+TILE_CHECK_DB    ?= $(TILE_RESULTS)/3_place.odb
+RING_CHECK_DB    ?= $(RING_RESULTS)/3_place.odb
+TILE_CHECK_FLOW  ?= $(ROOT)/flow/bf_tile/config.mk
+RING_CHECK_FLOW  ?= $(ROOT)/flow/bf_ring/config.mk
+CHECK_PNR         = $(PNR_EXE) -threads 1 -no_init -no_splash -exit
+
+.PHONY: check-targets check-floorplan check-floorplan-tile check-floorplan-ring \
+        check-vt check-vt-tile check-vt-ring check-floorplan-cases
+
+check-targets: check-floorplan check-vt
+check-floorplan: check-floorplan-tile check-floorplan-ring
+check-vt: check-vt-tile check-vt-ring
+
+# Arguments: level, database, flow settings, log.
+define floorplan_check
+	@mkdir -p $(dir $(4))
+	set -o pipefail; FLOORPLAN_LEVEL=$(1) FLOORPLAN_DB=$(2) FLOORPLAN_CONFIG=$(3) \
+	  $(CHECK_PNR) $(ROOT)/scripts/floorplan_check.tcl 2>&1 | tee $(4)
+	grep -q '^FLOORPLAN CHECK PASS' $(4)
+endef
+
+# Arguments: database, log.
+define vt_check
+	@mkdir -p $(dir $(2))
+	set -o pipefail; VT_DB=$(1) $(CHECK_PNR) $(ROOT)/scripts/vt_share.tcl 2>&1 | tee $(2)
+	grep -q '^VT CHECK PASS' $(2)
+endef
+
+check-floorplan-tile:
+	$(call floorplan_check,tile,$(TILE_CHECK_DB),$(TILE_CHECK_FLOW),$(TARGET_CHECKS)/floorplan_tile.log)
+
+check-floorplan-ring:
+	$(call floorplan_check,ring,$(RING_CHECK_DB),$(RING_CHECK_FLOW),$(TARGET_CHECKS)/floorplan_ring.log)
+
+check-vt-tile:
+	$(call vt_check,$(TILE_CHECK_DB),$(TARGET_CHECKS)/vt_tile.log)
+
+check-vt-ring:
+	$(call vt_check,$(RING_CHECK_DB),$(TARGET_CHECKS)/vt_ring.log)
+
+# FAILING INPUTS
+# Each case breaks one rule in a copy of a placed database, and the check
+# must fail on it with that rule.
+check-floorplan-cases:
+	@mkdir -p $(TARGET_CHECKS)/cases
+	CHECK_PNR='$(CHECK_PNR)' TILE_CHECK_DB=$(TILE_CHECK_DB) TILE_CHECK_FLOW=$(TILE_CHECK_FLOW) \
+	  CASES_OUT=$(TARGET_CHECKS)/cases tests/cases/floorplan/run_cases.sh
