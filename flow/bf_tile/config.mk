@@ -1,0 +1,32 @@
+export DESIGN_NAME     = bf_tile
+export DESIGN_NICKNAME = bf_tile
+export PLATFORM        = asap7
+
+# SYNTHESIS
+export SDC_FILE            = $(LEVEL_SDC)
+export SYNTH_NETLIST_FILES = $(LEVEL_NETLIST)
+export ASAP7_USE_VT        = LVT RVT
+export CORNER              = WC
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 80.784 97.2
+export CORE_AREA = 1.08 1.08 79.704 96.12
+export FOOTPRINT_TCL      = $(FLOW_DIR)/bf_tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL            = $(FLOW_DIR)/bf_tile/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# SCAN
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS      = 12
+export SCAN_FIRST_INDEX = 0
+export SCAN_MAX_LENGTH  = 400
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,113 @@
+# LAYOUT FLOW SETTINGS
+FLOW_DIR     := $(ROOT)/flow
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS     := $(PLATFORM_DIR)/lib/NLDM
+FLOW_CORES   := 6
+
+# Slow corner. The RTL's kit-cell wrappers name RVT cells, LVT is the default.
+FLOW_VTS := L R
+SS_LIBS  := $(foreach vt,$(FLOW_VTS),\
+              $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+              $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+              $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TECH_LEF_FILE := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF_FILE := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin, so the flow must never size a flop into it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+# SOURCES AND CONSTRAINTS
+RTL_PACKAGE := $(wildcard rtl/bf_pkg.sv)
+TILE_RTL    := $(RTL_PACKAGE) $(sort $(wildcard rtl/stop_*.sv rtl/bf_clock_gate.sv)) rtl/bf_tile.sv
+RING_RTL    := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE) rtl/bf_tile.sv rtl/bf_ring.sv,$(wildcard rtl/*.sv))) \
+               rtl/bf_tile.sv rtl/bf_ring.sv
+
+# Until the constraints are written, a level takes a scratch SDC from build/sdc.
+TILE_SDC := $(firstword $(wildcard constraints/bf_tile.sdc) $(BUILD)/sdc/bf_tile.sdc)
+RING_SDC := $(firstword $(wildcard constraints/bf_ring.sdc) $(BUILD)/sdc/bf_ring.sdc)
+
+SIGNOFF_SDC_DIR := /opt/signoff
+
+TILE_DIR     := $(BUILD)/bf_tile
+RING_DIR     := $(BUILD)/bf_ring
+TILE_RESULTS := $(TILE_DIR)/results/asap7/bf_tile/base
+RING_RESULTS := $(RING_DIR)/results/asap7/bf_ring/base
+
+# CONTENT STAMPS
+# The kit's flow rebuilds by file dates. A stage is restarted here only when
+# the contents of its inputs change: the stage's first database is removed
+# and the flow rebuilds from there. Arguments: stamp, inputs, first database.
+define restart_on_change
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(strip $(4))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; \
+	else echo "inputs of $(notdir $(1)) changed: restart at $(notdir $(3))"; rm -f $(3); mv $(1).new $(1); fi
+endef
+
+# Copies a result into the flow only when it differs, and then drops the
+# database built from it. Arguments: source, destination, database.
+define install_on_change
+	@mkdir -p $(dir $(2))
+	@if ! cmp -s $(1) $(2); then cp $(1) $(2); rm -f $(3); echo "$(notdir $(2)) changed"; fi
+endef
+
+# KIT FLOW CALL
+# Arguments: level, config, results folder, sdc, netlist.
+orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
+	LEVEL_SDC=$(4) LEVEL_NETLIST=$(5) NUM_CORES=$(FLOW_CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc
+
+# SYNTHESIS
+# Arguments: level, top, sdc, sources, black boxes, extra libraries.
+define synthesize_level
+	@mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$(2) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(3) \
+	SYNTH_SOURCES='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(SS_LIBS) $(6)' \
+	SYNTH_PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_TECH_LEF=$(TECH_LEF_FILE) SYNTH_CELL_LEFS='$(CELL_LEF_FILE)' \
+	SYNTH_DONT_USE='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
+	$(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
+endef
+
+.PHONY: synth synth-tile synth-ring place place-tile place-ring FORCE
+synth: synth-tile synth-ring
+place: place-tile place-ring
+
+synth-tile: $(TILE_DIR)/synth/bf_tile.v
+	$(call install_on_change,$<,$(TILE_RESULTS)/1_2_yosys.v,$(TILE_RESULTS)/1_synth.odb)
+	$(call install_on_change,$(TILE_SDC),$(TILE_RESULTS)/1_2_yosys.sdc,$(TILE_RESULTS)/1_synth.odb)
+
+$(TILE_DIR)/stamps/synth: FORCE
+	$(call restart_on_change,$@,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT),$(TILE_DIR)/synth/bf_tile.v,$(SS_LIBS))
+
+$(TILE_DIR)/synth/bf_tile.v: $(TILE_DIR)/stamps/synth
+	$(call synthesize_level,bf_tile,bf_tile,$(TILE_SDC),$(TILE_RTL),,)
+
+FORCE:
+
+# PLACEMENT
+TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.tcl $(FLOW_DIR)/bf_tile/pdn.tcl \
+                         $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/parasitics.tcl
+TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+place-tile: synth-tile
+	$(call restart_on_change,$(TILE_DIR)/stamps/floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE))
+	$(call restart_on_change,$(TILE_DIR)/stamps/place,$(TILE_PLACE_INPUTS),$(TILE_RESULTS)/3_3_place_gp.odb)
+	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) place
+	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(call picture,,$(TILE_RESULTS)/3_place.def,$(TILE_DIR)/bf_tile_place.png)
+
+# PICTURES
+# The router's databases are read only by the router, so pictures are drawn
+# from a DEF. Arguments: level LEFs, DEF, picture.
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(1)' PICTURE_DEF=$(2) PICTURE_FILE=$(3) \
+	openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(basename $(3)).log 2>&1
+endef

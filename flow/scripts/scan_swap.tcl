@@ -1,0 +1,75 @@
+# The kit's flow maps no scan flops, and scan_replace fails on this kit, so
+# every DFFHQN is swapped here for the SDFH of the same drive. The new cell
+# keeps the name and the nets of the old one, SE joins the scan enable, and
+# SI stays open until the chains are stitched after global placement.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set exclude {}
+if {[info exists ::env(SCAN_EXCLUDE)]} {
+  set exclude $::env(SCAN_EXCLUDE)
+}
+
+# SCAN ENABLE NET
+set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
+if {$enable_port eq "NULL"} {
+  error "no scan enable port $::env(SCAN_ENABLE_PORT)"
+}
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $block $::env(SCAN_ENABLE_PORT)]
+  $enable_port connect $enable_net
+}
+
+# SWAP
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set skip 0
+  foreach pattern $exclude {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    incr kept
+    continue
+  }
+
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+  if {$scan_master eq "NULL"} {
+    error "no scan flop for $master_name"
+  }
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach pin {D CLK QN} {
+    set net [dict get $nets $pin]
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $enable_net
+  $scan_inst setOrient $orient
+  $scan_inst setLocation [lindex $location 0] [lindex $location 1]
+  $scan_inst setPlacementStatus $status
+  incr swapped
+}
+
+puts "Scan swap: $swapped flops swapped to SDFH, $kept left as they are"
+if {$swapped == 0} {
+  error "no flop was swapped"
+}
