@@ -11,3 +11,33 @@ OPENROAD_EXE := $(PNR_EXE)
 # SYNTHESIS
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
 SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder of the level and reads synth/ below it.
+# Arguments: level, top, clocks.
+define equiv_job
+	@mkdir -p $(realpath $(BUILD))/$(1)/equiv
+	@{ echo "input_paths:"; \
+	  echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['synth/$(2).v', 'synth/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "threads: $(FLOW_CORES)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(3)))]"; \
+	  echo "hints: ['synth/stages']"; \
+	  echo "report_json: 'equiv/report.json'"; \
+	  echo "log_file: 'equiv/eqcheck.log'"; \
+	  echo "budget_wall_s: 1800"; \
+	} > $(realpath $(BUILD))/$(1)/equiv/job.yaml
+	cd $(realpath $(BUILD))/$(1) && $(EQUIV_EXE) --config equiv/job.yaml
+endef
+comma := ,
+
+.PHONY: equiv-tile
+equiv-tile: synth-tile
+	$(call equiv_job,bf_tile,bf_tile,clk)
