@@ -1,0 +1,294 @@
+// Injection queue, staging registers, credits and sequence numbers of the source.
+module stop_inject
+  import bf_pkg::*;
+#(
+  parameter int CREDITS = 3
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [STOP_W-1:0]         local_id,
+  input  logic [3:0]                classmap,
+
+  // AGENT
+  input  logic                      ag_inj_valid,
+  output logic                      ag_inj_ready,
+  input  logic [STOP_W-1:0]         ag_inj_dest,
+  input  logic [TYPE_W-1:0]         ag_inj_type,
+  input  logic [PAYLOAD_W-1:0]      ag_inj_payload,
+
+  // FLOW STATE
+  input  logic [15:0]               flow_ccw,  // [{dest, class}]
+  input  logic [15:0]               flow_hold,
+  input  logic [1:0]                credit_valid,  // per direction of arrival
+  input  logic [1:0][STOP_W-1:0]    credit_dest,
+  input  logic [1:0][$clog2(CREDITS+1)-1:0] credit_count,
+  output logic [STOPS-1:0]          dest_idle,
+  output logic [15:0][SEQ_W-1:0]    flow_seq,
+
+  // STAGING
+  input  logic [1:0]                stage_taken,
+  output logic [1:0]                stage_valid,
+  output logic [1:0][PAYLOAD_W-1:0] stage_payload,
+  output logic [1:0][STOP_W-1:0]    stage_dest,
+  output logic [1:0]                stage_class,
+  output logic [1:0][SEQ_W-1:0]     stage_seq,
+
+  // EVENTS
+  output logic                      accepted,
+  output logic                      self_dest
+);
+
+  localparam int ENTRIES = 8;
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
+
+  logic [ENTRIES-1:0]                queue_valid;
+  logic [ENTRIES-1:0][STOP_W-1:0]    queue_dest;
+  logic [ENTRIES-1:0]                queue_class;
+  logic [ENTRIES-1:0][PAYLOAD_W-1:0] queue_payload;
+  logic [ENTRIES-1:0][ENTRIES-1:0]   older;  // [i][j]: entry i was accepted ahead entry j
+  logic [ENTRIES-1:0]                free_first;
+  logic                              accept;
+  logic                              enqueue;
+  logic [ENTRIES-1:0]                queue_valid_next;
+
+  logic [STOPS-1:0][CREDIT_W-1:0]    credits;
+  logic [1:0][STOPS-1:0]             credit_ok;
+  logic                              turn;
+  logic [1:0]                        room;
+  logic [1:0][ENTRIES-1:0]           eligible;
+  logic [1:0][ENTRIES-1:0]           pick;
+  logic [1:0]                        commit;
+  logic [1:0][PAYLOAD_W-1:0]         pick_payload;
+  logic [1:0][STOP_W-1:0]            pick_dest;
+  logic [1:0]                        pick_class;
+  logic [1:0][SEQ_W-1:0]             pick_seq;
+
+  logic [1:0][1:0]                   slot_valid;
+  logic [1:0]                        slot_pointer;
+  logic [1:0][1:0][PAYLOAD_W-1:0]    slot_payload;
+  logic [1:0][1:0][STOP_W-1:0]       slot_dest;
+  logic [1:0][1:0]                   slot_class;
+  logic [1:0][1:0][SEQ_W-1:0]        slot_seq;
+
+  // ACCEPT
+  always_comb begin
+    free_first = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!queue_valid[i]) begin
+        free_first = '0;
+        free_first[i] = 1'b1;
+      end
+    end
+  end
+
+  assign accept = ag_inj_valid && ag_inj_ready;
+  assign enqueue = accept && ag_inj_dest != local_id;
+
+  // QUEUE ENTRIES
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                 entry_clk;
+    logic [STOP_W-1:0]    dest_q;
+    logic                 class_q;
+    logic [PAYLOAD_W-1:0] payload_q;
+
+    bf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (accept && free_first[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      dest_q <= ag_inj_dest;
+      class_q <= classmap[ag_inj_type];
+      payload_q <= ag_inj_payload;
+    end
+
+    assign queue_dest[i] = dest_q;
+    assign queue_class[i] = class_q;
+    assign queue_payload[i] = payload_q;
+  end
+
+  assign queue_valid_next = (queue_valid & ~pick[0] & ~pick[1]) | (enqueue ? free_first : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      ag_inj_ready <= 1'b0;
+      accepted <= 1'b0;
+      self_dest <= 1'b0;
+    end else begin
+      queue_valid <= queue_valid_next;
+      ag_inj_ready <= !(&queue_valid_next);
+      accepted <= accept;
+      self_dest <= accept && ag_inj_dest == local_id;
+    end
+  end
+
+  // A new entry is younger than every other.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (i != j && accept && free_first[j]) begin
+          older[i][j] <= 1'b1;
+        end else if (i != j && accept && free_first[i]) begin
+          older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CREDIT CHECK
+  // When the two classes of one destination go opposite ways and one credit is left, the directions take turns.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  for (genvar t = 0; t < STOPS; t++) begin : g_credit_ok
+    logic split;
+    logic one_left;
+    logic many_left;
+
+    assign split = flow_ccw[2*t] != flow_ccw[2*t+1];
+    assign one_left = credits[t] == CREDIT_W'(1);
+    assign many_left = credits[t] > CREDIT_W'(1);
+    assign credit_ok[0][t] = many_left || (one_left && (!split || turn));
+    assign credit_ok[1][t] = many_left || (one_left && (!split || !turn));
+  end
+
+  // OLDEST ELIGIBLE ENTRY PER DIRECTION
+  for (genvar d = 0; d < 2; d++) begin : g_pick
+    assign room[d] = !(slot_valid[d][0] && slot_valid[d][1]);
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_eligible
+      logic [3:0] flow;
+      assign flow = {queue_dest[i], queue_class[i]};
+      assign eligible[d][i] = queue_valid[i] && flow_ccw[flow] == 1'(d) && !flow_hold[flow] && credit_ok[d][queue_dest[i]] && room[d];
+    end
+
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
+      logic [ENTRIES-1:0] ahead;
+      for (genvar j = 0; j < ENTRIES; j++) begin : g_before
+        if (i == j) begin : g_self
+          assign ahead[j] = 1'b0;
+        end else begin : g_other
+          assign ahead[j] = eligible[d][j] && older[j][i];
+        end
+      end
+      assign pick[d][i] = eligible[d][i] && !(|ahead);
+    end
+
+    assign commit[d] = |pick[d];
+
+    always_comb begin
+      pick_payload[d] = '0;
+      pick_dest[d] = '0;
+      pick_class[d] = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        pick_payload[d] = pick_payload[d] | (pick[d][i] ? queue_payload[i] : '0);
+        pick_dest[d] = pick_dest[d] | (pick[d][i] ? queue_dest[i] : '0);
+        pick_class[d] = pick_class[d] | (pick[d][i] & queue_class[i]);
+      end
+    end
+
+    assign pick_seq[d] = flow_seq[{pick_dest[d], pick_class[d]}];
+  end
+
+  // CREDITS
+  for (genvar t = 0; t < STOPS; t++) begin : g_credits
+    logic [1:0]          spent;
+    logic [CREDIT_W-1:0] returned;
+
+    assign spent[0] = commit[0] && pick_dest[0] == 3'(t);
+    assign spent[1] = commit[1] && pick_dest[1] == 3'(t);
+    assign returned = ((credit_valid[0] && credit_dest[0] == 3'(t)) ? credit_count[0] : '0)
+                    + ((credit_valid[1] && credit_dest[1] == 3'(t)) ? credit_count[1] : '0);
+    assign dest_idle[t] = credits[t] == CREDIT_W'(CREDITS) && spent == 2'b00;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[t] <= CREDIT_W'(CREDITS);
+      end else begin
+        credits[t] <= credits[t] + returned - CREDIT_W'(spent[0]) - CREDIT_W'(spent[1]);
+      end
+    end
+  end
+
+  // SEQUENCE NUMBERS
+  for (genvar f = 0; f < 16; f++) begin : g_seq
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flow_seq[f] <= '0;
+      end else if ((commit[0] && {pick_dest[0], pick_class[0]} == 4'(f)) || (commit[1] && {pick_dest[1], pick_class[1]} == 4'(f))) begin
+        flow_seq[f] <= flow_seq[f] + 1'b1;
+      end
+    end
+  end
+
+  // STAGING SLOTS
+  // Two slots a direction alternate, so a slot is refilled while the other one waits for the ring.
+  for (genvar d = 0; d < 2; d++) begin : g_stage
+    logic       target;
+    logic [1:0] load;
+    logic [1:0] slot_valid_next;
+    logic       pointer_next;
+
+    assign target = slot_valid[d][slot_pointer[d]] ? !slot_pointer[d] : slot_pointer[d];
+    assign load[0] = commit[d] && !target;
+    assign load[1] = commit[d] && target;
+
+    for (genvar k = 0; k < 2; k++) begin : g_slot
+      logic                 slot_clk;
+      logic [PAYLOAD_W-1:0] payload_q;
+      logic [STOP_W-1:0]    dest_q;
+      logic                 class_q;
+      logic [SEQ_W-1:0]     seq_q;
+
+      bf_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load[k]),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        payload_q <= pick_payload[d];
+        dest_q <= pick_dest[d];
+        class_q <= pick_class[d];
+        seq_q <= pick_seq[d];
+      end
+
+      assign slot_payload[d][k] = payload_q;
+      assign slot_dest[d][k] = dest_q;
+      assign slot_class[d][k] = class_q;
+      assign slot_seq[d][k] = seq_q;
+
+      assign slot_valid_next[k] = (slot_valid[d][k] && !(stage_taken[d] && slot_pointer[d] == 1'(k))) || load[k];
+    end
+
+    assign pointer_next = slot_pointer[d] ^ stage_taken[d];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[d] <= '0;
+        slot_pointer[d] <= 1'b0;
+        stage_valid[d] <= 1'b0;
+      end else begin
+        slot_valid[d] <= slot_valid_next;
+        slot_pointer[d] <= pointer_next;
+        stage_valid[d] <= slot_valid_next[pointer_next];
+      end
+    end
+
+    assign stage_payload[d] = slot_payload[d][slot_pointer[d]];
+    assign stage_dest[d] = slot_dest[d][slot_pointer[d]];
+    assign stage_class[d] = slot_class[d][slot_pointer[d]];
+    assign stage_seq[d] = slot_seq[d][slot_pointer[d]];
+  end
+
+endmodule
