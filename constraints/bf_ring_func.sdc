@@ -4,5 +4,3 @@
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_en[*]}]
 set_case_analysis 0 [get_ports scan_tcc_en]
-
-source constraints/bf_ring.sdc

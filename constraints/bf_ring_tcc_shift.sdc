@@ -32,3 +32,11 @@ set_input_delay {*}$test -min 0 $inputs
 set_output_delay {*}$test -max 4000 $outputs
 set_output_delay {*}$test -min 0 $outputs
 
+
+# RESETS
+# scan_tcc_en masks the ring reset at the divider's synchronizer, but the
+# select is built as an OA222 in which the timer cannot see that. Bound the
+# ring reset to one ring period from the port, with no hold check, as in the
+# other modes.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]

@@ -73,9 +73,19 @@ set top_outputs [get_ports {rp_ack rp_rdata* scan_out[96] scan_out[97] scan_out[
 phase_delays 0 $top_inputs $top_outputs
 
 # CONTROLLER CHAIN
-# The controller's chain shifts only in its own mode. Here scan_tcc_out
-# carries the phase-1 divider flop, which the tester never strobes, so the
-# port is not timed.
+set test [at_mean_arrival clk_test]
+set_input_delay {*}$test -max 4000 [get_ports scan_tcc_in]
+set_input_delay {*}$test -min 0 [get_ports scan_tcc_in]
+set_output_delay {*}$test -max 4000 [get_ports scan_tcc_out]
+set_output_delay {*}$test -min 0 [get_ports scan_tcc_out]
+
+# The controller's chain shifts only in its own mode, and scan_tcc_en is held
+# low here. scan_tcc_in is then masked at the first synchronizer flop, but the
+# select is built as an OA222 in which the timer cannot see the masking.
+set_false_path -from [get_ports scan_tcc_in]
+
+# scan_tcc_out carries the phase-1 divider flop here, which the tester never
+# strobes, so the port is not timed.
 set_false_path -to [get_ports scan_tcc_out]
 
 # RESETS

@@ -2,5 +2,3 @@
 # Scan is idle in function, so the shift paths through the scan inputs of the
 # flops are not timed.
 set_case_analysis 0 [get_ports scan_en]
-
-source constraints/bf_tile.sdc

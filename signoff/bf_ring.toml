@@ -16,7 +16,7 @@ gds = "build/bf_ring/results/asap7/bf_ring/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/bf_ring_func.sdc"]
+sdc = ["constraints/bf_ring_func.sdc", "constraints/bf_ring.sdc"]
 
 [[mode]]
 name = "shift"

@@ -16,7 +16,7 @@ gds = "build/bf_tile/results/asap7/bf_tile/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/bf_tile_func.sdc"]
+sdc = ["constraints/bf_tile_func.sdc", "constraints/bf_tile.sdc"]
 
 [[mode]]
 name = "shift"
