@@ -506,6 +506,7 @@ if {$level eq "tile"} {
   rule pin_edges {
     set wrong {}
     set counts {}
+    set total 0
     foreach {edge patterns} $edge_groups {
       foreach pattern $patterns {
         set matched 0
@@ -520,6 +521,7 @@ if {$level eq "tile"} {
       }
       set ports [dict get $ports_by_edge $edge]
       lappend counts "$edge [llength $ports]"
+      incr total [llength $ports]
       foreach bterm $ports {
         set actual [pin_edge [pin_shape $bterm]]
         if {$actual ne $edge} {
@@ -531,7 +533,7 @@ if {$level eq "tile"} {
       lappend wrong "$name has no specified edge"
     }
     if {[llength $wrong] > 0} {
-      list 0 "[llength $wrong] pins off their edge, first [lindex $wrong 0]"
+      list 0 "[llength $wrong] of [expr {$total + [llength $strays]}] pins off their edge, first [lindex $wrong 0]"
     } else {
       list 1 [join $counts ", "]
     }
@@ -768,7 +770,7 @@ if {$level eq "ring"} {
       lappend wrong "row 0 is not north of row 1"
     }
     if {[llength $wrong] > 0} {
-      list 0 "[lindex $wrong 0] ([llength $wrong] faults)"
+      list 0 [join $wrong ", "]
     } else {
       list 1 "row 0 (north) u_stop0 to u_stop3 west to east, row 1 (south) u_stop4 to u_stop7 east to west"
     }
@@ -806,7 +808,7 @@ if {$level eq "ring"} {
       }
     }
     if {[llength $wrong] > 0} {
-      list 0 "[llength $wrong] channels outside 0 to 12 um, first [lindex $wrong 0]"
+      list 0 "[llength $wrong] of [dict size $widths] channels outside 0 to 12 um, first [lindex $wrong 0]"
     } else {
       list 1 [format "%d channels and margins, widest %.3f um (12 at most)" [dict size $widths] [microns $widest]]
     }
