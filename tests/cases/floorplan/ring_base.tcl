@@ -1,0 +1,157 @@
+foreach lef $::env(CASE_LEFS) {
+  read_lef $lef
+}
+set db [ord::get_db]
+set tech [$db getTech]
+set tile_master [$db findMaster bf_tile]
+if {$tile_master eq "NULL"} {
+  error "no bf_tile abstract among the LEFs"
+}
+set chip [odb::dbChip_create $db]
+set block [odb::dbBlock_create $chip bf_ring]
+set dbu [$tech getDbUnitsPerMicron]
+
+# OUTLINE
+# Channels are the largest multiple of the site under 12 um.
+set site_width 54
+set row_height 270
+set tile_width [$tile_master getWidth]
+set tile_height [$tile_master getHeight]
+set side_channel [expr {(12 * $dbu / $site_width) * $site_width}]
+set row_channel [expr {(12 * $dbu / $row_height) * $row_height}]
+set die_width [expr {5 * $side_channel + 4 * $tile_width}]
+set die_height [expr {2 * $tile_height + $row_channel}]
+$block setDieArea [odb::Rect 0 0 $die_width $die_height]
+initialize_floorplan -die_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
+  -core_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
+  -site asap7sc7p5t
+$block setMinRoutingLayer 2
+$block setMaxRoutingLayer 7
+
+# TILES
+for {set stop 0} {$stop < 8} {incr stop} {
+  set inst [odb::dbInst_create $block $tile_master u_stop$stop]
+  if {$stop < 4} {
+    set column $stop
+    set y [expr {$tile_height + $row_channel}]
+    $inst setOrient R0
+  } else {
+    set column [expr {7 - $stop}]
+    set y 0
+    $inst setOrient R180
+  }
+  $inst setLocation [expr {$side_channel + $column * ($tile_width + $side_channel)}] $y
+  $inst setPlacementStatus FIRM
+}
+
+# PORTS
+proc port {name direction} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $direction
+  $bterm setSigType SIGNAL
+  return $net
+}
+
+proc pin {name layer edge position} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bterm [$block findBTerm $name]
+  set bpin [odb::dbBPin_create $bterm]
+  set half 12
+  set depth 84
+  switch $edge {
+    west  { set box [list 0 [expr {$position - $half}] $depth [expr {$position + $half}]] }
+    east  { set box [list [expr {[$die xMax] - $depth}] [expr {$position - $half}] [$die xMax] [expr {$position + $half}]] }
+    south { set box [list [expr {$position - $half}] 0 [expr {$position + $half}] $depth] }
+    north { set box [list [expr {$position - $half}] [expr {[$die yMax] - $depth}] [expr {$position + $half}] [$die yMax]] }
+  }
+  odb::dbBox_create $bpin [$::tech findLayer $layer] {*}$box
+  $bpin setPlacementStatus PLACED
+}
+
+set middle [expr {$tile_height + $row_channel / 2}]
+set step 192
+set position [expr {$middle - 51 * $step}]
+for {set index 0} {$index < 102} {incr index} {
+  port "scan_in\[$index\]" INPUT
+  port "scan_out\[$index\]" OUTPUT
+  pin "scan_in\[$index\]" M4 west $position
+  pin "scan_out\[$index\]" M4 east $position
+  incr position $step
+}
+set position [expr {$middle - 60 * $step}]
+foreach name {clk_ring clk_test scan_tcc_en scan_tcc_in {scan_en[0]} {scan_en[1]} {scan_en[2]} {scan_en[3]}} {
+  port $name INPUT
+  pin $name M6 west $position
+  incr position $step
+}
+port scan_tcc_out OUTPUT
+pin scan_tcc_out M6 east [expr {$middle - 60 * $step}]
+for {set stop 0} {$stop < 8} {incr stop} {
+  port "ag_inj_valid\[$stop\]" INPUT
+  set inst [$block findInst u_stop$stop]
+  set x [expr {[[$inst getBBox] xMin] + $tile_width / 2}]
+  pin "ag_inj_valid\[$stop\]" M5 [expr {$stop < 4 ? "north" : "south"}] $x
+}
+
+# TILE CHAINS
+for {set stop 0} {$stop < 8} {incr stop} {
+  set inst [$block findInst u_stop$stop]
+  for {set chain 0} {$chain < 12} {incr chain} {
+    set index [expr {12 * $stop + $chain}]
+    [$inst findITerm "scan_in\[$chain\]"] connect [$block findNet "scan_in\[$index\]"]
+    [$inst findITerm "scan_out\[$chain\]"] connect [$block findNet "scan_out\[$index\]"]
+  }
+}
+
+# TOP FLOPS
+# Cells sit in the channel between the rows, one site row each.
+set column_x [expr {2 * $side_channel}]
+set row_y [expr {$tile_height + $row_height}]
+proc cell {master name} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $::column_x $::row_y
+  $inst setPlacementStatus PLACED
+  incr ::column_x [expr {20 * $::site_width}]
+  return $inst
+}
+
+set clock_buffer [cell BUFx2_ASAP7_75t_L u_clock_buffer]
+[$clock_buffer findITerm A] connect [$block findNet clk_ring]
+set phase_clock [odb::dbNet_create $block phase0_clock]
+[$clock_buffer findITerm Y] connect $phase_clock
+
+proc chain {name length scan_in scan_out clock enable} {
+  set net $scan_in
+  for {set index 0} {$index < $length} {incr index} {
+    set flop [cell SDFHx1_ASAP7_75t_L ${name}_$index]
+    [$flop findITerm D] connect $net
+    [$flop findITerm SI] connect $net
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm CLK] connect $clock
+    if {$index == $length - 1} {
+      set net $scan_out
+    } else {
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_q$index]
+    }
+    [$flop findITerm QN] connect $net
+  }
+}
+
+for {set index 96} {$index < 102} {incr index} {
+  set ::column_x [expr {2 * $side_channel}]
+  incr ::row_y $row_height
+  chain top_chain$index 3 [$block findNet "scan_in\[$index\]"] [$block findNet "scan_out\[$index\]"] \
+    $phase_clock [$block findNet {scan_en[0]}]
+}
+set ::column_x [expr {2 * $side_channel}]
+incr ::row_y $row_height
+chain tcc_chain 4 [$block findNet scan_tcc_in] [$block findNet scan_tcc_out] \
+  [$block findNet clk_test] [$block findNet scan_tcc_en]
+
+write_db $::env(CASE_DB)

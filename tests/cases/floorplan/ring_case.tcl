@@ -1,0 +1,106 @@
+foreach lef $::env(CASE_LEFS) {
+  read_lef $lef
+}
+read_db $::env(CASE_SOURCE)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc tile {stop} {
+  return [[ord::get_db_block] findInst u_stop$stop]
+}
+
+# Lower left corner as numbers, since an instance's box follows the instance.
+proc corner {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc move {inst dx dy} {
+  lassign [corner $inst] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+}
+
+# Fixed tiles cannot move, so they are released for the change.
+for {set stop 0} {$stop < 8} {incr stop} {
+  [tile $stop] setPlacementStatus PLACED
+}
+
+switch $::env(CASE) {
+  orientation {
+    # u_stop5 unrotated in the same place
+    set place [corner [tile 5]]
+    [tile 5] setOrient R0
+    [tile 5] setLocation {*}$place
+  }
+  row_order {
+    set first [corner [tile 1]]
+    set second [corner [tile 2]]
+    [tile 1] setLocation {*}$second
+    [tile 2] setLocation {*}$first
+  }
+  wide_channel {
+    # u_stop3 50 sites east leaves 14.7 um to u_stop2
+    move [tile 3] 2700 0
+  }
+  overlap {
+    move [tile 1] -15012 0
+  }
+  off_grid {
+    move [tile 6] 10 0
+  }
+  missing_tile {
+    odb::dbInst_destroy [tile 7]
+  }
+  pin_layer {
+    set bterm [$block findBTerm {scan_in[3]}]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer M8] {*}$shape
+    $bpin setPlacementStatus PLACED
+  }
+  pin_edge {
+    # Stop 5's agent valid bit on the north edge, away from its tile
+    set bterm [$block findBTerm {ag_inj_valid[5]}]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set shape [list [$box xMin] [expr {[[$block getDieArea] yMax] - [$box dy]}] [$box xMax] [[$block getDieArea] yMax]]
+    set layer [$box getTechLayer]
+    odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$shape
+    $bpin setPlacementStatus PLACED
+  }
+  plain_flop {
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] case_plain_flop]
+    [$flop findITerm CLK] connect [$block findNet clk_ring]
+    $flop setLocation {*}[corner [$block findInst tcc_chain_0]]
+    $flop setPlacementStatus PLACED
+  }
+  broken_chain {
+    [[$block findInst top_chain98_1] findITerm SI] disconnect
+  }
+  controller_chain {
+    # The controller's second flop taken out of its chain
+    [[$block findInst tcc_chain_2] findITerm SI] connect [[[$block findInst tcc_chain_0] findITerm QN] getNet]
+    [[$block findInst tcc_chain_1] findITerm SI] disconnect
+  }
+  tile_chain {
+    set inst [tile 2]
+    [$inst findITerm {scan_in[3]}] connect [$block findNet {scan_in[28]}]
+    [$inst findITerm {scan_in[4]}] connect [$block findNet {scan_in[27]}]
+  }
+  scan_clock {
+    [[$block findInst top_chain100_2] findITerm CLK] connect [$block findNet clk_test]
+  }
+  default {
+    error "unknown case $::env(CASE)"
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match u_stop* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+write_db $::env(CASE_DB)
