@@ -1,6 +1,3 @@
-foreach lef $::env(CASE_LEFS) {
-  read_lef $lef
-}
 read_db $::env(CASE_SOURCE)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
