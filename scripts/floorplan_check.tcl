@@ -645,7 +645,7 @@ if {$level eq "tile"} {
 
   # SCAN ENABLE
   rule scan_enable {
-    set enable_net [port_net scan_en]
+    port_net scan_en
     set wrong 0
     foreach flop $flops {
       set pin [$flop findITerm SE]
@@ -841,6 +841,70 @@ if {$level eq "ring"} {
   # ROUTING LAYERS
   rule routing_layers {
     check_routing_layers M2 M7
+  }
+
+  # END CHANNEL CROSSINGS
+  # A net that joins the rows near an end must turn inside that end channel
+  # on the vertical layers, since the top routes over the tiles only on M7.
+  # Counted are nets with a pin in the channel or on a tile edge facing it
+  # and pins on both sides of the middle of the channel between the rows.
+  # The router keeps a quarter of the tracks.
+  rule end_channels {
+    set low [layer_level [setting MIN_ROUTING_LAYER]]
+    set high [layer_level [setting MAX_ROUTING_LAYER]]
+    set middle [expr {([[[tile 0] getBBox] yMin] + [[[tile 7] getBBox] yMax]) / 2}]
+    set ends [list \
+      west [$die xMin] [expr {min([[[tile 0] getBBox] xMin], [[[tile 7] getBBox] xMin])}] \
+      east [expr {max([[[tile 3] getBBox] xMax], [[[tile 4] getBBox] xMax])}] [$die xMax]]
+    set figures {}
+    set ok 1
+    foreach {end x0 x1} $ends {
+      set tracks 0
+      foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL"
+            && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+          incr tracks [expr {($x1 - $x0) / [$layer getPitch]}]
+        }
+      }
+      set usable [expr {int(0.75 * $tracks)}]
+      set crossing 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+          lappend boxes [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+          foreach bpin [$bterm getBPins] {
+            lappend boxes {*}[$bpin getBoxes]
+          }
+        }
+        set inside 0
+        set above 0
+        set below 0
+        foreach box $boxes {
+          if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
+            set inside 1
+          }
+          if {[$box yMin] > $middle} {
+            set above 1
+          }
+          if {[$box yMax] < $middle} {
+            set below 1
+          }
+        }
+        if {$inside && $above && $below} {
+          incr crossing
+        }
+      }
+      if {$crossing > $usable} {
+        set ok 0
+      }
+      lappend figures [format "%s %d nets on %d of %d tracks" $end $crossing $usable $tracks]
+    }
+    list $ok [join $figures ", "]
   }
 
   # PIN LAYERS
