@@ -42,6 +42,19 @@ switch $::env(CASE) {
   overlap {
     move [tile 1] -15012 0
   }
+  crowded_channel {
+    # The pass-through bus turned in the west end channel beside the ring
+    foreach mterm [[[tile 0] getMaster] getMTerms] {
+      set name [$mterm getName]
+      if {![regexp {^(cw_in_|ccw_out_|pt_in)(.*)$} $name -> prefix field]} {
+        continue
+      }
+      set partner [dict get {cw_in_ cw_out_ ccw_out_ ccw_in_ pt_in pt_out} $prefix]$field
+      set net [odb::dbNet_create $block "case_turn_$name"]
+      [[tile 0] findITerm $name] connect $net
+      [[tile 7] findITerm $partner] connect $net
+    }
+  }
   off_grid {
     move [tile 6] 10 0
   }

@@ -110,6 +110,7 @@ if env CASE_SOURCE="$TILE_CHECK_DB" CASE_LEF="$out/bf_tile.lef" \
     ring_case row_order        row_order        'u_stop2 is not east'
     ring_case wide_channel     channels         'u_stop2-u_stop3 14\.688'
     ring_case overlap          channels         'u_stop0-u_stop1 -3\.024'
+    ring_case crowded_channel  end_channels     '^FAIL end_channels +west [0-9]{3} nets'
     ring_case off_grid         tile_grid        'u_stop6'
     ring_case missing_tile     tiles            'no u_stop7'
     ring_case pin_edge         pin_edges        'ag_inj_valid\[5\] on north'
