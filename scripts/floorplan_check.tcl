@@ -464,11 +464,15 @@ if {$level eq "tile"} {
   # Placement comes before the clock tree and hold repair, which the outline
   # leaves about 2 points for. The band takes 4 points below the target for a
   # netlist that came in smaller and 8 above for placement's own repairs.
-  # Outside it, the outline must be derived again from the netlist.
+  # Outside it, the outline must be derived again from the netlist. Fill and
+  # decap cells of a routed database are left out.
   rule utilization {
     set cell_area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+      }
       set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set core [$block getCoreArea]
