@@ -6,7 +6,7 @@ create_clock -name clk_test -period 2500 [get_ports clk_test]
 # itself would stop the tree builder.
 foreach {phase edges} {0 {1 5 9} 1 {3 7 11} 2 {5 9 13} 3 {7 11 15}} {
   create_generated_clock -name clk_sh$phase -source [get_ports clk_test] -master_clock clk_test \
-    -edges $edges [get_pins u_tcc.g_phase?$phase?.u_gate.u_phase_nor/Y]
+    -edges $edges [get_pins u_tcc.g_phase*$phase*.u_gate.u_phase_nor/Y]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -7,6 +7,7 @@ design = "design.json"
 [vars]
 power_mode = "func"
 power_run = "test=sustained"
+tile_views = "build/bf_tile/views"
 
 [files]
 synth = "build/bf_ring/synth/bf_ring.v"
@@ -48,9 +49,9 @@ output_ns = [0.0, 1.0]
 # THE STOP TILE
 [[macro]]
 name = "bf_tile"
-lef = "build/bf_tile/views/bf_tile.lef"
+lef = "$tile_views/bf_tile.lef"
 gds = "build/bf_tile/results/asap7/bf_tile/base/6_final.gds"
-lib = { slow = "build/bf_tile/views/bf_tile_slow.lib", typical = "build/bf_tile/views/bf_tile_typical.lib", fast = "build/bf_tile/views/bf_tile_fast.lib" }
+lib = { slow = "$tile_views/bf_tile_slow.lib", typical = "$tile_views/bf_tile_typical.lib", fast = "$tile_views/bf_tile_fast.lib" }
 
 # CROSSINGS
 [[crossing]]
