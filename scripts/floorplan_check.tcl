@@ -449,6 +449,53 @@ proc check_pin_layers {groups} {
   return [list 1 "$count pins, highest on $top"]
 }
 
+# Supply straps and rails by layer. Pieces of 1 um or less are the landing
+# pads of via stacks and are not counted.
+proc check_supply_layers {allowed pin_layers} {
+  set found {}
+  set wrong {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || max([$box dx], [$box dy]) <= $::dbu} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        dict incr found $layer
+        if {$layer ni $allowed} {
+          lappend wrong "[$net getName] on $layer"
+        }
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "no supply straps"
+  }
+  set pins 0
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        incr pins
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $pin_layers} {
+          lappend wrong "[$bterm getName] pin on $layer"
+        }
+      }
+    }
+  }
+  set layers [lsort -dictionary [dict keys $found]]
+  if {[llength $wrong] > 0} {
+    return [list 0 "straps on [join $layers {, }], [lindex $wrong 0] ([llength $wrong] shapes off [join $allowed {, }])"]
+  }
+  return [list 1 "straps on [join $layers {, }], $pins supply pins on [join $pin_layers {, }]"]
+}
+
 if {$level eq "tile"} {
   set die_width [microns [$die dx]]
   set die_height [microns [$die dy]]
@@ -617,6 +664,11 @@ if {$level eq "tile"} {
   # ROUTING LAYERS
   rule routing_layers {
     check_routing_layers M1 M6
+  }
+
+  # SUPPLY LAYERS
+  rule supply_layers {
+    check_supply_layers {M1 M2 M5 M6} {M6}
   }
 
   # SCAN SETTINGS
@@ -845,6 +897,13 @@ if {$level eq "ring"} {
   # ROUTING LAYERS
   rule routing_layers {
     check_routing_layers M2 M7
+  }
+
+  # SUPPLY LAYERS
+  # M7 is kept for signals, so the top's straps are M8 and M9 over the rails
+  # of its own rows.
+  rule supply_layers {
+    check_supply_layers {M1 M2 M8 M9} {M8 M9}
   }
 
   # END CHANNEL CROSSINGS
