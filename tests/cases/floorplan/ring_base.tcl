@@ -154,4 +154,23 @@ incr ::row_y $row_height
 chain tcc_chain 4 [$block findNet scan_tcc_in] [$block findNet scan_tcc_out] \
   [$block findNet clk_test] [$block findNet scan_tcc_en]
 
+# SUPPLY
+# One rail a supply along the channel between the rows, and one M8 and one
+# M9 strap each across the die.
+set rail_y [expr {$tile_height + $row_height}]
+set strap_x [expr {$side_channel / 2}]
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [odb::dbNet_create $block $name]
+  $net setSpecial
+  $net setSigType $type
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach layer {M1 M2} {
+    odb::dbSBox_create $swire [$tech findLayer $layer] 0 [expr {$rail_y - 9}] $die_width [expr {$rail_y + 9}] FOLLOWPIN
+  }
+  odb::dbSBox_create $swire [$tech findLayer M8] 0 [expr {$rail_y - 500}] $die_width [expr {$rail_y + 500}] STRIPE
+  odb::dbSBox_create $swire [$tech findLayer M9] [expr {$strap_x - 500}] 0 [expr {$strap_x + 500}] $die_height STRIPE
+  incr rail_y $row_height
+  incr strap_x 2000
+}
+
 write_db $::env(CASE_DB)

@@ -87,6 +87,10 @@ switch $::env(CASE) {
     $flop setLocation {*}[corner [$block findInst tcc_chain_0]]
     $flop setPlacementStatus PLACED
   }
+  supply_m7 {
+    set swire [lindex [[$block findNet VDD] getSWires] 0]
+    odb::dbSBox_create $swire [$tech findLayer M7] 20000 0 21000 [[$block getDieArea] yMax] STRIPE
+  }
   broken_chain {
     [[$block findInst top_chain98_1] findITerm SI] disconnect
   }

@@ -93,6 +93,10 @@ switch $::env(CASE) {
     lassign [pin_box {ag_ej_payload[3]}] layer x0 y0 x1 y1
     move_pin {ag_ej_payload[3]} M7 $x0 $y0 $x1 $y1
   }
+  supply_m4 {
+    set swire [lindex [[$block findNet VSS] getSWires] 0]
+    odb::dbSBox_create $swire [$tech findLayer M4] [$die xMin] 5000 [$die xMax] 5200 STRIPE
+  }
   plain_flop {
     set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
     set flop [odb::dbInst_create $block $master case_plain_flop]
