@@ -7,7 +7,7 @@ design = "design.json"
 [vars]
 power_mode = "func"
 power_run = "test=sustained"
-tile_views = "build/bf_tile/views"
+tile_views = "build/bf_tile/results/asap7/bf_tile/base"
 
 [files]
 synth = "build/bf_ring/synth/bf_ring.v"
