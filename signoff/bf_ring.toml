@@ -67,6 +67,12 @@ modes = ["shift", "capture", "tcc_shift"]
 reason = "the tester holds both resets steady through shift and capture, and the synchronizer flops sit on scan chains"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_tcc_in"]
+modes = ["shift", "capture"]
+reason = "scan_tcc_en is held low in these modes, which masks scan_tcc_in at the divider's reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.request*", "u_regport.done*"]
 modes = ["func"]
