@@ -46,7 +46,8 @@ module stop_inject
   logic [ENTRIES-1:0][STOP_W-1:0]    queue_dest;
   logic [ENTRIES-1:0]                queue_class;
   logic [ENTRIES-1:0][PAYLOAD_W-1:0] queue_payload;
-  logic [ENTRIES-1:0][ENTRIES-1:0]   older;  // [i][j]: entry i was accepted ahead entry j
+  logic [ENTRIES-1:0][ENTRIES-1:0]   older;  // [i][j]: entry i was accepted before entry j
+  logic [ENTRIES-1:0][ENTRIES-1:0]   newer;  // upper triangle only
   logic [ENTRIES-1:0]                free_first;
   logic                              accept;
   logic                              enqueue;
@@ -55,21 +56,16 @@ module stop_inject
   logic [STOPS-1:0][CREDIT_W-1:0]    credits;
   logic [1:0][STOPS-1:0]             credit_ok;
   logic                              turn;
-  logic [1:0]                        room;
   logic [1:0][ENTRIES-1:0]           eligible;
   logic [1:0][ENTRIES-1:0]           pick;
   logic [1:0]                        commit;
-  logic [1:0][PAYLOAD_W-1:0]         pick_payload;
   logic [1:0][STOP_W-1:0]            pick_dest;
   logic [1:0]                        pick_class;
   logic [1:0][SEQ_W-1:0]             pick_seq;
 
-  logic [1:0][1:0]                   slot_valid;
-  logic [1:0]                        slot_pointer;
-  logic [1:0][1:0][PAYLOAD_W-1:0]    slot_payload;
-  logic [1:0][1:0][STOP_W-1:0]       slot_dest;
-  logic [1:0][1:0]                   slot_class;
-  logic [1:0][1:0][SEQ_W-1:0]        slot_seq;
+  logic [1:0][ENTRIES-1:0]           stage_entry;  // one-hot queue entry
+  logic [ENTRIES-1:0]                staged;
+  logic [ENTRIES-1:0]                leaving;
 
   // ACCEPT
   always_comb begin
@@ -110,7 +106,9 @@ module stop_inject
     assign queue_payload[i] = payload_q;
   end
 
-  assign queue_valid_next = (queue_valid & ~pick[0] & ~pick[1]) | (enqueue ? free_first : '0);
+  // A queue entry stays allocated while its flit is staged, and leaves when the flit enters the ring.
+  assign leaving = (stage_taken[0] ? stage_entry[0] : '0) | (stage_taken[1] ? stage_entry[1] : '0);
+  assign queue_valid_next = (queue_valid & ~leaving) | (enqueue ? free_first : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,15 +124,25 @@ module stop_inject
     end
   end
 
-  // A new entry is younger than every other.
+  // A new entry is younger than every other. Only the upper triangle is held.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (i != j && accept && free_first[j]) begin
-          older[i][j] <= 1'b1;
-        end else if (i != j && accept && free_first[i]) begin
-          older[i][j] <= 1'b0;
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (accept && free_first[j]) begin
+          newer[i][j] <= 1'b1;
+        end else if (accept && free_first[i]) begin
+          newer[i][j] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_comb begin
+    older = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        older[i][j] = newer[i][j];
+        older[j][i] = !newer[i][j];
       end
     end
   end
@@ -163,12 +171,10 @@ module stop_inject
 
   // OLDEST ELIGIBLE ENTRY PER DIRECTION
   for (genvar d = 0; d < 2; d++) begin : g_pick
-    assign room[d] = !(slot_valid[d][0] && slot_valid[d][1]);
-
     for (genvar i = 0; i < ENTRIES; i++) begin : g_eligible
       logic [3:0] flow;
       assign flow = {queue_dest[i], queue_class[i]};
-      assign eligible[d][i] = queue_valid[i] && flow_ccw[flow] == 1'(d) && !flow_hold[flow] && credit_ok[d][queue_dest[i]] && room[d];
+      assign eligible[d][i] = queue_valid[i] && !staged[i] && flow_ccw[flow] == 1'(d) && !flow_hold[flow] && credit_ok[d][queue_dest[i]];
     end
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
@@ -183,14 +189,10 @@ module stop_inject
       assign pick[d][i] = eligible[d][i] && !(|ahead);
     end
 
-    assign commit[d] = |pick[d];
-
     always_comb begin
-      pick_payload[d] = '0;
       pick_dest[d] = '0;
       pick_class[d] = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        pick_payload[d] = pick_payload[d] | (pick[d][i] ? queue_payload[i] : '0);
         pick_dest[d] = pick_dest[d] | (pick[d][i] ? queue_dest[i] : '0);
         pick_class[d] = pick_class[d] | (pick[d][i] & queue_class[i]);
       end
@@ -230,65 +232,42 @@ module stop_inject
     end
   end
 
-  // STAGING SLOTS
-  // Two slots a direction alternate, so a slot is refilled while the other one waits for the ring.
+  // STAGING REGISTERS
+  // The register names its queue entry, and the flit is read from the queue as it enters the ring.
+  // A pick is made every cycle and kept only if the register is empty or its flit leaves now.
   for (genvar d = 0; d < 2; d++) begin : g_stage
-    logic       target;
-    logic [1:0] load;
-    logic [1:0] slot_valid_next;
-    logic       pointer_next;
+    logic space;
 
-    assign target = slot_valid[d][slot_pointer[d]] ? !slot_pointer[d] : slot_pointer[d];
-    assign load[0] = commit[d] && !target;
-    assign load[1] = commit[d] && target;
-
-    for (genvar k = 0; k < 2; k++) begin : g_slot
-      logic                 slot_clk;
-      logic [PAYLOAD_W-1:0] payload_q;
-      logic [STOP_W-1:0]    dest_q;
-      logic                 class_q;
-      logic [SEQ_W-1:0]     seq_q;
-
-      bf_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (load[k]),
-        .scan_en   (scan_en),
-        .gated_clk (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        payload_q <= pick_payload[d];
-        dest_q <= pick_dest[d];
-        class_q <= pick_class[d];
-        seq_q <= pick_seq[d];
-      end
-
-      assign slot_payload[d][k] = payload_q;
-      assign slot_dest[d][k] = dest_q;
-      assign slot_class[d][k] = class_q;
-      assign slot_seq[d][k] = seq_q;
-
-      assign slot_valid_next[k] = (slot_valid[d][k] && !(stage_taken[d] && slot_pointer[d] == 1'(k))) || load[k];
-    end
-
-    assign pointer_next = slot_pointer[d] ^ stage_taken[d];
+    assign space = !stage_valid[d] || stage_taken[d];
+    assign commit[d] = space && (|pick[d]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_valid[d] <= '0;
-        slot_pointer[d] <= 1'b0;
         stage_valid[d] <= 1'b0;
-      end else begin
-        slot_valid[d] <= slot_valid_next;
-        slot_pointer[d] <= pointer_next;
-        stage_valid[d] <= slot_valid_next[pointer_next];
+      end else if (space) begin
+        stage_valid[d] <= |pick[d];
       end
     end
 
-    assign stage_payload[d] = slot_payload[d][slot_pointer[d]];
-    assign stage_dest[d] = slot_dest[d][slot_pointer[d]];
-    assign stage_class[d] = slot_class[d][slot_pointer[d]];
-    assign stage_seq[d] = slot_seq[d][slot_pointer[d]];
+    always_ff @(posedge clk) begin
+      if (commit[d]) begin
+        stage_entry[d] <= pick[d];
+        stage_seq[d] <= pick_seq[d];
+      end
+    end
+
+    always_comb begin
+      stage_payload[d] = '0;
+      stage_dest[d] = '0;
+      stage_class[d] = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        stage_payload[d] = stage_payload[d] | (stage_entry[d][i] ? queue_payload[i] : '0);
+        stage_dest[d] = stage_dest[d] | (stage_entry[d][i] ? queue_dest[i] : '0);
+        stage_class[d] = stage_class[d] | (stage_entry[d][i] & queue_class[i]);
+      end
+    end
   end
+
+  assign staged = (stage_valid[0] ? stage_entry[0] : '0) | (stage_valid[1] ? stage_entry[1] : '0);
 
 endmodule

@@ -53,8 +53,6 @@ module stop_message
   logic [1:0][MSG_W-1:0]      in_msg;
   logic [1:0][KIND_W-1:0]     in_kind;
   logic [1:0][3:0]            in_flow;
-  logic                       delivered_q;
-  logic [STOP_W-1:0]          delivered_src_q;
 
   flow_state_t [15:0]         state;
   logic [15:0]                grant_in;
@@ -75,6 +73,7 @@ module stop_message
 
   logic [STOPS-1:0][CREDIT_W-1:0] owed;
   logic [STOPS-1:0]           toward_ccw;
+  logic [1:0]                 merge;
 
   logic [1:0][15:0]           switch_sent;
   logic [1:0][15:0]           answer_sent;
@@ -87,24 +86,22 @@ module stop_message
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
-      delivered_q <= 1'b0;
     end else begin
       in_valid <= arrive_valid;
-      delivered_q <= delivered;
     end
   end
 
   always_ff @(posedge clk) begin
     in_msg <= arrive_msg;
-    delivered_src_q <= delivered_src;
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_in
     assign in_kind[d] = in_msg[d][M_KIND +: KIND_W];
     assign in_flow[d] = {in_msg[d][M_FROM +: STOP_W], in_msg[d][M_CLASS]};
-    assign credit_valid[d] = in_valid[d] && in_kind[d] == KIND_CREDIT;
-    assign credit_dest[d] = in_msg[d][M_FROM +: STOP_W];
-    assign credit_count[d] = in_msg[d][M_VALUE +: CREDIT_W];
+    // Credit returns go to the counters straight from the slot, a cycle ahead of the other kinds.
+    assign credit_valid[d] = arrive_valid[d] && arrive_msg[d][M_KIND +: KIND_W] == KIND_CREDIT;
+    assign credit_dest[d] = arrive_msg[d][M_FROM +: STOP_W];
+    assign credit_count[d] = arrive_msg[d][M_VALUE +: CREDIT_W];
   end
 
   // RETRY TIMER
@@ -270,15 +267,24 @@ module stop_message
   end
 
   // CREDITS OWED
+  // A credit for a stop whose return message still waits in the lane register is added to that message.
+  for (genvar d = 0; d < 2; d++) begin : g_merge
+    assign merge[d] = delivered && msg_valid[d] && !msg_taken[d]
+                   && msg[d][M_KIND +: KIND_W] == KIND_CREDIT && msg[d][M_TO +: STOP_W] == delivered_src;
+  end
+
   for (genvar s = 0; s < STOPS; s++) begin : g_owed
     logic [CREDIT_W-1:0] kept;
+    logic                added;
+
     assign kept = (credit_sent[0][s] || credit_sent[1][s]) ? '0 : owed[s];
+    assign added = delivered && delivered_src == 3'(s) && !merge[toward_ccw[s]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owed[s] <= '0;
       end else begin
-        owed[s] <= kept + CREDIT_W'(delivered_q && delivered_src_q == 3'(s));
+        owed[s] <= kept + CREDIT_W'(added);
       end
     end
   end
@@ -436,6 +442,8 @@ module stop_message
     always_ff @(posedge clk) begin
       if (commit) begin
         msg[d] <= compose;
+      end else if (merge[d]) begin
+        msg[d][M_VALUE +: SEQ_W] <= msg[d][M_VALUE +: SEQ_W] + 1'b1;
       end
     end
   end
