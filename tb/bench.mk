@@ -5,6 +5,8 @@ BENCH_TOP     := bf_ring_tb
 BENCH_TESTS   := sustained latency reorder stall starve regport reset_ring reset_reg reset_both shift mixed
 BENCH_FILES   := tb/bf_ring_agents.sv tb/bf_ring_passthru.sv tb/bf_ring_regport.sv tb/bf_ring_tb.sv
 BENCH_RTL     ?= $(wildcard rtl/bf_pkg.sv) $(sort $(filter-out rtl/bf_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_KIT     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+BENCH_CELLS   ?= $(addprefix $(BENCH_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 BENCH_PERIOD  ?= 0.943
 BENCH_THREADS ?= 2
 
@@ -13,7 +15,7 @@ BENCH_THREADS ?= 2
 # Every run in the simulator, through its own script.
 bench: $(BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)/sim
-	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_FILES)) > $(BENCH_DIR)/sim/files.f
+	@printf '%s\n' $(abspath $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES)) > $(BENCH_DIR)/sim/files.f
 	@SIM_EXE=$(SIM_EXE) tools/bench_sim.sh $(BENCH_DIR)/sim/files.f $(BENCH_TOP) $(BENCH_DIR)/sim $(BENCH_PERIOD) $(BENCH_TESTS)
 
 # Every run in Verilator, built and run as sign-off does.
@@ -21,7 +23,7 @@ $(BENCH_DIR)/verilator/bench: $(BENCH_FILES) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  -Wno-UNOPTFLAT --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o bench \
-	  -Irtl $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  -DFUNCTIONAL -Irtl $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(BENCH_DIR)/verilator/build.log; exit 1; }
 
 bench-verilator: $(BENCH_DIR)/verilator/bench

@@ -557,13 +557,15 @@ module bf_ring_tb;
     string line;
     start_up();
     traffic_uniform(100, 100);
-    agents.dest_mask[1] = 8'b0000_0101;
+    agents.dest_mask[1] = 8'b0000_0100;
     wait_ring(200);
 
-    // Each source offers stop 0 more flits than it has credits for, so some
-    // wait in its queue while its other flits go past them.
+    // Each source offers stop 0 a flit more than it has credits for. That
+    // one waits in its queue while its other flits go past it, and a few
+    // more would fill the queue.
     for (int s = 1; s < 8; s++)
-      agents.dest_budget[s][0] = 6;
+      agents.dest_budget[s][0] = 4;
+    agents.dest_mask[1] = 8'b0000_0101;
     agents.ready_percent[0] = 0;
     for (int w = 0; w < 2000 / WINDOW; w++) begin
       agents.window_clear();
@@ -599,18 +601,24 @@ module bf_ring_tb;
     int limit;
     start_up();
 
-    // Estimates are ignored, so no flow leaves the clockwise ring.
-    for (int s = 0; s < 8; s++)
-      if (s <= 1 || s >= 6)
-        reg_write(s, ARB, 32'h201);
+    // Stop 0 streams to stops 2, 3 and 4 and stops 6 and 7 to stop 2, as
+    // the review case has it, and stop 4 adds flits for stops 2 and 3 to
+    // leave no gaps. Zero weights make every way a tie, which sends even
+    // sources clockwise, and stops 1 and 7 weigh hops alone.
+    for (int s = 0; s < 8; s += 2)
+      reg_write(s, ARB, 32'h000);
+    reg_write(1, ARB, 32'h201);
+    reg_write(7, ARB, 32'h201);
     for (int round = 0; round < 2; round++) begin
       limit = round == 0 ? 16 : 40;
       reg_write(1, STARVE, limit);
       agents.traffic_off();
       agents.dest_mask[0] = 8'b0001_1100;
-      agents.dest_mask[6] = 8'b0000_0100;
+      agents.dest_mask[4] = 8'b0000_1100;
+      agents.dest_mask[6] = 8'b0001_1100;
       agents.dest_mask[7] = 8'b0000_0100;
       agents.generate_on[0] = 1;
+      agents.generate_on[4] = 1;
       agents.generate_on[6] = 1;
       agents.generate_on[7] = 1;
       wait_ring(150);
