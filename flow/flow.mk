@@ -22,8 +22,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQ
 # SOURCES AND CONSTRAINTS
 RTL_PACKAGE := $(wildcard rtl/bf_pkg.sv)
 TILE_RTL    := $(RTL_PACKAGE) $(sort $(wildcard rtl/stop_*.sv rtl/bf_clock_gate.sv)) rtl/bf_tile.sv
-RING_RTL    := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE) rtl/bf_tile.sv rtl/bf_ring.sv,$(wildcard rtl/*.sv))) \
-               rtl/bf_tile.sv rtl/bf_ring.sv
+RING_RTL    := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE) $(TILE_RTL) rtl/bf_ring.sv,$(wildcard rtl/*.sv))) \
+               rtl/bf_clock_gate.sv rtl/bf_tile.sv rtl/bf_ring.sv
 
 # Until the constraints are written, a level takes a scratch SDC from build/sdc.
 TILE_SDC := $(firstword $(wildcard constraints/bf_tile.sdc) $(BUILD)/sdc/bf_tile.sdc)
@@ -55,13 +55,15 @@ define install_on_change
 endef
 
 # KIT FLOW CALL
+# FLOW_ARGS adds settings of the kit's flow for one run (a seed, say).
 # Arguments: level, config, results folder, sdc, netlist.
+FLOW_ARGS ?=
 orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
-	LEVEL_SDC=$(4) LEVEL_NETLIST=$(5) NUM_CORES=$(FLOW_CORES) \
+	LEVEL_SDC=$(4) LEVEL_NETLIST=$(5) LEVEL_MACROS=$(RING_MACROS) NUM_CORES=$(FLOW_CORES) \
 	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc
+	-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc $(FLOW_ARGS)
 
 # SYNTHESIS
 # Arguments: level, top, sdc, sources, black boxes, extra libraries.
@@ -75,7 +77,7 @@ define synthesize_level
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
 endef
 
-.PHONY: synth synth-tile synth-ring place place-tile place-ring FORCE
+.PHONY: synth synth-tile synth-ring place place-tile place-ring abstract-tile FORCE
 synth: synth-tile synth-ring
 place: place-tile place-ring
 
@@ -89,6 +91,20 @@ $(TILE_DIR)/stamps/synth: FORCE
 $(TILE_DIR)/synth/bf_tile.v: $(TILE_DIR)/stamps/synth
 	$(call synthesize_level,bf_tile,bf_tile,$(TILE_SDC),$(TILE_RTL),,)
 
+# The top is built on the tile's views. A change of their contents restarts
+# the top's synthesis.
+RING_MACROS := $(RING_DIR)/macros
+
+synth-ring: $(RING_DIR)/synth/bf_ring.v
+	$(call install_on_change,$<,$(RING_RESULTS)/1_2_yosys.v,$(RING_RESULTS)/1_synth.odb)
+	$(call install_on_change,$(RING_SDC),$(RING_RESULTS)/1_2_yosys.sdc,$(RING_RESULTS)/1_synth.odb)
+
+$(RING_DIR)/stamps/synth: FORCE
+	$(call restart_on_change,$@,$(RING_RTL) $(RING_SDC) $(SYNTH_SCRIPT) $(RING_MACROS)/bf_tile.lib,$(RING_DIR)/synth/bf_ring.v,$(SS_LIBS))
+
+$(RING_DIR)/synth/bf_ring.v: $(RING_DIR)/stamps/synth
+	$(call synthesize_level,bf_ring,bf_ring,$(RING_SDC),$(RING_RTL),bf_tile,$(RING_MACROS)/bf_tile.lib)
+
 FORCE:
 
 # PLACEMENT
@@ -97,12 +113,36 @@ TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.
 TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 place-tile: synth-tile
-	$(call restart_on_change,$(TILE_DIR)/stamps/floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE))
+	$(call restart_on_change,$(TILE_DIR)/stamps/floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))
 	$(call restart_on_change,$(TILE_DIR)/stamps/place,$(TILE_PLACE_INPUTS),$(TILE_RESULTS)/3_3_place_gp.odb)
 	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) place
 	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	$(call picture,,$(TILE_RESULTS)/3_place.def,$(TILE_DIR)/bf_tile_place.png)
+
+RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floorplan.tcl $(FLOW_DIR)/bf_ring/pdn.tcl \
+                         $(FLOW_DIR)/bf_ring/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
+                         $(FLOW_DIR)/scripts/check_end_channels.tcl $(FLOW_DIR)/scripts/parasitics.tcl \
+                         $(RING_MACROS)/bf_tile.lef
+RING_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+place-ring: synth-ring
+	$(call restart_on_change,$(RING_DIR)/stamps/floorplan,$(RING_FLOORPLAN_INPUTS),$(RING_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))
+	$(call restart_on_change,$(RING_DIR)/stamps/place,$(RING_PLACE_INPUTS),$(RING_RESULTS)/3_3_place_gp.odb)
+	$(call orfs_call,bf_ring,,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) place
+	$(call orfs_call,bf_ring,,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) run \
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/3_place.def,$(RING_DIR)/bf_ring_place.png)
+
+# TILE VIEWS FOR THE TOP
+# Taken from the placed tile until the tile is routed.
+TILE_VIEW_STAGE := 3_place
+
+abstract-tile: place-tile
+	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl ABSTRACT_STAGE=$(TILE_VIEW_STAGE) RUN_LOG_NAME_STEM=abstract
+	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lef,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/1_synth.odb)
+	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lib,$(RING_MACROS)/bf_tile.lib,$(RING_RESULTS)/1_synth.odb)
 
 # PICTURES
 # The router's databases are read only by the router, so pictures are drawn

@@ -82,6 +82,13 @@ proc drive_chain_output {name net} {
   error "scan output $name is driven by [[$inst getMaster] getName]"
 }
 
+proc port_distance {name flop} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {abs($x - [lindex $flop 1]) + abs($y - [lindex $flop 2])}
+}
+
 # FLOPS BY PLACE
 set flops {}
 foreach inst [$block getInsts] {
@@ -114,7 +121,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set down [lsort -integer -decreasing -index 2 [lrange $column $middle end]]
   set order [concat $up $down]
 
+  # Of the two directions, the chain takes the one with the shorter wires to its ports.
   set index [expr {$first_index + $chain}]
+  set head [lindex $order 0]
+  set tail [lindex $order end]
+  set forward [expr {[port_distance "scan_in\[$index\]" $head] + [port_distance "scan_out\[$index\]" $tail]}]
+  set backward [expr {[port_distance "scan_in\[$index\]" $tail] + [port_distance "scan_out\[$index\]" $head]}]
+  if {$backward < $forward} {
+    set order [lreverse $order]
+  }
+
+  # A chain must not end on the first stage of a synchronizer.
+  if {[info exists ::env(SCAN_NOT_LAST)]} {
+    foreach pattern $::env(SCAN_NOT_LAST) {
+      if {[string match $pattern [[lindex $order end 0] getName]]} {
+        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+      }
+    }
+  }
+
   set net [chain_input_net "scan_in\[$index\]"]
   set names {}
   foreach flop $order {

@@ -1,0 +1,55 @@
+export DESIGN_NAME     = bf_ring
+export DESIGN_NICKNAME = bf_ring
+export PLATFORM        = asap7
+
+# SYNTHESIS
+export SDC_FILE              = $(LEVEL_SDC)
+export SYNTH_NETLIST_FILES   = $(LEVEL_NETLIST)
+export ASAP7_USE_VT          = LVT RVT
+export CORNER                = WC
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
+
+# TILE VIEWS
+export ADDITIONAL_LEFS = $(LEVEL_MACROS)/bf_tile.lef
+export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile.lib
+
+# FLOORPLAN
+# Four tile widths and five 11.664 um channels across, two tile heights, one
+# 11.88 um channel and two rows of 0.54 um at the edges up.
+export DIE_AREA  = 0 0 381.456 207.36
+export CORE_AREA = 0 0 381.456 207.36
+export RING_CHANNEL_WIDTH  = 11.664
+export RING_CHANNEL_HEIGHT = 11.88
+export RING_EDGE_MARGIN    = 0.54
+export FOOTPRINT_TCL      = $(FLOW_DIR)/bf_ring/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/bf_ring/post_floorplan.tcl
+export MACRO_PLACE_HALO   = 1 1
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(FLOW_DIR)/bf_ring/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# END CHANNELS
+# The kit's global routing keeps a quarter of every layer free.
+export END_CHANNEL_ADJUSTMENT = 0.25
+
+# SCAN
+# The controller's divider and its reset synchronizer form their own chain in
+# the RTL, on clk_test.
+export SCAN_ENABLE_PORT = scan_en[0]
+export SCAN_CHAINS      = 6
+export SCAN_FIRST_INDEX = 96
+export SCAN_MAX_LENGTH  = 400
+export SCAN_EXCLUDE     = u_tcc.divider* u_tcc.u_divider_reset.*
+export SCAN_NOT_LAST    = *.stage1*
+
+# PLACEMENT
+# Agent and pass-through ports sit over their tiles, where no cell can go, and
+# the tiles' own port buffers drive them, so the top adds no port buffers.
+export DONT_BUFFER_PORTS      = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SKIP_REPORT_METRICS    = 1

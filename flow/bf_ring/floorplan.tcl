@@ -1,0 +1,145 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+# TILE ROWS
+# Row 0 holds stops 0 to 3 upright from west to east, row 1 holds stops 4 to
+# 7 turned by 180 degrees from east to west, so the ring runs round the block
+# and both U-turns are planar. Channels separate the tiles and the rows, and
+# two rows of cells along the north and south edges carry the rails past them.
+set tile [[$block findInst u_stop0] getMaster]
+set tile_width [expr {double([$tile getWidth]) / $dbu}]
+set tile_height [expr {double([$tile getHeight]) / $dbu}]
+set channel_width $::env(RING_CHANNEL_WIDTH)
+set channel_height $::env(RING_CHANNEL_HEIGHT)
+set margin $::env(RING_EDGE_MARGIN)
+
+set width_needed [expr {4 * $tile_width + 5 * $channel_width}]
+set height_needed [expr {2 * ($tile_height + $margin) + $channel_height}]
+if {abs($width_needed - $die_width) > 0.001 || abs($height_needed - $die_height) > 0.001} {
+  error "die $die_width x $die_height does not match tiles and channels ($width_needed x $height_needed)"
+}
+
+set row0_y [expr {$margin + $tile_height + $channel_height}]
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$channel_width + $column * ($tile_width + $channel_width)}]
+  place_macro -macro_name u_stop$column -location [list $x $row0_y] -orientation R0 -exact
+  place_macro -macro_name u_stop[expr {7 - $column}] -location [list $x $margin] -orientation R180 -exact
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# PINS THAT MEET A TILE
+# Agent and pass-through ports sit on the die edge nearest their tile pin,
+# on its layer and at its height or position, so they join it straight.
+proc tile_pin {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        return [$layer getName]
+      }
+    }
+  }
+  error "no pin shape on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set placed {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match ag_* $name] && ![string match pt_* $name]} {
+    continue
+  }
+  set iterm [tile_pin $bterm]
+  if {$iterm eq "NULL"} {
+    error "port $name meets no tile"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set edges [list [list $x west] [list [expr {$die_width - $x}] east] \
+    [list $y south] [list [expr {$die_height - $y}] north]]
+  switch [lindex [lsort -real -index 0 $edges] 0 1] {
+    west  { set location [list 0.0 $y] }
+    east  { set location [list $die_width $y] }
+    south { set location [list $x 0.0] }
+    north { set location [list $x $die_height] }
+  }
+  place_pin -pin_name $name -layer [pin_layer $iterm] -location $location -force_to_die_boundary
+  lappend placed $name
+}
+
+# TILE SCAN PINS
+# Scan ports of the tiles' chains enter on M7 at the outer edge of their
+# row and run straight across their own tile to its inner edge.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] || $index >= 96} {
+    continue
+  }
+  set iterm [tile_pin $bterm]
+  if {$iterm eq "NULL"} {
+    error "port $name meets no tile"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMin] > 0.5 * $die_height * $dbu ? $die_height : 0.0}]
+  place_pin -pin_name $name -layer M7 -location [list $x $y] -force_to_die_boundary
+  lappend placed $name
+}
+
+# PINS OF THE MIDDLE CHANNEL
+# Clocks, resets, test control and the top's first three chains enter at the
+# west end of the channel between the rows, the register port and the other
+# three chains at the east end.
+proc place_column {names edge bottom top} {
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr {$edge eq "west" ? 0.0 : double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set step [expr {($top - $bottom) / ([llength $names] + 1)}]
+  set y [expr {$bottom + $step}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+    incr index
+  }
+}
+
+set west_names {}
+set east_names {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in $placed || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[string match rp_* $name]} {
+    lappend east_names $name
+  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index >= 99} {
+    lappend east_names $name
+  } else {
+    lappend west_names $name
+  }
+}
+set channel_bottom [expr {$margin + $tile_height}]
+set channel_top [expr {$channel_bottom + $channel_height}]
+place_column [lsort -dictionary $west_names] west $channel_bottom $channel_top
+place_column [lsort -dictionary $east_names] east $channel_bottom $channel_top

@@ -1,0 +1,64 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CHANNEL RAILS AND STRAPS
+# The top's cells sit in the channels. Their rails meet M5 straps, which rise
+# to the M8 straps. M7 carries signals only.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35 -extend_to_boundary
+
+# M8 OVER THE TILES
+# M8 straps lie over the tiles' M6 straps of the same net in both rows, so
+# their offset is read from the VDD straps of one tile in each row.
+set strap_pitch 5.4
+proc lowest_vdd_strap {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  set height [[$inst getMaster] getHeight]
+  set bottom [[$inst getBBox] yMin]
+  set lowest {}
+  foreach mpin [[[$inst getMaster] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set center [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {[$inst getOrient] eq "R180"} {
+        set center [expr {$height - $center}]
+      }
+      set center [expr {($bottom + $center) / $dbu}]
+      if {$lowest eq "" || $center < $lowest} {
+        set lowest $center
+      }
+    }
+  }
+  return $lowest
+}
+set upright [lowest_vdd_strap u_stop0]
+set turned [lowest_vdd_strap u_stop4]
+set shift [expr {fmod($upright - $turned, $strap_pitch)}]
+if {abs($shift) > 0.001 && abs($shift - $strap_pitch) > 0.001} {
+  error "VDD straps of the two rows are $shift um off the $strap_pitch um pattern"
+}
+set ground_offset [expr {fmod($upright - $strap_pitch / 2 + $strap_pitch, $strap_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch $strap_pitch -offset $ground_offset
+
+# M9 UNDER THE BUMPS
+# M9 straps run in VSS and VDD pairs under each column of the 50 um bump
+# array, whose bumps alternate between the nets.
+add_pdn_stripe -grid top -layer M9 -width 6.0 -spacing 2.0 -pitch 50.0 -offset 21.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells bf_tile
+add_pdn_connect -grid tiles -layers {M6 M8}
