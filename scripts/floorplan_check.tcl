@@ -284,31 +284,159 @@ proc trace_chain {net} {
 }
 
 # Walks an input pin back through buffers, inverters and clock gates to the
-# port or cell output that drives its tree.
-proc tree_root {iterm} {
+# port or cell output that drives its tree. Returns the root and the
+# inversion on the way.
+#
+# In shift, test_mode is 1 and scan_tcc_en is 0. A clock select (AO22) is
+# followed along the pair whose select is high then, and a phase gate along
+# the input that is not held, so that every flop of one shift phase has the
+# same root whichever select it hangs from.
+set shift_constants {test_mode 1 scan_tcc_en 0}
+
+proc trace_back {iterm} {
   set net [$iterm getNet]
+  set inversion 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
-      return "unconnected"
+      return [list unconnected $inversion]
     }
     set driver [net_driver $net]
     if {[llength $driver] == 0} {
-      return "undriven net [$net getName]"
+      return [list "undriven net [$net getName]" $inversion]
     }
     lassign $driver kind object
     if {$kind eq "port"} {
-      return $object
+      return [list $object $inversion]
     }
     set inst [$object getInst]
-    if {[repeater $inst] >= 0} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match ICG* [master_of $inst]]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      return "[$inst getName]/[[$object getMTerm] getName]"
+    set master [master_of $inst]
+    set step [repeater $inst]
+    set next {}
+    if {$step >= 0} {
+      set next [list A $step]
+    } elseif {[string match ICG* $master]} {
+      set next {CLK 0}
+    } elseif {[string match AO22* $master]} {
+      set next [select_input $inst]
+    } elseif {[regexp {^(N?)(AND2|OR2)} $master -> inverting kind]} {
+      set next [gate_input $inst [expr {$kind eq "AND2" ? 1 : 0}] [expr {$inverting eq "N"}]]
     }
+    if {[llength $next] == 0} {
+      return [list "[$inst getName]/[[$object getMTerm] getName]" $inversion]
+    }
+    lassign $next pin step
+    set inversion [expr {$inversion ^ $step}]
+    set net [[$inst findITerm $pin] getNet]
   }
   error "clock tree deeper than 64 stages"
+}
+
+proc tree_root {iterm} {
+  return [lindex [trace_back $iterm] 0]
+}
+
+# The value that a pin holds in shift, or nothing.
+proc shift_value {iterm} {
+  lassign [trace_back $iterm] root inversion
+  if {[dict exists $::shift_constants $root]} {
+    return [expr {[dict get $::shift_constants $root] ^ $inversion}]
+  }
+  return ""
+}
+
+proc select_input {inst} {
+  set passing {}
+  foreach {data select} {A1 A2 A2 A1 B1 B2 B2 B1} {
+    if {[shift_value [$inst findITerm $select]] eq "1"} {
+      lappend passing [list $data 0]
+    }
+  }
+  if {[llength $passing] == 1} {
+    return [lindex $passing 0]
+  }
+  return {}
+}
+
+# A two-input gate with one input held at its passing value.
+proc gate_input {inst passing inverting} {
+  foreach {data held} {A B B A} {
+    if {[shift_value [$inst findITerm $held]] eq $passing} {
+      return [list $data $inverting]
+    }
+  }
+  return {}
+}
+
+# Flops whose D pin and output ports that a net reaches through logic. The
+# controller's chain is built in the RTL with a shift select in front of each
+# flop, so it is followed through logic rather than along SI pins.
+proc logic_cone {net} {
+  set flops {}
+  set ports {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "BLOCK" || [is_latch $inst] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        }
+        continue
+      }
+      lappend queue [output_net $inst]
+    }
+  }
+  return [list $flops $ports]
+}
+
+# The longest run of plain flops from a scan input to a scan output, each
+# reached from the one before through logic.
+proc logic_chain {scan_in scan_out} {
+  set best {}
+  set stack [list [list [port_net $scan_in] {}]]
+  set steps 0
+  while {[llength $stack] > 0} {
+    if {[incr steps] > 10000} {
+      error "too many runs of plain flops after $scan_in"
+    }
+    set stack [lassign $stack entry]
+    lassign $entry net path
+    lassign [logic_cone $net] flops ports
+    if {$scan_out in $ports && [llength $path] > [llength $best]} {
+      set best $path
+    }
+    if {[llength $path] >= 16} {
+      continue
+    }
+    foreach flop $flops {
+      if {[string match SDF* [master_of $flop]] || $flop in $path} {
+        continue
+      }
+      lappend stack [list [output_net $flop] [concat $path [list $flop]]]
+    }
+  }
+  if {[llength $best] == 0} {
+    error "no run of flops from $scan_in to $scan_out"
+  }
+  return $best
 }
 
 proc port_net {name} {
@@ -449,7 +577,7 @@ proc check_pin_layers {groups} {
   return [list 1 "$count pins, highest on $top"]
 }
 
-# Supply straps and rails by layer. Pieces of 1 um or less are the landing
+# Supply straps and rails by layer. Pieces of 2 um or less are the landing
 # pads of via stacks and are not counted.
 proc check_supply_layers {allowed pin_layers} {
   set found {}
@@ -460,7 +588,7 @@ proc check_supply_layers {allowed pin_layers} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia] || max([$box dx], [$box dy]) <= $::dbu} {
+        if {[$box isVia] || max([$box dx], [$box dy]) <= 2 * $::dbu} {
           continue
         }
         set layer [[$box getTechLayer] getName]
@@ -476,7 +604,7 @@ proc check_supply_layers {allowed pin_layers} {
   }
   set pins 0
   foreach bterm [$::block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
+    if {[$bterm getSigType] ni {POWER GROUND} || [llength $pin_layers] == 0} {
       continue
     }
     foreach bpin [$bterm getBPins] {
@@ -492,6 +620,9 @@ proc check_supply_layers {allowed pin_layers} {
   set layers [lsort -dictionary [dict keys $found]]
   if {[llength $wrong] > 0} {
     return [list 0 "straps on [join $layers {, }], [lindex $wrong 0] ([llength $wrong] shapes off [join $allowed {, }])"]
+  }
+  if {[llength $pin_layers] == 0} {
+    return [list 1 "straps on [join $layers {, }]"]
   }
   return [list 1 "straps on [join $layers {, }], $pins supply pins on [join $pin_layers {, }]"]
 }
@@ -870,6 +1001,44 @@ if {$level eq "ring"} {
     }
   }
 
+  # KEEP-OUTS
+  # No cell of the top lies in the flow's halo around a tile.
+  rule keep_outs {
+    set halo [setting MACRO_PLACE_HALO]
+    if {[llength $halo] != 2} {
+      error "MACRO_PLACE_HALO is not an x and y halo: $halo"
+    }
+    set halo_x [expr {round([lindex $halo 0] * $dbu)}]
+    set halo_y [expr {round([lindex $halo 1] * $dbu)}]
+    set zones {}
+    for {set stop 0} {$stop < 8} {incr stop} {
+      set box [[tile $stop] getBBox]
+      lappend zones [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    }
+    set inside {}
+    set cells 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      incr cells
+      set box [$inst getBBox]
+      foreach zone $zones {
+        lassign $zone x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend inside [$inst getName]
+          break
+        }
+      }
+    }
+    set figure "[llength $inside] of $cells cells within [join $halo { x }] um of a tile"
+    if {[llength $inside] > 0} {
+      append figure ", first [lindex $inside 0]"
+    }
+    list [expr {[llength $inside] == 0}] $figure
+  }
+
   # PLACEMENT GRID
   rule tile_grid {
     set rows [$block getRows]
@@ -900,10 +1069,11 @@ if {$level eq "ring"} {
   }
 
   # SUPPLY LAYERS
-  # M7 is kept for signals, so the top's straps are M8 and M9 over the rails
-  # of its own rows.
+  # M7 is kept for signals. The channels' rails rise to the M8 and M9 straps
+  # through M5 straps, and M3, M4 and M6 stay free for the channels' signals.
+  # The top's own supply pins are not specified, so their layers are free.
   rule supply_layers {
-    check_supply_layers {M1 M2 M8 M9} {M8 M9}
+    check_supply_layers {M1 M2 M5 M8 M9} {}
   }
 
   # END CHANNEL CROSSINGS
@@ -1015,22 +1185,8 @@ if {$level eq "ring"} {
     }
   }
 
-  # TOP FLOPS
-  set flops [flops_of [$block getInsts]]
-  rule scan_flops {
-    if {[llength $flops] == 0} {
-      error "no flops at the top"
-    }
-    set plain 0
-    foreach flop $flops {
-      if {![string match SDFH* [master_of $flop]]} {
-        incr plain
-      }
-    }
-    list [expr {$plain == 0}] "$plain of [llength $flops] flops of the top are not scan flops"
-  }
-
   # TOP CHAINS
+  set flops [flops_of [$block getInsts]]
   set top_chains {}
   set controller {}
   rule scan_chains {
@@ -1044,19 +1200,37 @@ if {$level eq "ring"} {
   }
 
   rule controller_chain {
-    set ::controller [trace_chains {0} scan_tcc_in scan_tcc_out]
-    set length [llength [lindex $::controller 0 1]]
-    lassign [chain_clocks $::controller] roots crossings
-    list [expr {$length == 4 && $roots eq "clk_test"}] \
-      "$length flops (4), clocked from [join $roots {, }] (clk_test), inverting [lindex $::controller 0 3]"
+    set ::controller [logic_chain scan_tcc_in scan_tcc_out]
+    set roots {}
+    foreach flop $::controller {
+      dict set roots [tree_root [$flop findITerm CLK]] 1
+    }
+    set roots [dict keys $roots]
+    list [expr {[llength $::controller] == 4 && $roots eq "clk_test"}] \
+      "[llength $::controller] flops (4), clocked from [join $roots {, }] (clk_test)"
   }
 
+  # Every flop of the top is a scan flop on one of its chains, or one of the
+  # controller's own chain.
   rule chain_coverage {
     if {[llength $top_chains] == 0 || [llength $controller] == 0} {
       error "top chains not traced"
     }
-    lassign [chain_coverage [concat $top_chains $controller] $flops] missing repeated
-    list [expr {$missing == 0 && $repeated == 0}] "$missing top flops off chains, $repeated on two"
+    set scan {}
+    set plain {}
+    foreach flop $flops {
+      if {[string match SDFH* [master_of $flop]]} {
+        lappend scan $flop
+      } elseif {$flop ni $controller} {
+        lappend plain [$flop getName]
+      }
+    }
+    lassign [chain_coverage $top_chains $scan] missing repeated
+    set figure "$missing scan flops off chains, $repeated on two, [llength $plain] other flops off the controller chain"
+    if {[llength $plain] > 0} {
+      append figure ", first [lindex $plain 0]"
+    }
+    list [expr {$missing == 0 && $repeated == 0 && [llength $plain] == 0}] $figure
   }
 
   rule scan_clocks {
