@@ -110,9 +110,10 @@ for {set stop 0} {$stop < 8} {incr stop} {
 }
 
 # TOP FLOPS
-# Cells sit in the channel between the rows, one site row each.
+# Cells sit in the channel between the rows, one site row each, clear of
+# the halo around the tiles.
 set column_x [expr {2 * $side_channel}]
-set row_y [expr {$tile_height + $row_height}]
+set row_y [expr {$tile_height + 5 * $row_height}]
 proc cell {master name} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation $::column_x $::row_y
@@ -149,10 +150,21 @@ for {set index 96} {$index < 102} {incr index} {
   chain top_chain$index 3 [$block findNet "scan_in\[$index\]"] [$block findNet "scan_out\[$index\]"] \
     $phase_clock [$block findNet {scan_en[0]}]
 }
+# The controller's chain is a plain shift register, as the RTL builds it.
 set ::column_x [expr {2 * $side_channel}]
 incr ::row_y $row_height
-chain tcc_chain 4 [$block findNet scan_tcc_in] [$block findNet scan_tcc_out] \
-  [$block findNet clk_test] [$block findNet scan_tcc_en]
+set net [$block findNet scan_tcc_in]
+for {set index 0} {$index < 4} {incr index} {
+  set flop [cell DFFHQNx1_ASAP7_75t_L tcc_chain_$index]
+  [$flop findITerm D] connect $net
+  [$flop findITerm CLK] connect [$block findNet clk_test]
+  if {$index == 3} {
+    set net [$block findNet scan_tcc_out]
+  } else {
+    set net [odb::dbNet_create $block tcc_chain_q$index]
+  }
+  [$flop findITerm QN] connect $net
+}
 
 # SUPPLY
 # One rail a supply along the channel between the rows, and one M8 and one

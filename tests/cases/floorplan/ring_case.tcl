@@ -55,6 +55,11 @@ switch $::env(CASE) {
       [[tile 7] findITerm $partner] connect $net
     }
   }
+  keep_out {
+    # One controller flop against the east edge of u_stop0
+    set flop [$block findInst tcc_chain_3]
+    $flop setLocation [[[tile 0] getBBox] xMax] [expr {[[[tile 0] getBBox] yMin] + 2700}]
+  }
   off_grid {
     move [tile 6] 10 0
   }
@@ -96,8 +101,7 @@ switch $::env(CASE) {
   }
   controller_chain {
     # The controller's second flop taken out of its chain
-    [[$block findInst tcc_chain_2] findITerm SI] connect [[[$block findInst tcc_chain_0] findITerm QN] getNet]
-    [[$block findInst tcc_chain_1] findITerm SI] disconnect
+    [[$block findInst tcc_chain_2] findITerm D] connect [[[$block findInst tcc_chain_0] findITerm QN] getNet]
   }
   tile_chain {
     set inst [tile 2]

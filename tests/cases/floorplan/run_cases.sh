@@ -88,7 +88,7 @@ make_case tile_case.tcl slvt "$TILE_CHECK_DB" "$out/tile_slvt.odb" CASE_SLVT_LEF
 # the check reads: the tiles in their rows, the scan ports, and short top
 # and controller chains. It must pass before its faults count.
 ring_lefs="$CASE_LEFS $out/bf_tile.lef"
-printf 'export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M7\n' > "$out/ring_config.mk"
+printf 'export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M7\nexport MACRO_PLACE_HALO = 1 1\n' > "$out/ring_config.mk"
 if env CASE_SOURCE="$TILE_CHECK_DB" CASE_LEF="$out/bf_tile.lef" \
         $CHECK_PNR "$cases_dir/tile_abstract.tcl" > "$out/bf_tile_lef.log" 2>&1 &&
    env CASE_LEFS="$ring_lefs" CASE_DB="$out/ring_base.odb" \
@@ -112,10 +112,11 @@ if env CASE_SOURCE="$TILE_CHECK_DB" CASE_LEF="$out/bf_tile.lef" \
     ring_case wide_channel     channels         'u_stop2-u_stop3 14\.688'
     ring_case overlap          channels         'u_stop0-u_stop1 -3\.024'
     ring_case crowded_channel  end_channels     '^FAIL end_channels +west [0-9]{3} nets'
+    ring_case keep_out         keep_outs        '^FAIL keep_outs +1 of .* tcc_chain_3'
     ring_case off_grid         tile_grid        'u_stop6'
     ring_case missing_tile     tiles            'no u_stop7'
     ring_case pin_edge         pin_edges        'ag_inj_valid\[5\] on north'
-    ring_case plain_flop       scan_flops       '^FAIL scan_flops +1 of 23'
+    ring_case plain_flop       chain_coverage   '1 other flops off the controller chain'
     ring_case pin_layer        pin_layers       'scan_in\[3\] on M8'
     ring_case supply_m7        supply_layers    'VDD on M7'
     ring_case broken_chain     scan_chains      'chain forks or stops'
