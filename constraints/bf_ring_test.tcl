@@ -52,8 +52,8 @@ proc stop_bits {stop fields} {
 
 # AGENT AND SCAN PORTS OF THE STOPS
 for {set stop 0} {$stop < 8} {incr stop} {
-  set inputs [stop_bits $stop {ag_inj_valid 1 ag_inj_dest 3 ag_inj_type 2 ag_inj_payload 128 ag_ej_ready 1 scan_in 12}]
-  set outputs [stop_bits $stop {ag_inj_ready 1 ag_ej_valid 1 ag_ej_src 3 ag_ej_class 1 ag_ej_payload 128 scan_out 12}]
+  set inputs [stop_bits $stop {ag_inj_valid 1 ag_inj_dest 3 ag_inj_type 2 ag_inj_payload 128 ag_ej_ready 1 scan_in 16}]
+  set outputs [stop_bits $stop {ag_inj_ready 1 ag_ej_valid 1 ag_ej_src 3 ag_ej_class 1 ag_ej_payload 128 scan_out 16}]
   phase_delays [expr {$stop % 4}] $inputs $outputs
 }
 
@@ -68,8 +68,8 @@ phase_delays 0 [get_ports {pt_in* pt_east_in*}] {}
 phase_delays 3 {} [get_ports {pt_out* pt_east_out*}]
 
 # TOP PORTS ON PHASE 0
-set top_inputs [get_ports {rp_req rp_we rp_addr* rp_wdata* scan_in[96] scan_in[97] scan_in[98] scan_in[99] scan_in[100] scan_in[101]}]
-set top_outputs [get_ports {rp_ack rp_rdata* scan_out[96] scan_out[97] scan_out[98] scan_out[99] scan_out[100] scan_out[101] scan_phase_mark}]
+set top_inputs [get_ports {rp_req rp_we rp_addr* rp_wdata* scan_in[128] scan_in[129] scan_in[130] scan_in[131] scan_in[132] scan_in[133]}]
+set top_outputs [get_ports {rp_ack rp_rdata* scan_out[128] scan_out[129] scan_out[130] scan_out[131] scan_out[132] scan_out[133] scan_phase_mark}]
 phase_delays 0 $top_inputs $top_outputs
 
 # CONTROLLER CHAIN

@@ -141,9 +141,9 @@ Every scan port is timed 4 ns in and out against its own phase.
    The divider's release can fall on any of four ``clk_test`` edges, so
    this step is needed after every divider reset.
 #. Shift with ``scan_en[3:0]`` high. Each chain holds at most 400 flops,
-   so 400 cycles of 10 ns load every chain. ``scan_in[12s+c]`` and
-   ``scan_out[12s+c]`` are chain ``c`` of stop ``s`` on phase ``s mod 4``,
-   and ``scan_in[101:96]`` and ``scan_out[101:96]`` are the top's chains
+   so 400 cycles of 10 ns load every chain. ``scan_in[16s+c]`` and
+   ``scan_out[16s+c]`` are chain ``c`` of stop ``s`` on phase ``s mod 4``,
+   and ``scan_in[133:128]`` and ``scan_out[133:128]`` are the top's chains
    on phase 0.
 #. Capture with ``scan_en[3:0]`` low for one 10 ns cycle. The phases
    capture in the order 0, 1, 2, 3 within the cycle, and the chain

@@ -162,12 +162,12 @@ Agent buses are stop-index major: bit ``b`` of stop ``s`` on a port of width
      - scan enable of phase ``p``, for stops ``p`` and ``p+4`` (bit 0 also for the top)
    * - ``scan_in``
      - in
-     - 102
+     - 134
      - shift
-     - chain inputs: ``[12s+c]`` chain ``c`` of stop ``s``, ``[101:96]`` the top's chains
+     - chain inputs: ``[16s+c]`` chain ``c`` of stop ``s``, ``[133:128]`` the top's chains
    * - ``scan_out``
      - out
-     - 102
+     - 134
      - shift
      - chain outputs, numbered as ``scan_in``
    * - ``scan_tcc_en``

@@ -208,7 +208,7 @@ its west partner.
    * - inner
      - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 12, 12
+     - 1, 16, 16
      - scan (``scan_out`` is tied low in the RTL and driven by the chains
        after insertion)
 
@@ -535,15 +535,15 @@ placement.
      - Enable
      - Ports
      - Length
-   * - 12 per tile, 96 in all
+   * - 16 per tile, 128 in all
      - the tile's own phase
      - ``scan_en[s mod 4]`` for stop ``s``
-     - ``scan_in[12s+c]``, ``scan_out[12s+c]``
-     - about 350 (4,200 / 12), balanced within 10%
+     - ``scan_in[16s+c]``, ``scan_out[16s+c]``
+     - about 322 (5,152 / 16 at the trial synthesis), balanced within 10%
    * - 6 at the top
      - phase 0
      - ``scan_en[0]``
-     - ``scan_in[101:96]``, ``scan_out[101:96]``
+     - ``scan_in[133:128]``, ``scan_out[133:128]``
      - about 325 (1,950 / 6)
    * - 1 controller chain (divider and its reset synchronizer)
      - ``clk_test``

@@ -49,7 +49,7 @@ package bf_pkg;
 
   // PASS-THROUGH AND SCAN
   localparam int PT_W = 256;
-  localparam int SCAN_CHAINS = 12;
+  localparam int SCAN_CHAINS = 16;
 
   // CONFIGURATION BUS
   localparam int CFG_ADDR_W = 8;

@@ -33,8 +33,8 @@ module bf_ring
   output logic [31:0]                     rp_rdata,
 
   input  logic [3:0]                      scan_en,
-  input  logic [101:0]                    scan_in,
-  output logic [101:0]                    scan_out,
+  input  logic [133:0]                    scan_in,
+  output logic [133:0]                    scan_out,
   input  logic                            scan_tcc_en,
   input  logic                            scan_tcc_in,
   output logic                            scan_tcc_out,
@@ -167,8 +167,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[0]),
     .ev_bounce_ccw  (ev_bounce_ccw[0]),
     .scan_en        (scan_en[0]),
-    .scan_in        (scan_in[0 +: 12]),
-    .scan_out       (scan_out[0 +: 12])
+    .scan_in        (scan_in[0 +: 16]),
+    .scan_out       (scan_out[0 +: 16])
   );
 
   bf_tile u_stop1 (
@@ -218,8 +218,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[1]),
     .ev_bounce_ccw  (ev_bounce_ccw[1]),
     .scan_en        (scan_en[1]),
-    .scan_in        (scan_in[12 +: 12]),
-    .scan_out       (scan_out[12 +: 12])
+    .scan_in        (scan_in[16 +: 16]),
+    .scan_out       (scan_out[16 +: 16])
   );
 
   bf_tile u_stop2 (
@@ -269,8 +269,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[2]),
     .ev_bounce_ccw  (ev_bounce_ccw[2]),
     .scan_en        (scan_en[2]),
-    .scan_in        (scan_in[24 +: 12]),
-    .scan_out       (scan_out[24 +: 12])
+    .scan_in        (scan_in[32 +: 16]),
+    .scan_out       (scan_out[32 +: 16])
   );
 
   bf_tile u_stop3 (
@@ -320,8 +320,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[3]),
     .ev_bounce_ccw  (ev_bounce_ccw[3]),
     .scan_en        (scan_en[3]),
-    .scan_in        (scan_in[36 +: 12]),
-    .scan_out       (scan_out[36 +: 12])
+    .scan_in        (scan_in[48 +: 16]),
+    .scan_out       (scan_out[48 +: 16])
   );
 
   bf_tile u_stop4 (
@@ -371,8 +371,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[4]),
     .ev_bounce_ccw  (ev_bounce_ccw[4]),
     .scan_en        (scan_en[0]),
-    .scan_in        (scan_in[48 +: 12]),
-    .scan_out       (scan_out[48 +: 12])
+    .scan_in        (scan_in[64 +: 16]),
+    .scan_out       (scan_out[64 +: 16])
   );
 
   bf_tile u_stop5 (
@@ -422,8 +422,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[5]),
     .ev_bounce_ccw  (ev_bounce_ccw[5]),
     .scan_en        (scan_en[1]),
-    .scan_in        (scan_in[60 +: 12]),
-    .scan_out       (scan_out[60 +: 12])
+    .scan_in        (scan_in[80 +: 16]),
+    .scan_out       (scan_out[80 +: 16])
   );
 
   bf_tile u_stop6 (
@@ -473,8 +473,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[6]),
     .ev_bounce_ccw  (ev_bounce_ccw[6]),
     .scan_en        (scan_en[2]),
-    .scan_in        (scan_in[72 +: 12]),
-    .scan_out       (scan_out[72 +: 12])
+    .scan_in        (scan_in[96 +: 16]),
+    .scan_out       (scan_out[96 +: 16])
   );
 
   bf_tile u_stop7 (
@@ -524,8 +524,8 @@ module bf_ring
     .ev_bounce_cw   (ev_bounce_cw[7]),
     .ev_bounce_ccw  (ev_bounce_ccw[7]),
     .scan_en        (scan_en[3]),
-    .scan_in        (scan_in[84 +: 12]),
-    .scan_out       (scan_out[84 +: 12])
+    .scan_in        (scan_in[112 +: 16]),
+    .scan_out       (scan_out[112 +: 16])
   );
 
   // NEIGHBOUR LINKS
@@ -658,8 +658,8 @@ module bf_ring
   );
 
   // TOP SCAN CHAINS
-  // scan_in[101:96] and scan_out[101:96] are joined to the top's own chains
+  // scan_in[133:128] and scan_out[133:128] are joined to the top's own chains
   // when the flops are stitched, after the floorplan.
-  assign scan_out[101:96] = '0;
+  assign scan_out[133:128] = '0;
 
 endmodule

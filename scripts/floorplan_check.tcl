@@ -807,8 +807,8 @@ if {$level eq "tile"} {
     set chains [setting SCAN_CHAINS]
     set longest [setting SCAN_MAX_LENGTH]
     set enable [setting SCAN_ENABLE_PORT]
-    list [expr {$chains == 12 && $longest <= 400 && $enable eq "scan_en"}] \
-      "SCAN_CHAINS $chains (12), SCAN_MAX_LENGTH $longest (400 at most), SCAN_ENABLE_PORT $enable"
+    list [expr {$chains == 16 && $longest <= 400 && $enable eq "scan_en"}] \
+      "SCAN_CHAINS $chains (16), SCAN_MAX_LENGTH $longest (400 at most), SCAN_ENABLE_PORT $enable"
   }
 
   # SCAN FLOPS
@@ -860,8 +860,8 @@ if {$level eq "tile"} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     lassign [chain_coverage $::chains $flops] missing repeated
     set spread [expr {100.0 * ($longest - $shortest) / $longest}]
-    set ok [expr {[llength $::chains] == 12 && $longest <= 400 && $spread <= 10.0 && $missing == 0 && $repeated == 0}]
-    list $ok [format "%d chains (12) of %d to %d flops (400 at most), spread %.1f%% (10%% at most), %d flops off chains, %d on two" \
+    set ok [expr {[llength $::chains] == 16 && $longest <= 400 && $spread <= 10.0 && $missing == 0 && $repeated == 0}]
+    list $ok [format "%d chains (16) of %d to %d flops (400 at most), spread %.1f%% (10%% at most), %d flops off chains, %d on two" \
       [llength $::chains] $shortest $longest $spread $missing $repeated]
   }
 
@@ -1190,13 +1190,13 @@ if {$level eq "ring"} {
   set top_chains {}
   set controller {}
   rule scan_chains {
-    set ::top_chains [trace_chains {96 97 98 99 100 101}]
+    set ::top_chains [trace_chains {128 129 130 131 132 133}]
     describe_chains $::top_chains
     set lengths [chain_lengths $::top_chains]
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     list [expr {$longest <= 400 && $shortest > 0}] \
-      "6 chains on scan_in\[101:96\] of $shortest to $longest flops (400 at most)"
+      "6 chains on scan_in\[133:128\] of $shortest to $longest flops (400 at most)"
   }
 
   rule controller_chain {
@@ -1251,8 +1251,8 @@ if {$level eq "ring"} {
   rule tile_chains {
     set wrong {}
     for {set stop 0} {$stop < 8} {incr stop} {
-      for {set chain 0} {$chain < 12} {incr chain} {
-        set index [expr {12 * $stop + $chain}]
+      for {set chain 0} {$chain < 16} {incr chain} {
+        set index [expr {16 * $stop + $chain}]
         set expected "u_stop$stop/scan_in\[$chain\]"
         lassign [trace_chain [port_net "scan_in\[$index\]"]] chain_flops latches end
         if {[llength $chain_flops] > 0 || $end ne [list block $expected]} {
@@ -1272,7 +1272,7 @@ if {$level eq "ring"} {
     if {[llength $wrong] > 0} {
       list 0 "[llength $wrong] of 192 tile chain ends misjoined, first [lindex $wrong 0]"
     } else {
-      list 1 "96 tile chains joined to scan_in\[95:0\] and scan_out\[95:0\]"
+      list 1 "128 tile chains joined to scan_in\[127:0\] and scan_out\[127:0\]"
     }
   }
 }

@@ -89,8 +89,8 @@ module bf_ring_tb;
   logic          rp_ack;
   logic [31:0]   rp_rdata;
   logic [3:0]    scan_en = '0;
-  logic [101:0]  scan_in = '0;
-  logic [101:0]  scan_out;
+  logic [133:0]  scan_in = '0;
+  logic [133:0]  scan_out;
   logic          scan_tcc_en = 1'b0;
   logic          scan_tcc_in = 1'b0;
   logic          scan_tcc_out;
@@ -1038,8 +1038,8 @@ module bf_ring_tb;
     for (int e = 0; e < edges; e++) begin
       @(negedge clk_test);
       phase = pt.phase_now;
-      for (int c = 0; c < 102; c++)
-        if (phase < 0 || (c < 96 ? (c / 12) % 4 : 0) == phase)
+      for (int c = 0; c < 134; c++)
+        if (phase < 0 || (c < 128 ? (c / 16) % 4 : 0) == phase)
           scan_in[c] = $urandom_range(1, 0);
     end
   endtask

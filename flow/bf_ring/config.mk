@@ -39,7 +39,7 @@ export END_CHANNEL_ADJUSTMENT = 0.25
 # the RTL, on clk_test.
 export SCAN_ENABLE_PORT = scan_en[0]
 export SCAN_CHAINS      = 6
-export SCAN_FIRST_INDEX = 96
+export SCAN_FIRST_INDEX = 128
 export SCAN_MAX_LENGTH  = 400
 export SCAN_EXCLUDE     = u_tcc.divider* u_tcc.u_divider_reset.*
 export SCAN_NOT_LAST    = *.stage1*

@@ -92,7 +92,7 @@ foreach bterm [$block getBTerms] {
 # row and run straight across their own tile to its inner edge.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] || $index >= 96} {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] || $index >= 128} {
     continue
   }
   set iterm [tile_pin $bterm]

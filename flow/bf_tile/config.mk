@@ -20,7 +20,7 @@ export MAX_ROUTING_LAYER  = M6
 
 # SCAN
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_CHAINS      = 12
+export SCAN_CHAINS      = 16
 export SCAN_FIRST_INDEX = 0
 export SCAN_MAX_LENGTH  = 400
 

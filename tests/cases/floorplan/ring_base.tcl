@@ -77,7 +77,7 @@ proc pin {name layer edge position} {
 set middle [expr {$tile_height + $row_channel / 2}]
 set step 192
 set position [expr {$middle - 51 * $step}]
-for {set index 0} {$index < 102} {incr index} {
+for {set index 0} {$index < 134} {incr index} {
   port "scan_in\[$index\]" INPUT
   port "scan_out\[$index\]" OUTPUT
   pin "scan_in\[$index\]" M4 west $position
@@ -102,8 +102,8 @@ for {set stop 0} {$stop < 8} {incr stop} {
 # TILE CHAINS
 for {set stop 0} {$stop < 8} {incr stop} {
   set inst [$block findInst u_stop$stop]
-  for {set chain 0} {$chain < 12} {incr chain} {
-    set index [expr {12 * $stop + $chain}]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set index [expr {16 * $stop + $chain}]
     [$inst findITerm "scan_in\[$chain\]"] connect [$block findNet "scan_in\[$index\]"]
     [$inst findITerm "scan_out\[$chain\]"] connect [$block findNet "scan_out\[$index\]"]
   }
@@ -144,7 +144,7 @@ proc chain {name length scan_in scan_out clock enable} {
   }
 }
 
-for {set index 96} {$index < 102} {incr index} {
+for {set index 128} {$index < 134} {incr index} {
   set ::column_x [expr {2 * $side_channel}]
   incr ::row_y $row_height
   chain top_chain$index 3 [$block findNet "scan_in\[$index\]"] [$block findNet "scan_out\[$index\]"] \
