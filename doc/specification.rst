@@ -639,9 +639,11 @@ after the swap (estimate), use 13% of the 15,400 um2 of channels.
 The agent ports of stops 0 to 3 sit on the north edge and those of stops 4
 to 7 on the south edge, each beside its own tile. ``pt_in`` and ``pt_out``
 sit on the west edge and ``pt_east_out`` and ``pt_east_in`` on the east
-edge, at the height of the rows' pass-through pins. Clocks, resets, the
-register port and the test ports sit on the west and east edges near the
-channel between the rows.
+edge, at the height of the rows' pass-through pins. Each stop's own
+``scan_in`` and ``scan_out`` bits sit beside its agent port on M7 and run
+straight across the tile to its inner edge, which keeps 256 scan nets out of
+the channel between the rows. Clocks, resets, the register port and the
+remaining test ports sit on the west and east edges near that channel.
 
 The top routes signals on M2 to M7, and over the tiles only on M7. M8 and
 M9 carry power only. So a net that must turn from one row to the other

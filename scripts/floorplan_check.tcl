@@ -1146,8 +1146,9 @@ if {$level eq "ring"} {
   }
 
   # TOP PIN EDGES
-  # Agent ports sit beside their own tile, pass-through ports at the ends of
-  # their rows, and the rest on the side edges near the middle channel.
+  # Agent ports and the tiles' scan ports sit beside their own tile,
+  # pass-through ports at the ends of their rows, and the rest on the side
+  # edges near the middle channel.
   rule pin_edges {
     set widths {}
     foreach bterm [signal_ports] {
@@ -1162,6 +1163,8 @@ if {$level eq "ring"} {
       if {[string match ag_* $base]} {
         set stop [expr {[port_bit $name] / ([dict get $widths $base] / 8)}]
         set allowed [expr {$stop < 4 ? "north" : "south"}]
+      } elseif {$base in {scan_in scan_out} && [port_bit $name] < 128} {
+        set allowed [expr {[port_bit $name] / 16 < 4 ? "north" : "south"}]
       } elseif {$base in {pt_in pt_out}} {
         set allowed west
       } elseif {$base in {pt_east_in pt_east_out}} {
