@@ -92,22 +92,44 @@ stage = "layout"
 reason = "the top's own flops are swapped for scan flops and stitched into six chains after the floorplan"
 
 # POWER
-# Bumps at 50 um pitch over the 364 x 196 um block, VDD and VSS in alternate
-# columns, each fed where it meets its M9 strap.
+# Bumps at 50 um pitch, seven columns of four, VDD and VSS alternating along
+# each column and each row. A column sits over a VSS and VDD pair of M9 straps,
+# and each bump feeds its own net's strap at three points that span its 16 um
+# pad. The eighth VSS strap, at the east edge, is fed through the M8 mesh.
 [power]
 mode = "$power_mode"
 workload = "$power_run"
 
 [power.sources]
 VDD = [
-  ["M9", 7.0, 23.0], ["M9", 7.0, 73.0], ["M9", 7.0, 123.0], ["M9", 7.0, 173.0],
-  ["M9", 107.0, 23.0], ["M9", 107.0, 73.0], ["M9", 107.0, 123.0], ["M9", 107.0, 173.0],
-  ["M9", 207.0, 23.0], ["M9", 207.0, 73.0], ["M9", 207.0, 123.0], ["M9", 207.0, 173.0],
-  ["M9", 307.0, 23.0], ["M9", 307.0, 73.0], ["M9", 307.0, 123.0], ["M9", 307.0, 173.0]
+  ["M9", 29.0, 23.68], ["M9", 29.0, 28.68], ["M9", 29.0, 33.68],
+  ["M9", 29.0, 123.68], ["M9", 29.0, 128.68], ["M9", 29.0, 133.68],
+  ["M9", 79.0, 73.68], ["M9", 79.0, 78.68], ["M9", 79.0, 83.68],
+  ["M9", 79.0, 173.68], ["M9", 79.0, 178.68], ["M9", 79.0, 183.68],
+  ["M9", 129.0, 23.68], ["M9", 129.0, 28.68], ["M9", 129.0, 33.68],
+  ["M9", 129.0, 123.68], ["M9", 129.0, 128.68], ["M9", 129.0, 133.68],
+  ["M9", 179.0, 73.68], ["M9", 179.0, 78.68], ["M9", 179.0, 83.68],
+  ["M9", 179.0, 173.68], ["M9", 179.0, 178.68], ["M9", 179.0, 183.68],
+  ["M9", 229.0, 23.68], ["M9", 229.0, 28.68], ["M9", 229.0, 33.68],
+  ["M9", 229.0, 123.68], ["M9", 229.0, 128.68], ["M9", 229.0, 133.68],
+  ["M9", 279.0, 73.68], ["M9", 279.0, 78.68], ["M9", 279.0, 83.68],
+  ["M9", 279.0, 173.68], ["M9", 279.0, 178.68], ["M9", 279.0, 183.68],
+  ["M9", 329.0, 23.68], ["M9", 329.0, 28.68], ["M9", 329.0, 33.68],
+  ["M9", 329.0, 123.68], ["M9", 329.0, 128.68], ["M9", 329.0, 133.68]
 ]
 VSS = [
-  ["M9", 57.0, 23.0], ["M9", 57.0, 73.0], ["M9", 57.0, 123.0], ["M9", 57.0, 173.0],
-  ["M9", 157.0, 23.0], ["M9", 157.0, 73.0], ["M9", 157.0, 123.0], ["M9", 157.0, 173.0],
-  ["M9", 257.0, 23.0], ["M9", 257.0, 73.0], ["M9", 257.0, 123.0], ["M9", 257.0, 173.0],
-  ["M9", 357.0, 23.0], ["M9", 357.0, 73.0], ["M9", 357.0, 123.0], ["M9", 357.0, 173.0]
+  ["M9", 21.0, 73.68], ["M9", 21.0, 78.68], ["M9", 21.0, 83.68],
+  ["M9", 21.0, 173.68], ["M9", 21.0, 178.68], ["M9", 21.0, 183.68],
+  ["M9", 71.0, 23.68], ["M9", 71.0, 28.68], ["M9", 71.0, 33.68],
+  ["M9", 71.0, 123.68], ["M9", 71.0, 128.68], ["M9", 71.0, 133.68],
+  ["M9", 121.0, 73.68], ["M9", 121.0, 78.68], ["M9", 121.0, 83.68],
+  ["M9", 121.0, 173.68], ["M9", 121.0, 178.68], ["M9", 121.0, 183.68],
+  ["M9", 171.0, 23.68], ["M9", 171.0, 28.68], ["M9", 171.0, 33.68],
+  ["M9", 171.0, 123.68], ["M9", 171.0, 128.68], ["M9", 171.0, 133.68],
+  ["M9", 221.0, 73.68], ["M9", 221.0, 78.68], ["M9", 221.0, 83.68],
+  ["M9", 221.0, 173.68], ["M9", 221.0, 178.68], ["M9", 221.0, 183.68],
+  ["M9", 271.0, 23.68], ["M9", 271.0, 28.68], ["M9", 271.0, 33.68],
+  ["M9", 271.0, 123.68], ["M9", 271.0, 128.68], ["M9", 271.0, 133.68],
+  ["M9", 321.0, 73.68], ["M9", 321.0, 78.68], ["M9", 321.0, 83.68],
+  ["M9", 321.0, 173.68], ["M9", 321.0, 178.68], ["M9", 321.0, 183.68]
 ]
