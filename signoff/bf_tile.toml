@@ -137,7 +137,7 @@ reason = "tied to the stop's number at the top, so it never switches"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops and stitched into the tile's 12 chains after the floorplan"
+reason = "flops are swapped for scan flops and stitched into the tile's 16 chains after the floorplan"
 
 # POWER
 # The tile is fed over its M6 supply pins.
