@@ -18,7 +18,7 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# RING CLOCK: AGENT PORTS
+# AGENT PORTS
 set ring [at_mean_arrival clk_ring]
 set agent_inputs [get_ports {ag_inj_valid* ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready*}]
 set agent_outputs [get_ports {ag_inj_ready* ag_ej_valid* ag_ej_src* ag_ej_class* ag_ej_payload*}]
@@ -27,13 +27,13 @@ set_input_delay {*}$ring -min 0 $agent_inputs
 set_output_delay {*}$ring -max 425 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 
-# RING CLOCK: PASS-THROUGH
+# PASS-THROUGH
 set_input_delay {*}$ring -max 470 [get_ports {pt_in* pt_east_in*}]
 set_input_delay {*}$ring -min 0 [get_ports {pt_in* pt_east_in*}]
 set_output_delay {*}$ring -max 470 [get_ports {pt_out* pt_east_out*}]
 set_output_delay {*}$ring -min 0 [get_ports {pt_out* pt_east_out*}]
 
-# RING CLOCK: SCAN PORTS
+# SCAN PORTS
 # The scan ports are idle in function. They get the share of the ring period
 # that the 4 ns scan budget takes of the 10 ns shift period, so that the
 # layout buffers scan_en and repairs hold on the chains.
@@ -42,7 +42,7 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_en* scan_in*}]
 set_output_delay {*}$ring -max 377 [get_ports {scan_out* scan_phase_mark}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out* scan_phase_mark}]
 
-# REGISTER PORT CLOCK
+# REGISTER PORT
 set register [at_mean_arrival clk_reg]
 set register_inputs [get_ports {rp_req rp_we rp_addr* rp_wdata*}]
 set register_outputs [get_ports {rp_ack rp_rdata*}]
@@ -51,7 +51,7 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# TEST CLOCK: CONTROLLER CHAIN
+# CONTROLLER CHAIN
 # Same share of the period as the other scan ports.
 set test [at_mean_arrival clk_test]
 set_input_delay {*}$test -max 1000 [get_ports {scan_tcc_en scan_tcc_in}]

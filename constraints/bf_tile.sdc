@@ -14,12 +14,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
-# Budgets count from the mean clock arrival at the tile's registers. The
-# derivation from the hop and the top's port budgets is in the specification.
 source /opt/signoff/sdc.tcl
 set ring [at_mean_arrival clk_ring]
 
 # RING LINKS
+# A hop has 913 ps after the setup uncertainty. The upstream tile takes 783 ps
+# from its ring register through the select and mux and across its 76 um to
+# the far edge, the 12 um channel takes 30 ps, and this tile 100 ps from the pin
+# to its ring register with setup. Inputs get 783 + 30 and outputs 30 + 100.
 set ring_inputs [get_ports {cw_in_* ccw_in_*}]
 set ring_outputs [get_ports {cw_out_* ccw_out_*}]
 set_input_delay {*}$ring -max 813 $ring_inputs
@@ -28,12 +30,15 @@ set_output_delay {*}$ring -max 130 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # PASS-THROUGH
+# The top's 470 ps and about 30 ps of end channel leave 413 ps inside the tile
+# at either end of a row. Between two tiles that is 413 + 30 + 413 of 913 ps.
 set_input_delay {*}$ring -max 500 [get_ports pt_in*]
 set_input_delay {*}$ring -min 0 [get_ports pt_in*]
 set_output_delay {*}$ring -max 500 [get_ports pt_out*]
 set_output_delay {*}$ring -min 0 [get_ports pt_out*]
 
 # AGENT PORT
+# The top's 425 ps and 25 ps of wire, since the outer edge is the block's edge.
 set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
 set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
 set_input_delay {*}$ring -max 450 $agent_inputs
@@ -42,6 +47,9 @@ set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 
 # CONFIGURATION, EVENTS AND RESET
+# The register port and counters sit in the middle channel, up to about 150 um
+# away, and 400 ps covers their flops, that wire and the read mux. The reset
+# comes from a top flop beside the tile and leaves 613 ps for the reset tree.
 set top_inputs [get_ports {cfg_valid cfg_we cfg_addr* cfg_wdata*}]
 set top_outputs [get_ports {cfg_rdata* ev_*}]
 set_input_delay {*}$ring -max 400 $top_inputs
@@ -53,8 +61,9 @@ set_input_delay {*}$ring -min 0 [get_ports rst_n]
 
 # SCAN
 # The scan ports are idle in function. They get the share of the ring period
-# that the 4 ns scan budget takes of the 10 ns shift period, so that the
-# layout buffers scan_en and repairs hold on the chains.
+# that the 4 ns scan budget takes of the 10 ns shift period (377 ps) and 150 ps
+# of the top's wire, so that the layout buffers scan_en and repairs hold on the
+# chains.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$ring -max 530 $scan_inputs
 set_input_delay {*}$ring -min 0 $scan_inputs
