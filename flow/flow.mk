@@ -26,8 +26,8 @@ RING_RTL    := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE) $(TILE_RTL) rtl
                rtl/bf_clock_gate.sv rtl/bf_tile.sv rtl/bf_ring.sv
 
 # Until the constraints are written, a level takes a scratch SDC from build/sdc.
-TILE_SDC := $(firstword $(wildcard constraints/bf_tile.sdc) $(BUILD)/sdc/bf_tile.sdc)
-RING_SDC := $(firstword $(wildcard constraints/bf_ring.sdc) $(BUILD)/sdc/bf_ring.sdc)
+TILE_SDC := $(abspath $(firstword $(wildcard constraints/bf_tile.sdc) $(BUILD)/sdc/bf_tile.sdc))
+RING_SDC := $(abspath $(firstword $(wildcard constraints/bf_ring.sdc) $(BUILD)/sdc/bf_ring.sdc))
 
 SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -100,12 +100,17 @@ synth-ring: $(RING_DIR)/synth/bf_ring.v
 	$(call install_on_change,$(RING_SDC),$(RING_RESULTS)/1_2_yosys.sdc,$(RING_RESULTS)/1_synth.odb)
 
 $(RING_DIR)/stamps/synth: FORCE
-	$(call restart_on_change,$@,$(RING_RTL) $(RING_SDC) $(SYNTH_SCRIPT) $(RING_MACROS)/bf_tile.lib,$(RING_DIR)/synth/bf_ring.v,$(SS_LIBS))
+	$(call restart_on_change,$@,$(RING_RTL) $(RING_SDC) $(SYNTH_SCRIPT) $(RING_MACROS)/bf_tile_slow.lib,$(RING_DIR)/synth/bf_ring.v,$(SS_LIBS))
 
 $(RING_DIR)/synth/bf_ring.v: $(RING_DIR)/stamps/synth
-	$(call synthesize_level,bf_ring,bf_ring,$(RING_SDC),$(RING_RTL),bf_tile,$(RING_MACROS)/bf_tile.lib)
+	$(call synthesize_level,bf_ring,bf_ring,$(RING_SDC),$(RING_RTL),bf_tile,$(RING_MACROS)/bf_tile_slow.lib)
 
 FORCE:
+
+define newline
+
+
+endef
 
 # PLACEMENT
 TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.tcl $(FLOW_DIR)/bf_tile/pdn.tcl \
@@ -135,14 +140,20 @@ place-ring: synth-ring
 	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/3_place.def,$(RING_DIR)/bf_ring_place.png)
 
 # TILE VIEWS FOR THE TOP
-# Taken from the placed tile until the tile is routed.
-TILE_VIEW_STAGE := 3_place
+# Taken from the tile's clock tree until the tile is routed. Views of the
+# placed tile see an unbuffered clock net and add some 300 ps to every arc.
+TILE_VIEW_STAGE := 4_cts
 
 abstract-tile: place-tile
+	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) cts
+	$(foreach view,slow:WC fast:BC typical:TC,\
 	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
-		RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl ABSTRACT_STAGE=$(TILE_VIEW_STAGE) RUN_LOG_NAME_STEM=abstract
+		RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl ABSTRACT_STAGE=$(TILE_VIEW_STAGE) \
+		ABSTRACT_VIEW=$(word 1,$(subst :, ,$(view))) CORNER=$(word 2,$(subst :, ,$(view))) \
+		RUN_LOG_NAME_STEM=abstract_$(word 1,$(subst :, ,$(view)))$(newline))
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lef,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/1_synth.odb)
-	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lib,$(RING_MACROS)/bf_tile.lib,$(RING_RESULTS)/1_synth.odb)
+	$(foreach view,slow fast typical,\
+	$(call install_on_change,$(TILE_RESULTS)/bf_tile_$(view).lib,$(RING_MACROS)/bf_tile_$(view).lib,$(RING_RESULTS)/1_synth.odb)$(newline))
 
 # PICTURES
 # The router's databases are read only by the router, so pictures are drawn

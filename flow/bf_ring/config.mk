@@ -11,13 +11,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
 # TILE VIEWS
 export ADDITIONAL_LEFS = $(LEVEL_MACROS)/bf_tile.lef
-export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile.lib
+export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile_slow.lib
 
 # FLOORPLAN
 # Four tile widths and five 11.664 um channels across, two tile heights, one
 # 11.88 um channel and two rows of 0.54 um at the edges up.
-export DIE_AREA  = 0 0 381.456 207.36
-export CORE_AREA = 0 0 381.456 207.36
+export DIE_AREA  = 0 0 353.808 190.08
+export CORE_AREA = 0 0 353.808 190.08
 export RING_CHANNEL_WIDTH  = 11.664
 export RING_CHANNEL_HEIGHT = 11.88
 export RING_EDGE_MARGIN    = 0.54

@@ -90,9 +90,10 @@ foreach bterm [$block getBTerms] {
 # TILE SCAN PINS
 # Scan ports of the tiles' chains enter on M7 at the outer edge of their
 # row and run straight across their own tile to its inner edge.
+set top_chains $::env(SCAN_FIRST_INDEX)
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] || $index >= 128} {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] || $index >= $top_chains} {
     continue
   }
   set iterm [tile_pin $bterm]
@@ -133,7 +134,7 @@ foreach bterm [$block getBTerms] {
   }
   if {[string match rp_* $name]} {
     lappend east_names $name
-  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index >= 99} {
+  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index >= $top_chains + $::env(SCAN_CHAINS) / 2} {
     lappend east_names $name
   } else {
     lappend west_names $name

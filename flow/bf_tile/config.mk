@@ -10,8 +10,8 @@ export CORNER              = WC
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 80.784 97.2
-export CORE_AREA = 1.08 1.08 79.704 96.12
+export DIE_AREA  = 0 0 73.872 88.56
+export CORE_AREA = 1.08 1.08 72.792 87.48
 export FOOTPRINT_TCL      = $(FLOW_DIR)/bf_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL            = $(FLOW_DIR)/bf_tile/pdn.tcl
@@ -30,3 +30,8 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# CLOCK TREE
+# The tree is built only to give the top views with real clock latency; the
+# timing repair after it waits for the clock scripts.
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -83,9 +83,11 @@ proc drive_chain_output {name net} {
 }
 
 proc port_distance {name flop} {
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set location [[[ord::get_db_block] findBTerm $name] getFirstPinLocation]
+  if {![lindex $location 0]} {
+    error "port $name has no pin"
+  }
+  lassign $location placed x y
   expr {abs($x - [lindex $flop 1]) + abs($y - [lindex $flop 2])}
 }
 
