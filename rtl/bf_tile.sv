@@ -99,6 +99,7 @@ module bf_tile
 
   logic [1:0]                      slot_match;
   logic [1:0][FLIT_W-1:0]          slot_flit;
+  logic [1:0][8:0]                 slot_order_key;
   logic [1:0]                      slot_take;
   logic [1:0]                      slot_valid;
   logic [1:0]                      msg_arrive;
@@ -164,6 +165,7 @@ module bf_tile
     .relay           (relay[0]),
     .slot_match      (slot_match[0]),
     .slot_flit       (slot_flit[0]),
+    .slot_order_key  (slot_order_key[0]),
     .slot_take       (slot_take[0]),
     .free_two        (free_two),
     .slot_valid      (slot_valid[0]),
@@ -200,6 +202,7 @@ module bf_tile
     .relay           (relay[1]),
     .slot_match      (slot_match[1]),
     .slot_flit       (slot_flit[1]),
+    .slot_order_key  (slot_order_key[1]),
     .slot_take       (slot_take[1]),
     .free_two        (free_two),
     .slot_valid      (slot_valid[1]),
@@ -237,6 +240,7 @@ module bf_tile
     .slot_class    (slot_class),
     .slot_seq      (slot_seq),
     .slot_payload  (slot_payload),
+    .slot_order_key (slot_order_key),
     .slot_take     (slot_take),
     .free_two      (free_two),
     .ag_ej_valid   (ag_ej_valid),

@@ -33,12 +33,14 @@ module stop_config
   logic [CFG_ADDR_W-1:0] bus_addr;
   logic [11:0]           bus_wdata;
   logic [11:0]           arb_reg;
-  logic [7:0]            filter_reg;
+  logic [1:0]            filter_shift_reg;
+  logic [3:0]            decay_shift_reg;
   logic [3:0]            classmap_reg;
   logic [5:0]            starve_reg;
   logic                  self_dest;
   logic                  write;
-  logic [CFG_DATA_W-1:0] read_data;
+  logic [11:0]           read_data;  // widest readable field
+  logic [11:0]           read_q;
 
   // BUS REGISTER
   always_ff @(posedge clk) begin
@@ -61,7 +63,8 @@ module stop_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arb_reg <= ARB_RESET;
-      filter_reg <= FILTER_RESET;
+      filter_shift_reg <= FILTER_RESET[1:0];
+      decay_shift_reg <= FILTER_RESET[7:4];
       classmap_reg <= CLASSMAP_RESET;
       starve_reg <= STARVE_RESET;
     end else if (write) begin
@@ -69,7 +72,8 @@ module stop_config
         arb_reg <= bus_wdata[11:0];
       end
       if (bus_addr == REG_FILTER) begin
-        filter_reg <= {bus_wdata[7:4], 2'b00, bus_wdata[1:0]};
+        filter_shift_reg <= bus_wdata[1:0];
+        decay_shift_reg <= bus_wdata[7:4];
       end
       if (bus_addr == REG_CLASSMAP) begin
         classmap_reg <= bus_wdata[3:0];
@@ -103,7 +107,7 @@ module stop_config
         read_data[11:8] = 4'(CREDITS);
       end
       REG_ARB: read_data[11:0] = arb_reg;
-      REG_FILTER: read_data[7:0] = filter_reg;
+      REG_FILTER: read_data[7:0] = {decay_shift_reg, 2'b00, filter_shift_reg};
       REG_CLASSMAP: read_data[3:0] = classmap_reg;
       REG_STARVE: read_data[5:0] = starve_reg;
       REG_STATUS: read_data[0] = self_dest;
@@ -117,18 +121,20 @@ module stop_config
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_rdata <= '0;
+      read_q <= '0;
     end else if (bus_valid && !bus_we) begin
-      cfg_rdata <= read_data;
+      read_q <= read_data;
     end
   end
+
+  assign cfg_rdata = {{(CFG_DATA_W - 12){1'b0}}, read_q};
 
   // FIELDS
   assign weight_hop = arb_reg[3:0];
   assign weight_est = arb_reg[7:4];
   assign margin = arb_reg[11:8];
-  assign filter_shift = filter_reg[1:0];
-  assign decay_shift = filter_reg[7:4];
+  assign filter_shift = filter_shift_reg;
+  assign decay_shift = decay_shift_reg;
   assign classmap = classmap_reg;
   assign starve_limit = starve_reg;
 

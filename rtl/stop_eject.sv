@@ -14,6 +14,7 @@ module stop_eject
   input  logic [1:0]                slot_class,
   input  logic [1:0][SEQ_W-1:0]     slot_seq,
   input  logic [1:0][PAYLOAD_W-1:0] slot_payload,
+  input  logic [1:0][8:0]           slot_order_key,  // copy of {src, class, seq}
   output logic [1:0]                slot_take,
   output logic                      free_two,
 
@@ -41,6 +42,7 @@ module stop_eject
 
   logic [1:0][3:0]                 slot_flow;
   logic [1:0][SEQ_W-1:0]           slot_seq_next;
+  logic [1:0][SEQ_W-1:0]           slot_seq_before;
   logic [1:0]                      in_order;
   logic [1:0]                      head;
   logic [1:0]                      bypass;
@@ -56,7 +58,6 @@ module stop_eject
   logic                            read_load;
   logic [3:0]                      read_flow;
   logic [SEQ_W-1:0]                read_seq;
-  logic [SEQ_W-1:0]                read_seq_next;
   logic [PAYLOAD_W-1:0]            read_payload;
 
   logic                            eject_load;
@@ -68,7 +69,8 @@ module stop_eject
   for (genvar d = 0; d < 2; d++) begin : g_order
     assign slot_flow[d] = {slot_src[d], slot_class[d]};
     assign slot_seq_next[d] = slot_seq[d] + 1'b1;
-    assign in_order[d] = slot_seq[d] == expected[slot_flow[d]];
+    assign slot_seq_before[d] = slot_seq[d] - 1'b1;
+    assign in_order[d] = slot_order_key[d][SEQ_W-1:0] == expected[slot_order_key[d][8:SEQ_W]];
     assign head[d] = slot_match[d] && in_order[d];
   end
 
@@ -138,7 +140,6 @@ module stop_eject
     end
   end
 
-  assign read_seq_next = read_seq + 1'b1;
   assign read_load = any_ready && (!ag_ej_valid || ag_ej_ready);
 
   always_ff @(posedge clk) begin
@@ -152,17 +153,19 @@ module stop_eject
   // READY ON WRITE
   // A written flit is ready if it is next in order now, or next after the flit that enters the eject register in the same cycle.
   assign ready_write[0] = in_order[0]
-                        || (read_load && slot_flow[0] == read_flow && slot_seq[0] == read_seq_next)
+                        || (read_load && slot_flow[0] == read_flow && slot_seq_before[0] == read_seq)
                         || (bypass[1] && slot_flow[0] == slot_flow[1] && slot_seq[0] == slot_seq_next[1]);
   assign ready_write[1] = in_order[1]
-                        || (read_load && slot_flow[1] == read_flow && slot_seq[1] == read_seq_next)
+                        || (read_load && slot_flow[1] == read_flow && slot_seq_before[1] == read_seq)
                         || (bypass[0] && slot_flow[1] == slot_flow[0] && slot_seq[1] == slot_seq_next[0]);
 
   // BUFFER ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                 entry_clk;
     logic                 from_ccw;
-    logic                 promote;
+    logic                 promote_read;
+    logic [SEQ_W-1:0]     seq_before;
+    logic                 promote_bypass;
     logic [3:0]           flow_q;
     logic [SEQ_W-1:0]     seq_q;
     logic [PAYLOAD_W-1:0] payload_q;
@@ -187,10 +190,13 @@ module stop_eject
     assign entry_payload[i] = payload_q;
 
     // The flit after the one entering the eject register becomes ready.
-    assign promote = (read_load && entry_flow[i] == read_flow && entry_seq[i] == read_seq_next)
-                   || (bypass[0] && entry_flow[i] == slot_flow[0] && entry_seq[i] == slot_seq_next[0])
-                   || (bypass[1] && entry_flow[i] == slot_flow[1] && entry_seq[i] == slot_seq_next[1]);
+    // The read port and the bypass never move a flit in the same cycle.
+    assign seq_before = entry_seq[i] - 1'b1;
+    assign promote_read = entry_flow[i] == read_flow && seq_before == read_seq;
+    assign promote_bypass = (bypass[0] && entry_flow[i] == slot_flow[0] && seq_before == slot_seq[0])
+                         || (bypass[1] && entry_flow[i] == slot_flow[1] && seq_before == slot_seq[1]);
 
+    // The late agent ready only selects between two prepared next states.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[i] <= 1'b0;
@@ -198,10 +204,14 @@ module stop_eject
       end else if (entry_write[i]) begin
         entry_valid[i] <= 1'b1;
         entry_ready[i] <= from_ccw ? ready_write[1] : ready_write[0];
-      end else if (read_load && read_pick[i]) begin
-        entry_valid[i] <= 1'b0;
-        entry_ready[i] <= 1'b0;
-      end else if (entry_valid[i] && promote) begin
+      end else if (read_load) begin
+        if (read_pick[i]) begin
+          entry_valid[i] <= 1'b0;
+          entry_ready[i] <= 1'b0;
+        end else if (entry_valid[i] && promote_read) begin
+          entry_ready[i] <= 1'b1;
+        end
+      end else if (entry_valid[i] && promote_bypass) begin
         entry_ready[i] <= 1'b1;
       end
     end
@@ -209,14 +219,21 @@ module stop_eject
 
   // FREE FLAG
   // Both slots are counted as written whenever they match, which can only understate the free count.
+  logic [COUNT_W-1:0] free_now;
+  logic [COUNT_W-1:0] free_kept;
+  logic               free_two_kept;
+  logic               free_two_read;
+
+  assign free_now = COUNT_W'(DEPTH - $countones(entry_valid));
+  assign free_kept = free_now - COUNT_W'(slot_match[0] && free_two) - COUNT_W'(slot_match[1] && free_two);
+  assign free_two_kept = free_kept >= COUNT_W'(2);
+  assign free_two_read = free_kept >= COUNT_W'(1);
+
   always_ff @(posedge clk) begin
-    logic [COUNT_W:0] free_after;
-    free_after = (COUNT_W+1)'(DEPTH - $countones(entry_valid)) + (COUNT_W+1)'(read_load)
-               - (COUNT_W+1)'(slot_match[0] && free_two) - (COUNT_W+1)'(slot_match[1] && free_two);
     if (!rst_n) begin
       free_two <= 1'b1;
     end else begin
-      free_two <= free_after >= (COUNT_W+1)'(2);
+      free_two <= read_load ? free_two_read : free_two_kept;
     end
   end
 
@@ -263,12 +280,21 @@ module stop_eject
   end
 
   // EXPECTED SEQUENCE NUMBERS
+  // Both next values are prepared, and the late read decision picks one.
   for (genvar f = 0; f < 16; f++) begin : g_expected
+    logic [SEQ_W-1:0] advanced;
+    logic [SEQ_W-1:0] after_read;
+    logic [SEQ_W-1:0] after_bypass;
+
+    assign advanced = expected[f] + 1'b1;
+    assign after_read = (read_flow == 4'(f)) ? advanced : expected[f];
+    assign after_bypass = ((bypass[0] && slot_flow[0] == 4'(f)) || (bypass[1] && slot_flow[1] == 4'(f))) ? advanced : expected[f];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         expected[f] <= '0;
-      end else if (eject_load && eject_flow == 4'(f)) begin
-        expected[f] <= expected[f] + 1'b1;
+      end else begin
+        expected[f] <= read_load ? after_read : after_bypass;
       end
     end
   end

@@ -21,8 +21,6 @@ module stop_estimate
   output logic [EST_W-1:0]      read_value
 );
 
-  localparam int AGE_W = 15;
-
   logic [1:0][14:0]          history;
   logic [1:0]                seen_valid;
   logic [1:0][OCC_W-1:0]     seen_occ;
@@ -30,9 +28,7 @@ module stop_estimate
   logic [1:0]                seen_dir;
   logic [1:0][EST_W-1:0]     seen_est;
   logic [1:0][7:1][EST_W-1:0] table_q;
-  logic [1:0][7:1][AGE_W-1:0] age;
   logic [1:0][3:0]           relay_pointer;
-  logic [AGE_W-1:0]          age_limit;
 
   // OCCUPANCY OVER THE LAST 15 CYCLES
   // The count is stepped from precomputed neighbours so that the late out_valid only drives the final select.
@@ -76,10 +72,32 @@ module stop_estimate
     end
   end
 
+  // DECAY TIMER
+  // Above a decay shift of 3 the entries count ticks of 2^(shift-3) cycles, so a 4-bit count per
+  // entry covers every shift. The first loss then comes up to one tick late, never early.
+  logic [11:0] prescale;
+  logic [11:0] prescale_mask;
+  logic        tick;
+  logic        coarse;
+  logic [3:0]  tick_last;  // count at which an entry decays
+  logic [3:0]  tick_restart;
+
+  assign coarse = decay_shift > 4'd3;
+  assign prescale_mask = coarse ? 12'((13'd1 << (decay_shift - 4'd3)) - 13'd1) : '0;
+  assign tick = &(prescale | ~prescale_mask);
+  assign tick_last = coarse ? 4'd8 : 4'((5'd1 << decay_shift) - 5'd1);
+  assign tick_restart = coarse ? 4'd1 : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 1'b1;
+    end
+  end
+
   // FILTER AND DECAY
   // Entries are held by distance from this stop. Distance 0 is this stop's own occupancy.
-  assign age_limit = AGE_W'((17'd1 << decay_shift) - 17'd1);
-
   for (genvar d = 0; d < 2; d++) begin : g_dir
     for (genvar k = 1; k < 8; k++) begin : g_entry
       logic             direct_hit;
@@ -87,10 +105,11 @@ module stop_estimate
       logic             relay_ccw_hit;
       logic             update;
       logic [EST_W-1:0] field;
-      logic [EST_W:0]   difference;
-      logic [EST_W:0]   magnitude;
-      logic [EST_W-1:0] step;
+      logic [EST_W-1:0] entry;
+      logic [EST_W-1:0] rise;
+      logic [EST_W-1:0] fall;
       logic [EST_W-1:0] filtered;
+      logic [3:0]       ticks;
 
       // The previous stop in direction d wrote the occ field of a slot arriving on d.
       if ((d == 0 && k == 7) || (d == 1 && k == 1)) begin : g_direct
@@ -113,26 +132,36 @@ module stop_estimate
         end
       end
 
-      // Step by the difference shifted right, rounded away from zero, so the entry always reaches the field.
-      assign difference = {1'b0, field} - {1'b0, table_q[d][k]};
-      assign magnitude = difference[EST_W] ? -difference : difference;
-      assign step = EST_W'((magnitude + (5'd1 << filter_shift) - 5'd1) >> filter_shift);
-      assign filtered = difference[EST_W] ? table_q[d][k] - step : table_q[d][k] + step;
+      // The entry moves by the difference shifted right, rounded away from zero, so it always reaches the field.
+      // Both ways are formed at once: a step of ((x - 1) >> shift) + 1 up, or its complement down.
+      assign entry = table_q[d][k];
+      assign rise = entry + ((field + ~entry) >> filter_shift) + 4'd1;
+      assign fall = entry + ~((entry + ~field) >> filter_shift);
+
+      always_comb begin
+        if (field > entry) begin
+          filtered = rise;
+        end else if (field < entry) begin
+          filtered = fall;
+        end else begin
+          filtered = entry;
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           table_q[d][k] <= '0;
-          age[d][k] <= '0;
+          ticks <= '0;
         end else if (update) begin
           table_q[d][k] <= filtered;
-          age[d][k] <= '0;
-        end else if (table_q[d][k] == '0) begin
-          age[d][k] <= '0;
-        end else if (age[d][k] >= age_limit) begin
-          table_q[d][k] <= table_q[d][k] - 4'd1;
-          age[d][k] <= '0;
-        end else begin
-          age[d][k] <= age[d][k] + 1'b1;
+          ticks <= '0;
+        end else if (entry == '0) begin
+          ticks <= '0;
+        end else if (tick && ticks == tick_last) begin
+          table_q[d][k] <= entry - 4'd1;
+          ticks <= tick_restart;
+        end else if (tick) begin
+          ticks <= ticks + 1'b1;
         end
       end
     end

@@ -59,8 +59,8 @@ module stop_inject
   logic [1:0][ENTRIES-1:0]           eligible;
   logic [1:0][ENTRIES-1:0]           pick;
   logic [1:0]                        commit;
-  logic [1:0][STOP_W-1:0]            pick_dest;
-  logic [1:0]                        pick_class;
+  logic [ENTRIES-1:0][15:0]          entry_flow;  // one-hot {dest, class}
+  logic [1:0][15:0]                  pick_flow;
   logic [1:0][SEQ_W-1:0]             pick_seq;
 
   logic [1:0][ENTRIES-1:0]           stage_entry;  // one-hot queue entry
@@ -170,6 +170,10 @@ module stop_inject
   end
 
   // OLDEST ELIGIBLE ENTRY PER DIRECTION
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_flow
+    assign entry_flow[i] = 16'(1) << {queue_dest[i], queue_class[i]};
+  end
+
   for (genvar d = 0; d < 2; d++) begin : g_pick
     for (genvar i = 0; i < ENTRIES; i++) begin : g_eligible
       logic [3:0] flow;
@@ -189,16 +193,20 @@ module stop_inject
       assign pick[d][i] = eligible[d][i] && !(|ahead);
     end
 
+    // The picked flow is formed from decoded entry flows, so the counters see it two gates after the pick.
     always_comb begin
-      pick_dest[d] = '0;
-      pick_class[d] = 1'b0;
+      pick_flow[d] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        pick_dest[d] = pick_dest[d] | (pick[d][i] ? queue_dest[i] : '0);
-        pick_class[d] = pick_class[d] | (pick[d][i] & queue_class[i]);
+        pick_flow[d] = pick_flow[d] | (pick[d][i] ? entry_flow[i] : '0);
       end
     end
 
-    assign pick_seq[d] = flow_seq[{pick_dest[d], pick_class[d]}];
+    always_comb begin
+      pick_seq[d] = '0;
+      for (int f = 0; f < 16; f++) begin
+        pick_seq[d] = pick_seq[d] | (pick_flow[d][f] ? flow_seq[f] : '0);
+      end
+    end
   end
 
   // CREDITS
@@ -206,11 +214,11 @@ module stop_inject
     logic [1:0]          spent;
     logic [CREDIT_W-1:0] returned;
 
-    assign spent[0] = commit[0] && pick_dest[0] == 3'(t);
-    assign spent[1] = commit[1] && pick_dest[1] == 3'(t);
+    assign spent[0] = commit[0] && (pick_flow[0][2*t] || pick_flow[0][2*t+1]);
+    assign spent[1] = commit[1] && (pick_flow[1][2*t] || pick_flow[1][2*t+1]);
     assign returned = ((credit_valid[0] && credit_dest[0] == 3'(t)) ? credit_count[0] : '0)
                     + ((credit_valid[1] && credit_dest[1] == 3'(t)) ? credit_count[1] : '0);
-    assign dest_idle[t] = credits[t] == CREDIT_W'(CREDITS) && spent == 2'b00;
+    assign dest_idle[t] = credits[t] == CREDIT_W'(CREDITS);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -226,7 +234,7 @@ module stop_inject
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flow_seq[f] <= '0;
-      end else if ((commit[0] && {pick_dest[0], pick_class[0]} == 4'(f)) || (commit[1] && {pick_dest[1], pick_class[1]} == 4'(f))) begin
+      end else if ((commit[0] && pick_flow[0][f]) || (commit[1] && pick_flow[1][f])) begin
         flow_seq[f] <= flow_seq[f] + 1'b1;
       end
     end
@@ -249,9 +257,13 @@ module stop_inject
       end
     end
 
+    // Two copies of the entry select drive the payload halves, to keep their fanout off the hop.
+    logic [1:0][ENTRIES-1:0] payload_select;
+
     always_ff @(posedge clk) begin
       if (commit[d]) begin
         stage_entry[d] <= pick[d];
+        payload_select <= {pick[d], pick[d]};
         stage_seq[d] <= pick_seq[d];
       end
     end
@@ -261,7 +273,8 @@ module stop_inject
       stage_dest[d] = '0;
       stage_class[d] = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        stage_payload[d] = stage_payload[d] | (stage_entry[d][i] ? queue_payload[i] : '0);
+        stage_payload[d][63:0] = stage_payload[d][63:0] | (payload_select[0][i] ? queue_payload[i][63:0] : '0);
+        stage_payload[d][127:64] = stage_payload[d][127:64] | (payload_select[1][i] ? queue_payload[i][127:64] : '0);
         stage_dest[d] = stage_dest[d] | (stage_entry[d][i] ? queue_dest[i] : '0);
         stage_class[d] = stage_class[d] | (stage_entry[d][i] & queue_class[i]);
       end

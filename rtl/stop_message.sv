@@ -58,6 +58,7 @@ module stop_message
   logic [15:0]                grant_in;
   logic [15:0]                retry_in;
   logic [15:0]                switch_entered;
+  logic [15:0]                turn;
   logic [4:0]                 timer;
   logic                       tick;
 
@@ -74,6 +75,8 @@ module stop_message
   logic [STOPS-1:0][CREDIT_W-1:0] owed;
   logic [STOPS-1:0]           toward_ccw;
   logic [1:0]                 merge;
+  logic                       delivered_q;
+  logic [STOP_W-1:0]          delivered_src_q;
 
   logic [1:0][15:0]           switch_sent;
   logic [1:0][15:0]           answer_sent;
@@ -82,17 +85,21 @@ module stop_message
   logic [1:0]                 grants_taken;
   logic [1:0]                 reverse_pending;
 
-  // ARRIVING MESSAGES
+  // ARRIVING MESSAGES AND DELIVERIES
+  // Deliveries are counted a cycle late, because the eject decision depends on the agent's late ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
+      delivered_q <= 1'b0;
     end else begin
       in_valid <= arrive_valid;
+      delivered_q <= delivered;
     end
   end
 
   always_ff @(posedge clk) begin
     in_msg <= arrive_msg;
+    delivered_src_q <= delivered_src;
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_in
@@ -138,9 +145,9 @@ module stop_message
       end else begin
         case (state[f])
           FLOW_IDLE: begin
-            if (dest_idle[DEST]) begin
+            if (turn[f]) begin
               flow_ccw[f] <= prefer_ccw[DEST];
-            end else if (want) begin
+            end else if (!dest_idle[DEST] && want) begin
               state[f] <= FLOW_ASK;
             end
           end
@@ -170,7 +177,7 @@ module stop_message
             end
           end
           FLOW_HOLD1: begin
-            if (dest_idle[DEST]) begin
+            if (turn[f]) begin
               flow_ccw[f] <= prefer_ccw[DEST];
             end
             if (tick) begin
@@ -178,7 +185,7 @@ module stop_message
             end
           end
           default: begin
-            if (dest_idle[DEST]) begin
+            if (turn[f]) begin
               flow_ccw[f] <= prefer_ccw[DEST];
             end
             if (tick) begin
@@ -189,7 +196,10 @@ module stop_message
       end
     end
 
-    assign flow_hold[f] = state[f] == FLOW_SWITCH || state[f] == FLOW_SENT;
+    // An idle flow turns to the preferred direction, and stages nothing in the cycle it turns.
+    assign turn[f] = (state[f] == FLOW_IDLE || state[f] == FLOW_HOLD1 || state[f] == FLOW_HOLD2)
+                  && dest_idle[DEST] && flow_ccw[f] != prefer_ccw[DEST];
+    assign flow_hold[f] = state[f] == FLOW_SWITCH || state[f] == FLOW_SENT || turn[f];
   end
 
   // REVERSAL EVENTS
@@ -269,8 +279,8 @@ module stop_message
   // CREDITS OWED
   // A credit for a stop whose return message still waits in the lane register is added to that message.
   for (genvar d = 0; d < 2; d++) begin : g_merge
-    assign merge[d] = delivered && msg_valid[d] && !msg_taken[d]
-                   && msg[d][M_KIND +: KIND_W] == KIND_CREDIT && msg[d][M_TO +: STOP_W] == delivered_src;
+    assign merge[d] = delivered_q && msg_valid[d] && !msg_taken[d]
+                   && msg[d][M_KIND +: KIND_W] == KIND_CREDIT && msg[d][M_TO +: STOP_W] == delivered_src_q;
   end
 
   for (genvar s = 0; s < STOPS; s++) begin : g_owed
@@ -278,7 +288,7 @@ module stop_message
     logic                added;
 
     assign kept = (credit_sent[0][s] || credit_sent[1][s]) ? '0 : owed[s];
-    assign added = delivered && delivered_src == 3'(s) && !merge[toward_ccw[s]];
+    assign added = delivered_q && delivered_src_q == 3'(s) && !merge[toward_ccw[s]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

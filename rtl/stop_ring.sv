@@ -37,6 +37,7 @@ module stop_ring
   // TAKE-OFF
   output logic                 slot_match,
   output logic [FLIT_W-1:0]    slot_flit,
+  output logic [8:0]           slot_order_key,  // {src, class, seq}
   input  logic                 slot_take,
   input  logic                 free_two,
   output logic                 slot_valid,
@@ -83,8 +84,10 @@ module stop_ring
     end
   end
 
+  // The in-order test reads its own copy of src, class and seq, which keeps the buffer and eject loads off the valid path.
   always_ff @(posedge clk) begin
     slot_flit <= in_flit;
+    slot_order_key <= {in_flit[F_SRC +: STOP_W], in_flit[F_CLASS], in_flit[F_SEQ +: SEQ_W]};
     slot_msg[M_KIND-1:0] <= in_msg[M_KIND-1:0];
     slot_rsv[STOP_W-1:0] <= in_rsv[STOP_W-1:0];
     slot_mrsv[STOP_W-1:0] <= in_mrsv[STOP_W-1:0];
@@ -95,19 +98,19 @@ module stop_ring
   assign slot_mrsv[RSV_W-1] = slot_mreserved;
 
   // DATA HALF
-  // The select reads only the destination compare, the free flag, the reservation and the staging valid.
   assign slot_match = slot_valid && slot_flit[F_DEST +: STOP_W] == local_id;
   assign rsv_own = slot_reserved && slot_rsv[STOP_W-1:0] == local_id;
   assign rsv_open = !slot_reserved || rsv_own;
   assign slot_free = !slot_valid || (slot_match && free_two);
   assign stage_taken = stage_valid && slot_free && rsv_open;
 
+  // The flit select is the free test alone. A free slot that takes no flit leaves empty, so its data is never read.
   assign out_valid = stage_taken || (slot_valid && !slot_take);
-  assign out_flit[PAYLOAD_W-1:0] = stage_taken ? stage_payload : slot_flit[PAYLOAD_W-1:0];
-  assign out_flit[F_DEST +: STOP_W] = stage_taken ? stage_dest : slot_flit[F_DEST +: STOP_W];
-  assign out_flit[F_SRC +: STOP_W] = stage_taken ? local_id : slot_flit[F_SRC +: STOP_W];
-  assign out_flit[F_CLASS] = stage_taken ? stage_class : slot_flit[F_CLASS];
-  assign out_flit[F_SEQ +: SEQ_W] = stage_taken ? stage_seq : slot_flit[F_SEQ +: SEQ_W];
+  assign out_flit[PAYLOAD_W-1:0] = slot_free ? stage_payload : slot_flit[PAYLOAD_W-1:0];
+  assign out_flit[F_DEST +: STOP_W] = slot_free ? stage_dest : slot_flit[F_DEST +: STOP_W];
+  assign out_flit[F_SRC +: STOP_W] = slot_free ? local_id : slot_flit[F_SRC +: STOP_W];
+  assign out_flit[F_CLASS] = slot_free ? stage_class : slot_flit[F_CLASS];
+  assign out_flit[F_SEQ +: SEQ_W] = slot_free ? stage_seq : slot_flit[F_SEQ +: SEQ_W];
   assign out_flit[F_OCC +: OCC_W] = occ;
   assign out_flit[F_RELAY +: RELAY_W] = relay;
 
@@ -158,13 +161,13 @@ module stop_ring
   assign msg_stage_taken = msg_stage_valid && msg_free && mrsv_open;
 
   always_comb begin
+    out_msg[M_KIND-1:0] = msg_free ? msg_stage[M_KIND-1:0] : slot_msg[M_KIND-1:0];
     if (msg_stage_taken) begin
-      out_msg = msg_stage;
+      out_msg[M_KIND +: KIND_W] = msg_stage[M_KIND +: KIND_W];
+    end else if (msg_free) begin
+      out_msg[M_KIND +: KIND_W] = KIND_NONE;
     end else begin
-      out_msg = slot_msg;
-      if (msg_arrive) begin
-        out_msg[M_KIND +: KIND_W] = KIND_NONE;
-      end
+      out_msg[M_KIND +: KIND_W] = slot_kind;
     end
   end
 

@@ -15,104 +15,58 @@ module stop_route
   output logic [STOPS-1:0]      cheaper_ccw
 );
 
-  localparam int SUM_W = 7;
-  localparam int COST_W = 12;
+  localparam int SUM_W = 8;  // signed difference of two sums of up to seven estimates
+  localparam int COST_W = 13;  // signed cost difference
 
-  logic [1:0][7:1][SUM_W-1:0]  path_sum;
-  logic [1:0][7:1][3:0]        path_cycles;
-  logic [1:0][7:1][COST_W-1:0] hop_cost;
-  logic [1:0][7:1][COST_W-1:0] est_cost;
-  logic [1:0][7:1][COST_W-1:0] cost;
-  logic [7:1]                  near_ccw;
-  logic [7:1]                  gain_cw;
-  logic [7:1]                  gain_ccw;
+  logic [7:1][SUM_W-1:0]  est_gap;  // clockwise sum minus counterclockwise sum
+  logic [7:1][SUM_W-1:0]  hop_gap;  // weighted cycle difference
+  logic [7:1][COST_W-1:0] cost_gap;  // clockwise cost minus counterclockwise cost
 
-  // STAGE 1: ESTIMATE SUMS AND CYCLES ALONG EACH PATH
+  // STAGE 1: ESTIMATE AND CYCLE GAPS
   // Clockwise, a flit to distance h leaves the stops at distances 0 to h-1.
-  // Counterclockwise it leaves distances 0, 7, 6 and so on.
-  for (genvar d = 0; d < 2; d++) begin : g_sum
-    logic [6:0][SUM_W-1:0] term;
-    logic [SUM_W-1:0] pair01;
-    logic [SUM_W-1:0] pair23;
-    logic [SUM_W-1:0] pair45;
-    logic [SUM_W-1:0] sum4;
+  // Counterclockwise, it leaves distances 0, 7, 6 down to h+1.
+  // Each gap is one sum of signed terms, so synthesis can build it as a carry-save tree.
+  logic [1:0][6:0][EST_W-1:0] term;
+  logic [1:0][6:0]            wrap;
 
-    for (genvar i = 0; i < 7; i++) begin : g_term
-      if (d == 0) begin : g_cw
-        assign term[i] = SUM_W'(estimate[0][i]);
-      end else begin : g_ccw
-        assign term[i] = SUM_W'(estimate[1][(8 - i) % 8]);
+  for (genvar i = 0; i < 7; i++) begin : g_term
+    assign term[0][i] = estimate[0][i];
+    assign term[1][i] = estimate[1][(8 - i) % 8];
+    assign wrap[0][i] = leaves_by_wrap(local_id + 3'(i), 1'b0);
+    assign wrap[1][i] = leaves_by_wrap(local_id - 3'(i), 1'b1);
+  end
+
+  for (genvar h = 1; h < 8; h++) begin : g_gap
+    logic signed [4:0] cycle_gap;
+    logic [SUM_W-1:0]  sum_gap;
+
+    assign cycle_gap = 5'(h) + 5'($countones(wrap[0][h-1:0])) - 5'(8 - h) - 5'($countones(wrap[1][7-h:0]));
+
+    always_comb begin
+      sum_gap = '0;
+      for (int i = 0; i < h; i++) begin
+        sum_gap = sum_gap + SUM_W'(term[0][i]);
+      end
+      for (int i = 0; i < 8 - h; i++) begin
+        sum_gap = sum_gap - SUM_W'(term[1][i]);
       end
     end
-
-    assign pair01 = term[0] + term[1];
-    assign pair23 = term[2] + term[3];
-    assign pair45 = term[4] + term[5];
-    assign sum4 = pair01 + pair23;
 
     always_ff @(posedge clk) begin
-      path_sum[d][1] <= term[0];
-      path_sum[d][2] <= pair01;
-      path_sum[d][3] <= pair01 + term[2];
-      path_sum[d][4] <= sum4;
-      path_sum[d][5] <= sum4 + term[4];
-      path_sum[d][6] <= sum4 + pair45;
-      path_sum[d][7] <= sum4 + pair45 + term[6];
+      est_gap[h] <= sum_gap;
+      hop_gap[h] <= SUM_W'($signed({1'b0, weight_hop}) * cycle_gap);
     end
   end
 
-  for (genvar d = 0; d < 2; d++) begin : g_cycles
-    logic [6:0] wrap;
-    for (genvar i = 0; i < 7; i++) begin : g_wrap
-      if (d == 0) begin : g_cw
-        assign wrap[i] = leaves_by_wrap(local_id + 3'(i), 1'b0);
-      end else begin : g_ccw
-        assign wrap[i] = leaves_by_wrap(local_id - 3'(i), 1'b1);
-      end
-    end
-    for (genvar h = 1; h < 8; h++) begin : g_hops
-      always_ff @(posedge clk) begin
-        path_cycles[d][h] <= 4'(h) + 4'($countones(wrap[h-1:0]));
-      end
+  // STAGE 2: COST DIFFERENCE
+  for (genvar h = 1; h < 8; h++) begin : g_cost
+    always_ff @(posedge clk) begin
+      cost_gap[h] <= COST_W'($signed({1'b0, weight_est}) * $signed(est_gap[h])) + COST_W'($signed(hop_gap[h]));
     end
   end
 
-  // STAGE 2: WEIGHTED TERMS
-  for (genvar d = 0; d < 2; d++) begin : g_weight
-    for (genvar h = 1; h < 8; h++) begin : g_hops
-      always_ff @(posedge clk) begin
-        hop_cost[d][h] <= COST_W'(weight_hop * path_cycles[d][h]);
-        est_cost[d][h] <= COST_W'(weight_est * path_sum[d][h]);
-      end
-    end
-  end
-
-  // STAGE 3: COSTS
-  for (genvar d = 0; d < 2; d++) begin : g_cost
-    for (genvar h = 1; h < 8; h++) begin : g_hops
-      always_ff @(posedge clk) begin
-        cost[d][h] <= hop_cost[d][h] + est_cost[d][h];
-      end
-    end
-  end
-
-  // STAGE 4: COMPARE BY DISTANCE
+  // STAGE 3: DECISION BY DESTINATION STOP
   // Equal costs go clockwise from an even stop and counterclockwise from an odd one.
-  for (genvar h = 1; h < 8; h++) begin : g_compare
-    logic [COST_W:0] cw_minus_ccw;
-    logic [COST_W:0] ccw_minus_cw;
-
-    assign cw_minus_ccw = {1'b0, cost[0][h]} - {1'b0, cost[1][8-h]};
-    assign ccw_minus_cw = {1'b0, cost[1][8-h]} - {1'b0, cost[0][h]};
-
-    always_ff @(posedge clk) begin
-      near_ccw[h] <= cw_minus_ccw[COST_W] ? 1'b0 : (ccw_minus_cw[COST_W] || local_id[0]);
-      gain_ccw[h] <= !cw_minus_ccw[COST_W] && cw_minus_ccw > {9'd0, margin};
-      gain_cw[h] <= !ccw_minus_cw[COST_W] && ccw_minus_cw > {9'd0, margin};
-    end
-  end
-
-  // STAGE 5: BY DESTINATION STOP
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_ccw <= '0;
@@ -120,15 +74,18 @@ module stop_route
       cheaper_ccw <= '0;
     end else begin
       for (int t = 0; t < STOPS; t++) begin
-        if (3'(t) == local_id) begin
-          prefer_ccw[t] <= 1'b0;
-          cheaper_cw[t] <= 1'b0;
-          cheaper_ccw[t] <= 1'b0;
-        end else begin
-          prefer_ccw[t] <= near_ccw[3'(t) - local_id];
-          cheaper_cw[t] <= gain_cw[3'(t) - local_id];
-          cheaper_ccw[t] <= gain_ccw[3'(t) - local_id];
+        logic [STOP_W-1:0] distance;
+        logic signed [COST_W-1:0] gap;
+        distance = 3'(t) - local_id;
+        gap = '0;
+        for (int h = 1; h < 8; h++) begin
+          if (distance == 3'(h)) begin
+            gap = $signed(cost_gap[h]);
+          end
         end
+        prefer_ccw[t] <= distance != 3'd0 && (gap > 0 || (gap == 0 && local_id[0]));
+        cheaper_ccw[t] <= distance != 3'd0 && gap > $signed({9'd0, margin});
+        cheaper_cw[t] <= distance != 3'd0 && gap < -$signed({9'd0, margin});
       end
     end
   end
