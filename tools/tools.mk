@@ -15,7 +15,7 @@ SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder of the level and reads synth/ below it.
-# Arguments: level, top, clocks.
+# Arguments: level, top, clocks, macro views, further lines of the job.
 define equiv_job
 	@mkdir -p $(realpath $(BUILD))/$(1)/equiv
 	@{ echo "input_paths:"; \
@@ -23,7 +23,7 @@ define equiv_job
 	  echo "  - ['synth/$(2).v', 'synth/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS)))]"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(4)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "threads: $(FLOW_CORES)"; \
@@ -33,11 +33,17 @@ define equiv_job
 	  echo "report_json: 'equiv/report.json'"; \
 	  echo "log_file: 'equiv/eqcheck.log'"; \
 	  echo "budget_wall_s: 1800"; \
+	  $(foreach line,$(5),echo "$(subst ~, ,$(line))";) \
 	} > $(realpath $(BUILD))/$(1)/equiv/job.yaml
 	cd $(realpath $(BUILD))/$(1) && $(EQUIV_EXE) --config equiv/job.yaml
 endef
 comma := ,
 
-.PHONY: equiv-tile
+.PHONY: equiv-tile equiv-ring
 equiv-tile: synth-tile
-	$(call equiv_job,bf_tile,bf_tile,clk)
+	$(call equiv_job,bf_tile,bf_tile,clk,,)
+
+# The top has three clocks, so the rule on pulses is off and crossings are
+# left to sign-off. The tiles are compared at their pins.
+equiv-ring: synth-ring
+	$(call equiv_job,bf_ring,bf_ring,clk_ring clk_reg clk_test,$(RING_MACROS)/bf_tile_slow.lib,control_rule:~off)
