@@ -8,6 +8,7 @@ set view {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width 1000 $::env(PICTURE_FILE)
 }
