@@ -29,7 +29,7 @@ module bf_ring_agents (
 
   // CONTROL
   real         skew_ns = 0.2;
-  bit          active;                   // drive and check the agent ports
+  bit          active = 1'b0;            // drive and check the agent ports
   bit          generate_on [8];
   int          rate [8];                 // percent of cycles that offer a new flit
   logic [7:0]  dest_mask [8];
@@ -41,9 +41,9 @@ module bf_ring_agents (
   order_t      pending [8][$];
 
   // RESULTS
-  int          errors;
-  longint      edges;
-  longint      cycle;
+  int          errors = 0;
+  longint      edges = 0;
+  longint      cycle = 0;
   int unsigned inject_count [8];         // model of the INJECT counters
   int unsigned eject_count [8];
   bit          count_enable = 1'b1;
@@ -53,9 +53,9 @@ module bf_ring_agents (
   int          last_latency [64];
   int          max_latency [64];
   int          self_accepted [8];
-  int          outstanding;
-  int          total_accepted;
-  int          total_delivered;
+  int          outstanding = 0;
+  int          total_accepted = 0;
+  int          total_delivered = 0;
 
   flit_t       board [64][$];
 
@@ -68,11 +68,11 @@ module bf_ring_agents (
   longint        presented [8];
 
   // RING RESET TRACKING
-  bit          in_reset;
-  bit          rise_watch;
-  longint      fall_edge;
-  longint      rise_edge;
-  logic [7:0]  ready_seen;
+  bit          in_reset = 1'b0;
+  bit          rise_watch = 1'b0;
+  longint      fall_edge = 0;
+  longint      rise_edge = 0;
+  logic [7:0]  ready_seen = '0;
 
   task automatic fail(input string what);
     errors++;
@@ -329,14 +329,22 @@ module bf_ring_agents (
     ag_ej_ready = '1;
     prev_ready = '0;
     prev_ej_valid = '0;
+    prev_ej_src = '0;
+    prev_ej_class = '0;
+    prev_ej_payload = '0;
     for (int s = 0; s < 8; s++) begin
       classmap[s] = 4'hC;
       presented[s] = 0;
+      inject_count[s] = 0;
+      eject_count[s] = 0;
+      window_accepted[s] = 0;
+      self_accepted[s] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       delivered[i] = 0;
       last_latency[i] = 0;
       max_latency[i] = 0;
+      window_delivered[i] = 0;
     end
     traffic_off();
   end

@@ -16,17 +16,17 @@ module bf_ring_passthru (
 
   // CONTROL
   real         skew_ns = 0.2;
-  bit          func_on;                  // drive and check on clk_ring
-  bit          test_on;                  // drive and check on the shift phases
-  bit          mark_checks;
+  bit          func_on = 1'b0;           // drive and check on clk_ring
+  bit          test_on = 1'b0;           // drive and check on the shift phases
+  bit          mark_checks = 1'b0;
 
   // RESULTS
-  int          errors;
-  int          func_checks;
-  int          test_checks;
-  int          mark_toggles;
-  bit          aligned;
-  int          phase_now;                // phase of the last clk_test edge, -1 while unknown
+  int          errors = 0;
+  int          func_checks = 0;
+  int          test_checks = 0;
+  int          mark_toggles = 0;
+  bit          aligned = 1'b0;
+  int          phase_now = -1;                // phase of the last clk_test edge, -1 while unknown
 
   task automatic fail(input string what);
     errors++;
@@ -46,7 +46,7 @@ module bf_ring_passthru (
   // k-4 leaves the fourth stage at edge k.
   logic [255:0] west_history [4];
   logic [255:0] east_history [4];
-  int           filled;
+  int           filled = 0;
 
   initial forever begin
     @(posedge clk_ring);
@@ -76,18 +76,18 @@ module bf_ring_passthru (
   // Stage i of each row sits on shift phase i, so a value taken by stage 0 at
   // a phase-0 edge reaches pt_east_out and pt_out at the following phase-3
   // edge. Phase 0 is found from scan_phase_mark alone.
-  int unsigned  test_edges;
-  int unsigned  phase0_edge;
-  int unsigned  candidate_edge;
-  bit           candidate;
-  int unsigned  tcc_edges;
-  int unsigned  func_edges;
-  logic         mark_last;
+  int unsigned  test_edges = 0;
+  int unsigned  phase0_edge = 0;
+  int unsigned  candidate_edge = 0;
+  bit           candidate = 1'b0;
+  int unsigned  tcc_edges = 0;
+  int unsigned  func_edges = 0;
+  logic         mark_last = 1'b0;
   logic [255:0] west_stage [4];
   logic [255:0] east_stage [4];
-  logic [3:0]   known;
-  logic [255:0] frozen_east;
-  logic [255:0] frozen_out;
+  logic [3:0]   known = '0;
+  logic [255:0] frozen_east = '0;
+  logic [255:0] frozen_out = '0;
 
   task automatic unalign();
     aligned = 0;
@@ -99,7 +99,12 @@ module bf_ring_passthru (
   initial begin
     pt_in = '0;
     pt_east_in = '0;
-    mark_last = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      west_history[i] = '0;
+      east_history[i] = '0;
+      west_stage[i] = '0;
+      east_stage[i] = '0;
+    end
     unalign();
   end
 

@@ -13,17 +13,17 @@ module bf_ring_regport (
 
   // CONTROL
   real    skew_ns = 1.0;
-  bit     checks_on;
+  bit     checks_on = 1'b0;
   int     timeout_cycles = 600;
 
   // RESULTS
-  int      errors;
-  int      accesses;
-  bit      abandoned;                    // the requester was reset during the access
-  realtime request_time;
-  realtime ack_time;
-  longint  edges;
-  longint  fall_edge;
+  int      errors = 0;
+  int      accesses = 0;
+  bit      abandoned = 1'b0;             // the requester was reset during the access
+  realtime request_time = 0;
+  realtime ack_time = 0;
+  longint  edges = 0;
+  longint  fall_edge = 0;
 
   task automatic fail(input string what);
     errors++;

@@ -23,7 +23,7 @@ module bf_ring_tb;
   localparam logic [31:0] ID_MASK        = 32'hFF7;
 
   // CLOCKS AND RESETS
-  real  ring_period_ns;
+  real  ring_period_ns = 0.943;
   logic clk_ring = 1'b0;
   logic clk_reg = 1'b0;
   logic clk_test = 1'b0;
@@ -174,8 +174,8 @@ module bf_ring_tb;
   );
 
   // BENCH STATE
-  string       test;
-  int          errors;
+  string       test = "";
+  int          errors = 0;
   logic [31:0] config_shadow [8][6];     // stop words 0x01 to 0x04
   int          self_at_clear [8];
 
