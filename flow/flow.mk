@@ -55,7 +55,9 @@ define install_on_change
 endef
 
 # KIT FLOW CALL
-# FLOW_ARGS adds settings of the kit's flow for one run (a seed, say).
+# The kit's flow also rebuilds a stage when a hook script is newer than its
+# database. The stamps above judge the hooks by content, so the flow is told
+# to take them as old. FLOW_ARGS adds settings for one run (a seed, say).
 # Arguments: level, config, results folder, sdc, netlist.
 FLOW_ARGS ?=
 orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
@@ -63,7 +65,8 @@ orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
 	LEVEL_SDC=$(4) LEVEL_NETLIST=$(5) LEVEL_MACROS=$(RING_MACROS) NUM_CORES=$(FLOW_CORES) \
 	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc $(FLOW_ARGS)
+	-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc \
+	$(foreach hook,$(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/scripts/*.tcl),-o $(hook)) $(FLOW_ARGS)
 
 # SYNTHESIS
 # Arguments: level, top, sdc, sources, black boxes, extra libraries.
