@@ -131,3 +131,189 @@ cycles.
 
 The command is ``make refmodel``. It builds the model with ``-O2`` and
 runs every case in about two seconds.
+
+Review cases in the reference model
+-----------------------------------
+
+- Starvation pattern. Stop 0 streams clockwise to stops 2, 3 and 4, stops 6
+  and 7 stream to stop 2, stop 1 offers flits to stop 2, and weight_est is
+  0 so that every flow stays clockwise. At K = 2 the credits hold the other
+  streams back enough that stop 1 is not starved (longest staging wait 14
+  cycles). At K = 3 without reservation stop 1 delivers 1 flit in 20,000
+  cycles. With reservation it delivers 770 and its longest staging wait is
+  25 cycles.
+- Stalled eject port. Stop 5 holds ``ag_ej_ready`` low for 2,000 cycles and
+  stop 1 sends only to stop 2. Traffic 1 to 2 keeps flowing (623 flits in
+  the last 1,000 stalled cycles at D = 12 and K = 3, 315 at D = 8 and
+  K = 2). At most 7 flits for stop 5 circulate at D = 12 and K = 3, and 5 at
+  D = 8 and K = 2. When the other agents draw destinations evenly and so
+  keep offering flits for stop 5, their injection queues fill with flits
+  that have no credit and every one of those stops accepts nothing within
+  about 100 cycles. When they avoid stop 5 they keep 0.54 to 0.84 flits per
+  cycle.
+- Latency after a burst. Every stop streams to its clockwise neighbour for
+  3,000 cycles, then the ring is idle for 400 cycles, then a lone flit is
+  sent on each next-stop pair. With decay and the idle-flow rule every
+  next-stop flit takes 3 cycles and a flit from 0 to 2 takes 4. Without the
+  idle-flow rule the flow 0 to 1 stays reversed and takes 11 cycles. Without
+  decay 90 entries stay nonzero and the flit from 0 to 2 takes 10 cycles.
+
+Note that the bound of ``7K - D - 1`` circulating flits in the
+specification is not exact. The eject register's flit has already returned
+its credit, and the buffer stops taking flits at one free entry, so up to
+``7K - D + 1`` can circulate (10 at D = 12 and K = 3). In the stalled runs
+the flows to stop 5 are split over both directions and we saw at most 7.
+
+Ordering protocol model
+-----------------------
+
+``model/ordering.m`` is a message model of one destination and two sources,
+each with one flow, K = 2 credits and a reorder buffer of 2 entries. This is
+the smallest size at which two reversal requests meet on the single
+reversal credit and a flit can bounce while the buffer holds a later one.
+Each source has one lane per direction to the destination, kept in order
+because messages and flits move in step, and a return lane for grants,
+retries and credit returns. A bounced flit goes to the back of its lane.
+The agent takes the eject register at any time, or never. A busy flow may
+ask to reverse at any time, retries are answered at once, and an idle flow
+may take either direction at once. Sequence numbers are kept modulo 4.
+
+The model checks:
+
+- a flit arrives only inside its flow's credit window and is never held
+  twice, so order within the flow holds,
+- credits at the source, flits in flight and credits on the way back add up
+  to K,
+- no message arrives in a state that does not expect it (grant or retry
+  without a request, switch without a grant),
+- a switch message never arrives after its flit ``m`` has been taken,
+- from every state the reversal credit can return and the ring can drain
+  (liveness), and there is no deadlock.
+
+Writing it needed three choices. A request is answered without delay,
+which covers every order in which answers can arrive because the lanes are
+independent. The direction of an idle flow may change in any state, which
+covers every estimate. The credit-return messages carry one credit each,
+because the count only merges messages.
+
+The model found that the protocol as written loses the reversal credit. A
+flow that has been granted a reversal and has no flit in flight holds all
+K credits once its earlier flits are delivered, so the idle-flow rule lets
+it take the old direction again before the switch message has arrived.
+Flit ``m`` then overtakes the switch message, expected passes ``m``, and the
+credit only comes back once the sequence numbers wrap. The counterexample
+is 12 steps: stage flit 0, request, deliver flit 0, grant, credit return,
+switch message enters the new direction, the idle flow turns back, flit 1
+is staged the old way and delivered, then the switch message arrives with
+``m`` = 1. We fix it at the destination. When a switch message arrives and
+the flow's expected number has already reached or passed ``m`` (within half
+the sequence space), the credit returns at once. The switch message arrives
+within one loop of entering the ring, so expected cannot move half the
+sequence space in that time.
+
+.. list-table:: Ordering model runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+     - States
+     - Time
+   * - ``ordering``
+     - none (idle flows turn, late switch returns the credit)
+     - pass
+     - 5,841,024
+     - 223 s, one thread
+   * - ``c4_fixed``
+     - idle flows keep their direction, equality compare only
+     - pass
+     - 1,730,304
+     - 62 s, one thread
+   * - ``spec_written``
+     - equality compare only
+     - fails: switch arrives after flit m
+     - 19,151
+     - under 1 s
+   * - ``c4_old_way``
+     - as ``c4_fixed``, switch message in the old direction
+     - fails: switch arrives after flit m
+     - 5,243
+     - under 1 s
+   * - ``c4_early``
+     - as ``c4_fixed``, flits staged the new way before the switch message
+     - fails: switch arrives after flit m
+     - 5,695
+     - under 1 s
+
+The two C4 variants show that a switch message in the old direction, or
+flits staged before it, lose the credit, and that the rule in the
+specification prevents this as long as idle flows keep their direction.
+
+Ejection pipeline model
+-----------------------
+
+``model/eject_pipeline.m`` steps the destination one clock cycle at a time.
+Each direction is a loop of two slot registers, one at the destination and
+one where the sources inject, and a slot has a data half and a message half.
+Two flows with K = 2 credits meet a reorder buffer of 2 entries. In every
+cycle the model chooses whether the agent is ready, which flow injects in
+each direction and whether a flow is granted a reversal. The tables are the
+expected number per flow, the buffer entries, the eject register, the
+registered "two or more free" flag and the pending switch with its ``m``.
+Within a cycle the pipeline does what the specification states: the eject
+register drains, switch messages are taken first, each arriving flit is
+taken off when the registered flag is set (into the eject register when it
+is in order and the register is free, otherwise into the buffer) or
+through the in-order bypass, otherwise it bounces, then the buffer may load
+the eject register and the flag is registered again. A grant puts the
+switch message into the new direction, and the flow's next flit may travel
+in the same slot, so the message and the flit arrive in one cycle.
+
+We chose that the eject register counts as free in a cycle in which the
+agent takes its flit. Both choices are correct, and this one is the faster.
+
+The model checks order (credit window and in-order loads), no buffer
+overflow, the message-first rule and, as liveness, that every flow drains
+and the reversal credit returns. The run passes with 50,016 states in
+7 s. The variant without the in-order bypass (``no_bypass``) violates both
+liveness properties with 62,240 states in 16 s: once the buffer holds a
+later flit and the flag is low, the in-order flit bounces for ever.
+
+Counterexamples and bench cases
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Bench case
+   * - idle flow turns back before its switch message arrives
+     - ``reorder``: a reversal followed by an idle gap shorter than one
+       loop, then one flit of the flow the old way, then a request of a
+       second flow to the same destination, which must be granted
+   * - switch message behind flit ``m`` (C4)
+     - ``reorder``: reversal of one flow while another flow to the same
+       destination asks
+   * - in-order flit bouncing behind a full buffer (R3)
+     - ``stall``: the eject port released while the buffer is full of later
+       flits, the in-order flit must be delivered within one loop
+
+What the models leave out
+-------------------------
+
+- The message model has one class per source, so the credits shared by two
+  classes are not checked there. The reference model covers them.
+- Retry timing (32 cycles), slot reservation and the estimate rules are
+  reduced to free choices in the Murphi models.
+- The pipeline model has two flows and two slots per direction. Wrap of the
+  5-bit sequence number is checked only in its modulo 4 form.
+- Reservation of message halves is in the reference model only.
+
+Commands
+--------
+
+``make model`` runs both Murphi models and their variants with rumur (the
+apt package ``rumur``), compiles the generated C with ``-O2 -mcx16`` and
+stops if a run that must pass fails, a run that must fail passes, or a run
+exceeds five minutes. ``make refmodel`` builds and runs the reference model
+in about two seconds.
