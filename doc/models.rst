@@ -149,7 +149,7 @@ Review cases in the reference model
   D = 8 and K = 2. When the other agents draw destinations evenly and so
   keep offering flits for stop 5, their injection queues fill with flits
   that have no credit and every one of those stops accepts nothing within
-  about 100 cycles. When they avoid stop 5 they keep 0.54 to 0.84 flits per
+  about 100 cycles. When they avoid stop 5 they keep 0.44 to 0.85 flits per
   cycle.
 - Latency after a burst. Every stop streams to its clockwise neighbour for
   3,000 cycles, then the ring is idle for 400 cycles, then a lone flit is
