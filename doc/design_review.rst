@@ -176,8 +176,11 @@ model of the whole ring.
        stops.
      - serious
      - Credits per source and destination, shared by both classes. K is
-       the largest value with ``7K - D - 1`` under 10 that still meets
-       0.7 (K = 3 at D = 12 leaves 8, K = 2 at D = 8 leaves 5).
+       the largest value with ``7K - D`` under 10 that still meets 0.7
+       (K = 3 at D = 12 leaves 9, K = 2 at D = 8 leaves 6). The credit
+       returns when the agent takes the flit, since the message model
+       showed one more circulating flit when it returned on entry to the
+       eject register.
      - ``+test=stall`` (stop 1 to stop 2 keeps flowing). Reference model
        at the chosen K.
    * - C4
@@ -200,11 +203,32 @@ model of the whole ring.
        takes the cheaper direction at once.
      - ``+test=latency`` (burst, idle gap, then next-stop latency).
        Reference model.
+   * - M1
+     - Found by the message model after the C4 and C5 fixes. A granted
+       flow sends its switch message the new way, then falls idle, holds
+       all K credits and turns back by the idle-flow rule. Flit ``m`` goes
+       the old way and is delivered first, so the expected number passes
+       ``m`` and the reversal credit waits for the sequence wrap.
+     - serious
+     - When the switch arrives and the expected number has reached or
+       passed ``m`` by less than half the sequence space, the destination
+       takes the credit back at once.
+     - Message model (``ordering``, and ``spec_written`` which fails
+       without the fix). ``+test=reorder``.
+   * - M2
+     - Found by the message model. The credit returned when the flit
+       entered the eject register, so a stalled stop held one flit fewer
+       than the credit count assumed and ``7K - D + 1`` flits (10 at
+       D = 12, K = 3) could circulate, enough to fill one direction.
+     - serious
+     - The credit returns when the agent takes the flit, which leaves at
+       most ``7K - D`` (9) circulating.
+     - Reference model stalled-eject case. ``+test=stall``.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to
 4 cycles against 7, the divider's edge lists, at least 2.5 ns of hold
-margin between phases, 12 chains of about 350 flops per tile, pins per edge
+margin between phases, pins per edge
 against the pin-layer tracks, the 0.6% and 1.8% IR split and the planar
 U-turns of row 1.
 

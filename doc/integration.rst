@@ -18,9 +18,12 @@ agent ports are timed 425 ps in and out against ``clk_ring``.
 Every agent must follow one rule: ``ag_ej_ready`` never waits on
 ``ag_inj_ready``. An eject port may stall for any time, and flits for it
 then wait in its reorder buffer or circulate on the ring. The end-to-end
-credits keep enough of each ring direction free that the other stops go on
-injecting, but an agent that stops ejecting until it can inject again closes
-a loop through the ring and deadlocks it.
+credits keep enough of each ring direction free that traffic between other
+stops goes on. An agent that keeps offering flits for a stalled stop holds
+its own injection port until that stop ejects again, so agents should hold
+back traffic for a destination that does not drain. An agent that stops
+ejecting until it can inject again closes a loop through the ring and
+deadlocks it.
 
 Other points the agent design must allow for:
 

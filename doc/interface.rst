@@ -223,8 +223,12 @@ low. ``ag_ej_valid`` is low while the stop is in reset.
 
 The agent must never make ``ag_ej_ready`` wait on ``ag_inj_ready``. An
 eject port may stall for any time. Flits for a stalled port then wait in
-its reorder buffer or circulate on the ring, and the other stops go on
-injecting at a lower rate.
+its reorder buffer or circulate on the ring, and at most 9 of them
+circulate. Each source can have at most 3 flits for one destination in
+flight, so an agent that goes on offering flits for the stalled stop fills
+its own injection queue and sees ``ag_inj_ready`` low until that stop
+ejects again. Flits between other stops go on flowing at a lower rate
+wherever their agents do not offer flits for the stalled stop.
 
 At most one flit leaves an eject port per cycle. When flits of different
 flows reach one stop together (one from each direction, or one from the

@@ -291,11 +291,15 @@ Flow state
   reset.
 - Each source holds K end-to-end credits for each destination, shared by
   both classes. It spends one when a flit is staged and gets it back in a
-  credit-return message when the destination moves the flit into its eject
-  register. With 7 sources, K credits and a reorder buffer of D entries, at
-  most ``7K - D - 1`` flits for one destination circulate. K is the largest
-  value that keeps this under 10 (the slot count of one direction) and
-  meets 0.7 flits per stop per cycle in the reference model.
+  credit-return message when the destination's agent takes the flit from
+  the eject register. The buffer takes a flit from the ring only while two
+  entries are free, so a stalled stop holds at least D - 1 buffered flits
+  and one in the eject register, and with 7 sources and K credits at most
+  ``7K - D`` flits for it circulate. K is the largest value that keeps this
+  under 10 (the slot count of one direction) and meets 0.7 flits per stop
+  per cycle in the reference model. Returning the credit when the flit
+  enters the eject register would let one more circulate (10 at D = 12,
+  K = 3), which the message model showed.
 - Each flow has a direction, held at the source. A flow whose source holds
   all K credits for its destination has no flit in flight, and it takes the
   cheaper direction at once, without the reversal protocol.
@@ -327,8 +331,14 @@ Reversal
    the destination no later than flit ``m``. In a cycle in which both
    arrive, the message is taken first.
 #. The destination takes the credit back in the first cycle in which the
-   flow's expected sequence number equals ``m``, at once if it already
-   does.
+   flow's expected sequence number equals ``m``. If, when the switch
+   arrives, the expected number has already reached or passed ``m`` (by
+   less than 16, half the sequence space), it takes the credit back at
+   once. That happens when the flow fell idle after the grant and turned
+   back by the idle-flow rule, so that flit ``m`` went the old way and
+   arrived first. The switch message reaches the destination within one
+   loop, in which at most K flits of the flow can be delivered, so the
+   half-space test cannot be fooled by the wrap.
 
 Messages are never refused. Credit returns owed to a source are counted at
 the destination and sent as one message with the count. Answers owed are
