@@ -76,8 +76,9 @@ module stop_eject
 
   // TAKE-OFF
   // Only the bypass depends on the in-order test, so it gates the valid bit and write enables and never the slot select.
+  // The eject register counts as free only when it is empty, so the agent's ready stays off the valid path.
   assign any_ready = |entry_ready;
-  assign eject_free = !ag_ej_valid && !any_ready;
+  assign eject_free = !ag_ej_valid;
   assign bypass[0] = head[0] && eject_free;
   assign bypass[1] = head[1] && eject_free && !head[0];
 
@@ -140,7 +141,8 @@ module stop_eject
     end
   end
 
-  assign read_load = any_ready && (!ag_ej_valid || ag_ej_ready);
+  // A bypass from the ring goes first, and the read port waits for the next cycle.
+  assign read_load = any_ready && (ag_ej_valid ? ag_ej_ready : !(bypass[0] || bypass[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
