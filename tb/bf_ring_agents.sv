@@ -137,7 +137,9 @@ module bf_ring_agents (
   endfunction
 
   // Every flit still in the block is lost at a ring reset, and the bench
-  // counts start again with the counters.
+  // counts start again with the counters. Flits taken in the edges before
+  // the reset acts stay on the board until then, since a few of them can
+  // still leave.
   task automatic forget_all();
     for (int i = 0; i < 64; i++)
       board[i].delete();
@@ -185,8 +187,6 @@ module bf_ring_agents (
     if (count_enable)
       inject_count[s]++;
     window_accepted[s]++;
-    if (in_reset)
-      return;
     total_accepted++;
     if (d == s) begin
       self_accepted[s]++;

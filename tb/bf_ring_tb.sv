@@ -380,7 +380,7 @@ module bf_ring_tb;
   endtask
 
   // WATCHDOG
-  real watchdog_us = 300.0;
+  real watchdog_us = 80.0;
 
   initial begin
     #(watchdog_us * 1000.0);
@@ -389,7 +389,6 @@ module bf_ring_tb;
     $finish;
   end
 
-  // ==========================================================================
   // SUSTAINED THROUGHPUT
   task automatic test_sustained();
     localparam int WINDOW = 2000;
@@ -421,7 +420,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // LATENCY, ALSO AFTER A BURST AND AN IDLE GAP
   task automatic test_latency();
     int unsigned reversals [8];
@@ -480,7 +478,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // REVERSALS AND ORDER
   task automatic test_reorder();
     int unsigned granted [8];
@@ -549,7 +546,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // ONE EJECT PORT STALLED
   task automatic test_stall();
     localparam int WINDOW = 250;
@@ -592,7 +588,6 @@ module bf_ring_tb;
       fail("BOUNCE[0] is zero after stop 0 stalled with flits circulating for it");
   endtask
 
-  // ==========================================================================
   // A STOP STARVED BY PASSING TRAFFIC
   task automatic test_starve();
     int latency;
@@ -644,7 +639,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // REGISTER MAP
   task automatic test_regport();
     int unsigned counters [8];
@@ -817,7 +811,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // RING RESET ALONE
   // Outcome of an access that a ring reset met, from the time of rp_ack
   // against the reset.
@@ -918,7 +911,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // REGISTER-PORT RESET ALONE
   task automatic test_reset_reg();
     logic [31:0] data;
@@ -970,7 +962,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // BOTH RESETS TOGETHER
   task automatic test_reset_both();
     logic [31:0] data;
@@ -1013,7 +1004,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // TEST MODE: PHASES, PHASE MARK, SHIFT AND THE CONTROLLER'S OWN SHIFT
   task automatic wait_for_phase_mark(input string when);
     int waited;
@@ -1106,7 +1096,6 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
-  // ==========================================================================
   // RANDOM TRAFFIC WITH RANDOM REGISTER ACCESSES
   task automatic test_mixed();
     int unsigned last_count [32];
@@ -1195,7 +1184,6 @@ module bf_ring_tb;
       expect_config(s);
   endtask
 
-  // ==========================================================================
   // RUN SELECTION
   initial begin
     int seed;
