@@ -301,7 +301,8 @@ module stop_eject
     end
   end
 
-  assign delivered = eject_load;
-  assign delivered_src = eject_flow[3:1];
+  // The agent taking a flit frees its end-to-end credit.
+  assign delivered = ag_ej_valid && ag_ej_ready;
+  assign delivered_src = ag_ej_src;
 
 endmodule

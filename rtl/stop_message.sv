@@ -75,8 +75,6 @@ module stop_message
   logic [STOPS-1:0][CREDIT_W-1:0] owed;
   logic [STOPS-1:0]           toward_ccw;
   logic [1:0]                 merge;
-  logic                       delivered_q;
-  logic [STOP_W-1:0]          delivered_src_q;
 
   logic [1:0][15:0]           switch_sent;
   logic [1:0][15:0]           answer_sent;
@@ -85,21 +83,17 @@ module stop_message
   logic [1:0]                 grants_taken;
   logic [1:0]                 reverse_pending;
 
-  // ARRIVING MESSAGES AND DELIVERIES
-  // Deliveries are counted a cycle late, because the eject decision depends on the agent's late ready.
+  // ARRIVING MESSAGES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
-      delivered_q <= 1'b0;
     end else begin
       in_valid <= arrive_valid;
-      delivered_q <= delivered;
     end
   end
 
   always_ff @(posedge clk) begin
     in_msg <= arrive_msg;
-    delivered_src_q <= delivered_src;
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_in
@@ -279,8 +273,8 @@ module stop_message
   // CREDITS OWED
   // A credit for a stop whose return message still waits in the lane register is added to that message.
   for (genvar d = 0; d < 2; d++) begin : g_merge
-    assign merge[d] = delivered_q && msg_valid[d] && !msg_taken[d]
-                   && msg[d][M_KIND +: KIND_W] == KIND_CREDIT && msg[d][M_TO +: STOP_W] == delivered_src_q;
+    assign merge[d] = delivered && msg_valid[d] && !msg_taken[d]
+                   && msg[d][M_KIND +: KIND_W] == KIND_CREDIT && msg[d][M_TO +: STOP_W] == delivered_src;
   end
 
   for (genvar s = 0; s < STOPS; s++) begin : g_owed
@@ -288,7 +282,7 @@ module stop_message
     logic                added;
 
     assign kept = (credit_sent[0][s] || credit_sent[1][s]) ? '0 : owed[s];
-    assign added = delivered_q && delivered_src_q == 3'(s) && !merge[toward_ccw[s]];
+    assign added = delivered && delivered_src == 3'(s) && !merge[toward_ccw[s]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
