@@ -71,6 +71,8 @@ set_false_path -hold -from [get_ports {rst_ring_n rst_reg_n}]
 # two-flop synchronizer, and the held write flag, address and data, which are
 # stable from before the flag rises until done is seen. One ring period keeps
 # the synchronizer's settling time and lands the held fields ahead of the flag.
+# While scan_en is free in the layout, a chain that joins the two domains adds
+# shift paths, which get the same bound and no hold repair.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_ring]
 
