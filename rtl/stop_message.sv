@@ -80,6 +80,7 @@ module stop_message
   logic [1:0][15:0]           answer_sent;
   logic [1:0][15:0]           ask_sent;
   logic [1:0][STOPS-1:0]      credit_sent;
+  logic [1:0]                 grant_seen;
   logic [1:0]                 grants_taken;
   logic [1:0]                 reverse_pending;
 
@@ -198,7 +199,11 @@ module stop_message
 
   // REVERSAL EVENTS
   // Two grants can arrive in one cycle, so the pulses are queued and leave one a cycle.
-  assign grants_taken = 2'($countones(grant_in));
+  for (genvar d = 0; d < 2; d++) begin : g_grant_count
+    assign grant_seen[d] = in_valid[d] && in_kind[d] == KIND_GRANT && state[in_flow[d]] == FLOW_WAIT;
+  end
+
+  assign grants_taken = 2'(grant_seen[0]) + 2'(grant_seen[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
