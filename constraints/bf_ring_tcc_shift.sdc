@@ -35,7 +35,7 @@ set_output_delay {*}$test -min 0 $outputs
 
 # RESETS
 # scan_tcc_en masks the ring reset at the divider's synchronizer, but the
-# select is built as an OA222 in which the timer cannot see that. Bound the
+# select is built from AND-OR gates in which the timer cannot see that. Bound the
 # ring reset to one ring period from the port, with no hold check, as in the
 # other modes.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_ring_n]
