@@ -41,9 +41,14 @@ module stop_eject
   logic [DEPTH-1:0][PAYLOAD_W-1:0] entry_payload;
 
   logic [1:0][3:0]                 slot_flow;
-  logic [1:0][SEQ_W-1:0]           slot_seq_next;
-  logic [1:0][SEQ_W-1:0]           slot_seq_before;
   logic [1:0]                      in_order;
+  logic [1:0]                      in_order_hop;
+  logic [1:0]                      head_hop;
+  logic [1:0]                      bypass_hop;
+  logic                            moved;  // a flit entered the eject register last cycle
+  logic [3:0]                      moved_flow;
+  logic [SEQ_W-1:0]                moved_seq;
+  logic [SEQ_W-1:0]                eject_seq;
   logic [1:0]                      head;
   logic [1:0]                      bypass;
   logic [1:0]                      write;
@@ -61,6 +66,8 @@ module stop_eject
   logic [PAYLOAD_W-1:0]            read_payload;
 
   logic                            eject_load;
+  logic                            eject_full;
+  logic [STOP_W-1:0]               eject_src;
   logic                            eject_clk;
   logic [3:0]                      eject_flow;
   logic [1:0]                      ready_write;
@@ -68,22 +75,26 @@ module stop_eject
   // IN-ORDER TEST
   for (genvar d = 0; d < 2; d++) begin : g_order
     assign slot_flow[d] = {slot_src[d], slot_class[d]};
-    assign slot_seq_next[d] = slot_seq[d] + 1'b1;
-    assign slot_seq_before[d] = slot_seq[d] - 1'b1;
-    assign in_order[d] = slot_order_key[d][SEQ_W-1:0] == expected[slot_order_key[d][8:SEQ_W]];
+    assign in_order[d] = slot_seq[d] == expected[slot_flow[d]];
     assign head[d] = slot_match[d] && in_order[d];
+    assign in_order_hop[d] = slot_order_key[d][SEQ_W-1:0] == expected[slot_order_key[d][8:SEQ_W]];
+    assign head_hop[d] = slot_match[d] && in_order_hop[d];
   end
 
   // TAKE-OFF
   // Only the bypass depends on the in-order test, so it gates the valid bit and write enables and never the slot select.
   // The eject register counts as free only when it is empty, so the agent's ready stays off the valid path.
+  // The ring's take reads its own copy of the test, from its own key registers, which keeps the buffer's
+  // bookkeeping load off the valid path.
   assign any_ready = |entry_ready;
-  assign eject_free = !ag_ej_valid;
+  assign eject_free = !eject_full;
   assign bypass[0] = head[0] && eject_free;
   assign bypass[1] = head[1] && eject_free && !head[0];
+  assign bypass_hop[0] = head_hop[0] && eject_free;
+  assign bypass_hop[1] = head_hop[1] && eject_free && !head_hop[0];
 
   for (genvar d = 0; d < 2; d++) begin : g_take
-    assign slot_take[d] = slot_match[d] && (free_two || bypass[d]);
+    assign slot_take[d] = slot_match[d] && (free_two || bypass_hop[d]);
     assign write[d] = slot_match[d] && free_two && !bypass[d];
   end
 
@@ -142,7 +153,7 @@ module stop_eject
   end
 
   // A bypass from the ring goes first, and the read port waits for the next cycle.
-  assign read_load = any_ready && (ag_ej_valid ? ag_ej_ready : !(bypass[0] || bypass[1]));
+  assign read_load = any_ready && (eject_full ? ag_ej_ready : !(bypass[0] || bypass[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,22 +163,31 @@ module stop_eject
     end
   end
 
-  // READY ON WRITE
-  // A written flit is ready if it is next in order now, or next after the flit that enters the eject register in the same cycle.
-  assign ready_write[0] = in_order[0]
-                        || (read_load && slot_flow[0] == read_flow && slot_seq_before[0] == read_seq)
-                        || (bypass[1] && slot_flow[0] == slot_flow[1] && slot_seq[0] == slot_seq_next[1]);
-  assign ready_write[1] = in_order[1]
-                        || (read_load && slot_flow[1] == read_flow && slot_seq_before[1] == read_seq)
-                        || (bypass[0] && slot_flow[1] == slot_flow[0] && slot_seq[1] == slot_seq_next[0]);
+  // READY FLAGS
+  // A flit is ready when it is next in order. The flit after one that entered the eject register is
+  // marked ready a cycle later, from a registered copy of that move, to keep the read loop short.
+  assign ready_write[0] = in_order[0];
+  assign ready_write[1] = in_order[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= eject_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_flow <= eject_flow;
+    moved_seq <= eject_seq;
+  end
 
   // BUFFER ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                 entry_clk;
     logic                 from_ccw;
-    logic                 promote_read;
+    logic                 promote;
     logic [SEQ_W-1:0]     seq_before;
-    logic                 promote_bypass;
     logic [3:0]           flow_q;
     logic [SEQ_W-1:0]     seq_q;
     logic [PAYLOAD_W-1:0] payload_q;
@@ -194,11 +214,8 @@ module stop_eject
     // The flit after the one entering the eject register becomes ready.
     // The read port and the bypass never move a flit in the same cycle.
     assign seq_before = entry_seq[i] - 1'b1;
-    assign promote_read = entry_flow[i] == read_flow && seq_before == read_seq;
-    assign promote_bypass = (bypass[0] && entry_flow[i] == slot_flow[0] && seq_before == slot_seq[0])
-                         || (bypass[1] && entry_flow[i] == slot_flow[1] && seq_before == slot_seq[1]);
+    assign promote = moved && entry_flow[i] == moved_flow && seq_before == moved_seq;
 
-    // The late agent ready only selects between two prepared next states.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_valid[i] <= 1'b0;
@@ -206,14 +223,10 @@ module stop_eject
       end else if (entry_write[i]) begin
         entry_valid[i] <= 1'b1;
         entry_ready[i] <= from_ccw ? ready_write[1] : ready_write[0];
-      end else if (read_load) begin
-        if (read_pick[i]) begin
-          entry_valid[i] <= 1'b0;
-          entry_ready[i] <= 1'b0;
-        end else if (entry_valid[i] && promote_read) begin
-          entry_ready[i] <= 1'b1;
-        end
-      end else if (entry_valid[i] && promote_bypass) begin
+      end else if (read_load && read_pick[i]) begin
+        entry_valid[i] <= 1'b0;
+        entry_ready[i] <= 1'b0;
+      end else if (entry_valid[i] && promote) begin
         entry_ready[i] <= 1'b1;
       end
     end
@@ -252,15 +265,19 @@ module stop_eject
   always_comb begin
     if (bypass[0]) begin
       eject_flow = slot_flow[0];
+      eject_seq = slot_seq[0];
     end else if (bypass[1]) begin
       eject_flow = slot_flow[1];
+      eject_seq = slot_seq[1];
     end else begin
       eject_flow = read_flow;
+      eject_seq = read_seq;
     end
   end
 
   always_ff @(posedge eject_clk) begin
     ag_ej_src <= eject_flow[3:1];
+    eject_src <= eject_flow[3:1];
     ag_ej_class <= eject_flow[0];
     if (bypass[0]) begin
       ag_ej_payload <= slot_payload[0];
@@ -271,13 +288,16 @@ module stop_eject
     end
   end
 
+  // The eject port's valid and source have internal copies, so the port registers drive only their pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ag_ej_valid <= 1'b0;
+      eject_full <= 1'b0;
       ejected <= 1'b0;
     end else begin
-      ag_ej_valid <= eject_load || (ag_ej_valid && !ag_ej_ready);
-      ejected <= ag_ej_valid && ag_ej_ready;
+      ag_ej_valid <= eject_load || (eject_full && !ag_ej_ready);
+      eject_full <= eject_load || (eject_full && !ag_ej_ready);
+      ejected <= eject_full && ag_ej_ready;
     end
   end
 
@@ -302,7 +322,7 @@ module stop_eject
   end
 
   // The agent taking a flit frees its end-to-end credit.
-  assign delivered = ag_ej_valid && ag_ej_ready;
-  assign delivered_src = ag_ej_src;
+  assign delivered = eject_full && ag_ej_ready;
+  assign delivered_src = eject_src;
 
 endmodule

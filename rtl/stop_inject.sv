@@ -175,10 +175,15 @@ module stop_inject
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_pick
+    // Flows that may stage this way are found first, so each entry needs one lookup.
+    logic [15:0] stageable;
+
+    for (genvar f = 0; f < 16; f++) begin : g_stageable
+      assign stageable[f] = flow_ccw[f] == 1'(d) && !flow_hold[f] && credit_ok[d][f/2];
+    end
+
     for (genvar i = 0; i < ENTRIES; i++) begin : g_eligible
-      logic [3:0] flow;
-      assign flow = {queue_dest[i], queue_class[i]};
-      assign eligible[d][i] = queue_valid[i] && !staged[i] && flow_ccw[flow] == 1'(d) && !flow_hold[flow] && credit_ok[d][queue_dest[i]];
+      assign eligible[d][i] = queue_valid[i] && !staged[i] && (|(entry_flow[i] & stageable));
     end
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
