@@ -556,11 +556,16 @@ module bf_ring_tb;
     agents.dest_mask[1] = 8'b0000_0100;
     wait_ring(200);
 
-    // Each source offers stop 0 a flit more than it has credits for. That
-    // one waits in its queue while its other flits go past it, and a few
-    // more would fill the queue.
-    for (int s = 1; s < 8; s++)
-      agents.dest_budget[s][0] = 4;
+    // Each source offers stop 0 one flit more than it has credits for,
+    // counting those still on their way. That flit waits in its queue while
+    // its other flits go past it. A few more would fill the queue.
+    for (int s = 1; s < 8; s++) begin
+      agents.dest_budget[s][0] = 4 - agents.board[s*8].size();
+      if (agents.ag_inj_valid[s] && agents.ag_inj_dest[s*3 +: 3] == 0)
+        agents.dest_budget[s][0]--;
+      if (agents.dest_budget[s][0] < 0)
+        agents.dest_budget[s][0] = 0;
+    end
     agents.dest_mask[1] = 8'b0000_0101;
     agents.ready_percent[0] = 0;
     for (int w = 0; w < 2000 / WINDOW; w++) begin
