@@ -48,7 +48,7 @@ export SCAN_NOT_LAST    = *.stage1*
 # Agent and pass-through ports sit over their tiles, where no cell can go, and
 # the tiles' own port buffers drive them, so the top adds no port buffers.
 export DONT_BUFFER_PORTS      = 1
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl

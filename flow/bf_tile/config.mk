@@ -31,6 +31,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SKIP_REPORT_METRICS   = 1
 
+# VIEWS FOR THE TOP
+# The pins reach 0.2 um into the tile.
+export ABSTRACT_PIN_BAND = 0.3
+
 # CLOCK TREE
 # The tree is built only to give the top views with real clock latency; the
 # timing repair after it waits for the clock scripts.

@@ -27,9 +27,15 @@ proc slot_bits {direction side} {
   return $names
 }
 
+# Each pin spans one and a half tracks of its layer across the edge, so that
+# a track of the top crosses it whatever the offset of the copy. Rows turned
+# by 180 degrees cannot put M4 and M6 pins on the top's tracks at once.
+set ::pin_span {M4 0.072 M5 0.072 M6 0.096}
+
 proc place_row {names layer edge start step} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set span [dict get $::pin_span $layer]
   set position $start
   foreach name $names {
     switch $edge {
@@ -38,7 +44,12 @@ proc place_row {names layer edge start step} {
       south { set location [list $position 0.0] }
       north { set location [list $position [expr {double([$die dy]) / $dbu}]] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    if {$edge in {west east}} {
+      set size [list 0.2 $span]
+    } else {
+      set size [list $span 0.2]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }

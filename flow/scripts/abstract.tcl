@@ -21,4 +21,25 @@ estimate_parasitics -placement
 # corner's delays.
 set view $::env(DESIGN_NAME)_$::env(ABSTRACT_VIEW)
 write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$view.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# ABSTRACT
+# Every layer in use is closed over the tile, but for a band along the edges
+# that keeps the pins open to the top's router.
+set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set band $::env(ABSTRACT_PIN_BAND)
+set channel [open $lef]
+set text [read $channel]
+close $channel
+set closed [format "RECT  %g %g %g %g ;" 0 0 $width $height]
+set open [format "RECT  %g %g %g %g ;" $band $band [expr {$width - $band}] [expr {$height - $band}]]
+if {[string first $closed $text] < 0} {
+  error "no layer of $lef is closed over the die"
+}
+set channel [open $lef w]
+puts -nonewline $channel [string map [list $closed $open] $text]
+close $channel
