@@ -82,10 +82,9 @@ module stop_eject
   end
 
   // TAKE-OFF
-  // Only the bypass depends on the in-order test, so it gates the valid bit and write enables and never the slot select.
-  // The eject register counts as free only when it is empty, so the agent's ready stays off the valid path.
-  // The ring's take reads its own copy of the test, from its own key registers, which keeps the buffer's
-  // bookkeeping load off the valid path.
+  // The in-order test gates only the valid bit and the write enables, never the slot select. The eject
+  // register counts as free only when it is empty, and the ring's take uses its own copy of the test,
+  // so neither the agent's ready nor the buffer's load reaches the valid path.
   assign any_ready = |entry_ready;
   assign eject_free = !eject_full;
   assign bypass[0] = head[0] && eject_free;
