@@ -83,7 +83,6 @@ begin
   eject_flow := f;
   eject_seq := q;
   expected[f] := (expected[f] + 1) % SEQS;
-  sources[f].credits := sources[f].credits + 1;
   check_release();
 end;
 
@@ -128,6 +127,7 @@ ruleset ready: boolean; inject_cw: Choice; inject_ccw: Choice; grant: Choice do
   begin
     -- eject register drain
     if eject_valid & ready then
+      sources[eject_flow].credits := sources[eject_flow].credits + 1;
       eject_valid := false;
       undefine eject_flow;
       undefine eject_seq;

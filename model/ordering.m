@@ -130,7 +130,6 @@ begin
   eject_src := s;
   eject_seq := q;
   expected[s] := (expected[s] + 1) % SEQS;
-  send_back(s, CREDIT);
   check_release();
 end;
 
@@ -147,6 +146,16 @@ begin
     endfor;
   endfor;
   return n;
+end;
+
+function ejecting(s: Source): 0..1;
+begin
+  if eject_valid then
+    if eject_src = s then
+      return 1;
+    endif;
+  endif;
+  return 0;
 end;
 
 function returning_credits(s: Source): 0..BACK;
@@ -328,6 +337,7 @@ rule "agent takes flit"
   eject_valid
 ==>
 begin
+  send_back(eject_src, CREDIT);
   eject_valid := false;
   undefine eject_src;
   undefine eject_seq;
@@ -344,7 +354,7 @@ invariant "no flit behind expected in the buffer"
 
 invariant "credits cover flits in flight"
   forall s: Source do
-    flows[s].credits + distance(expected[s], flows[s].next_seq) + returning_credits(s) = K
+    flows[s].credits + distance(expected[s], flows[s].next_seq) + ejecting(s) + returning_credits(s) = K
   endforall;
 
 liveness "reversal credit returns"

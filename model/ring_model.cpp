@@ -16,6 +16,7 @@ constexpr int QUEUE_DEPTH = 8;
 constexpr int CW = 0;
 constexpr int CCW = 1;
 constexpr int ENTRIES = STOPS * 2;
+constexpr long SEQ_SPACE = 32;
 
 // Each direction is a loop of ten registers: eight stop registers and the
 // two wrap-around registers of the top.
@@ -111,6 +112,7 @@ struct Stats {
   long pair_delivered[STOPS][STOPS] = {};
   long max_circulating = 0;
   long max_reversal_hold = 0;
+  long late_switches = 0;
   long max_staged_wait = 0;
   long cycles = 0;
 };
@@ -234,6 +236,14 @@ class Ring {
         }
         st.reversal_m_known = true;
         st.reversal_m = m.value;
+        // A flow that turned back while idle can deliver flit m ahead of its
+        // switch message, so expected at or past m (5-bit compare) returns
+        // the credit here.
+        if (((st.expected[m.from][m.cls] - m.value) & (SEQ_SPACE - 1)) < SEQ_SPACE / 2) {
+          stats.late_switches += st.expected[m.from][m.cls] != m.value;
+          st.reversal_holder = -1;
+          st.reversal_m_known = false;
+        }
         break;
       default:
         fprintf(stderr, "unexpected message kind %d\n", m.kind);
@@ -248,7 +258,6 @@ class Ring {
     st.eject = f;
     st.eject.valid = true;
     st.expected[f.src][f.cls]++;
-    st.owed_credits[f.src]++;
   }
 
   void step() {
@@ -301,6 +310,7 @@ class Ring {
           exit(2);
         }
         last = st.eject.accepted;
+        st.owed_credits[st.eject.src]++;
         st.eject.valid = false;
       }
       eject_free[s] = !st.eject.valid;
@@ -611,8 +621,8 @@ struct Result {
   double least_rate = 0, mean_rate = 0;
   double link_mean = 0, link_max = 0, message_mean = 0;
   double latency = 0, ring_latency = 0;
-  double bounces = 0, reversals = 0;
-  long max_circulating = 0;
+  double bounces = 0, reversals = 0, late_switches = 0;
+  long max_circulating = 0, max_reversal_hold = 0;
 };
 
 static Result sustained(const Config& cfg, uint64_t seed, long warmup, long window) {
@@ -653,13 +663,15 @@ static Result sustained(const Config& cfg, uint64_t seed, long warmup, long wind
   res.ring_latency = double(after.ring_latency_sum - before.ring_latency_sum) / n;
   res.bounces = double(after.bounces - before.bounces) / window;
   res.reversals = double(after.reversals - before.reversals) / window;
+  res.late_switches = double(after.late_switches - before.late_switches) / window;
   res.max_circulating = after.max_circulating;
+  res.max_reversal_hold = after.max_reversal_hold;
   return res;
 }
 
 static void throughput_table(const Config& base, long warmup, long window, int seeds) {
-  printf("%-4s %-3s %-9s %-8s %-10s %-9s %-9s %-8s %-8s %-8s %-9s %s\n", "D", "K", "7K-D-1", "least", "mean", "link", "linkmax",
-         "msglink", "latency", "ring", "bounce", "reversal");
+  printf("%-4s %-3s %-9s %-8s %-10s %-9s %-9s %-8s %-8s %-8s %-9s %-9s %-9s %s\n", "D", "K", "7K-D", "least", "mean", "link",
+         "linkmax", "msglink", "latency", "ring", "bounce", "reversal", "late", "hold");
   for (int depth : {8, 12}) {
     for (int k = 1; k <= 4; k++) {
       Config cfg = base;
@@ -678,10 +690,12 @@ static void throughput_table(const Config& base, long warmup, long window, int s
         sum.ring_latency += r.ring_latency / seeds;
         sum.bounces += r.bounces / seeds;
         sum.reversals += r.reversals / seeds;
+        sum.late_switches += r.late_switches / seeds;
+        sum.max_reversal_hold = std::max(sum.max_reversal_hold, r.max_reversal_hold);
       }
-      printf("%-4d %-3d %-9d %-8.3f %-10.3f %-9.3f %-9.3f %-8.3f %-8.1f %-8.1f %-9.3f %.4f\n", depth, k, 7 * k - depth - 1,
-             least, sum.mean_rate, sum.link_mean, sum.link_max, sum.message_mean, sum.latency, sum.ring_latency,
-             sum.bounces, sum.reversals);
+      printf("%-4d %-3d %-9d %-8.3f %-10.3f %-9.3f %-9.3f %-8.3f %-8.1f %-8.1f %-9.3f %-9.4f %-9.5f %ld\n", depth, k,
+             7 * k - depth, least, sum.mean_rate, sum.link_mean, sum.link_max, sum.message_mean, sum.latency,
+             sum.ring_latency, sum.bounces, sum.reversals, sum.late_switches, sum.max_reversal_hold);
     }
   }
 }
@@ -721,9 +735,14 @@ static void starve_case(int k, bool reservation) {
 
 // C3: STALLED EJECT PORT
 
-// Stop 1 sends only to stop 2.  The other agents draw destinations evenly,
-// the stalled stop included, unless told to avoid it.
-static void stall_case(int depth, int k, bool avoid_stalled) {
+enum StallTraffic { STALL_UNIFORM, STALL_AVOID, STALL_ONLY };
+
+static const char* stall_traffic_name[] = {"include stop 5", "avoid stop 5", "send only to stop 5"};
+
+// Stop 1 sends only to stop 2 and the others draw destinations evenly, with
+// or without the stalled stop.  In the last pattern every stop sends only to
+// the stalled stop, which is the worst case for the circulating count.
+static void stall_case(int depth, int k, StallTraffic traffic_kind) {
   Config cfg;
   cfg.depth = depth;
   cfg.credits = k;
@@ -733,17 +752,22 @@ static void stall_case(int depth, int k, bool avoid_stalled) {
   std::mt19937_64 traffic(99);
   auto offer = [&](int s) {
     Offer o;
-    o.valid = true;
-    o.dest = s == 1 ? 2 : uniform_dest(traffic, s, avoid_stalled ? stalled : -1);
+    o.valid = s != stalled || traffic_kind != STALL_ONLY;
+    if (traffic_kind == STALL_ONLY)
+      o.dest = stalled;
+    else
+      o.dest = s == 1 ? 2 : uniform_dest(traffic, s, traffic_kind == STALL_AVOID ? stalled : -1);
     o.type = (int)(traffic() % 4);
     return o;
   };
   run_cycles(r, agents, 2000, offer);
   r.stops[stalled].eject_ready = false;
-  run_cycles(r, agents, 1000, offer);
-  Stats middle = r.stats;
+
+  // count flits for the stalled stop over the whole stall
   long circulating[2] = {0, 0}, both = 0;
-  for (long i = 0; i < 1000; i++) {
+  Stats middle;
+  for (long i = 0; i < 2000; i++) {
+    if (i == 1000) middle = r.stats;
     run_cycles(r, agents, 1, offer);
     long n[2] = {0, 0};
     for (int d = 0; d < 2; d++)
@@ -753,18 +777,20 @@ static void stall_case(int depth, int k, bool avoid_stalled) {
     both = std::max(both, n[0] + n[1]);
   }
   Stats late = r.stats;
+  const Stop& held = r.stops[stalled];
   printf("C3 D=%d K=%d, others %s: accepted per stop in stall cycles 1000 to 2000:", depth, k,
-         avoid_stalled ? "avoid stop 5" : "include stop 5");
+         stall_traffic_name[traffic_kind]);
   for (int s = 0; s < STOPS; s++) printf(" %.3f", double(late.accepted[s] - middle.accepted[s]) / 1000);
-  printf("\n   1->2 delivered %ld, flits for stop 5 circulating at most %ld (clockwise %ld, counterclockwise %ld), 7K-D-1 = %d\n",
-         late.pair_delivered[1][2] - middle.pair_delivered[1][2], both, circulating[CW], circulating[CCW], 7 * k - depth - 1);
+  printf("\n   1->2 delivered %ld, flits for stop 5 circulating at most %ld (clockwise %ld, counterclockwise %ld), 7K-D = %d, held at the end %zu buffered + %d eject\n",
+         late.pair_delivered[1][2] - middle.pair_delivered[1][2], both, circulating[CW], circulating[CCW], 7 * k - depth,
+         held.buffer.size(), held.eject.valid ? 1 : 0);
   r.stops[stalled].eject_ready = true;
   run_cycles(r, agents, 3000, offer);
   double least = 1e9;
   for (int s = 0; s < STOPS; s++)
-    if (s != 1) least = std::min(least, double(r.stats.accepted[s] - late.accepted[s]) / 3000);
-  printf("   after release, 3000 cycles: least rate of the uniform stops %.3f, stop 1 %.3f\n", least,
-         double(r.stats.accepted[1] - late.accepted[1]) / 3000);
+    if (s != 1 && s != stalled) least = std::min(least, double(r.stats.accepted[s] - late.accepted[s]) / 3000);
+  printf("   after release, 3000 cycles: least rate of the other stops %.3f, stop 1 %.3f, stop 5 delivered %ld\n", least,
+         double(r.stats.accepted[1] - late.accepted[1]) / 3000, r.stats.delivered[stalled] - late.delivered[stalled]);
 }
 
 // C5: LATENCY AFTER BURST AND IDLE
@@ -829,7 +855,7 @@ static void burst_case(bool decay, bool idle_rule, long gap) {
 
 int main(int argc, char** argv) {
   std::string what = argc > 1 ? argv[1] : "all";
-  long window = argc > 2 ? atol(argv[2]) : 20000;
+  long window = argc > 2 ? atol(argv[2]) : 50000;
   Config base;
   if (getenv("WEIGHT_EST")) base.weight_est = atoi(getenv("WEIGHT_EST"));
   if (getenv("MARGIN")) base.margin = atoi(getenv("MARGIN"));
@@ -840,9 +866,9 @@ int main(int argc, char** argv) {
       for (bool rsv : {false, true}) starve_case(k, rsv);
   }
   if (what == "stall" || what == "all") {
-    for (int avoid : {0, 1}) {
-      stall_case(12, 3, avoid);
-      stall_case(8, 2, avoid);
+    for (StallTraffic kind : {STALL_UNIFORM, STALL_AVOID, STALL_ONLY}) {
+      stall_case(12, 3, kind);
+      stall_case(8, 2, kind);
     }
   }
   if (what == "burst" || what == "all") {
