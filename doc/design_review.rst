@@ -178,7 +178,7 @@ model of the whole ring.
      - Credits per source and destination, shared by both classes. K is
        the largest value with ``7K - D`` under 10 that still meets 0.7
        (K = 3 at D = 12 leaves 9, K = 2 at D = 8 leaves 6). The credit
-       returns when the agent takes the flit, since the message model
+       returns when the agent takes the flit, since the reference model
        showed one more circulating flit when it returned on entry to the
        eject register.
      - ``+test=stall`` (stop 1 to stop 2 keeps flowing). Reference model
@@ -216,7 +216,7 @@ model of the whole ring.
      - Message model (``ordering``, and ``spec_written`` which fails
        without the fix). ``+test=reorder``.
    * - M2
-     - Found by the message model. The credit returned when the flit
+     - Found by the reference model. The credit returned when the flit
        entered the eject register, so a stalled stop held one flit fewer
        than the credit count assumed and ``7K - D + 1`` flits (10 at
        D = 12, K = 3) could circulate, enough to fill one direction.

@@ -299,7 +299,7 @@ Flow state
   under 10 (the slot count of one direction) and meets 0.7 flits per stop
   per cycle in the reference model. Returning the credit when the flit
   enters the eject register would let one more circulate (10 at D = 12,
-  K = 3), which the message model showed.
+  K = 3), which the reference model showed.
 - Each flow has a direction, held at the source. A flow whose source holds
   all K credits for its destination has no flit in flight, and it takes the
   cheaper direction at once, without the reversal protocol.
