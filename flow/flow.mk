@@ -128,7 +128,7 @@ place-tile: synth-tile
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	$(call picture,,$(TILE_RESULTS)/3_place.def,$(TILE_DIR)/bf_tile_place.png)
 
-RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floorplan.tcl $(FLOW_DIR)/bf_ring/pdn.tcl \
+RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floorplan.tcl $(FLOW_DIR)/bf_ring/pdn.tcl $(FLOW_DIR)/bf_ring/post_pdn.tcl \
                          $(FLOW_DIR)/bf_ring/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
                          $(FLOW_DIR)/scripts/check_end_channels.tcl $(FLOW_DIR)/scripts/parasitics.tcl \
                          $(RING_MACROS)/bf_tile.lef

@@ -16,8 +16,8 @@ export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile_slow.lib
 # FLOORPLAN
 # Four tile widths and five 11.664 um channels across, two tile heights, one
 # 11.88 um channel and two rows of 0.54 um at the edges up.
-export DIE_AREA  = 0 0 353.808 190.08
-export CORE_AREA = 0 0 353.808 190.08
+export DIE_AREA  = 0 0 360.72 194.4
+export CORE_AREA = 0 0 360.72 194.4
 export RING_CHANNEL_WIDTH  = 11.664
 export RING_CHANNEL_HEIGHT = 11.88
 export RING_EDGE_MARGIN    = 0.54
@@ -27,6 +27,7 @@ export MACRO_PLACE_HALO   = 1 1
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 export PDN_TCL            = $(FLOW_DIR)/bf_ring/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/bf_ring/post_pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 

@@ -60,5 +60,11 @@ add_pdn_connect -grid top -layers {M5 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
+# pdngen joins layers only where their shapes cross, and M6 and M8 run the
+# same way. M7 straps across the tiles place the stacked vias between them,
+# and are taken out again once the grid is built (post_pdn.tcl), so that M7
+# is left to signals but for the vias' landing pads.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells bf_tile
-add_pdn_connect -grid tiles -layers {M6 M8}
+add_pdn_stripe -grid tiles -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}

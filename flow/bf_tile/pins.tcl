@@ -122,22 +122,28 @@ lappend taken [expr {0.5 * $die_width}]
 set inner_pins [concat [port_bits rst_n] [port_bits stop_id*] [port_bits scan_en] \
   [port_bits cfg_valid] [port_bits cfg_we] [port_bits cfg_addr*] \
   [port_bits cfg_wdata*] [port_bits cfg_rdata*] [port_bits ev_*]]
-set inner_step [expr {($die_width - 4.0) / ([llength $inner_pins] + [llength $taken])}]
-set x 2.0
-foreach name $inner_pins {
-  set clear 0
-  while {!$clear} {
+
+# The other inner pins take the free places of an even row between 2 um
+# from each corner, closed up until there are enough of them.
+set slots {}
+for {set count [llength $inner_pins]} {[llength $slots] < [llength $inner_pins]} {incr count} {
+  set step [expr {($die_width - 4.0) / ($count - 1)}]
+  set slots {}
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {2.0 + $index * $step}]
     set clear 1
     foreach used $taken {
-      if {abs($x - $used) < 0.6 * $inner_step} {
+      if {abs($x - $used) < 0.3} {
         set clear 0
-        set x [expr {$x + $inner_step}]
-        break
       }
     }
+    if {$clear} {
+      lappend slots $x
+    }
   }
+}
+foreach name $inner_pins x [lrange $slots 0 [expr {[llength $inner_pins] - 1}]] {
   place_row [list $name] M5 south $x 0
-  set x [expr {$x + $inner_step}]
 }
 
 # EVERY PORT PLACED
