@@ -58,14 +58,14 @@ endef
 # The kit's flow also rebuilds a stage when a hook script is newer than its
 # database. The stamps above judge the hooks by content, so the flow is told
 # to take them as old. FLOW_ARGS adds settings for one run (a seed, say).
-# Arguments: level, config, results folder, sdc, netlist.
+# Arguments: level, results folder, sdc, netlist.
 FLOW_ARGS ?=
 orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
-	LEVEL_SDC=$(4) LEVEL_NETLIST=$(5) LEVEL_MACROS=$(RING_MACROS) NUM_CORES=$(FLOW_CORES) \
+	LEVEL_SDC=$(3) LEVEL_NETLIST=$(4) LEVEL_MACROS=$(RING_MACROS) NUM_CORES=$(FLOW_CORES) \
 	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	-o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc \
+	-o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc \
 	$(foreach hook,$(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/scripts/*.tcl),-o $(hook)) $(FLOW_ARGS)
 
 # SYNTHESIS
@@ -98,8 +98,9 @@ $(TILE_DIR)/synth/bf_tile.v: $(TILE_DIR)/stamps/synth
 # the top's synthesis.
 RING_MACROS := $(RING_DIR)/macros
 
-synth-ring: $(RING_DIR)/synth/bf_ring.v
-	$(call install_on_change,$<,$(RING_RESULTS)/1_2_yosys.v,$(RING_RESULTS)/1_synth.odb)
+synth-ring: abstract-tile
+	@$(MAKE) --no-print-directory $(RING_DIR)/synth/bf_ring.v
+	$(call install_on_change,$(RING_DIR)/synth/bf_ring.v,$(RING_RESULTS)/1_2_yosys.v,$(RING_RESULTS)/1_synth.odb)
 	$(call install_on_change,$(RING_SDC),$(RING_RESULTS)/1_2_yosys.sdc,$(RING_RESULTS)/1_synth.odb)
 
 $(RING_DIR)/stamps/synth: FORCE
@@ -123,8 +124,8 @@ TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
 place-tile: synth-tile
 	$(call restart_on_change,$(TILE_DIR)/stamps/floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))
 	$(call restart_on_change,$(TILE_DIR)/stamps/place,$(TILE_PLACE_INPUTS),$(TILE_RESULTS)/3_3_place_gp.odb)
-	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) place
-	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) place
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	$(call picture,,$(TILE_RESULTS)/3_place.def,$(TILE_DIR)/bf_tile_place.png)
 
@@ -137,8 +138,8 @@ RING_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
 place-ring: synth-ring
 	$(call restart_on_change,$(RING_DIR)/stamps/floorplan,$(RING_FLOORPLAN_INPUTS),$(RING_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))
 	$(call restart_on_change,$(RING_DIR)/stamps/place,$(RING_PLACE_INPUTS),$(RING_RESULTS)/3_3_place_gp.odb)
-	$(call orfs_call,bf_ring,,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) place
-	$(call orfs_call,bf_ring,,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) run \
+	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) place
+	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) run \
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/3_place.def,$(RING_DIR)/bf_ring_place.png)
 
@@ -148,12 +149,14 @@ place-ring: synth-ring
 TILE_VIEW_STAGE := 4_cts
 
 abstract-tile: place-tile
-	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) cts
-	$(foreach view,slow:WC fast:BC typical:TC,\
-	$(call orfs_call,bf_tile,,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) cts
+	@if [ ! -f $(TILE_RESULTS)/bf_tile_slow.lib ] || [ $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb -nt $(TILE_RESULTS)/bf_tile_slow.lib ]; then \
+	$(foreach view,fast:BC typical:TC slow:WC,\
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl ABSTRACT_STAGE=$(TILE_VIEW_STAGE) \
 		ABSTRACT_VIEW=$(word 1,$(subst :, ,$(view))) CORNER=$(word 2,$(subst :, ,$(view))) \
-		RUN_LOG_NAME_STEM=abstract_$(word 1,$(subst :, ,$(view)))$(newline))
+		RUN_LOG_NAME_STEM=abstract_$(word 1,$(subst :, ,$(view))) > /dev/null || exit 1;) \
+	fi
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lef,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/1_synth.odb)
 	$(foreach view,slow fast typical,\
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile_$(view).lib,$(RING_MACROS)/bf_tile_$(view).lib,$(RING_RESULTS)/1_synth.odb)$(newline))
