@@ -1,8 +1,3 @@
-# The kit's flow maps no scan flops, and scan_replace fails on this kit, so
-# every DFFHQN is swapped here for the SDFH of the same drive. The new cell
-# keeps the name and the nets of the old one, SE joins the scan enable, and
-# SI stays open until the chains are stitched after global placement.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -23,6 +18,9 @@ if {$enable_net eq "NULL"} {
 }
 
 # SWAP
+# scan_replace fails on this kit, so each DFFHQN is replaced by the SDFH of
+# the same drive under the same name and nets. SI stays open until the
+# chains are stitched after global placement.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
