@@ -4,8 +4,6 @@ package bf_pkg;
   // RING
   localparam int STOPS = 8;
   localparam int STOP_W = 3;
-  localparam int DIR_CW = 0;
-  localparam int DIR_CCW = 1;
 
   // FLIT
   localparam int PAYLOAD_W = 128;
@@ -24,9 +22,6 @@ package bf_pkg;
   localparam int F_SEQ = PAYLOAD_W + 7;  // [139:135]
   localparam int F_OCC = PAYLOAD_W + 12;  // [143:140]
   localparam int F_RELAY = PAYLOAD_W + 16;  // [151:144], stop, dir, est
-  localparam int F_RELAY_STOP = PAYLOAD_W + 16;  // [146:144]
-  localparam int F_RELAY_DIR = PAYLOAD_W + 19;  // [147]
-  localparam int F_RELAY_EST = PAYLOAD_W + 20;  // [151:148]
 
   // MESSAGE LANE
   localparam int MSG_W = 15;

@@ -24,8 +24,7 @@ module stop_estimate
   logic [1:0][14:0]          history;
   logic [1:0]                seen_valid;
   logic [1:0][OCC_W-1:0]     seen_occ;
-  logic [1:0][STOP_W-1:0]    seen_stop;
-  logic [1:0]                seen_dir;
+  logic [1:0][1:0][7:1]      seen_hit;  // [arrival][entry dir][distance] named by the relay field
   logic [1:0][EST_W-1:0]     seen_est;
   logic [1:0][7:1][EST_W-1:0] table_q;
   logic [1:0][3:0]           relay_pointer;
@@ -63,12 +62,20 @@ module stop_estimate
     end
   end
 
+  // The relay field is decoded to its table entry before the register, to keep the compare off the filter.
   for (genvar d = 0; d < 2; d++) begin : g_seen
+    logic [STOP_W-1:0] relay_distance;
+
+    assign relay_distance = arrive_relay[d][2:0] - local_id;
+
     always_ff @(posedge clk) begin
       seen_occ[d] <= arrive_occ[d];
-      seen_stop[d] <= arrive_relay[d][2:0] - local_id;
-      seen_dir[d] <= arrive_relay[d][3];
       seen_est[d] <= arrive_relay[d][7:4];
+      for (int e = 0; e < 2; e++) begin
+        for (int k = 1; k < 8; k++) begin
+          seen_hit[d][e][k] <= arrive_relay[d][3] == 1'(e) && relay_distance == 3'(k);
+        end
+      end
     end
   end
 
@@ -118,8 +125,8 @@ module stop_estimate
         assign direct_hit = 1'b0;
       end
 
-      assign relay_cw_hit = seen_valid[0] && seen_stop[0] == 3'(k) && seen_dir[0] == 1'(d);
-      assign relay_ccw_hit = seen_valid[1] && seen_stop[1] == 3'(k) && seen_dir[1] == 1'(d);
+      assign relay_cw_hit = seen_valid[0] && seen_hit[0][d][k];
+      assign relay_ccw_hit = seen_valid[1] && seen_hit[1][d][k];
       assign update = direct_hit || relay_cw_hit || relay_ccw_hit;
 
       always_comb begin

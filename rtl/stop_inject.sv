@@ -63,8 +63,6 @@ module stop_inject
   logic [1:0][15:0]                  pick_flow;
   logic [1:0][SEQ_W-1:0]             pick_seq;
 
-  logic [1:0][ENTRIES-1:0]           stage_entry;  // one-hot queue entry
-  logic [ENTRIES-1:0]                staged;
   logic [ENTRIES-1:0]                leaving;
 
   // ACCEPT
@@ -106,8 +104,8 @@ module stop_inject
     assign queue_payload[i] = payload_q;
   end
 
-  // A queue entry stays allocated while its flit is staged, and leaves when the flit enters the ring.
-  assign leaving = (stage_taken[0] ? stage_entry[0] : '0) | (stage_taken[1] ? stage_entry[1] : '0);
+  // A flit leaves the queue when it is copied into a staging register.
+  assign leaving = (commit[0] ? pick[0] : '0) | (commit[1] ? pick[1] : '0);
   assign queue_valid_next = (queue_valid & ~leaving) | (enqueue ? free_first : '0);
 
   always_ff @(posedge clk) begin
@@ -183,7 +181,7 @@ module stop_inject
     end
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_eligible
-      assign eligible[d][i] = queue_valid[i] && !staged[i] && (|(entry_flow[i] & stageable));
+      assign eligible[d][i] = queue_valid[i] && (|(entry_flow[i] & stageable));
     end
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_oldest
@@ -246,10 +244,17 @@ module stop_inject
   end
 
   // STAGING REGISTERS
-  // The register names its queue entry, and the flit is read from the queue as it enters the ring.
   // A pick is made every cycle and kept only if the register is empty or its flit leaves now.
   for (genvar d = 0; d < 2; d++) begin : g_stage
-    logic space;
+    logic                 space;
+    logic                 stage_clk;
+    logic [PAYLOAD_W-1:0] pick_payload;
+    logic [STOP_W-1:0]    pick_dest;
+    logic                 pick_class;
+    logic [PAYLOAD_W-1:0] payload_q;
+    logic [STOP_W-1:0]    dest_q;
+    logic                 class_q;
+    logic [SEQ_W-1:0]     seq_q;
 
     assign space = !stage_valid[d] || stage_taken[d];
     assign commit[d] = space && (|pick[d]);
@@ -262,30 +267,35 @@ module stop_inject
       end
     end
 
-    // Two copies of the entry select drive the payload halves, to keep their fanout off the hop.
-    logic [1:0][ENTRIES-1:0] payload_select;
-
-    always_ff @(posedge clk) begin
-      if (commit[d]) begin
-        stage_entry[d] <= pick[d];
-        payload_select <= {pick[d], pick[d]};
-        stage_seq[d] <= pick_seq[d];
-      end
-    end
-
     always_comb begin
-      stage_payload[d] = '0;
-      stage_dest[d] = '0;
-      stage_class[d] = 1'b0;
+      pick_payload = '0;
+      pick_dest = '0;
+      pick_class = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        stage_payload[d][63:0] = stage_payload[d][63:0] | (payload_select[0][i] ? queue_payload[i][63:0] : '0);
-        stage_payload[d][127:64] = stage_payload[d][127:64] | (payload_select[1][i] ? queue_payload[i][127:64] : '0);
-        stage_dest[d] = stage_dest[d] | (stage_entry[d][i] ? queue_dest[i] : '0);
-        stage_class[d] = stage_class[d] | (stage_entry[d][i] & queue_class[i]);
+        pick_payload = pick_payload | (pick[d][i] ? queue_payload[i] : '0);
+        pick_dest = pick_dest | (pick[d][i] ? queue_dest[i] : '0);
+        pick_class = pick_class | (pick[d][i] & queue_class[i]);
       end
     end
-  end
 
-  assign staged = (stage_valid[0] ? stage_entry[0] : '0) | (stage_valid[1] ? stage_entry[1] : '0);
+    bf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (commit[d]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      payload_q <= pick_payload;
+      dest_q <= pick_dest;
+      class_q <= pick_class;
+      seq_q <= pick_seq[d];
+    end
+
+    assign stage_payload[d] = payload_q;
+    assign stage_dest[d] = dest_q;
+    assign stage_class[d] = class_q;
+    assign stage_seq[d] = seq_q;
+  end
 
 endmodule

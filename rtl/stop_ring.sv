@@ -48,8 +48,8 @@ module stop_ring
 
   logic                 slot_reserved;
   logic                 slot_mreserved;
-  logic [RSV_W-1:0]     slot_rsv;
-  logic [RSV_W-1:0]     slot_mrsv;
+  logic [STOP_W-1:0]    slot_rsv;  // holder
+  logic [STOP_W-1:0]    slot_mrsv;
   logic [KIND_W-1:0]    slot_kind;
   logic                 slot_free;
   logic                 rsv_open;
@@ -74,14 +74,17 @@ module stop_ring
     if (!rst_n) begin
       slot_valid <= 1'b0;
       slot_kind <= KIND_NONE;
-      slot_reserved <= 1'b0;
-      slot_mreserved <= 1'b0;
     end else begin
       slot_valid <= in_valid;
       slot_kind <= in_msg[M_KIND +: KIND_W];
-      slot_reserved <= in_rsv[RSV_W-1];
-      slot_mreserved <= in_mrsv[RSV_W-1];
     end
+  end
+
+  // The reserved bits have no reset, which keeps the reset gate off the hop. A stop in reset drives
+  // them low instead, and the ring reset lasts far longer than one loop.
+  always_ff @(posedge clk) begin
+    slot_reserved <= in_rsv[RSV_W-1];
+    slot_mreserved <= in_mrsv[RSV_W-1];
   end
 
   // The in-order test reads its own copy of src, class and seq, which keeps the buffer and eject loads off the valid path.
@@ -89,17 +92,15 @@ module stop_ring
     slot_flit <= in_flit;
     slot_order_key <= {in_flit[F_SRC +: STOP_W], in_flit[F_CLASS], in_flit[F_SEQ +: SEQ_W]};
     slot_msg[M_KIND-1:0] <= in_msg[M_KIND-1:0];
-    slot_rsv[STOP_W-1:0] <= in_rsv[STOP_W-1:0];
-    slot_mrsv[STOP_W-1:0] <= in_mrsv[STOP_W-1:0];
+    slot_rsv <= in_rsv[STOP_W-1:0];
+    slot_mrsv <= in_mrsv[STOP_W-1:0];
   end
 
   assign slot_msg[M_KIND +: KIND_W] = slot_kind;
-  assign slot_rsv[RSV_W-1] = slot_reserved;
-  assign slot_mrsv[RSV_W-1] = slot_mreserved;
 
   // DATA HALF
   assign slot_match = slot_valid && slot_flit[F_DEST +: STOP_W] == local_id;
-  assign rsv_own = slot_reserved && slot_rsv[STOP_W-1:0] == local_id;
+  assign rsv_own = slot_reserved && slot_rsv == local_id;
   assign rsv_open = !slot_reserved || rsv_own;
   assign slot_free = !slot_valid || (slot_match && free_two);
   assign stage_taken = stage_valid && slot_free && rsv_open;
@@ -149,14 +150,14 @@ module stop_ring
     end else if (unmark) begin
       out_rsv = '0;
     end else begin
-      out_rsv = slot_rsv;
+      out_rsv = {slot_reserved && rst_n, slot_rsv};
     end
   end
 
   // MESSAGE HALF
   assign msg_arrive = slot_kind != KIND_NONE && slot_msg[M_TO +: STOP_W] == local_id;
   assign msg_free = slot_kind == KIND_NONE || msg_arrive;
-  assign mrsv_own = slot_mreserved && slot_mrsv[STOP_W-1:0] == local_id;
+  assign mrsv_own = slot_mreserved && slot_mrsv == local_id;
   assign mrsv_open = !slot_mreserved || mrsv_own;
   assign msg_stage_taken = msg_stage_valid && msg_free && mrsv_open;
 
@@ -206,7 +207,7 @@ module stop_ring
     end else if (msg_unmark) begin
       out_mrsv = '0;
     end else begin
-      out_mrsv = slot_mrsv;
+      out_mrsv = {slot_mreserved && rst_n, slot_mrsv};
     end
   end
 

@@ -15,17 +15,23 @@ module stop_route
   output logic [STOPS-1:0]      cheaper_ccw
 );
 
-  localparam int SUM_W = 8;  // signed difference of two sums of up to seven estimates
+  localparam int HALF_W = 7;  // signed sum of four estimates
+  localparam int PART_W = 11;  // weighted half sum
+  localparam int SUM_W = 8;  // weighted cycle difference
   localparam int COST_W = 13;  // signed cost difference
 
-  logic [7:1][SUM_W-1:0]  est_gap;  // clockwise sum minus counterclockwise sum
-  logic [7:1][SUM_W-1:0]  hop_gap;  // weighted cycle difference
+  logic [7:1][HALF_W-1:0] lower_gap;  // first four terms of the gap
+  logic [7:1][HALF_W-1:0] upper_gap;  // last four terms
+  logic [7:1][SUM_W-1:0]  hop_gap;
+  logic [7:1][PART_W-1:0] lower_cost;
+  logic [7:1][PART_W-1:0] upper_cost;
   logic [7:1][COST_W-1:0] cost_gap;  // clockwise cost minus counterclockwise cost
+  logic [1:0][3:0]        weight_copy;  // weight_est, one copy per half
 
-  // STAGE 1: ESTIMATE AND CYCLE GAPS
+  // STAGE 1: HALF SUMS AND CYCLE GAPS
   // Clockwise, a flit to distance h leaves the stops at distances 0 to h-1.
   // Counterclockwise, it leaves distances 0, 7, 6 down to h+1.
-  // Each gap is one sum of signed terms, so synthesis can build it as a carry-save tree.
+  // The gap has eight signed terms in all, clockwise first, and each half of them is summed on its own.
   logic [1:0][6:0][EST_W-1:0] term;
   logic [1:0][6:0]            wrap;
 
@@ -37,35 +43,59 @@ module stop_route
   end
 
   for (genvar h = 1; h < 8; h++) begin : g_gap
-    logic signed [4:0] cycle_gap;
-    logic [SUM_W-1:0]  sum_gap;
+    logic signed [4:0]  cycle_gap;
+    logic [HALF_W-1:0]  lower_sum;
+    logic [HALF_W-1:0]  upper_sum;
 
     assign cycle_gap = 5'(h) + 5'($countones(wrap[0][h-1:0])) - 5'(8 - h) - 5'($countones(wrap[1][7-h:0]));
 
     always_comb begin
-      sum_gap = '0;
-      for (int i = 0; i < h; i++) begin
-        sum_gap = sum_gap + SUM_W'(term[0][i]);
+      lower_sum = '0;
+      upper_sum = '0;
+      for (int n = 0; n < 4; n++) begin
+        if (n < h) begin
+          lower_sum = lower_sum + HALF_W'(term[0][n]);
+        end else begin
+          lower_sum = lower_sum - HALF_W'(term[1][n - h]);
+        end
       end
-      for (int i = 0; i < 8 - h; i++) begin
-        sum_gap = sum_gap - SUM_W'(term[1][i]);
+      for (int n = 4; n < 8; n++) begin
+        if (n < h) begin
+          upper_sum = upper_sum + HALF_W'(term[0][n]);
+        end else begin
+          upper_sum = upper_sum - HALF_W'(term[1][n - h]);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      est_gap[h] <= sum_gap;
+      lower_gap[h] <= lower_sum;
+      upper_gap[h] <= upper_sum;
       hop_gap[h] <= SUM_W'($signed({1'b0, weight_hop}) * cycle_gap);
     end
   end
 
-  // STAGE 2: COST DIFFERENCE
-  for (genvar h = 1; h < 8; h++) begin : g_cost
+  // STAGE 2: WEIGHTED HALVES
+  // The weight is a static setting that drives every multiplier, so each half takes it from a local copy.
+  always_ff @(posedge clk) begin
+    weight_copy <= {weight_est, weight_est};
+  end
+
+  for (genvar h = 1; h < 8; h++) begin : g_weight
     always_ff @(posedge clk) begin
-      cost_gap[h] <= COST_W'($signed({1'b0, weight_est}) * $signed(est_gap[h])) + COST_W'($signed(hop_gap[h]));
+      lower_cost[h] <= PART_W'($signed({1'b0, weight_copy[0]}) * $signed(lower_gap[h]));
+      upper_cost[h] <= PART_W'($signed({1'b0, weight_copy[1]}) * $signed(upper_gap[h]));
     end
   end
 
-  // STAGE 3: DECISION BY DESTINATION STOP
+  // STAGE 3: COST DIFFERENCE
+  for (genvar h = 1; h < 8; h++) begin : g_cost
+    always_ff @(posedge clk) begin
+      cost_gap[h] <= COST_W'($signed(lower_cost[h])) + COST_W'($signed(upper_cost[h])) + COST_W'($signed(hop_gap[h]));
+    end
+  end
+
+  // STAGE 4: DECISION BY DESTINATION STOP
   // Equal costs go clockwise from an even stop and counterclockwise from an odd one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
