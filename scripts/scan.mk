@@ -1,0 +1,82 @@
+# SCAN HAND-OFF AND SHIFT SIMULATION
+# Both read the last stage of each level that exists. A stage can be named
+# on the command line (TILE_SCAN_STAGE=5_route, say).
+SCAN_STAGES     := 6_final 5_route 4_cts 3_place
+last_stage       = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))) 3_place)
+TILE_SCAN_STAGE ?= $(call last_stage,$(TILE_RESULTS))
+RING_SCAN_STAGE ?= $(call last_stage,$(RING_RESULTS))
+TILE_SCAN_DB     = $(TILE_RESULTS)/$(TILE_SCAN_STAGE).odb
+RING_SCAN_DB     = $(RING_RESULTS)/$(RING_SCAN_STAGE).odb
+
+HANDOFF   := $(BUILD)/handoff
+SCAN_SIM  := $(BUILD)/scan_sim
+SCAN_PNR   = $(PNR_EXE) -threads 1 -no_init -no_splash -exit
+SCAN_SEED ?= 1
+
+.PHONY: chains chains-tile chains-ring scan-sim scan-sim-tile scan-sim-ring scan-sim-cases
+
+chains: chains-tile chains-ring
+scan-sim: scan-sim-tile scan-sim-ring
+
+# CHAIN DESCRIPTION AND PIN ORDER
+# Arguments: level, database, output folder, further settings.
+define chain_description
+	@mkdir -p $(3)
+	set -o pipefail; CHAIN_LEVEL=$(1) CHAIN_DB=$(2) CHAIN_OUT=$(3) $(4) \
+	  $(SCAN_PNR) $(ROOT)/scripts/chain_description.tcl 2>&1 | tee $(3)/chain_description.log
+endef
+
+chains-tile:
+	$(call chain_description,bf_tile,$(TILE_SCAN_DB),$(HANDOFF)/bf_tile)
+
+# The controller's chain is traced through logic, which needs the cell
+# functions.
+chains-ring: chains-tile
+	$(call chain_description,bf_ring,$(RING_SCAN_DB),$(HANDOFF)/bf_ring,\
+	  CHAIN_TILE_DESCRIPTION=$(HANDOFF)/bf_tile/chains.txt CHAIN_LIBS='$(SS_LIBS)')
+
+# NETLISTS
+# Written from the database by the router, which alone reads it.
+$(SCAN_SIM)/netlists/%.v:
+	@mkdir -p $(dir $@)
+	printf 'read_db %s\nwrite_verilog %s\n' $(NETLIST_DB) $@ > $(basename $@).tcl
+	$(SCAN_PNR) $(basename $@).tcl > $(basename $@).log 2>&1 || { cat $(basename $@).log; exit 1; }
+
+TILE_SCAN_NETLIST = $(SCAN_SIM)/netlists/bf_tile_$(TILE_SCAN_STAGE).v
+RING_SCAN_NETLIST = $(SCAN_SIM)/netlists/bf_ring_$(RING_SCAN_STAGE).v
+
+$(TILE_SCAN_NETLIST): NETLIST_DB = $(TILE_SCAN_DB)
+$(TILE_SCAN_NETLIST): $(TILE_SCAN_DB)
+$(RING_SCAN_NETLIST): NETLIST_DB = $(RING_SCAN_DB)
+$(RING_SCAN_NETLIST): $(RING_SCAN_DB)
+
+# CELL MODELS
+# The kit's Verilog models name only RVT cells. Run-time copies give the
+# same models the LVT and SLVT names that the netlists use.
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    := $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODEL_DIR)/empty.v
+SCAN_MODELS   := $(foreach vt,R L SL,$(addprefix $(SCAN_SIM)/cells/$(vt)_,$(notdir $(KIT_MODELS))))
+
+$(SCAN_SIM)/cells/%: $(KIT_MODELS)
+	@mkdir -p $(dir $@)
+	vt=$(firstword $(subst _, ,$*)); source=$(KIT_MODEL_DIR)/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$source > $@
+
+# SIMULATION
+# Arguments: level, netlists, log folder, level define.
+define scan_simulation
+	@mkdir -p $(3)
+	printf '%s\n' $(4) > $(3)/level.svh
+	{ echo $(3)/level.svh; echo $(ROOT)/scripts/scan_shift_tb.sv; printf -- '-v %s\n' $(SCAN_MODELS) $(2); } > $(3)/files.f
+	SIM_EXE=$(SIM_EXE) SEED=$(SCAN_SEED) $(ROOT)/tools/sim_four_state.sh $(3)/files.f scan_shift_tb $(3)/run.log \
+	  +chains=$(HANDOFF)/$(1)/chains.txt
+	grep -E '^(pass|FAIL|ERROR) ' $(3)/run.log | grep -v '^pass' | head -20 || true
+	grep -q '^SCAN SHIFT PASS' $(3)/run.log
+endef
+
+scan-sim-tile: chains-tile $(TILE_SCAN_NETLIST) $(SCAN_MODELS)
+	$(call scan_simulation,bf_tile,$(TILE_SCAN_NETLIST),$(SCAN_SIM)/bf_tile,)
+
+# The top runs on its own netlist with the tile's netlist for all eight stops.
+scan-sim-ring: chains-ring $(TILE_SCAN_NETLIST) $(RING_SCAN_NETLIST) $(SCAN_MODELS)
+	$(call scan_simulation,bf_ring,$(RING_SCAN_NETLIST) $(TILE_SCAN_NETLIST),$(SCAN_SIM)/bf_ring,'`define SCAN_RING')
