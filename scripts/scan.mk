@@ -80,3 +80,12 @@ scan-sim-tile: chains-tile $(TILE_SCAN_NETLIST) $(SCAN_MODELS)
 # The top runs on its own netlist with the tile's netlist for all eight stops.
 scan-sim-ring: chains-ring $(TILE_SCAN_NETLIST) $(RING_SCAN_NETLIST) $(SCAN_MODELS)
 	$(call scan_simulation,bf_ring,$(RING_SCAN_NETLIST) $(TILE_SCAN_NETLIST),$(SCAN_SIM)/bf_ring,'`define SCAN_RING')
+
+# FAILING INPUTS
+# A tile netlist with one chain link cut, and descriptions with a wrong
+# length, a wrong phase and a missing chain must each fail.
+scan-sim-cases: scan-sim-tile scan-sim-ring
+	CASES_OUT=$(SCAN_SIM)/cases CASE_PNR='$(SCAN_PNR)' SIM_EXE=$(SIM_EXE) SEED=$(SCAN_SEED) \
+	  TILE_SCAN_DB=$(TILE_SCAN_DB) TILE_NETLIST=$(TILE_SCAN_NETLIST) TILE_FILES=$(SCAN_SIM)/bf_tile/files.f \
+	  TILE_CHAINS=$(HANDOFF)/bf_tile/chains.txt RING_FILES=$(SCAN_SIM)/bf_ring/files.f \
+	  RING_CHAINS=$(HANDOFF)/bf_ring/chains.txt tests/cases/scan/run_cases.sh
