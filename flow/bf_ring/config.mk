@@ -16,8 +16,8 @@ export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile_slow.lib
 # FLOORPLAN
 # Four tile widths and five 11.664 um channels across, two tile heights, one
 # 11.88 um channel and two rows of 0.54 um at the edges up.
-export DIE_AREA  = 0 0 360.72 194.4
-export CORE_AREA = 0 0 360.72 194.4
+export DIE_AREA  = 0 0 371.088 200.88
+export CORE_AREA = 0 0 371.088 200.88
 export RING_CHANNEL_WIDTH  = 11.664
 export RING_CHANNEL_HEIGHT = 11.88
 export RING_EDGE_MARGIN    = 0.54

@@ -10,8 +10,8 @@ export CORNER              = WC
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 75.6 90.72
-export CORE_AREA = 1.08 1.08 74.52 89.64
+export DIE_AREA  = 0 0 78.192 93.96
+export CORE_AREA = 1.08 1.08 77.112 92.88
 export FOOTPRINT_TCL      = $(FLOW_DIR)/bf_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL            = $(FLOW_DIR)/bf_tile/pdn.tcl
