@@ -390,14 +390,17 @@ module bf_ring_tb;
   end
 
   // SUSTAINED THROUGHPUT
+  // Short windows read low, so the run warms up for 2,000 cycles and
+  // measures over 6,000.
   task automatic test_sustained();
-    localparam int WINDOW = 2000;
+    localparam int WARM_UP = 2000;
+    localparam int WINDOW = 6000;
     real least;
     real flits;
     string line;
     start_up();
     traffic_uniform(100, 100);
-    wait_ring(400);
+    wait_ring(WARM_UP);
 
     agents.window_clear();
     $display("FIGURE sustained_start_ns %0.1f", $realtime);
@@ -437,11 +440,22 @@ module bf_ring_tb;
         fail($sformatf("stop %0d counted %0d reversals and %0d bounces on an idle ring", s, reversals[s], bounces[s]));
     check_traffic_counters();
 
-    // clockwise burst through stops 0 and 4 from sources that never reverse
+    // Clockwise streams pass stops 0 and 4 from sources that never reverse.
+    // Stops 0 and 4 weigh estimates alone, so their busy flows to the next
+    // stop reverse to the long way and stay there while the streams last.
     for (int s = 2; s < 8; s++)
       if (s != 4 && s != 5)
         reg_write(s, ARB, 32'h201);
+    reg_write(0, ARB, 32'h010);
+    reg_write(4, ARB, 32'h010);
     agents.traffic_off();
+    agents.dest_mask[0] = 8'b0000_0010;
+    agents.dest_mask[4] = 8'b0010_0000;
+    agents.fixed_kind[0] = 0;
+    agents.fixed_kind[4] = 0;
+    agents.generate_on[0] = 1;
+    agents.generate_on[4] = 1;
+    wait_ring(60);
     agents.dest_mask[6] = 8'b0000_0110;
     agents.dest_mask[7] = 8'b0000_0110;
     agents.dest_mask[2] = 8'b0110_0000;
@@ -449,20 +463,24 @@ module bf_ring_tb;
     for (int s = 2; s < 8; s++)
       if (s != 4 && s != 5)
         agents.generate_on[s] = 1;
+    wait_ring(300);
+    reg_read(0, EST + 0, data);
+    note($sformatf("stop 0 clockwise estimate during the burst: %0d", data[3:0]));
+    if (data[3:0] == 0)
+      fail("stop 0 reads a zero clockwise estimate while its clockwise slots are full");
+
+    // The next-stop flows fall idle first, while the streams still hold
+    // them on the long way.
+    agents.generate_on[0] = 0;
+    agents.generate_on[4] = 0;
     wait_ring(100);
-    for (int i = 0; i < 14; i++) begin
-      agents.send(0, 1, i % 4);
-      agents.send(4, 5, i % 4);
-      if (i == 6) begin
-        reg_read(0, EST + 0, data);
-        note($sformatf("stop 0 clockwise estimate during the burst: %0d", data[3:0]));
-        if (data[3:0] == 0)
-          fail("stop 0 reads a zero clockwise estimate while its clockwise slots are full");
-      end else
-        wait_ring(40);
-    end
-    note($sformatf("worst latency during the burst: 0->1 %0d, 4->5 %0d cycles", agents.max_latency[1], agents.max_latency[4*8 + 5]));
     drain(3000);
+    read_counters(REVERSE, reversals);
+    note($sformatf("reversals during the burst: stop 0 %0d, stop 4 %0d", reversals[0], reversals[4]));
+    if (reversals[0] == 0 || reversals[4] == 0)
+      fail("the burst reversed no flow of stop 0 or stop 4");
+    reg_write(0, ARB, ARB_RESET);
+    reg_write(4, ARB, ARB_RESET);
 
     // estimates decay to zero, and idle flows take the short way again
     wait_ring(500);
@@ -541,16 +559,62 @@ module bf_ring_tb;
       granted[s2] = counted[s2];
     end
 
+    // Late switch message. Stop 1's counterclockwise flits make stop 0,
+    // which filters without delay, prefer the short way just after flow 0->1
+    // is granted, so the idle flow turns back and its next flit overtakes
+    // the switch message. Stop 1 must take its reversal credit back at once,
+    // and flow 2->1 must then be granted after every attempt.
     for (int s = 0; s < 8; s++)
       reg_write(s, ARB, ARB_RESET);
+    reg_write(0, ARB, 32'h010);
+    reg_write(0, FILTER, 32'h40);
+    reg_write(2, ARB, 32'h010);
+    agents.traffic_off();
+    wait_ring(300);
+    for (int i = 0; i < 16; i++) begin
+      agents.send(0, 1, 0);
+      wait_ring(i % 12);
+      agents.send(1, 0, 0);
+      agents.send(1, 7, 0);
+      agents.send(1, 6, 0);
+      wait_ring(8 + i / 12);
+      agents.send(0, 1, 0);
+      wait_ring(100);
+
+      reg_read(TOP, REVERSE + 2, data);
+      counted[2] = data;
+      agents.dest_mask[2] = 8'b0000_0010;
+      agents.fixed_kind[2] = 0;
+      agents.generate_on[2] = 1;
+      wait_ring(40);
+      agents.generate_on[2] = 0;
+      wait_ring(60);
+      reg_read(TOP, REVERSE + 2, data);
+      if (data == counted[2])
+        fail($sformatf("flow 2->1 was not granted a reversal after late-switch attempt %0d", i));
+    end
+    drain(2000);
+
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, ARB_RESET);
+    reg_write(0, FILTER, FILTER_RESET);
     check_traffic_counters();
   endtask
 
   // ONE EJECT PORT STALLED
+  function automatic int pending_for(input int t);
+    int count;
+    count = 0;
+    for (int s = 0; s < 8; s++)
+      count += agents.board[s*8 + t].size();
+    return count;
+  endfunction
+
   task automatic test_stall();
     localparam int WINDOW = 250;
     int unsigned bounces [8];
     string line;
+    int waited;
     start_up();
     traffic_uniform(100, 100);
     agents.dest_mask[1] = 8'b0000_0100;
@@ -583,7 +647,25 @@ module bf_ring_tb;
       if (w == 0 || w == 7)
         note($sformatf("stall window %0d: accepted by stops 1 to 7:%s, 1->2 delivered %0d", w, line, agents.window_delivered[1*8 + 2]));
     end
+
+    // A trickle of takes churns the reorder buffer while every source keeps
+    // its credits for stop 0 in use, so flits bounce past it in and out of
+    // order. Once the port is released, stop 0 must drain within a bound.
+    for (int s = 1; s < 8; s++)
+      agents.dest_budget[s][0] = -1;
+    agents.ready_percent[0] = 3;
+    wait_ring(600);
+    for (int s = 1; s < 8; s++)
+      agents.dest_budget[s][0] = 0;
     agents.ready_percent[0] = 100;
+    waited = 0;
+    while (waited < 400 && pending_for(0) != 0) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    note($sformatf("stop 0 drained %0d cycles after its release", waited));
+    if (pending_for(0) != 0)
+      fail($sformatf("stop 0 still owes %0d flits 400 cycles after its release", pending_for(0)));
 
     drain(3000);
     check_traffic_counters();
@@ -610,7 +692,7 @@ module bf_ring_tb;
     reg_write(1, ARB, 32'h201);
     reg_write(7, ARB, 32'h201);
     for (int round = 0; round < 2; round++) begin
-      limit = round == 0 ? 16 : 40;
+      limit = round == 0 ? 16 : 63;
       reg_write(1, STARVE, limit);
       agents.traffic_off();
       agents.dest_mask[0] = 8'b0001_1100;
