@@ -34,11 +34,18 @@ set_output_delay {*}$ring -max 470 [get_ports {pt_out* pt_east_out*}]
 set_output_delay {*}$ring -min 0 [get_ports {pt_out* pt_east_out*}]
 
 # SCAN PORTS
-# The scan ports are idle in function. They get the share of the ring period
-# that the 4 ns scan budget takes of the 10 ns shift period, so that the
-# layout buffers scan_en and repairs hold on the chains.
-set_input_delay {*}$ring -max 377 [get_ports {scan_en* scan_in*}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_en* scan_in*}]
+# The scan ports are idle in function. Chain inputs and outputs get the share
+# of the ring period that the 4 ns scan budget takes of the 10 ns shift
+# period, so that the layout repairs hold on the chains.
+set_input_delay {*}$ring -max 377 [get_ports scan_in*]
+set_input_delay {*}$ring -min 0 [get_ports scan_in*]
+
+# scan_en changes only between shift and capture, where it has 6 ns to reach
+# every SE pin of its phase (the test-mode constraints time that). Here it
+# gets the whole ring period, so that the layout builds its buffer tree
+# without trading it against functional paths.
+set_input_delay {*}$ring -max 0 [get_ports scan_en*]
+set_input_delay {*}$ring -min 0 [get_ports scan_en*]
 set_output_delay {*}$ring -max 377 [get_ports {scan_out* scan_phase_mark}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out* scan_phase_mark}]
 
