@@ -12,6 +12,10 @@ OPENROAD_EXE := $(PNR_EXE)
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
 SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
+# Prints the line of a synthesis log that gives cells, registers, area and
+# the estimated slack.
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder of the level and reads synth/ below it.
