@@ -77,7 +77,7 @@ define synthesize_level
 	SYNTH_PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_TECH_LEF=$(TECH_LEF_FILE) SYNTH_CELL_LEFS='$(CELL_LEF_FILE)' \
 	SYNTH_DONT_USE='$(FLOW_DONT_USE)' NUM_CORES=$(FLOW_CORES) \
 	$(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth/synth.log
 endef
 
 .PHONY: synth synth-tile synth-ring place place-tile place-ring abstract-tile FORCE
