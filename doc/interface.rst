@@ -271,7 +271,8 @@ The port runs a four-phase handshake on ``clk_reg``:
 #. The block lowers ``rp_ack``. The requester may raise ``rp_req`` again at
    the next edge after it sees ``rp_ack`` low.
 
-An access takes about 12 ``clk_ring`` cycles and 6 ``clk_reg`` cycles.
+An access takes about 21 ``clk_ring`` cycles (18 for a top register) and 6
+``clk_reg`` cycles.
 Accesses are one at a time, so two requests never meet. Reads of unused
 words give 0, and writes to them and to read-only words are ignored. An
 address with ``[11:8]`` above 8 is acknowledged, reads 0 and writes

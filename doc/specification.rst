@@ -417,12 +417,12 @@ ends planar.
      - ``ring_regport``
      - four-phase handshake on ``clk_reg``. The request is synchronized
        into the ring domain, address and data are held while it is high,
-       and the ring side drives the ``cfg_*`` bus of the tile selected by
-       ``rp_addr[11:8]`` or reads the top's counters.
-   * - traffic counters
-     - ``ring_counters``
-     - 32-bit inject, eject, reversal and bounce counts for each stop,
-       fed by the tiles' event pulses
+       and the ring side sends the access once round the register chain.
+   * - counter banks
+     - ``ring_counter_bank``
+     - one per stop: the stop's 32-bit inject, eject, reversal and bounce
+       counts, fed by its event pulses, its own copy of ``COUNT_CTRL``,
+       its tile's ``cfg_*`` bus and one stage of the register chain
    * - test clock controller
      - ``ring_tcc``
      - divider, phase gates, clock muxes and ``scan_phase_mark``
@@ -436,8 +436,32 @@ All flops that have a reset reset synchronously, because ASAP7 has no scan
 flop with an asynchronous reset. Clock gates, clock muxes, phase gates and
 synchronizers are instantiated behind wrappers (``bf_clock_gate``,
 ``bf_clock_mux``, ``bf_clock_phase_gate``, ``bf_sync``). The top holds
-about 1,950 flops (estimate): 704 in the wrap-around registers, 1,024 in
-the counters and the rest in the register port and reset pipeline.
+2,256 flops after synthesis: 704 in the wrap-around registers, 1,424 in
+the counter banks (1,024 of them counter bits) and the rest in the register
+port, the test clock controller and the reset pipeline.
+
+Register chain
+~~~~~~~~~~~~~~
+
+Register accesses travel on a registered chain through the eight counter
+banks. The register port
+starts an access with a one-cycle valid and its write flag, unit, word and
+data (write data, or 0 for a read). It passes through the banks in the
+order 4, 5, 6, 7, 0, 1, 2, 3, which runs west along row 1, crosses the
+channel at the west end and returns east along row 0 to the register port.
+
+- Each bank registers the access and passes it on in the next cycle.
+- A bank whose stop is the unit raises its tile's ``cfg_valid`` from that
+  register, holds the access for three cycles and passes it on with
+  ``cfg_rdata`` in place of the data.
+- A read of one of the bank's counters or of ``COUNT_CTRL`` puts the bank's
+  own value in place of the data as it passes.
+- A write to a counter or to ``COUNT_CTRL`` acts one cycle after the access
+  passes. Every bank takes every write to ``COUNT_CTRL``.
+
+The register port takes the data of the access that comes back out of the
+bank of stop 3. An access therefore spends 9 ring cycles in the chain, or 12
+when it reads or writes a tile.
 
 Clocks and modes
 ----------------
@@ -641,8 +665,9 @@ The top is two rows of four tiles with 12 um channels:
 
 The channels between tiles in a row carry the ring links and the bus
 straight across, since each east pin faces its partner at the same height.
-The channel between the rows holds the register port, the counters, the
-test clock controller and the clock roots. Each end channel holds the
+The channel between the rows holds the register port at its east end, the
+counter bank of each stop beside that tile's inner edge, the test clock
+controller and the clock roots. Each end channel holds the
 wrap-around registers of its link. The top's own cells, about 2,000 um2
 after the swap (estimate), use 13% of the 15,400 um2 of channels.
 
@@ -682,11 +707,12 @@ The ring's U-turn needs 2 x 176 = 352 of the 578 tracks (61%). The bus's
 U-turn would need 256 more, 608 in all, so the I/O fabric makes that turn
 outside the block between ``pt_east_out`` and ``pt_east_in``. The floorplan
 script counts the nets that cross each end channel against its tracks before
-the tile pins are frozen. The channel between the rows carries about 106
-nets per tile (configuration, events, reset and scan). With the register
-port at its middle, its busiest cross-section carries those of four tiles,
-424 nets against 578 horizontal tracks (estimate until the top's netlist
-exists).
+the tile pins are frozen. Each tile's configuration bus and
+event pulses end at its own counter bank, so only the register chain runs
+along the channel between the rows. Its 46 bits go west in the lower half
+and come back east in the upper half, which puts 92 nets, with the resets
+and test signals beside them, in any cross-section against 578 horizontal
+tracks.
 
 Power grid and IR drop
 ----------------------

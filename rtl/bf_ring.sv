@@ -77,19 +77,30 @@ module bf_ring
   logic [PT_W-1:0]           pt_stop_in    [STOPS];
   logic [PT_W-1:0]           pt_stop_out   [STOPS];
 
-  // REGISTER BUS AND EVENTS
+  // TILE REGISTER BUSES AND EVENTS
   logic [STOPS-1:0]          cfg_valid;
-  logic                      cfg_we;
-  logic [CFG_ADDR_W-1:0]     cfg_addr;
-  logic [CFG_DATA_W-1:0]     cfg_wdata;
-  logic [STOPS*CFG_DATA_W-1:0] cfg_rdata;
-  logic                      top_valid;
-  logic [CFG_DATA_W-1:0]     top_rdata;
+  logic [STOPS-1:0]          cfg_we;
+  logic [CFG_ADDR_W-1:0]     cfg_addr      [STOPS];
+  logic [CFG_DATA_W-1:0]     cfg_wdata     [STOPS];
+  logic [CFG_DATA_W-1:0]     cfg_rdata     [STOPS];
   logic [STOPS-1:0]          ev_inject;
   logic [STOPS-1:0]          ev_eject;
   logic [STOPS-1:0]          ev_reverse;
   logic [STOPS-1:0]          ev_bounce_cw;
   logic [STOPS-1:0]          ev_bounce_ccw;
+
+  // REGISTER CHAIN
+  // Index s is the stage leaving the bank of stop s.
+  logic                      launch_valid;
+  logic                      launch_we;
+  logic [3:0]                launch_unit;
+  logic [CFG_ADDR_W-1:0]     launch_word;
+  logic [CFG_DATA_W-1:0]     launch_data;
+  logic [STOPS-1:0]          chain_valid;
+  logic [STOPS-1:0]          chain_we;
+  logic [3:0]                chain_unit    [STOPS];
+  logic [CFG_ADDR_W-1:0]     chain_word    [STOPS];
+  logic [CFG_DATA_W-1:0]     chain_data    [STOPS];
 
   // TEST CLOCK CONTROLLER
   ring_tcc u_tcc (
@@ -157,10 +168,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[0]),
     .ag_ej_payload  (ag_ej_payload[0 +: 128]),
     .cfg_valid      (cfg_valid[0]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[0 +: 32]),
+    .cfg_we         (cfg_we[0]),
+    .cfg_addr       (cfg_addr[0]),
+    .cfg_wdata      (cfg_wdata[0]),
+    .cfg_rdata      (cfg_rdata[0]),
     .ev_inject      (ev_inject[0]),
     .ev_eject       (ev_eject[0]),
     .ev_reverse     (ev_reverse[0]),
@@ -208,10 +219,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[1]),
     .ag_ej_payload  (ag_ej_payload[128 +: 128]),
     .cfg_valid      (cfg_valid[1]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[32 +: 32]),
+    .cfg_we         (cfg_we[1]),
+    .cfg_addr       (cfg_addr[1]),
+    .cfg_wdata      (cfg_wdata[1]),
+    .cfg_rdata      (cfg_rdata[1]),
     .ev_inject      (ev_inject[1]),
     .ev_eject       (ev_eject[1]),
     .ev_reverse     (ev_reverse[1]),
@@ -259,10 +270,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[2]),
     .ag_ej_payload  (ag_ej_payload[256 +: 128]),
     .cfg_valid      (cfg_valid[2]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[64 +: 32]),
+    .cfg_we         (cfg_we[2]),
+    .cfg_addr       (cfg_addr[2]),
+    .cfg_wdata      (cfg_wdata[2]),
+    .cfg_rdata      (cfg_rdata[2]),
     .ev_inject      (ev_inject[2]),
     .ev_eject       (ev_eject[2]),
     .ev_reverse     (ev_reverse[2]),
@@ -310,10 +321,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[3]),
     .ag_ej_payload  (ag_ej_payload[384 +: 128]),
     .cfg_valid      (cfg_valid[3]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[96 +: 32]),
+    .cfg_we         (cfg_we[3]),
+    .cfg_addr       (cfg_addr[3]),
+    .cfg_wdata      (cfg_wdata[3]),
+    .cfg_rdata      (cfg_rdata[3]),
     .ev_inject      (ev_inject[3]),
     .ev_eject       (ev_eject[3]),
     .ev_reverse     (ev_reverse[3]),
@@ -361,10 +372,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[4]),
     .ag_ej_payload  (ag_ej_payload[512 +: 128]),
     .cfg_valid      (cfg_valid[4]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[128 +: 32]),
+    .cfg_we         (cfg_we[4]),
+    .cfg_addr       (cfg_addr[4]),
+    .cfg_wdata      (cfg_wdata[4]),
+    .cfg_rdata      (cfg_rdata[4]),
     .ev_inject      (ev_inject[4]),
     .ev_eject       (ev_eject[4]),
     .ev_reverse     (ev_reverse[4]),
@@ -412,10 +423,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[5]),
     .ag_ej_payload  (ag_ej_payload[640 +: 128]),
     .cfg_valid      (cfg_valid[5]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[160 +: 32]),
+    .cfg_we         (cfg_we[5]),
+    .cfg_addr       (cfg_addr[5]),
+    .cfg_wdata      (cfg_wdata[5]),
+    .cfg_rdata      (cfg_rdata[5]),
     .ev_inject      (ev_inject[5]),
     .ev_eject       (ev_eject[5]),
     .ev_reverse     (ev_reverse[5]),
@@ -463,10 +474,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[6]),
     .ag_ej_payload  (ag_ej_payload[768 +: 128]),
     .cfg_valid      (cfg_valid[6]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[192 +: 32]),
+    .cfg_we         (cfg_we[6]),
+    .cfg_addr       (cfg_addr[6]),
+    .cfg_wdata      (cfg_wdata[6]),
+    .cfg_rdata      (cfg_rdata[6]),
     .ev_inject      (ev_inject[6]),
     .ev_eject       (ev_eject[6]),
     .ev_reverse     (ev_reverse[6]),
@@ -514,10 +525,10 @@ module bf_ring
     .ag_ej_class    (ag_ej_class[7]),
     .ag_ej_payload  (ag_ej_payload[896 +: 128]),
     .cfg_valid      (cfg_valid[7]),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (cfg_rdata[224 +: 32]),
+    .cfg_we         (cfg_we[7]),
+    .cfg_addr       (cfg_addr[7]),
+    .cfg_wdata      (cfg_wdata[7]),
+    .cfg_rdata      (cfg_rdata[7]),
     .ev_inject      (ev_inject[7]),
     .ev_eject       (ev_eject[7]),
     .ev_reverse     (ev_reverse[7]),
@@ -632,29 +643,218 @@ module bf_ring
     .rp_rdata      (rp_rdata),
     .clk           (clk_phase[0]),
     .rst_n         (top_rst_n),
-    .cfg_valid     (cfg_valid),
-    .cfg_we        (cfg_we),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_rdata     (cfg_rdata),
-    .top_valid     (top_valid),
-    .top_rdata     (top_rdata)
+    .chain_valid   (launch_valid),
+    .chain_we      (launch_we),
+    .chain_unit    (launch_unit),
+    .chain_word    (launch_word),
+    .chain_data    (launch_data),
+    .return_valid  (chain_valid[3]),
+    .return_data   (chain_data[3])
   );
 
-  // TRAFFIC COUNTERS
-  ring_counters u_counters (
+  // COUNTER BANKS AND REGISTER CHAIN
+  // An access runs west along row 1's banks from stop 4 to stop 7, crosses
+  // the channel and returns east along row 0's banks from stop 0 to stop 3.
+  // The register port takes only the read data back, so the address fields
+  // of the last stage are left unused.
+  ring_counter_bank #(.STOP(4)) u_bank4 (
     .clk           (clk_phase[0]),
     .rst_n         (top_rst_n),
-    .ev_inject     (ev_inject),
-    .ev_eject      (ev_eject),
-    .ev_reverse    (ev_reverse),
-    .ev_bounce_cw  (ev_bounce_cw),
-    .ev_bounce_ccw (ev_bounce_ccw),
-    .reg_valid     (top_valid),
-    .reg_we        (cfg_we),
-    .reg_addr      (cfg_addr),
-    .reg_wdata     (cfg_wdata),
-    .reg_rdata     (top_rdata)
+    .ev_inject     (ev_inject[4]),
+    .ev_eject      (ev_eject[4]),
+    .ev_reverse    (ev_reverse[4]),
+    .ev_bounce_cw  (ev_bounce_cw[4]),
+    .ev_bounce_ccw (ev_bounce_ccw[4]),
+    .in_valid      (launch_valid),
+    .in_we         (launch_we),
+    .in_unit       (launch_unit),
+    .in_word       (launch_word),
+    .in_data       (launch_data),
+    .out_valid     (chain_valid[4]),
+    .out_we        (chain_we[4]),
+    .out_unit      (chain_unit[4]),
+    .out_word      (chain_word[4]),
+    .out_data      (chain_data[4]),
+    .cfg_valid     (cfg_valid[4]),
+    .cfg_we        (cfg_we[4]),
+    .cfg_addr      (cfg_addr[4]),
+    .cfg_wdata     (cfg_wdata[4]),
+    .cfg_rdata     (cfg_rdata[4])
+  );
+
+  ring_counter_bank #(.STOP(5)) u_bank5 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[5]),
+    .ev_eject      (ev_eject[5]),
+    .ev_reverse    (ev_reverse[5]),
+    .ev_bounce_cw  (ev_bounce_cw[5]),
+    .ev_bounce_ccw (ev_bounce_ccw[5]),
+    .in_valid      (chain_valid[4]),
+    .in_we         (chain_we[4]),
+    .in_unit       (chain_unit[4]),
+    .in_word       (chain_word[4]),
+    .in_data       (chain_data[4]),
+    .out_valid     (chain_valid[5]),
+    .out_we        (chain_we[5]),
+    .out_unit      (chain_unit[5]),
+    .out_word      (chain_word[5]),
+    .out_data      (chain_data[5]),
+    .cfg_valid     (cfg_valid[5]),
+    .cfg_we        (cfg_we[5]),
+    .cfg_addr      (cfg_addr[5]),
+    .cfg_wdata     (cfg_wdata[5]),
+    .cfg_rdata     (cfg_rdata[5])
+  );
+
+  ring_counter_bank #(.STOP(6)) u_bank6 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[6]),
+    .ev_eject      (ev_eject[6]),
+    .ev_reverse    (ev_reverse[6]),
+    .ev_bounce_cw  (ev_bounce_cw[6]),
+    .ev_bounce_ccw (ev_bounce_ccw[6]),
+    .in_valid      (chain_valid[5]),
+    .in_we         (chain_we[5]),
+    .in_unit       (chain_unit[5]),
+    .in_word       (chain_word[5]),
+    .in_data       (chain_data[5]),
+    .out_valid     (chain_valid[6]),
+    .out_we        (chain_we[6]),
+    .out_unit      (chain_unit[6]),
+    .out_word      (chain_word[6]),
+    .out_data      (chain_data[6]),
+    .cfg_valid     (cfg_valid[6]),
+    .cfg_we        (cfg_we[6]),
+    .cfg_addr      (cfg_addr[6]),
+    .cfg_wdata     (cfg_wdata[6]),
+    .cfg_rdata     (cfg_rdata[6])
+  );
+
+  ring_counter_bank #(.STOP(7)) u_bank7 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[7]),
+    .ev_eject      (ev_eject[7]),
+    .ev_reverse    (ev_reverse[7]),
+    .ev_bounce_cw  (ev_bounce_cw[7]),
+    .ev_bounce_ccw (ev_bounce_ccw[7]),
+    .in_valid      (chain_valid[6]),
+    .in_we         (chain_we[6]),
+    .in_unit       (chain_unit[6]),
+    .in_word       (chain_word[6]),
+    .in_data       (chain_data[6]),
+    .out_valid     (chain_valid[7]),
+    .out_we        (chain_we[7]),
+    .out_unit      (chain_unit[7]),
+    .out_word      (chain_word[7]),
+    .out_data      (chain_data[7]),
+    .cfg_valid     (cfg_valid[7]),
+    .cfg_we        (cfg_we[7]),
+    .cfg_addr      (cfg_addr[7]),
+    .cfg_wdata     (cfg_wdata[7]),
+    .cfg_rdata     (cfg_rdata[7])
+  );
+
+  ring_counter_bank #(.STOP(0)) u_bank0 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[0]),
+    .ev_eject      (ev_eject[0]),
+    .ev_reverse    (ev_reverse[0]),
+    .ev_bounce_cw  (ev_bounce_cw[0]),
+    .ev_bounce_ccw (ev_bounce_ccw[0]),
+    .in_valid      (chain_valid[7]),
+    .in_we         (chain_we[7]),
+    .in_unit       (chain_unit[7]),
+    .in_word       (chain_word[7]),
+    .in_data       (chain_data[7]),
+    .out_valid     (chain_valid[0]),
+    .out_we        (chain_we[0]),
+    .out_unit      (chain_unit[0]),
+    .out_word      (chain_word[0]),
+    .out_data      (chain_data[0]),
+    .cfg_valid     (cfg_valid[0]),
+    .cfg_we        (cfg_we[0]),
+    .cfg_addr      (cfg_addr[0]),
+    .cfg_wdata     (cfg_wdata[0]),
+    .cfg_rdata     (cfg_rdata[0])
+  );
+
+  ring_counter_bank #(.STOP(1)) u_bank1 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[1]),
+    .ev_eject      (ev_eject[1]),
+    .ev_reverse    (ev_reverse[1]),
+    .ev_bounce_cw  (ev_bounce_cw[1]),
+    .ev_bounce_ccw (ev_bounce_ccw[1]),
+    .in_valid      (chain_valid[0]),
+    .in_we         (chain_we[0]),
+    .in_unit       (chain_unit[0]),
+    .in_word       (chain_word[0]),
+    .in_data       (chain_data[0]),
+    .out_valid     (chain_valid[1]),
+    .out_we        (chain_we[1]),
+    .out_unit      (chain_unit[1]),
+    .out_word      (chain_word[1]),
+    .out_data      (chain_data[1]),
+    .cfg_valid     (cfg_valid[1]),
+    .cfg_we        (cfg_we[1]),
+    .cfg_addr      (cfg_addr[1]),
+    .cfg_wdata     (cfg_wdata[1]),
+    .cfg_rdata     (cfg_rdata[1])
+  );
+
+  ring_counter_bank #(.STOP(2)) u_bank2 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[2]),
+    .ev_eject      (ev_eject[2]),
+    .ev_reverse    (ev_reverse[2]),
+    .ev_bounce_cw  (ev_bounce_cw[2]),
+    .ev_bounce_ccw (ev_bounce_ccw[2]),
+    .in_valid      (chain_valid[1]),
+    .in_we         (chain_we[1]),
+    .in_unit       (chain_unit[1]),
+    .in_word       (chain_word[1]),
+    .in_data       (chain_data[1]),
+    .out_valid     (chain_valid[2]),
+    .out_we        (chain_we[2]),
+    .out_unit      (chain_unit[2]),
+    .out_word      (chain_word[2]),
+    .out_data      (chain_data[2]),
+    .cfg_valid     (cfg_valid[2]),
+    .cfg_we        (cfg_we[2]),
+    .cfg_addr      (cfg_addr[2]),
+    .cfg_wdata     (cfg_wdata[2]),
+    .cfg_rdata     (cfg_rdata[2])
+  );
+
+  ring_counter_bank #(.STOP(3)) u_bank3 (
+    .clk           (clk_phase[0]),
+    .rst_n         (top_rst_n),
+    .ev_inject     (ev_inject[3]),
+    .ev_eject      (ev_eject[3]),
+    .ev_reverse    (ev_reverse[3]),
+    .ev_bounce_cw  (ev_bounce_cw[3]),
+    .ev_bounce_ccw (ev_bounce_ccw[3]),
+    .in_valid      (chain_valid[2]),
+    .in_we         (chain_we[2]),
+    .in_unit       (chain_unit[2]),
+    .in_word       (chain_word[2]),
+    .in_data       (chain_data[2]),
+    .out_valid     (chain_valid[3]),
+    .out_we        (chain_we[3]),
+    .out_unit      (chain_unit[3]),
+    .out_word      (chain_word[3]),
+    .out_data      (chain_data[3]),
+    .cfg_valid     (cfg_valid[3]),
+    .cfg_we        (cfg_we[3]),
+    .cfg_addr      (cfg_addr[3]),
+    .cfg_wdata     (cfg_wdata[3]),
+    .cfg_rdata     (cfg_rdata[3])
   );
 
   // TOP SCAN CHAINS

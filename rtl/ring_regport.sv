@@ -15,16 +15,14 @@ module ring_regport
   // RING SIDE
   input  logic                        clk,
   input  logic                        rst_n,
-  output logic [STOPS-1:0]            cfg_valid,
-  output logic                        cfg_we,
-  output logic [CFG_ADDR_W-1:0]       cfg_addr,
-  output logic [CFG_DATA_W-1:0]       cfg_wdata,
-  input  logic [STOPS*CFG_DATA_W-1:0] cfg_rdata,    // stop-index major
-  output logic                        top_valid,
-  input  logic [CFG_DATA_W-1:0]       top_rdata
+  output logic                        chain_valid,
+  output logic                        chain_we,
+  output logic [3:0]                  chain_unit,
+  output logic [CFG_ADDR_W-1:0]       chain_word,
+  output logic [CFG_DATA_W-1:0]       chain_data,
+  input  logic                        return_valid,
+  input  logic [CFG_DATA_W-1:0]       return_data
 );
-
-  localparam logic [3:0] TOP_UNIT = 4'd8;
 
   logic        start;
   logic        request;      // held high from capture until the ring side acknowledges
@@ -34,12 +32,10 @@ module ring_regport
   logic        done_sync;
 
   logic        request_sync;
+  logic        launch;
   logic        busy;
-  logic [1:0]  wait_count;
   logic        done;
-  logic [3:0]  unit;
   logic [31:0] read_data;
-  logic [31:0] stop_rdata;
 
   // REQUEST CAPTURE
   // A new request is taken only once the ring side has dropped done, which
@@ -96,63 +92,42 @@ module ring_regport
   );
 
   // RING SIDE SEQUENCE
-  // The hold registers are stable from before request rises until done is
-  // seen, so the ring side samples them directly.
+  // The access goes once round the register chain, from the bank of stop 4
+  // to that of stop 3, and comes back here with its read data.
+  assign launch = !busy && !done && request_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      done       <= 1'b0;
-      wait_count <= '0;
-      cfg_valid  <= '0;
-      top_valid  <= 1'b0;
+      chain_valid <= 1'b0;
+      busy        <= 1'b0;
+      done        <= 1'b0;
     end else begin
-      cfg_valid <= '0;
-      top_valid <= 1'b0;
-
-      if (!busy && !done && request_sync) begin
-        busy       <= 1'b1;
-        wait_count <= '0;
-        for (int stop = 0; stop < STOPS; stop++) begin
-          cfg_valid[stop] <= hold_addr[11:8] == 4'(stop);
-        end
-        top_valid <= hold_addr[11:8] == TOP_UNIT;
-      end else if (busy) begin
-        wait_count <= wait_count + 2'd1;
-        if (wait_count == 2'd2) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end
+      chain_valid <= launch;
+      if (launch) begin
+        busy <= 1'b1;
+      end else if (return_valid) begin
+        busy <= 1'b0;
+        done <= 1'b1;
       end else if (done && !request_sync) begin
         done <= 1'b0;
       end
     end
   end
 
-  // ACCESS BUS
-  always_ff @(posedge clk) begin
-    if (!busy && !done && request_sync) begin
-      cfg_we    <= hold_we;
-      cfg_addr  <= hold_addr[7:0];
-      cfg_wdata <= hold_wdata;
-      unit      <= hold_addr[11:8];
-    end
-  end
+  // ACCESS FIELDS
+  // The hold registers are stable from before request rises until done is
+  // seen, so the first bank samples them directly when chain_valid is high.
+  // A read starts with zero data, which units and words that nobody answers
+  // return.
+  assign chain_we   = hold_we;
+  assign chain_unit = hold_addr[11:8];
+  assign chain_word = hold_addr[7:0];
+  assign chain_data = hold_we ? hold_wdata : '0;
 
   // READ CAPTURE
-  // Stop read data is sampled three cycles after cfg_valid rises.
-  assign stop_rdata = cfg_rdata[32 * unit[2:0] +: 32];
-
   always_ff @(posedge clk) begin
-    if (busy && wait_count == 2'd2) begin
-      if (cfg_we) begin
-        read_data <= '0;
-      end else if (unit < TOP_UNIT) begin
-        read_data <= stop_rdata;
-      end else if (unit == TOP_UNIT) begin
-        read_data <= top_rdata;
-      end else begin
-        read_data <= '0;
-      end
+    if (return_valid) begin
+      read_data <= hold_we ? '0 : return_data;
     end
   end
 
