@@ -18,7 +18,7 @@
     "rtl/bf_tile.sv",
     "rtl/ring_link.sv",
     "rtl/ring_regport.sv",
-    "rtl/ring_counters.sv",
+    "rtl/ring_counter_bank.sv",
     "rtl/ring_reset.sv",
     "rtl/ring_tcc.sv",
     "rtl/bf_ring.sv"

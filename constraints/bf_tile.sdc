@@ -47,8 +47,9 @@ set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 
 # CONFIGURATION, EVENTS AND RESET
-# The register port and counters sit in the middle channel, up to about 150 um
-# away, and 400 ps covers their flops, that wire and the read mux. The reset
+# The stop's counter bank sits in the middle channel at the tile's inner edge
+# and drives and samples the configuration bus from its own flops. 400 ps
+# covers those flops, the short wire and the counters' increment select. The reset
 # comes from a top flop beside the tile and leaves 613 ps for the reset tree.
 set top_inputs [get_ports {cfg_valid cfg_we cfg_addr* cfg_wdata*}]
 set top_outputs [get_ports {cfg_rdata* ev_*}]
