@@ -94,7 +94,7 @@ if {$mode eq "compare"} {
     }
     set difference [format %9s -]
     if {[llength $hierarchical]} {
-      set difference [format %9.3f [expr {$wns - min([join $hierarchical ,])}]]
+      set difference [format %9.3f [expr {$wns - [tcl::mathfunc::min {*}$hierarchical]}]]
     }
     puts [format "%-10s %-6s %-6s %9.3f %10.3f %s %s %s" $row_mode $corner $check $wns $tns $shown(tile) $shown(top) $difference]
     if {$wns < 0} {
@@ -129,7 +129,7 @@ if {$mode eq "compare"} {
     foreach problem $problems {
       puts "  $problem"
     }
-    fail compare "[llength $problems] problems"
+    fail compare "see the lines above"
   }
   puts "FLAT TIMING PASS"
   exit 0
@@ -257,6 +257,6 @@ close $results
 file rename -force $out/$mode-$corner.part $out/$mode-$corner.tsv
 
 if {$negative} {
-  fail $where "$negative negative slacks"
+  fail $where "$negative of the slacks above are negative"
 }
 puts "FLAT TIMING PASS $where"

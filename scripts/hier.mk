@@ -7,7 +7,7 @@ TILE_SIGNOFF ?= $(SIGNOFF_RUNS)/bf_tile-func
 RING_SIGNOFF ?= $(SIGNOFF_RUNS)/bf_ring-func
 HIER_PNR      = $(PNR_EXE) -threads 1 -no_init -no_splash -exit
 
-.PHONY: flat-timing flat-timing-placed
+.PHONY: flat-timing flat-timing-placed ir-sum hier-cases
 
 # LIBERTY BY CORNER
 # The kit's clock gate loses its rising edge in the timer while SE or ENA is
@@ -98,3 +98,25 @@ $(PLACED_VIEWS)/bf_ring/layout/final.v: $(RING_RESULTS)/$(PLACED_STAGE).odb $(FL
 flat-timing-placed: $(PLACED_VIEWS)/bf_tile/layout/final.v $(PLACED_VIEWS)/bf_ring/layout/final.v
 	$(MAKE) --no-print-directory flat-timing FLAT_PARASITICS=estimated FLAT_OUT=$(HIER)/flat_timing_placed \
 	  FLAT_TOP_VIEWS=$(PLACED_VIEWS)/bf_ring FLAT_TILE_VIEWS=$(PLACED_VIEWS)/bf_tile
+
+# IR DROP OF BOTH LEVELS
+# The power runs are at the kit's typical corner (0.7 V). The limit is 3% of
+# the supply at 1.25 times each workload's power.
+IR_WORKLOADS := func shift
+IR_SUPPLY_V  := 0.7
+
+ir-sum:
+	@mkdir -p $(HIER)
+	set -o pipefail; python3 scripts/ir_sum.py --tile $(SIGNOFF_RUNS)/bf_tile-{workload} \
+	  --top $(SIGNOFF_RUNS)/bf_ring-{workload} --sources signoff/bf_ring.toml --workloads $(IR_WORKLOADS) \
+	  --supply $(IR_SUPPLY_V) --limit 3.0 --power-factor 1.25 2>&1 | tee $(HIER)/ir_sum.log
+
+# FAILING INPUTS
+# Hand-made results with negative slack, a missing SPEF, report or session,
+# a drop over the sum and missing or mismatched voltage files must each fail,
+# and the clean ones pass. The flat session reads the placed views.
+hier-cases: $(PLACED_VIEWS)/bf_tile/layout/final.v $(PLACED_VIEWS)/bf_ring/layout/final.v
+	CASES_OUT=$(HIER)/cases CASE_PNR='$(HIER_PNR)' CASE_LIBS='$(call flat_libs,SS)' \
+	  CASE_SDC='$(call flat_sdc,func)' CASE_TOP_NETLIST=$(PLACED_VIEWS)/bf_ring/layout/final.v \
+	  CASE_TILE_NETLIST=$(PLACED_VIEWS)/bf_tile/layout/final.v \
+	  CASE_TOP_SPEF=$(PLACED_VIEWS)/bf_ring/parasitics/SS.spef tests/cases/hier/run_cases.sh
