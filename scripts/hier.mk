@@ -31,7 +31,7 @@ $(HIER)/liberty/%.lib: $(KIT_LIBS)/%.lib
 # MODES
 # The top's modes and SDC lists, as sign-off reads them.
 FLAT_CONFIG := signoff/bf_ring.toml
-FLAT_MODES  := $(shell python3 -c 'import tomllib, sys; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG))
+FLAT_MODES   = $(shell python3 -c 'import tomllib, sys; print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(FLAT_CONFIG))
 flat_sdc     = $(shell python3 -c 'import tomllib, sys; print(*next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]))' $(FLAT_CONFIG) $(1))
 
 # FLAT TIMING
