@@ -8,6 +8,14 @@ EQUIV_EXE ?= /usr/local/bin/eqcheck
 # The kit's flow runs on the router, which reads OpenROAD's Tcl.
 OPENROAD_EXE := $(PNR_EXE)
 
+# The router's tree builder spends skew on data paths unless it is bounded.
+# 20 ps keeps the registers on port paths well inside the 30 ps that sign-off
+# allows around the mean clock arrival.
+ROUTER_CTS_ARGS := -max_skew 20
+
+# Settings that only the router reads, given to every call of the kit's flow.
+ROUTER_FLOW_SETTINGS := ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)'
+
 # SYNTHESIS
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
 SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
