@@ -3,7 +3,7 @@ FLOW_DIR     := $(ROOT)/flow
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS     := $(PLATFORM_DIR)/lib/NLDM
-FLOW_CORES   := 6
+FLOW_CORES   := 8
 
 # Slow corner. The RTL's kit-cell wrappers name RVT cells, LVT is the default.
 FLOW_VTS := L R
@@ -64,7 +64,7 @@ orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory
 	-f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
 	LEVEL_SDC=$(3) LEVEL_NETLIST=$(4) LEVEL_MACROS=$(RING_MACROS) NUM_CORES=$(FLOW_CORES) \
-	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ROUTER_FLOW_SETTINGS) \
 	-o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc \
 	$(foreach hook,$(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/scripts/*.tcl),-o $(hook)) $(FLOW_ARGS)
 
@@ -143,19 +143,37 @@ place-ring: synth-ring
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/3_place.def,$(RING_DIR)/bf_ring_place.png)
 
-# TILE VIEWS FOR THE TOP
-# Taken from the tile's clock tree until the tile is routed. Views of the
-# placed tile see an unbuffered clock net and add some 300 ps to every arc.
-TILE_VIEW_STAGE := 4_cts
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage keeps its database, and the judgement is made at global route:
+# detailed routing is started only from a global route without overflow.
+TILE_CTS_INPUTS := $(FLOW_DIR)/bf_tile/closure.mk $(FLOW_DIR)/scripts/pre_cts.tcl $(FLOW_DIR)/scripts/post_cts.tcl
 
-abstract-tile: place-tile
+.PHONY: cts-tile grt-tile route-tile final-tile
+cts-tile: place-tile
+	$(call restart_on_change,$(TILE_DIR)/stamps/cts,$(TILE_CTS_INPUTS),$(TILE_RESULTS)/4_1_cts.odb,$(ROUTER_FLOW_SETTINGS))
 	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) cts
+
+grt-tile: cts-tile
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) grt
+
+route-tile: grt-tile
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) route
+
+final-tile: route-tile
+	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) finish
+	$(call picture,,$(TILE_RESULTS)/6_final.def,$(TILE_DIR)/bf_tile_final.png)
+
+# TILE VIEWS FOR THE TOP
+# Written from the routed tile, one corner in each session, so that every
+# view holds its own corner's delays.
+TILE_VIEW_STAGE := 6_final
+
+abstract-tile: final-tile
 	@if [ ! -f $(TILE_RESULTS)/bf_tile_slow.lib ] || [ $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb -nt $(TILE_RESULTS)/bf_tile_slow.lib ]; then \
-	$(foreach view,fast:BC typical:TC slow:WC,\
+	$(foreach view,fast typical slow,\
 	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) run \
 		RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl ABSTRACT_STAGE=$(TILE_VIEW_STAGE) \
-		ABSTRACT_VIEW=$(word 1,$(subst :, ,$(view))) CORNER=$(word 2,$(subst :, ,$(view))) \
-		RUN_LOG_NAME_STEM=abstract_$(word 1,$(subst :, ,$(view))) > /dev/null || exit 1;) \
+		ABSTRACT_VIEW=$(view) CORNERS=$(view) RUN_LOG_NAME_STEM=abstract_$(view) > /dev/null || exit 1;) \
 	fi
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lef,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/1_synth.odb)
 	$(foreach view,slow fast typical,\

@@ -35,7 +35,7 @@ export SKIP_REPORT_METRICS   = 1
 # The pins reach 0.2 um into the tile.
 export ABSTRACT_PIN_BAND = 0.3
 
-# CLOCK TREE
-# The tree is built only to give the top views with real clock latency; the
-# timing repair after it waits for the clock scripts.
-export SKIP_CTS_REPAIR_TIMING = 1
+# LATER STAGES
+# They have their own file, so that a change there restarts the flow at the
+# clock tree and keeps the placement.
+include $(FLOW_DIR)/bf_tile/closure.mk

@@ -27,10 +27,12 @@ proc slot_bits {direction side} {
   return $names
 }
 
-# Each pin spans one and a half tracks of its layer across the edge, so that
-# a track of the top crosses it whatever the offset of the copy. Rows turned
-# by 180 degrees cannot put M4 and M6 pins on the top's tracks at once.
-set ::pin_span {M4 0.072 M5 0.072 M6 0.096}
+# Pins have their layer's least width, since M4 to M6 allow only the widths of
+# their width tables and rectangles, and a wider pin joined by a wire breaks
+# both. place_pin puts each on a track of the tile. Rows turned by 180 degrees
+# cannot put M4 and M6 pins on the top's tracks at once, so the top reaches
+# some of them from the layer above or below.
+set ::pin_span {M4 0.024 M5 0.024 M6 0.032}
 
 proc place_row {names layer edge start step} {
   set die [[ord::get_db_block] getDieArea]

@@ -14,13 +14,24 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
+# PARASITICS
 # One corner is loaded in each session, so that each view holds its own
-# corner's delays.
+# corner's delays. A routed tile is extracted, a placed one estimated.
 set view $::env(DESIGN_NAME)_$::env(ABSTRACT_VIEW)
+source $::env(LAYER_PARASITICS_FILE)
+if {[string match 6_* $::env(ABSTRACT_STAGE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$view.spef
+  read_spef $::env(OBJECTS_DIR)/$view.spef
+} else {
+  estimate_parasitics -placement
+}
+
 write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$view.lib
+
 # ABSTRACT
 # Every layer in use is closed over the tile, but for a band along the edges
 # that keeps the pins open to the top's router.
