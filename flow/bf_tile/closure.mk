@@ -22,4 +22,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export CLOCK_TREE_SDC         = $(LEVEL_SDC)
 export HOLD_SLACK_MARGIN      = 2
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 5

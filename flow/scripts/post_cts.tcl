@@ -1,7 +1,8 @@
 # PORT REGISTERS IN LVT
 # An input port has no hold time outside the tile, so the registers that
-# capture one directly need hold buffers at the fast corner on a path that has
-# little setup room at the slow one. Their LVT twins set up 11 ps sooner.
+# capture one through a buffer or a gate or two need hold buffers at the fast
+# corner on a path that has little setup room at the slow one. Their LVT
+# twins set up 11 ps sooner.
 proc port_registers {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -12,10 +13,11 @@ proc port_registers {net depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
       lappend found $inst
-    } elseif {$depth > 0 && [regexp {^(BUF|INV)} $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend found {*}[port_registers [$output getNet] [expr {$depth - 1}]]
+    } elseif {$depth > 0 && ![string match SDF* $master] && ![string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$output getNet] [expr {$depth - 1}]]
+        }
       }
     }
   }

@@ -47,22 +47,38 @@ proc chain_input_net {name} {
   return $net
 }
 
-# The RTL ties each scan output low. The tie cell goes, and the last flop of
-# the chain drives the port, or the port buffer where there is one.
-proc drive_chain_output {name net} {
+# Sign-off asks for a buffer at every port that switches, and the port
+# buffers were placed while the scan outputs were still tied, so each output
+# gets its own buffer here, placed at its pin.
+proc buffer_chain_output {name net port_side} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index [regsub -all {[^0-9]} $name ""]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_side
+  lassign [[$block findBTerm $name] getFirstPinLocation] placed x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The RTL ties each scan output low. The tie cell goes, and the last flop of
+# the chain drives the port through a buffer, or the port buffer where there
+# is one.
+proc drive_chain_output {name net} {
   set port_side [port_net $name]
   set driver [net_driver $port_side]
   if {$driver eq "NULL"} {
-    [$block findBTerm $name] connect $net
-    odb::dbNet_destroy $port_side
+    buffer_chain_output $name $net $port_side
     return
   }
   set inst [$driver getInst]
   if {[is_tie $inst]} {
     odb::dbInst_destroy $inst
-    [$block findBTerm $name] connect $net
-    odb::dbNet_destroy $port_side
+    buffer_chain_output $name $net $port_side
     return
   }
   if {[is_buffer $inst]} {
