@@ -559,6 +559,28 @@ module bf_ring_tb;
       granted[s2] = counted[s2];
     end
 
+    // Every flow into every stop asks alone and must be granted, so no flow
+    // can lose its answer or the destination's reversal credit.
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, 32'h010);
+    for (int d = 0; d < 8; d++)
+      for (int s = 0; s < 8; s++)
+        for (int kind = 0; kind < 4 && s != d; kind += 3) begin
+          reg_read(TOP, REVERSE + s, data);
+          counted[s] = data;
+          agents.traffic_off();
+          agents.dest_mask[s] = 8'd1 << d;
+          agents.fixed_kind[s] = kind;
+          agents.generate_on[s] = 1;
+          wait_ring(30);
+          agents.generate_on[s] = 0;
+          wait_ring(30);
+          reg_read(TOP, REVERSE + s, data);
+          if (data == counted[s])
+            fail($sformatf("flow %0d->%0d type %0d was not granted a reversal", s, d, kind));
+        end
+    drain(2000);
+
     // Late switch message. Stop 1's counterclockwise flits make stop 0,
     // which filters without delay, prefer the short way just after flow 0->1
     // is granted, so the idle flow turns back and its next flit overtakes
@@ -720,6 +742,33 @@ module bf_ring_tb;
         fail($sformatf("no flit 1->2 waited STARVE.limit %0d cycles, so the streams left gaps", limit));
       drain(3000);
     end
+
+    // the same pattern mirrored onto the counterclockwise ring, stop 0 starved
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, s % 2 == 1 ? 32'h000 : 32'h201);
+    agents.traffic_off();
+    agents.dest_mask[1] = 8'b1110_0000;
+    agents.dest_mask[5] = 8'b1100_0000;
+    agents.dest_mask[3] = 8'b1110_0000;
+    agents.dest_mask[2] = 8'b1000_0000;
+    agents.generate_on[1] = 1;
+    agents.generate_on[5] = 1;
+    agents.generate_on[3] = 1;
+    agents.generate_on[2] = 1;
+    wait_ring(150);
+    worst = 0;
+    for (int i = 0; i < 10; i++) begin
+      measure(0, 7, i % 4, latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    note($sformatf("counterclockwise, STARVE.limit 16: flits 0->7 took up to %0d cycles", worst));
+    if (worst > 16 + 60)
+      fail($sformatf("a flit 0->7 took %0d cycles with STARVE.limit 16", worst));
+    if (worst < 16)
+      fail("no flit 0->7 waited STARVE.limit cycles, so the streams left gaps");
+    drain(3000);
+
     for (int s = 0; s < 8; s++)
       reg_write(s, ARB, ARB_RESET);
     reg_write(1, STARVE, STARVE_RESET);
@@ -740,12 +789,39 @@ module bf_ring_tb;
     for (s = 0; s < 8; s++) begin
       expect_config(s);
       reg_expect(s, STATUS, 0, "STATUS");
-      for (int i = 0; i < 16; i += (s == 3 ? 1 : 5))
+      for (int i = 0; i < 16; i++)
         reg_expect(s, EST + i, 0, "EST");
     end
     for (int i = 0; i < 32; i++)
       reg_expect(TOP, i, 0, "counter");
     reg_expect(TOP, COUNT_CTRL, 1, "COUNT_CTRL");
+
+    // Traffic in one direction never fills a slot of the other, so every
+    // estimate of the other direction must stay at zero. The longest decay
+    // keeps a wrong entry visible while the tables are read.
+    for (int way = 0; way < 2; way++) begin
+      for (s = 0; s < 8; s++) begin
+        reg_write(s, ARB, 32'h201);
+        reg_write(s, FILTER, 32'hF2);
+      end
+      agents.traffic_off();
+      for (s = 0; s < 8; s++) begin
+        agents.dest_mask[s] = way == 0 ? 8'd1 << ((s + 1) % 8) | 8'd1 << ((s + 2) % 8)
+                                       : 8'd1 << ((s + 7) % 8) | 8'd1 << ((s + 6) % 8);
+        agents.generate_on[s] = 1;
+      end
+      wait_ring(300);
+      drain(2000);
+      for (s = 0; s < 8; s++)
+        for (int t = 0; t < 8; t++)
+          reg_expect(s, EST + 2*t + (1 - way), 0, $sformatf("%s estimate of stop %0d after %s traffic alone",
+                     way == 0 ? "counterclockwise" : "clockwise", t, way == 0 ? "clockwise" : "counterclockwise"));
+      for (s = 0; s < 8; s++) begin
+        reg_write(s, FILTER, 32'h00);
+        reg_write(s, FILTER, FILTER_RESET);
+        reg_write(s, ARB, ARB_RESET);
+      end
+    end
 
     // read-write fields, read-only words and unused words
     for (s = 0; s < 8; s++) begin
