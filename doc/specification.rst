@@ -74,9 +74,9 @@ Ejection and reorder (``stop_eject``)
 End-to-end credits
   Each source holds ``CREDITS`` credits for each destination, shared by
   both classes. One is spent when a flit is staged and returns in a credit
-  message once the destination moves the flit into its eject register. The
-  credits bound what a stalled eject port can hold on the ring, so the
-  other stops keep injecting.
+  message once the destination's agent takes the flit from the eject
+  register. The credits bound what a stalled eject port can hold on the
+  ring, so traffic between the other stops keeps flowing.
 
 Direction arbiter and reversal (``stop_route``)
   A registered direction vector, one bit per destination and class, is
@@ -864,7 +864,7 @@ Sequence numbers
 ~~~~~~~~~~~~~~~~
 
 A flow's flits in flight (staged, on the ring, in the buffer) never exceed
-K, because each holds a credit until it enters the eject register. Their
+K, because each holds a credit until the agent takes it. Their
 sequence numbers are therefore K consecutive values from the flow's
 expected number, and the 5-bit compare against the expected number is
 exact for any K up to 32. The switch value ``m`` lies in the same window.
