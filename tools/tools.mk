@@ -59,3 +59,36 @@ equiv-tile: synth-tile
 # left to sign-off. The tiles are compared at their pins.
 equiv-ring: synth-ring
 	$(call equiv_job,bf_ring,bf_ring,clk_ring clk_reg clk_test,$(RING_MACROS)/bf_tile_slow.lib,control_rule:~off)
+
+# EQUIVALENCE OF THE PLACED TILE
+# The last netlist of CI's flow, with the chains stitched, against the RTL:
+# scan_en is held at 0 and the scan outputs, which the RTL ties low, are
+# taken off both sides.
+TILE_PLACED_DB    ?= $(TILE_RESULTS)/3_place.odb
+TILE_EQUIV_PLACED := $(realpath $(BUILD))/bf_tile/equiv_placed
+
+.PHONY: equiv-tile-placed
+equiv-tile-placed: place-tile
+	@mkdir -p $(TILE_EQUIV_PLACED)/net $(TILE_EQUIV_PLACED)/ref
+	EQUIV_DB=$(TILE_PLACED_DB) EQUIV_NETLIST=$(TILE_EQUIV_PLACED)/net/bf_tile.v \
+	  $(PNR_EXE) -no_splash -exit $(FLOW_DIR)/scripts/equiv_netlist.tcl > $(TILE_EQUIV_PLACED)/netlist.log 2>&1
+	$(SYNTH_EXE) ref --top bf_tile $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  -o $(TILE_EQUIV_PLACED)/ref/reference.v $(TILE_RTL) > $(TILE_EQUIV_PLACED)/ref.log 2>&1
+	@{ echo "input_paths:"; \
+	  echo "  - ['ref/reference.v', 'ref/reference.v.boxes']"; \
+	  echo "  - ['net/bf_tile.v', 'ref/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'bf_tile'"; \
+	  echo "verilog_design2_top: 'bf_tile'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['../synth/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(FLOW_CORES)"; \
+	  echo "budget_wall_s: 1200"; \
+	} > $(TILE_EQUIV_PLACED)/job.yaml
+	cd $(TILE_EQUIV_PLACED) && $(EQUIV_EXE) --config job.yaml
