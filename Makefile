@@ -6,8 +6,12 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all help
+.PHONY: all help ci
 all: help
+
+# The test command of the README: every CI step on this checkout.
+ci:
+	.ci/steps
 
 help:
 	@echo "make model | bench | synth | place | signoff | ci-checks | handoff"
@@ -17,3 +21,11 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include $(wildcard scripts/*.mk)
+
+# CI VIEWS OF THE TOP
+# CI times the top's constraints on a netlist synthesized with the tile as a
+# black box without views, so that it needs no routed tile.
+
+.PHONY: ci-synth-ring
+ci-synth-ring:
+	$(call synthesize_level,bf_ring_ci,bf_ring,$(RING_SDC),$(RING_RTL),bf_tile,)
