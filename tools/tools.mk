@@ -13,8 +13,16 @@ OPENROAD_EXE := $(PNR_EXE)
 # allows around the mean clock arrival.
 ROUTER_CTS_ARGS := -max_skew 20
 
+# At the top the tree builder's timing-driven mode left the tiles' registers
+# 45 ps later than the top's, which the tiles' port hold cannot take, so the
+# top's tree is balanced without regard to the data paths.
+ROUTER_TOP_CTS_ARGS := $(ROUTER_CTS_ARGS) -no_timing
+
 # Settings that only the router reads, given to every call of the kit's flow.
-ROUTER_FLOW_SETTINGS := ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)'
+# ROUTER_HOOK is sourced by a level's floorplan script.
+ROUTER_HOOK          := $(ROOT)/tools/router_settings.tcl
+ROUTER_FLOW_SETTINGS := ROUTER_CTS_ARGS='$(ROUTER_CTS_ARGS)' ROUTER_TOP_CTS_ARGS='$(ROUTER_TOP_CTS_ARGS)' \
+                        ROUTER_HOOK=$(ROUTER_HOOK)
 
 # SYNTHESIS
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
