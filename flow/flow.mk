@@ -132,7 +132,7 @@ place-tile: synth-tile
 RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floorplan.tcl $(FLOW_DIR)/bf_ring/pdn.tcl $(FLOW_DIR)/bf_ring/post_pdn.tcl \
                          $(FLOW_DIR)/bf_ring/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
                          $(FLOW_DIR)/scripts/check_end_channels.tcl $(FLOW_DIR)/scripts/parasitics.tcl \
-                         $(RING_MACROS)/bf_tile.lef
+                         $(FLOW_DIR)/bf_ring/banks.tcl $(ROUTER_HOOK) $(RING_MACROS)/bf_tile.lef
 RING_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 place-ring: synth-ring
@@ -176,8 +176,27 @@ abstract-tile: final-tile
 		ABSTRACT_VIEW=$(view) CORNERS=$(view) RUN_LOG_NAME_STEM=abstract_$(view) > /dev/null || exit 1;) \
 	fi
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile.lef,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/1_synth.odb)
+	$(call install_on_change,$(TILE_RESULTS)/6_final.gds,$(RING_MACROS)/bf_tile.gds,$(RING_RESULTS)/6_final.gds)
 	$(foreach view,slow fast typical,\
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile_$(view).lib,$(RING_MACROS)/bf_tile_$(view).lib,$(RING_RESULTS)/1_synth.odb)$(newline))
+
+# THE TOP
+RING_CTS_INPUTS := $(FLOW_DIR)/bf_ring/closure.mk $(FLOW_DIR)/scripts/pre_cts.tcl $(FLOW_DIR)/scripts/post_cts.tcl
+
+.PHONY: cts-ring grt-ring route-ring final-ring
+cts-ring: place-ring
+	$(call restart_on_change,$(RING_DIR)/stamps/cts,$(RING_CTS_INPUTS),$(RING_RESULTS)/4_1_cts.odb,$(ROUTER_FLOW_SETTINGS))
+	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) cts
+
+grt-ring: cts-ring
+	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) grt
+
+route-ring: grt-ring
+	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) route
+
+final-ring: route-ring
+	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) finish
+	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/6_final.def,$(RING_DIR)/bf_ring_final.png)
 
 # PICTURES
 # The router's databases are read only by the router, so pictures are drawn

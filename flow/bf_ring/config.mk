@@ -54,3 +54,6 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# LATER STAGES
+include $(FLOW_DIR)/bf_ring/closure.mk

@@ -107,6 +107,16 @@ foreach bterm [$block getBTerms] {
   lappend placed $name
 }
 
+# NETS THAT MEET A TILE AT THE EDGE
+# Only the two rows of cells beside the die edge are free above or below a
+# tile, so a buffer on one of these nets would send hundreds of wires along
+# that strip. The repairs leave them alone, and the tiles' own port buffers
+# drive them.
+foreach name $placed {
+  set net [[$block findBTerm $name] getNet]
+  $net setDoNotTouch 1
+}
+
 # PINS OF THE MIDDLE CHANNEL
 # Clocks, resets, test control and the top's first three chains enter at the
 # west end of the channel between the rows, the register port and the other
