@@ -6,12 +6,17 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all help ci
+.PHONY: all help ci signoff
 all: help
 
 # The test command of the README: every CI step on this checkout.
 ci:
 	.ci/steps
+
+# Every level from a clean checkout to GDS, the sign-off command and the
+# project's own scripts. It runs outside CI.
+signoff:
+	scripts/signoff_all.sh
 
 help:
 	@echo "make model | bench | synth | place | signoff | ci-checks | handoff"

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Every level from its sources to GDS, then the sign-off command on each
+# level and workload, then the project's own scripts. Each step runs even
+# when an earlier one failed, and the summary line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+jobs=${SIGNOFF_JOBS:-8}
+passed=0
+failed=0
+missed=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/signoff_all/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -n 8 "build/signoff_all/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# LAYOUT OF BOTH LEVELS
+step layout_tile make final-tile abstract-tile
+step layout_ring make final-ring
+
+# SIGN-OFF COMMAND
+# The functional workload is the main run of each level; the shift workload
+# is the same configuration with the shift run's activity, for power and IR.
+step signoff_tile signoff run signoff/bf_tile.toml -j "$jobs"
+step signoff_tile_shift signoff run signoff/bf_tile.toml -D power_mode=shift -D power_run=test=shift --only power,ir -j "$jobs"
+step signoff_ring signoff run signoff/bf_ring.toml -j "$jobs"
+step signoff_ring_shift signoff run signoff/bf_ring.toml -D power_mode=shift -D power_run=test=shift --only power,ir -j "$jobs"
+
+# OWN SCRIPTS
+step targets make check-targets
+step scan_sim make scan-sim
+step chains make chains
+step flat_timing make flat-timing
+step ir_sum make ir-sum
+step reset_sim make reset-sim
+
+echo "missed: ${missed[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
