@@ -1,0 +1,56 @@
+Runs
+====
+
+Each layout run that decided something has a record here. Figures are
+sign-off's where it ran, else the router's own at the stage named. WNS and
+TNS are setup at the slow corner, hold WNS is the worst of all corners in
+function mode, and
+area is the standard cells' (tiles left out at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+     - Commit
+   * - `001 <001-tile-pins.rst>`_
+     - 2026-12-23
+     - tile
+     - detailed route
+     - -5.4
+     - -33.7
+     - -25.5
+     - 0
+     - 0
+     - 3,658
+     - 5293ee9
+   * - `002 <002-tile-ring-hold.rst>`_
+     - 2026-12-23
+     - tile
+     - GDS, views
+     - +4.0
+     - 0
+     - -26.5
+     - 0
+     - 0
+     - 3,658
+     - d9564b5
+   * - `003 <003-top-banks.rst>`_
+     - 2026-12-23
+     - top
+     - GDS
+     - +37.1
+     - 0
+     - -10.5
+     - 0
+     - 0
+     - 1,970
+     - 52cc525
