@@ -127,7 +127,7 @@ module stop_ring
       if (wait_count != 6'h3F) begin
         wait_count <= wait_count + 1'b1;
       end
-      starving <= wait_count + 1'b1 >= starve_limit;
+      starving <= 7'(wait_count) + 7'd1 >= 7'(starve_limit);
     end
   end
 
@@ -184,7 +184,7 @@ module stop_ring
       if (msg_wait_count != 6'h3F) begin
         msg_wait_count <= msg_wait_count + 1'b1;
       end
-      msg_starving <= msg_wait_count + 1'b1 >= starve_limit;
+      msg_starving <= 7'(msg_wait_count) + 7'd1 >= 7'(starve_limit);
     end
   end
 
