@@ -22,20 +22,26 @@ set ring [at_mean_arrival clk_ring]
 # from its ring register through the select and mux and across its 76 um to
 # the far edge, the 12 um channel takes 30 ps, and this tile 100 ps from the pin
 # to its ring register with setup. Inputs get 783 + 30 and outputs 30 + 100.
+# Every ring input is driven by a ring register of the upstream tile or by a
+# wrap register of the top, never sooner than 40 ps after the mean clock
+# arrival, and every ring output is held to that 40 ps in turn. The edge
+# registers are clocked up to 25 ps after the mean, so a hold budget of zero
+# would add hold buffers to the hop itself.
 set ring_inputs [get_ports {cw_in_* ccw_in_*}]
 set ring_outputs [get_ports {cw_out_* ccw_out_*}]
 set_input_delay {*}$ring -max 813 $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min 40 $ring_inputs
 set_output_delay {*}$ring -max 130 $ring_outputs
-set_output_delay {*}$ring -min 0 $ring_outputs
+set_output_delay {*}$ring -min -40 $ring_outputs
 
 # PASS-THROUGH
 # The top's 470 ps and about 30 ps of end channel leave 413 ps inside the tile
 # at either end of a row. Between two tiles that is 413 + 30 + 413 of 913 ps.
+# The bus holds 40 ps at both ends, as the ring links do.
 set_input_delay {*}$ring -max 500 [get_ports pt_in*]
-set_input_delay {*}$ring -min 0 [get_ports pt_in*]
+set_input_delay {*}$ring -min 40 [get_ports pt_in*]
 set_output_delay {*}$ring -max 500 [get_ports pt_out*]
-set_output_delay {*}$ring -min 0 [get_ports pt_out*]
+set_output_delay {*}$ring -min -40 [get_ports pt_out*]
 
 # AGENT PORT
 # The top's 425 ps and 25 ps of wire, since the outer edge is the block's edge.

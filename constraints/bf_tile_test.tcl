@@ -26,14 +26,14 @@ set phase_offset 7500
 set ring_inputs [get_ports {cw_in_* ccw_in_*}]
 set ring_outputs [get_ports {cw_out_* ccw_out_*}]
 set_input_delay {*}$shift -max [expr {$phase_offset + 813}] $ring_inputs
-set_input_delay {*}$shift -min 0 $ring_inputs
+set_input_delay {*}$shift -min 40 $ring_inputs
 set_output_delay {*}$shift -max [expr {$phase_offset + 130}] $ring_outputs
-set_output_delay {*}$shift -min 0 $ring_outputs
+set_output_delay {*}$shift -min -40 $ring_outputs
 
 set_input_delay {*}$shift -max [expr {$phase_offset + 500}] [get_ports pt_in*]
-set_input_delay {*}$shift -min 0 [get_ports pt_in*]
+set_input_delay {*}$shift -min 40 [get_ports pt_in*]
 set_output_delay {*}$shift -max [expr {$phase_offset + 500}] [get_ports pt_out*]
-set_output_delay {*}$shift -min 0 [get_ports pt_out*]
+set_output_delay {*}$shift -min -40 [get_ports pt_out*]
 
 set top_inputs [get_ports {cfg_valid cfg_we cfg_addr* cfg_wdata*}]
 set top_outputs [get_ports {cfg_rdata* ev_*}]

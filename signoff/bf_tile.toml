@@ -32,7 +32,7 @@ sdc = ["constraints/bf_tile_capture.sdc"]
 [[timing.port]]
 name = ["cw_in_*", "ccw_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.813]            # upstream register, select and mux, 76 um across the tile, 12 um of channel
+input_ns = [0.040, 0.813]          # upstream register, select and mux, 76 um across the tile, 12 um of channel; held 40 ps
 
 [[timing.port]]
 name = ["cw_out_*", "ccw_out_*"]
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.130]           # 12 um of channel, pin to ring register, set
 [[timing.port]]
 name = ["pt_in*", "pt_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]            # the top's 470 ps and its end channel
+input_ns = [0.040, 0.500]          # the top's 470 ps and its end channel; held 40 ps
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
@@ -74,7 +74,7 @@ output_ns = [0.0, 0.530]
 [[timing.port]]
 name = ["cw_in_*", "ccw_in_*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 8.313]
+input_ns = [0.040, 8.313]
 
 [[timing.port]]
 name = ["cw_out_*", "ccw_out_*"]
@@ -84,7 +84,7 @@ output_ns = [0.0, 7.630]
 [[timing.port]]
 name = ["pt_in*", "pt_out*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 8.000]
+input_ns = [0.040, 8.000]
 output_ns = [0.0, 8.000]
 
 [[timing.port]]
