@@ -76,8 +76,19 @@ proc pin {name layer edge position} {
 
 set middle [expr {$tile_height + $row_channel / 2}]
 set step 192
+
+# Tile chains enter beside their own tile, the top's chains at the sides.
+for {set index 0} {$index < 128} {incr index} {
+  set stop [expr {$index / 16}]
+  set x [expr {[[[$block findInst u_stop$stop] getBBox] xMin] + 2000 + 400 * ($index % 16)}]
+  set edge [expr {$stop < 4 ? "north" : "south"}]
+  port "scan_in\[$index\]" INPUT
+  port "scan_out\[$index\]" OUTPUT
+  pin "scan_in\[$index\]" M7 $edge $x
+  pin "scan_out\[$index\]" M7 $edge [expr {$x + 200}]
+}
 set position [expr {$middle - 51 * $step}]
-for {set index 0} {$index < 134} {incr index} {
+for {set index 128} {$index < 134} {incr index} {
   port "scan_in\[$index\]" INPUT
   port "scan_out\[$index\]" OUTPUT
   pin "scan_in\[$index\]" M4 west $position

@@ -97,7 +97,7 @@ switch $::env(CASE) {
     odb::dbSBox_create $swire [$tech findLayer M7] 20000 0 21000 [[$block getDieArea] yMax] STRIPE
   }
   broken_chain {
-    [[$block findInst top_chain98_1] findITerm SI] disconnect
+    [[$block findInst top_chain130_1] findITerm SI] disconnect
   }
   controller_chain {
     # The controller's second flop taken out of its chain
@@ -105,11 +105,11 @@ switch $::env(CASE) {
   }
   tile_chain {
     set inst [tile 2]
-    [$inst findITerm {scan_in[3]}] connect [$block findNet {scan_in[28]}]
-    [$inst findITerm {scan_in[4]}] connect [$block findNet {scan_in[27]}]
+    [$inst findITerm {scan_in[3]}] connect [$block findNet {scan_in[36]}]
+    [$inst findITerm {scan_in[4]}] connect [$block findNet {scan_in[35]}]
   }
   scan_clock {
-    [[$block findInst top_chain100_2] findITerm CLK] connect [$block findNet clk_test]
+    [[$block findInst top_chain132_2] findITerm CLK] connect [$block findNet clk_test]
   }
   default {
     error "unknown case $::env(CASE)"

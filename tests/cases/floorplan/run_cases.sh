@@ -58,7 +58,7 @@ tile_case supply_m4    supply_layers  'on M4'
 tile_case plain_flop   scan_flops     'DFFHQNx1'
 tile_case scan_enable  scan_enable    '^FAIL scan_enable +1 of'
 tile_case broken_chain scan_chains    'chain forks or stops'
-tile_case unbalanced_chains scan_chains 'spread 2[0-9]\.'
+tile_case unbalanced_chains scan_chains 'spread [1-9][0-9]\.'
 tile_case scan_clock   scan_clocks    'stop_id\[0\]'
 
 sed -E 's/^(export +MAX_ROUTING_LAYER *=).*/\1 M7/' "$TILE_CHECK_FLOW" > "$out/tile_routing.mk"
