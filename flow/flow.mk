@@ -133,7 +133,8 @@ RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floor
                          $(FLOW_DIR)/bf_ring/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
                          $(FLOW_DIR)/scripts/check_end_channels.tcl $(FLOW_DIR)/scripts/parasitics.tcl \
                          $(FLOW_DIR)/bf_ring/banks.tcl $(ROUTER_HOOK) $(RING_MACROS)/bf_tile.lef
-RING_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
+RING_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/bf_ring/post_global_place.tcl \
+                         $(FLOW_DIR)/bf_ring/port_buffers.tcl
 
 place-ring: synth-ring
 	$(call restart_on_change,$(RING_DIR)/stamps/floorplan,$(RING_FLOORPLAN_INPUTS),$(RING_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))

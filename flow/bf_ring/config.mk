@@ -46,13 +46,15 @@ export SCAN_EXCLUDE     = u_tcc.divider* u_tcc.u_divider_reset.*
 export SCAN_NOT_LAST    = *.stage1*
 
 # PLACEMENT
-# Agent and pass-through ports sit over their tiles, where no cell can go, and
-# the tiles' own port buffers drive them, so the top adds no port buffers.
+# The west and east ports get their buffers at their pins after global
+# placement, from the top's own script. The agent and scan ports sit over
+# their tiles, where no cell can go, and the tiles' own port buffers drive
+# them.
 export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/bf_ring/post_global_place.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # LATER STAGES
