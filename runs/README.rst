@@ -54,3 +54,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 1,970
      - 52cc525
+   * - `004 <004-top-port-buffers.rst>`_
+     - 2026-12-23
+     - top
+     - GDS
+     - +26.0
+     - 0
+     - -7.3
+     - 0
+     - 0
+     - 2,122
+     - 3baec6a
