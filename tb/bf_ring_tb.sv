@@ -493,7 +493,223 @@ module bf_ring_tb;
     for (int s = 2; s < 8; s++)
       if (s != 4 && s != 5)
         reg_write(s, ARB, ARB_RESET);
+    check_estimate_trains();
     check_traffic_counters();
+  endtask
+
+  // ESTIMATE TABLES
+  // The filter moves an entry by the difference shifted right, rounded
+  // towards the field.
+  function automatic int filter_step(input int entry, input int field, input int shift);
+    int diff;
+    diff = field - entry;
+    if (diff > 0)
+      return entry + ((diff + (1 << shift) - 1) >> shift);
+    if (diff < 0)
+      return entry - ((-diff + (1 << shift) - 1) >> shift);
+    return entry;
+  endfunction
+
+  task automatic read_table(input int s, output int entries [16]);
+    logic [31:0] data;
+    for (int i = 0; i < 16; i++) begin
+      reg_read(s, EST + i, data);
+      entries[i] = data[3:0];
+    end
+  endtask
+
+  // Sixteen lone flits, 15 cycles apart, carry each relayed entry of the
+  // source once whatever the order in which the entries are taken.
+  task automatic lone_train(input int s, input int d);
+    wait_ring(1);
+    for (int i = 0; i < 16; i++) begin
+      agents.send(s, d, 0);
+      wait_ring(15);
+    end
+    wait_ring(40);
+  endtask
+
+  // Stop s sends lone flits to its neighbour n on an otherwise idle ring.
+  // The table of n starts empty (decay 0, then the longest decay), so every
+  // entry that a relay field names is filtered exactly once towards the
+  // source's value, and once more towards 0 after the source's own table is
+  // emptied. The entry that the source's occ field drives is left out.
+  task automatic estimate_train(input int s, input int way, input int shift);
+    int receiver;
+    int source [16];
+    int start [16];
+    int finish [16];
+    int expected;
+    string label;
+    receiver = way == 0 ? (s + 1) % 8 : (s + 7) % 8;
+    traffic_uniform(100, 100);
+    wait_ring(250);
+    drain(3000);
+    reg_write(receiver, FILTER, 32'h00 | shift);
+    wait_ring(20);
+    reg_write(receiver, FILTER, 32'hF0 | shift);
+    read_table(s, source);
+    for (int i = 0; i < 16; i++)
+      start[i] = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      label = pass == 0 ? "towards the source's entries" : "towards an empty source table";
+      if (pass == 1) begin
+        reg_write(s, FILTER, 32'h03);
+        wait_ring(20);
+        reg_write(s, FILTER, 32'hF3);
+        for (int i = 0; i < 16; i++)
+          source[i] = 0;
+      end
+      lone_train(s, receiver);
+      read_table(receiver, finish);
+      for (int t = 0; t < 8; t++)
+        for (int e = 0; e < 2; e++) begin
+          if (t == s && e == way)
+            continue;
+          expected = t == receiver ? 0 : filter_step(start[2*t + e], source[2*t + e], shift);
+          if (finish[2*t + e] != expected)
+            fail($sformatf("stop %0d entry of stop %0d %s read %0d after lone flits from stop %0d %s (shift %0d, from %0d, field %0d), expected %0d",
+                           receiver, t, e == 0 ? "clockwise" : "counterclockwise", finish[2*t + e], s, label, shift,
+                           start[2*t + e], source[2*t + e], expected));
+        end
+      start = finish;
+    end
+    reg_write(s, FILTER, 32'hF3);
+    reg_write(receiver, FILTER, 32'hF3);
+  endtask
+
+  task automatic check_estimate_trains();
+    for (int s = 0; s < 8; s++) begin
+      reg_write(s, ARB, ARB_RESET);
+      reg_write(s, FILTER, 32'hF3);
+    end
+    for (int s = 0; s < 8; s++) begin
+      estimate_train(s, 0, (s + 1) % 4);
+      estimate_train(s, 1, s % 4);
+    end
+    for (int s = 0; s < 8; s++)
+      reg_write(s, FILTER, FILTER_RESET);
+  endtask
+
+  // DIRECTION CHOICE
+  function automatic int ring_cycles(input int s, input int hops, input int way);
+    int cycles;
+    int stop;
+    cycles = hops;
+    stop = s;
+    for (int i = 0; i < hops; i++) begin
+      if (way == 0 && (stop == 3 || stop == 7))
+        cycles++;
+      if (way == 1 && (stop == 4 || stop == 0))
+        cycles++;
+      stop = way == 0 ? (stop + 1) % 8 : (stop + 7) % 8;
+    end
+    return cycles;
+  endfunction
+
+  // An idle flow takes the cheaper way at once. The bench reads the source's
+  // table and picks ARB weights that put the cost difference on a tie or one
+  // step from it, so a cost one cycle or one estimate off turns the flit the
+  // other way, which its latency on the idle ring shows.
+  task automatic route_probes(input int way, input int base);
+    int entries [16];
+    int t;
+    int cycles_cw;
+    int cycles_ccw;
+    int est_cw;
+    int est_ccw;
+    int target;
+    int hop_weight;
+    int est_weight;
+    int gap;
+    int latency;
+    int taken_ccw;
+    int probes;
+    bit found;
+    probes = 0;
+    for (int s = 0; s < 8; s++) begin
+      read_table(s, entries);
+      for (int h = 1; h < 8; h++) begin
+        if (h == 4 || (way == 0 && h > 4) || (way == 1 && h < 4))
+          continue;
+        t = (s + h) % 8;
+        cycles_cw = ring_cycles(s, h, 0);
+        cycles_ccw = ring_cycles(s, 8 - h, 1);
+        est_cw = 0;
+        est_ccw = 0;
+        for (int i = 1; i < h; i++)
+          est_cw += entries[2 * ((s + i) % 8)];
+        for (int i = 1; i < 8 - h; i++)
+          est_ccw += entries[2 * ((s + 8 - i) % 8) + 1];
+        for (int pass = 0; pass < 2; pass++) begin
+          target = pass == 0 ? 0 : (s % 2 == 0 ? 1 : -1);
+          found = 0;
+          for (int sum = 1; sum <= 30 && !found; sum++)
+            for (int wh = 0; wh <= 15 && !found; wh++) begin
+              int we;
+              we = sum - wh;
+              if (we < 0 || we > 15)
+                continue;
+              if (wh * (cycles_cw - cycles_ccw) + we * (est_cw - est_ccw) == target) begin
+                hop_weight = wh;
+                est_weight = we;
+                found = 1;
+              end
+            end
+          if (!found) begin
+            continue;
+          end
+          gap = hop_weight * (cycles_cw - cycles_ccw) + est_weight * (est_cw - est_ccw);
+          probes++;
+          reg_write(s, ARB, 32'h100 | est_weight << 4 | hop_weight);
+          wait_ring(20);
+          measure(s, t, 0, latency);
+          if (latency - base == cycles_cw)
+            taken_ccw = 0;
+          else if (latency - base == cycles_ccw)
+            taken_ccw = 1;
+          else begin
+            fail($sformatf("lone flit %0d->%0d took %0d cycles, neither way (%0d or %0d cycles plus %0d)",
+                           s, t, latency, cycles_cw, cycles_ccw, base));
+            continue;
+          end
+          if (taken_ccw != (gap > 0 || (gap == 0 && s % 2 == 1)))
+            fail($sformatf("flit %0d->%0d went %s with weight_hop %0d, weight_est %0d, cycles %0d/%0d, estimates %0d/%0d (clockwise/counterclockwise)",
+                           s, t, taken_ccw ? "counterclockwise" : "clockwise", hop_weight, est_weight,
+                           cycles_cw, cycles_ccw, est_cw, est_ccw));
+        end
+      end
+      reg_write(s, ARB, ARB_RESET);
+    end
+    note($sformatf("%0d lone flits sent at a cost tie or one step from it after %s traffic", probes,
+                   way == 0 ? "clockwise" : "counterclockwise"));
+  endtask
+
+  task automatic check_route_choice();
+    int base;
+    int latency;
+    for (int s = 0; s < 8; s++) begin
+      reg_write(s, ARB, ARB_RESET);
+      reg_write(s, FILTER, 32'hF3);
+    end
+    measure(0, 1, 0, latency);
+    base = latency - 1;
+    for (int way = 0; way < 2; way++) begin
+      // hops alone, so that every flow keeps the short way
+      for (int s = 0; s < 8; s++)
+        reg_write(s, ARB, 32'h001);
+      agents.traffic_off();
+      for (int s = 0; s < 8; s++) begin
+        agents.dest_mask[s] = way == 0 ? 8'd1 << ((s + 1) % 8) | 8'd1 << ((s + 2) % 8) | 8'd1 << ((s + 3) % 8)
+                                       : 8'd1 << ((s + 7) % 8) | 8'd1 << ((s + 6) % 8) | 8'd1 << ((s + 5) % 8);
+        agents.generate_on[s] = 1;
+      end
+      wait_ring(300);
+      drain(3000);
+      route_probes(way, base);
+    end
+    for (int s = 0; s < 8; s++)
+      reg_write(s, FILTER, FILTER_RESET);
   endtask
 
   // REVERSALS AND ORDER
@@ -772,6 +988,7 @@ module bf_ring_tb;
     for (int s = 0; s < 8; s++)
       reg_write(s, ARB, ARB_RESET);
     reg_write(1, STARVE, STARVE_RESET);
+    check_route_choice();
     check_traffic_counters();
   endtask
 
