@@ -14,9 +14,12 @@ OPENROAD_EXE := $(PNR_EXE)
 ROUTER_CTS_ARGS := -max_skew 20
 
 # At the top the tree builder's timing-driven mode left the tiles' registers
-# 45 ps later than the top's, which the tiles' port hold cannot take, so the
-# top's tree is balanced without regard to the data paths.
-ROUTER_TOP_CTS_ARGS := $(ROUTER_CTS_ARGS) -no_timing
+# some 45 ps later than the top's, which the tiles' port hold cannot take, so the
+# top's tree is balanced without regard to the data paths. Its leaves in the
+# crowded bank regions reached 66 ps of slew at the typical corner, so the
+# slew at the slow corner is bounded to 75 ps, of which the builder aims at
+# four fifths.
+ROUTER_TOP_CTS_ARGS := $(ROUTER_CTS_ARGS) -no_timing -max_sink_slew 75
 
 # Settings that only the router reads, given to every call of the kit's flow.
 # ROUTER_HOOK is sourced by a level's floorplan script.
