@@ -108,13 +108,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # NETS THAT MEET A TILE AT THE EDGE
-# Only the two rows of cells beside the die edge are free above or below a
-# tile, so a buffer on one of these nets would send hundreds of wires along
-# that strip. The repairs leave them alone, and the tiles' own port buffers
-# drive them.
+# No row reaches over a tile, so a buffer on a net from the north or south
+# edge would stand in a channel and send hundreds of wires along the strip
+# between the die edge and the tiles. The repairs leave these nets alone, and
+# the tiles' own port buffers drive them. The pass-through nets on the west
+# and east edges cross the end channels, where repairs have room.
 foreach name $placed {
-  set net [[$block findBTerm $name] getNet]
-  $net setDoNotTouch 1
+  set bterm [$block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] placed_pin x y
+  if {$y - [$die yMin] < [$die xMax] - $x && $y - [$die yMin] < $x - [$die xMin] \
+      || [$die yMax] - $y < [$die xMax] - $x && [$die yMax] - $y < $x - [$die xMin]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
 }
 
 # PINS OF THE MIDDLE CHANNEL

@@ -17,9 +17,11 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list BUFx1
 # REPAIR AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only once
 # the tree is built, so the flow's own repair after the tree is skipped and
-# the hook reads the constraints again before it repairs.
+# the hook reads the constraints again before it repairs. The hold margin is
+# for the top, which reads the tile's port holds from its views and times
+# the tile's clock pin with its own tree's derates.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export CLOCK_TREE_SDC         = $(LEVEL_SDC)
-export HOLD_SLACK_MARGIN      = 2
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
