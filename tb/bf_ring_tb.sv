@@ -713,10 +713,60 @@ module bf_ring_tb;
   endtask
 
   // REVERSALS AND ORDER
+  // RETRY WHILE THE CREDIT IS OUT
+  // Both flows start the long way by the tie rule and the destination's
+  // agent stalls, so the first flow's grant keeps the reversal credit out
+  // until the stall ends. The second flow must be refused until then, and
+  // must be granted on a later request once the credit is back.
+  task automatic retry_while_granted(input int first, input int second, input int d);
+    logic [31:0] first_before;
+    logic [31:0] second_before;
+    logic [31:0] data;
+    longint released;
+    bit granted;
+
+    agents.traffic_off();
+    reg_write(first, ARB, 0);
+    reg_write(second, ARB, 0);
+    wait_ring(50);
+    agents.ready_percent[d] = 0;
+    agents.dest_mask[first] = 8'd1 << d;
+    agents.dest_mask[second] = 8'd1 << d;
+    agents.fixed_kind[first] = 0;
+    agents.fixed_kind[second] = 0;
+    agents.generate_on[first] = 1;
+    agents.generate_on[second] = 1;
+    wait_ring(60);
+    reg_read(TOP, REVERSE + first, first_before);
+    reg_read(TOP, REVERSE + second, second_before);
+
+    reg_write(first, ARB, ARB_RESET);
+    wait_ring(100);
+    reg_expect(TOP, REVERSE + first, first_before + 1, $sformatf("REVERSE[%0d] after the first flow asked", first));
+    reg_write(second, ARB, ARB_RESET);
+    wait_ring(200);
+    reg_expect(TOP, REVERSE + first, first_before + 1, $sformatf("REVERSE[%0d] while stop %0d stalls", first, d));
+    reg_expect(TOP, REVERSE + second, second_before, $sformatf("REVERSE[%0d] while the credit of stop %0d is out", second, d));
+
+    released = agents.cycle;
+    agents.ready_percent[d] = 100;
+    granted = 0;
+    while (!granted && agents.cycle < released + 600) begin
+      reg_read(TOP, REVERSE + second, data);
+      granted = data != second_before;
+    end
+    if (!granted)
+      fail($sformatf("flow %0d->%0d was not granted within 600 cycles of the credit's return", second, d));
+    else
+      note($sformatf("flow %0d->%0d granted %0d cycles after stop %0d was released", second, d, agents.cycle - released, d));
+    drain(2000);
+  endtask
+
   task automatic test_reorder();
     int unsigned granted [8];
     int unsigned counted [8];
     int unsigned total;
+    int unsigned most_alone = 0;
     logic [31:0] data;
     int s1;
     int s2;
@@ -794,7 +844,12 @@ module bf_ring_tb;
           reg_read(TOP, REVERSE + s, data);
           if (data == counted[s])
             fail($sformatf("flow %0d->%0d type %0d was not granted a reversal", s, d, kind));
+          else if (data - counted[s] > 8)
+            fail($sformatf("REVERSE[%0d] rose from %h to %h for flow %0d->%0d alone", s, counted[s], data, s, d));
+          else if (data - counted[s] > most_alone)
+            most_alone = data - counted[s];
         end
+    note($sformatf("at most %0d reversals of a flow asking alone", most_alone));
     drain(2000);
 
     // Late switch message. Stop 1's counterclockwise flits make stop 0,
@@ -836,6 +891,8 @@ module bf_ring_tb;
     for (int s = 0; s < 8; s++)
       reg_write(s, ARB, ARB_RESET);
     reg_write(0, FILTER, FILTER_RESET);
+    retry_while_granted(7, 2, 1);
+    retry_while_granted(4, 1, 2);
     check_traffic_counters();
   endtask
 
@@ -993,6 +1050,114 @@ module bf_ring_tb;
   endtask
 
   // REGISTER MAP
+  // COUNTERS NEAR A CARRY
+  // INJECT and EJECT must match the bench's counts exactly. The bench cannot
+  // count reversals and bounces, so those are loaded once with every upper
+  // bit clear and once with every upper bit set, and must rise by a small
+  // amount without a carry.
+  task automatic counters_near_carry();
+    logic [31:0] start [2][8];
+    logic [31:0] data;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        agents.inject_count[s] = (32'd1 << (4 * s + 3 + round)) - 32'd3 + round;
+        agents.eject_count[s] = (32'd1 << (31 - 3 * s - round)) - 32'd2;
+        start[0][s] = round == 0 ? 32'h0000_0F00 + s : 32'hFFFF_F0F0 - s;
+        start[1][s] = round == 0 ? 32'h0000_0300 + s : 32'hFFFF_0000 + s;
+        reg_write(TOP, INJECT + s, agents.inject_count[s]);
+        reg_write(TOP, EJECT + s, agents.eject_count[s]);
+        reg_write(TOP, REVERSE + s, start[0][s]);
+        reg_write(TOP, BOUNCE + s, start[1][s]);
+      end
+      for (int s = 0; s < 8; s++)
+        reg_write(s, ARB, 32'h0F1);
+      traffic_uniform(70, 60);
+      wait_ring(200);
+      drain(2000);
+      check_traffic_counters();
+      for (int s = 0; s < 8; s++) begin
+        reg_read(TOP, REVERSE + s, data);
+        if (data - start[0][s] > 32'd255)
+          fail($sformatf("REVERSE[%0d] went from %h to %h in 200 cycles of traffic", s, start[0][s], data));
+        reg_read(TOP, BOUNCE + s, data);
+        if (data - start[1][s] > 32'd4095)
+          fail($sformatf("BOUNCE[%0d] went from %h to %h in 200 cycles of traffic", s, start[1][s], data));
+        reg_write(s, ARB, ARB_RESET);
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      agents.inject_count[s] = 0;
+      agents.eject_count[s] = 0;
+    end
+    reg_write(TOP, COUNT_CTRL, 3);
+  endtask
+
+  // DECAY WHILE IDLE
+  // A few entries are followed after heavy traffic with a decay shift of 7.
+  // Between two reads an entry must never rise, and must lose one every 128
+  // cycles, with one step of slack for the time of each read and one tick
+  // of 16 cycles for the first loss.
+  task automatic check_decay();
+    localparam int PERIOD = 128;
+    int follow [4][2] = '{'{4, EST + 10}, '{0, EST + 15}, '{2, EST + 0}, '{6, EST + 7}};
+    int value [4];
+    longint read_start [4];
+    longint read_end [4];
+    longint idle_start;
+    longint start;
+    logic [31:0] data;
+    int highest;
+    int most;
+    int least;
+
+    for (int s = 0; s < 8; s++)
+      reg_write(s, FILTER, 32'h70);
+    traffic_uniform(100, 100);
+    wait_ring(400);
+    drain(2000);
+    idle_start = agents.cycle;
+
+    highest = 0;
+    for (int i = 0; i < 4; i++) begin
+      read_start[i] = agents.cycle;
+      reg_read(follow[i][0], follow[i][1], data);
+      read_end[i] = agents.cycle;
+      value[i] = data[3:0];
+      if (value[i] > highest)
+        highest = value[i];
+    end
+    note($sformatf("followed entries after the traffic: %0d %0d %0d %0d", value[0], value[1], value[2], value[3]));
+    if (highest < 8)
+      fail($sformatf("no followed estimate reached 8 after the traffic (highest %0d)", highest));
+
+    while (agents.cycle < idle_start + 16 * PERIOD + 64) begin
+      for (int i = 0; i < 4; i++) begin
+        start = agents.cycle;
+        reg_read(follow[i][0], follow[i][1], data);
+        most = (agents.cycle - read_start[i]) / PERIOD + 1;
+        least = (start - read_end[i] - 16) / PERIOD;
+        if (least > value[i])
+          least = value[i];
+        if (least < 0)
+          least = 0;
+        if (data[3:0] > value[i])
+          fail($sformatf("idle estimate word %h of stop %0d rose from %0d to %0d", follow[i][1], follow[i][0], value[i], data[3:0]));
+        else if (value[i] - data[3:0] > most || value[i] - data[3:0] < least)
+          fail($sformatf("idle estimate word %h of stop %0d fell from %0d to %0d in %0d cycles", follow[i][1], follow[i][0],
+                         value[i], data[3:0], agents.cycle - read_start[i]));
+        value[i] = data[3:0];
+        read_start[i] = start;
+        read_end[i] = agents.cycle;
+      end
+    end
+
+    for (int s = 0; s < 8; s += 4)
+      for (int i = 0; i < 16; i++)
+        reg_expect(s, EST + i, 0, $sformatf("EST %0d of stop %0d long after the traffic", i, s));
+    for (int s = 0; s < 8; s++)
+      reg_write(s, FILTER, FILTER_RESET);
+  endtask
+
   task automatic test_regport();
     int unsigned counters [8];
     logic [31:0] data;
@@ -1125,6 +1290,7 @@ module bf_ring_tb;
       agents.inject_count[s] = 0;
       agents.eject_count[s] = 0;
     end
+    counters_near_carry();
 
     // self-destination flits
     for (s = 0; s < 8; s++)
@@ -1188,6 +1354,7 @@ module bf_ring_tb;
     reg_expect(0, EST + 14, 0, "EST of stop 7 at stop 0 with a decay shift of 0");
     reg_write(0, FILTER, FILTER_RESET);
 
+    check_decay();
     check_traffic_counters();
   endtask
 
