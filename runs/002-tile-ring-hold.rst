@@ -57,7 +57,9 @@ repair saw this and gave up on all 370 registers rather than break setup.
      - 11.8, 6.4
      - not measured
 
-Open: hold on the 370 ring-input registers, in every mode. A tree of
+Open after this run: hold on the 370 ring-input registers, in every mode.
+The constraints have since given these ports a 40 ps hold budget, and run
+005 meets hold. A tree of
 about 140 ps or less at the slow corner (for example one without the extra
 stage behind each clock gate), or SLVT registers on the ring inputs, closes
 most of the gap; a nonzero least input delay in the specification would

@@ -65,3 +65,25 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,122
      - 3baec6a
+   * - `005 <005-tile-closed.rst>`_
+     - 2026-12-23
+     - tile
+     - GDS, views
+     - +7.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,753
+     - 5094dc7
+   * - `006 <006-top-new-views.rst>`_
+     - 2026-12-23
+     - top
+     - GDS
+     - -11.6
+     - -18.1
+     - -13.6
+     - 0
+     - 0
+     - 2,180
+     - 5094dc7
