@@ -87,3 +87,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,180
      - 5094dc7
+   * - `007 <007-tile-signoff.rst>`_
+     - 2026-12-23
+     - tile
+     - whole sign-off
+     - +7.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,718
+     - 5094dc7
