@@ -599,30 +599,32 @@ phase-0 flops and tiles 0 and 4.
 Tile floorplan
 --------------
 
-We size the tile from its area after the scan swap. The synthesized area
-is the plan's average for 24,000 cells and will be replaced by the first
-synthesis.
+We size the tile from its area after the scan swap. The plan's estimate
+(3,220 um2 synthesized, 4,200 flops, a 76 x 92 um outline) was replaced by
+the synthesis of the complete RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - cells of one tile, synthesized (estimate)
-     - 3,220
-   * - scan swap, 4,200 flops x (0.3645 - 0.2916) for SDFHx1 over DFFHQNx1
-     - 306
-   * - hold and clock buffers (estimate)
-     - 110
+   * - cells of one tile, synthesized at SS (18,883 cells)
+     - 2,930.6
+   * - scan swap, 4,978 flops x 0.0729 for SDFHx1 over DFFHQNx1
+     - 362.9
+   * - port buffers, 1,529
+     - 112.4
+   * - tap cells
+     - 30
    * - total
-     - 3,636
+     - 3,436
 
-At 52% utilization this needs 3,636 / 0.52 = 6,992 um2. At 1.2 times as
-tall as wide the sides are sqrt(6,992 / 1.2) = 76.3 um and 91.6 um, so the
-outline is 76 x 92 um. Without the swap in the sizing, the same cells would
-fill a 72 x 86 um outline to 58.7%. The 6,992 um2 is the core. The die adds
-the core margin on each side, and the first synthesis fixes the outline
-again.
+We place this at 49% of the core, so that the clock tree and hold buffers
+bring the routed tile near 52%: 3,436 / 0.49 = 7,010 um2. Snapped to the
+0.432 um site and to even row pairs, the core is 76.032 x 91.8 um
+(6,980 um2) and the die, with a 1.08 um margin, 78.192 x 93.96 um, 1.20
+times as tall as wide. The tile placed at 50.7% and routed at 53.8%
+(whole sign-off run, runs record 007).
 
 The tile is laid out in three bands from the outer edge inwards. The
 agent interface, injection queue and reorder buffer lie along the outer
@@ -659,9 +661,10 @@ Top floorplan
 
 The top is two rows of four tiles with 12 um channels:
 
-- width 12 + 4 x 76 + 3 x 12 + 12 = 364 um (an end channel, four tiles,
-  three channels between tiles, the other end channel),
-- height 92 + 12 + 92 = 196 um (two rows and the channel between them).
+- width 4 x 78.192 + 5 x 11.664 = 371.088 um (four tiles, three channels
+  between tiles and an end channel at each end, each channel 27 sites),
+- height 2 x 93.96 + 11.88 + 2 x 0.54 = 200.88 um (two rows, the channel
+  between them, and a margin at the outer edges).
 
 The channels between tiles in a row carry the ring links and the bus
 straight across, since each east pin faces its partner at the same height.
