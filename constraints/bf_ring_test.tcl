@@ -27,8 +27,16 @@ source /opt/signoff/sdc.tcl
 
 # Every port is driven and strobed by the tester 4 ns from the phase of the
 # logic behind it: stops p and p+4 on phase p, the top on phase 0.
-proc phase_delays {phase inputs outputs} {
+proc phase_delays {phase inputs outputs {tile ""}} {
   set clock [at_mean_arrival clk_sh$phase]
+
+  # Phases 1 to 3 reach no register of the top, so their mean arrival falls
+  # back to the phase gate, 200 ps (FF) to 460 ps (SS) ahead of the tiles.
+  # Their ports count from their own tile's clock pin instead, which is still
+  # earlier than the tile's registers by the tile's own tree.
+  if {$tile ne "" && [lsearch -exact $clock -reference_pin] < 0} {
+    lappend clock -reference_pin [get_pins $tile/clk]
+  }
   if {[llength $inputs] > 0} {
     set_input_delay {*}$clock -max 4000 $inputs
     set_input_delay {*}$clock -min 0 $inputs
@@ -54,12 +62,12 @@ proc stop_bits {stop fields} {
 for {set stop 0} {$stop < 8} {incr stop} {
   set inputs [stop_bits $stop {ag_inj_valid 1 ag_inj_dest 3 ag_inj_type 2 ag_inj_payload 128 ag_ej_ready 1 scan_in 16}]
   set outputs [stop_bits $stop {ag_inj_ready 1 ag_ej_valid 1 ag_ej_src 3 ag_ej_class 1 ag_ej_payload 128 scan_out 16}]
-  phase_delays [expr {$stop % 4}] $inputs $outputs
+  phase_delays [expr {$stop % 4}] $inputs $outputs u_stop$stop
 }
 
 # SCAN ENABLES
 for {set phase 0} {$phase < 4} {incr phase} {
-  phase_delays $phase [get_ports "scan_en\[$phase\]"] {}
+  phase_delays $phase [get_ports "scan_en\[$phase\]"] {} u_stop$phase
 }
 
 # PASS-THROUGH

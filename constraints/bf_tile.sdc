@@ -45,10 +45,12 @@ set_output_delay {*}$ring -min -40 [get_ports pt_out*]
 
 # AGENT PORT
 # The top's 425 ps and 25 ps of wire, since the outer edge is the block's edge.
+# The top has no room for a buffer on an agent net and missed hold into these
+# pins by up to 14 ps, so the tile holds its agent inputs 20 ps longer itself.
 set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
 set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
 set_input_delay {*}$ring -max 450 $agent_inputs
-set_input_delay {*}$ring -min 0 $agent_inputs
+set_input_delay {*}$ring -min -20 $agent_inputs
 set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 

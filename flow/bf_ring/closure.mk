@@ -19,7 +19,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export CLOCK_TREE_SDC         = $(LEVEL_SDC)
 export HOLD_SLACK_MARGIN      = 2
-export SETUP_SLACK_MARGIN     = 5
+
+# Sign-off's extraction found the tiles' event wires into the counter banks
+# 20 ps slower at the slow corner than the router's estimate, so setup is
+# repaired to 25 ps.
+export SETUP_SLACK_MARGIN     = 25
 
 # FINISH
 # The top's GDS takes the routed tile's layout for each copy.
