@@ -98,3 +98,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 3,718
      - 5094dc7
+   * - `008 <008-agent-hold.rst>`_
+     - 2026-12-23
+     - both
+     - GDS, views
+     - +1.2
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 2,147
+     - d1a7982
