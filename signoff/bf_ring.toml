@@ -3,7 +3,8 @@ name = "bf_ring-$power_mode"
 design = "design.json"
 
 # The shift IR workload is a variant of this file:
-#   signoff run signoff/bf_ring.toml -D power_mode=shift -D power_run=test=shift
+#   signoff run signoff/bf_ring.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10"
+# The bench then runs every clock of the shift at the 10 ns of the mode.
 [vars]
 power_mode = "func"
 power_run = "test=sustained"
