@@ -109,3 +109,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,147
      - d1a7982
+   * - `009 <009-top-signoff.rst>`_
+     - 2026-12-23
+     - top
+     - whole sign-off
+     - -11.6
+     - -18.1
+     - -463
+     - 0
+     - 43,094
+     - 2,180
+     - 5094dc7
