@@ -224,6 +224,38 @@ model of the whole ring.
      - The credit returns when the agent takes the flit, which leaves at
        most ``7K - D`` (9) circulating.
      - Reference model stalled-eject case. ``+test=stall``.
+   * - L1
+     - Found at the first synthesis. A tile had 5,152 flops, which twelve
+       chains of at most 400 cannot hold (430 each).
+     - serious
+     - Sixteen chains a tile, 134 scan ports at the top. The tile now has
+       about 4,980 flops in chains of 311 to 312.
+     - Floorplan check ``scan_chains``, ``make chains``, ``make scan-sim``.
+   * - L2
+     - Found at the top's first global route. One central counter block
+       gathered 1,024 counter bits and 256 read-data bits along the
+       370 um channel between the rows, which overflowed by 2,594 tracks.
+     - serious
+     - A counter bank beside each tile, read with the tiles over a
+       registered chain of 32 data bits. An access takes about 21 ring
+       cycles instead of 12.
+     - Top global route (overflow 0, runs record 003). ``+test=regport``.
+   * - L3
+     - Found at the tile's sign-off. Ring inputs had no hold budget, and
+       the edge registers are clocked up to 25 ps after the mean, so hold
+       missed by 26 ps at 363 inputs, where buffers would land on the hop.
+     - serious
+     - Ring and pass-through ports hold 40 ps at both ends, and the
+       tile's agent inputs 20 ps more inside.
+     - Tile sign-off slack in every mode (runs records 007 and 008), flat
+       timing.
+   * - L4
+     - Found by gate-level simulation from a random start. A stage that
+       had waited 63 cycles compared its wait count plus one in six bits,
+       wrapped to zero and stopped asking for a reservation.
+     - serious
+     - The compare takes seven bits, in the data and message halves.
+     - Sign-off gate-level runs of ``+test=starve`` from random starts.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to
