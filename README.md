@@ -12,31 +12,35 @@ four and a top (`bf_ring`), with scan on four staggered 100 MHz shift phases.
 ![Routed top: eight stop tiles, row 1 turned by 180 degrees](doc/img/bf_ring_routed.png)
 
 **The design is not signed off.** The tile passes every check of a whole
-sign-off run but the mutant bar. The top is routed to GDS and still misses
-timing, port buffers and the checks listed under "Open". Every miss stands
-in `signoff/pending` with its figure.
+sign-off run but the mutant bar (SIGNOFF OPEN). The top is routed to GDS,
+meets function-mode timing and IR, and still misses test-mode hold, DRC,
+LVS, port buffers and the checks listed under "Open". Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; their records are in
-`runs/`, and the layouts they judge were built at commit `5094dc7`.
+`runs/`. The tile figures are from the layout built at commit `d1a7982`
+(whole sign-off run at commit `f35f77f`), the top's from the layouts of
+runs 008 (`d1a7982`, timing) and 009 (`5094dc7`, the rest).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, least stop | at least 0.7 flits per cycle | 0.771 | tile sign-off, bench `+test=sustained` (007) |
+| Sustained throughput, least stop | at least 0.7 flits per cycle | 0.771 | sign-off bench `+test=sustained` |
 | Next-stop latency without contention | at most 7 cycles | 3 | bench `+test=latency` |
-| Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +7.9 ps | tile sign-off (007) |
-| Tile hold at SS, TT and FF, every mode | met | +6.8 ps | tile sign-off (007) |
-| Top setup at SS | met, every mode | -11.6 ps, 2 paths (event pulse to counter) | top slack run (006) |
-| Top hold at FF | met, every mode; shift clean across phases | -13.6 ps in function, -463 ps in shift, at agent pins | top slack run (006) |
-| Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 53.8% routed | tile sign-off (007) |
+| Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +3.4 ps | tile sign-off (008 layout) |
+| Tile hold at SS, TT and FF, every mode | met | +4.1 ps | tile sign-off (008 layout) |
+| Top setup at SS | met, every mode | +1.2 ps | top slack run (008) |
+| Top hold, every corner | met, every mode; shift clean across phases | +3.7 ps in function; -122 ps in shift and capture at the tiles' agent pins | top slack run (008) |
+| Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 53.4% routed | tile sign-off (008 layout) |
 | Top channels | at most 12 um | 11.664 um between tiles, 11.88 um between rows | `make check-floorplan-ring` |
 | SLVT share | at most 25% a level | 0% tile, 0% top | `make check-vt` |
 | Scan chains | at most 400 flops, tile chains within 10% | tile 16 x 311 to 312; top 6 x 330; controller 4 | `make chains` |
 | Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes on the tile's clock-tree and the top's placed netlists | `make scan-sim` |
-| Static IR per rail, functional workload | 3% at 1.25 x power, shared 0.6% tile and 1.8% top | tile 0.55% | tile sign-off (007) |
-| Static IR per rail, shift workload | as above | not yet run | |
-| Cells | about 206,000 placed | 8 x 23,771 in the tiles and 15,400 of the top's own | tile sign-off (007), top layout (006) |
+| Static IR per rail, functional workload | 3% at 1.25 x power, shared 0.6% tile and 1.8% top | tile 0.43%, top 1.17% | tile sign-off (008 layout), top sign-off (009) |
+| Static IR per rail, shift workload | as above | tile 0.04%; top not yet run | tile shift run (008 layout) |
+| DRC, LVS | clean | tile clean; top 43,094 DRC markers and 403 LVS shorts | sign-off runs 007 and 009 |
+| Cells | about 206,000 placed | 8 x 23,305 in the tiles and 15,006 of the top's own | tile sign-off (008 layout), top sign-off (009) |
 
 ## Closed
 
@@ -58,9 +62,11 @@ Figures come from the runs named in the last column; their records are in
 
 - Mutants: 24 of 30 at both levels (bar 26), and 12 of 20 in the top's
   control logic (bar 14).
-- The top: hold at the agent pins in every mode, two setup paths, 2,409
-  agent and scan ports over the tiles without a buffer, and its whole
-  sign-off run.
+- The top: hold into the tiles' agent pins in shift and capture, clock
+  slew at 36 bank registers, 2,409 agent and scan ports over the tiles
+  without a buffer, DRC in the power grid's M6 to M7 via arrays, LVS
+  shorts, one crossing at a chain end, and the shift run's phase mark on
+  the final netlist.
 - The shift workload's IR, flat timing across the hierarchy and the IR sum
   of the two levels, whose scripts wait for the top's sign-off run.
 
