@@ -56,3 +56,14 @@ asking for a reservation.
 The latency failure of the first run came from a bench change that was being
 written at the time and read from the working tree. Not run here: the shift
 workload's power and IR, flat timing with the top, and the release bars.
+
+Rerun on the tile of run 008
+----------------------------
+
+Run 008 rebuilt the tile with its agent inputs held 20 ps longer inside. A
+second whole run, with ``--record``, on that layout (commit f35f77f) gives
+SIGNOFF OPEN with the mutant bar (24 of 30 caught) as its only open item:
+setup +3.4 ps and hold +4.1 ps over every mode and corner, 23,305 placed
+cells at 53.4%, 0.43% of static drop on the functional workload and 0.04%
+on the shift workload, 10.08 mW. Its figures stand in ``runs/signoff.csv``.
+

@@ -120,3 +120,14 @@ area is the standard cells' (tiles left out at the top).
      - 43,094
      - 2,180
      - 5094dc7
+   * - `007 <007-tile-signoff.rst>`_ (rerun)
+     - 2026-12-23
+     - tile
+     - whole sign-off, recorded
+     - +3.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 3,692
+     - d1a7982
