@@ -77,11 +77,16 @@ module ring_tcc (
   );
 
   // PHASE MARK
+  // The mark takes top_rst_n in function only. Its reset synchronizer sits on
+  // a phase-0 chain, so after a shift it holds pattern bits, and a 0 there
+  // would stop the mark for up to three phase-0 edges with scan_en[0] low.
   always_ff @(posedge clk_phase[0]) begin
-    if (!top_rst_n) begin
+    if (test_mode) begin
+      if (!phase0_scan_en) begin
+        scan_phase_mark <= ~scan_phase_mark;
+      end
+    end else if (!top_rst_n) begin
       scan_phase_mark <= 1'b0;
-    end else if (test_mode && !phase0_scan_en) begin
-      scan_phase_mark <= ~scan_phase_mark;
     end
   end
 
