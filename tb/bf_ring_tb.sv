@@ -968,6 +968,59 @@ module bf_ring_tb;
     note($sformatf("bounces at stop 0: %0d", bounces[0]));
     if (bounces[0] == 0)
       fail("BOUNCE[0] is zero after stop 0 stalled with flits circulating for it");
+
+    in_order_behind_full_buffer();
+    check_traffic_counters();
+  endtask
+
+  // IN-ORDER FLITS BEHIND A FULL BUFFER
+  // Every other stop streams to stop 0, whose agent takes a flit every fifth
+  // cycle, half a loop. In-order flits that meet a full eject register
+  // bounce while later flits of their flows fill the buffer, so a take then
+  // finds a flit only through the in-order bypass. One take in 40 comes a
+  // cycle late, to move the takes against the loop. A copy left in the
+  // buffer by a bypass shows once its flow has carried 32 more flits, so
+  // the port is then released while every flow carries more than that.
+  task automatic in_order_behind_full_buffer();
+    localparam int TAKES = 400;
+    localparam int PERIOD = 5;
+    localparam int SHIFT = 40;
+    int start [8];
+    int taken;
+    agents.traffic_off();
+    for (int s = 1; s < 8; s++) begin
+      agents.dest_mask[s] = 8'd1;
+      agents.fixed_kind[s] = 0;
+      agents.generate_on[s] = 1;
+    end
+    agents.ready_percent[0] = 0;
+    wait_ring(100);
+
+    taken = 0;
+    for (int s = 1; s < 8; s++)
+      taken -= agents.delivered[s*8];
+    for (int k = 0; k < TAKES; k++) begin
+      @(posedge clk_ring);
+      agents.ready_percent[0] = 100;
+      repeat (k % SHIFT == SHIFT - 1 ? PERIOD : PERIOD - 1) begin
+        @(posedge clk_ring);
+        agents.ready_percent[0] = 0;
+      end
+    end
+    for (int s = 1; s < 8; s++)
+      taken += agents.delivered[s*8];
+    note($sformatf("stop 0 presented a flit at %0d of %0d takes behind a full buffer", taken, TAKES));
+    if (taken < TAKES - TAKES / 10)
+      fail($sformatf("stop 0 presented a flit at only %0d of %0d takes behind a full buffer", taken, TAKES));
+
+    for (int s = 1; s < 8; s++)
+      start[s] = agents.delivered[s*8];
+    agents.ready_percent[0] = 100;
+    wait_ring(400);
+    for (int s = 1; s < 8; s++)
+      if (agents.delivered[s*8] - start[s] <= 32)
+        fail($sformatf("flow %0d->0 carried only %0d flits after the takes", s, agents.delivered[s*8] - start[s]));
+    drain(3000);
   endtask
 
   // A STOP STARVED BY PASSING TRAFFIC
