@@ -893,7 +893,58 @@ module bf_ring_tb;
     reg_write(0, FILTER, FILTER_RESET);
     retry_while_granted(7, 2, 1);
     retry_while_granted(4, 1, 2);
+    two_grants_in_one_cycle();
     check_traffic_counters();
+  endtask
+
+  // TWO GRANTS IN ONE CYCLE
+  // Stop 5's flows to stops 0 and 2 run counterclockwise by the tie rule and
+  // wait at their stalled destinations, and its table holds counterclockwise
+  // estimates alone. Weighing estimates alone then makes both ask to turn
+  // clockwise in one cycle. The request to stop 2 leaves two cycles after
+  // the one to stop 0, behind the second class of stop 0's flow, and arrives
+  // in the same cycle, and both answers take four cycles, so the two grants
+  // reach stop 5 together from the two directions. Both must be counted.
+  task automatic two_grants_in_one_cycle();
+    int entries [16];
+    logic [31:0] reversals;
+    agents.traffic_off();
+    for (int s = 0; s < 8; s++) begin
+      reg_write(s, ARB, 32'h201);
+      reg_write(s, FILTER, 32'h00);
+    end
+    wait_ring(20);
+    for (int s = 0; s < 8; s++)
+      reg_write(s, FILTER, 32'hF0);
+    for (int s = 0; s < 8; s++) begin
+      agents.dest_mask[s] = 8'd1 << ((s + 7) % 8) | 8'd1 << ((s + 6) % 8);
+      agents.generate_on[s] = 1;
+    end
+    wait_ring(200);
+    drain(2000);
+    read_table(5, entries);
+    if (entries[2*6] + entries[2*7] + entries[2*0] + entries[2*1] != 0 || entries[2*4+1] + entries[2*3+1] == 0)
+      fail($sformatf("stop 5 holds clockwise estimates %0d %0d %0d %0d and counterclockwise %0d %0d after counterclockwise traffic",
+                     entries[12], entries[14], entries[0], entries[2], entries[9], entries[7]));
+
+    reg_write(5, ARB, 32'h000);
+    agents.ready_percent[0] = 0;
+    agents.ready_percent[2] = 0;
+    for (int i = 0; i < 3; i++) begin
+      agents.send(5, 0, 0);
+      agents.send(5, 2, 0);
+    end
+    wait_ring(60);
+    reg_read(TOP, REVERSE + 5, reversals);
+    reg_write(5, ARB, 32'h010);
+    wait_ring(100);
+    reg_expect(TOP, REVERSE + 5, reversals + 2, "REVERSE[5] after two grants in one cycle");
+
+    for (int s = 0; s < 8; s++) begin
+      reg_write(s, ARB, ARB_RESET);
+      reg_write(s, FILTER, FILTER_RESET);
+    end
+    drain(2000);
   endtask
 
   // ONE EJECT PORT STALLED
