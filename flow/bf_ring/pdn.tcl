@@ -56,7 +56,10 @@ add_pdn_stripe -grid top -layer M9 -width 6.0 -spacing 2.0 -pitch 50.0 -offset 2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# Stacks from M5 to M8 space their V6 cuts 45 nm apart, as the kit's deck
+# wants, and take at most eight rows of cuts, so that their M6 pads stay
+# within the 0.64 um that M6 allows across its direction.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
