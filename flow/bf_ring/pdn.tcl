@@ -47,12 +47,22 @@ if {abs($shift) > 0.001 && abs($shift - $strap_pitch) > 0.001} {
   error "VDD straps of the two rows are $shift um off the $strap_pitch um pattern"
 }
 set ground_offset [expr {fmod($upright - $strap_pitch / 2 + $strap_pitch, $strap_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch $strap_pitch -offset $ground_offset
+set upper_width 1.6
+set upper_spacing 1.1
+add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_spacing -pitch $strap_pitch -offset $ground_offset
 
 # M9 UNDER THE BUMPS
-# M9 straps run in VSS and VDD pairs under each column of the 50 um bump
-# array, whose bumps alternate between the nets.
-add_pdn_stripe -grid top -layer M9 -width 6.0 -spacing 2.0 -pitch 50.0 -offset 21.0
+# The bump array has a 50 um pitch, its first column at x = 25 um, and its
+# bumps alternate between the nets. M9 takes no strap over 2 um wide, so each
+# column sits over three VSS and VDD pairs of straps within its 16 um pads,
+# and each pad feeds the three straps of its own net. The six straps come
+# from one command, because pdngen drops a strap that lies this close to one
+# of another command.
+set bump_pitch 50.0
+set bump_column 25.0
+set upper_pitch [expr {$upper_width + $upper_spacing}]
+add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_column - 2.5 * $upper_pitch}] -nets {VSS VDD VSS VDD VSS VDD}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
