@@ -52,6 +52,9 @@ module stop_inject
   logic                              accept;
   logic                              enqueue;
   logic [ENTRIES-1:0]                queue_valid_next;
+  logic [ENTRIES-1:0]                kept;
+  logic                              full_kept;
+  logic                              full_taken;
 
   logic [STOPS-1:0][CREDIT_W-1:0]    credits;
   logic [1:0][STOPS-1:0]             credit_ok;
@@ -106,7 +109,14 @@ module stop_inject
 
   // A flit leaves the queue when it is copied into a staging register.
   assign leaving = (commit[0] ? pick[0] : '0) | (commit[1] ? pick[1] : '0);
-  assign queue_valid_next = (queue_valid & ~leaving) | (enqueue ? free_first : '0);
+  assign kept = queue_valid & ~leaving;
+  assign queue_valid_next = kept | (enqueue ? free_first : '0);
+
+  // The queue's fill after this cycle is found for both outcomes of the
+  // request, so that ag_inj_valid reaches ag_inj_ready through the last
+  // select alone.
+  assign full_kept = &kept;
+  assign full_taken = &(kept | free_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +126,7 @@ module stop_inject
       self_dest <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
-      ag_inj_ready <= !(&queue_valid_next);
+      ag_inj_ready <= !(enqueue ? full_taken : full_kept);
       accepted <= accept;
       self_dest <= accept && ag_inj_dest == local_id;
     end
