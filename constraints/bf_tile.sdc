@@ -17,6 +17,19 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set ring [at_mean_arrival clk_ring]
 
+# HOLD FROM THE CLOCK PIN
+# In shift and capture no register of the top runs on phases 1 to 3, so the
+# top times the tester's agent and scan inputs of those stops from the tile's
+# clock pin. The agent and chain inputs therefore hold from the clock pin,
+# which is the mean arrival ahead of the registers, less the 8 ps that the
+# top's port buffer gives at the fast corner. scan_en is left at the mean, since its long
+# wire from the top's middle channel holds it. With the flow's two corners
+# loaded, the fast corner's arrival is taken, where hold is repaired.
+if {[catch {mean_clock_arrival clk_ring} latency]} {
+  set latency [mean_clock_arrival clk_ring fast]
+}
+set pin_hold [expr {8 - $latency}]
+
 # RING LINKS
 # A hop has 913 ps after the setup uncertainty. The upstream tile takes 783 ps
 # from its ring register through the select and mux and across its 76 um to
@@ -45,12 +58,16 @@ set_output_delay {*}$ring -min -40 [get_ports pt_out*]
 
 # AGENT PORT
 # The top's 425 ps and 25 ps of wire, since the outer edge is the block's edge.
-# The top has no room for a buffer on an agent net and missed hold into these
-# pins by up to 14 ps, so the tile holds its agent inputs 20 ps longer itself.
 set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
 set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
 set_input_delay {*}$ring -max 450 $agent_inputs
-set_input_delay {*}$ring -min -20 $agent_inputs
+set_input_delay {*}$ring -min $pin_hold $agent_inputs
+
+# ag_ej_ready reaches the read select of the reorder buffer and the credit
+# messages with no setup room for hold delay, so it holds 20 ps past the mean
+# arrival only. The top's test modes miss hold on it at stops 1 to 3 and 5 to
+# 7 when counted from the clock pin.
+set_input_delay {*}$ring -min -20 [get_ports ag_ej_ready]
 set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 
@@ -73,9 +90,9 @@ set_input_delay {*}$ring -min 0 [get_ports rst_n]
 # that the 4 ns scan budget takes of the 10 ns shift period (377 ps) and 150 ps
 # of the top's wire, so that the layout buffers scan_en and repairs hold on the
 # chains.
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$ring -max 530 $scan_inputs
-set_input_delay {*}$ring -min 0 $scan_inputs
+set_input_delay {*}$ring -max 530 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$ring -min $pin_hold [get_ports scan_in*]
+set_input_delay {*}$ring -min 0 [get_ports scan_en]
 set_output_delay {*}$ring -max 530 [get_ports scan_out*]
 set_output_delay {*}$ring -min 0 [get_ports scan_out*]
 

@@ -17,6 +17,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk_sh]
 
+# HOLD FROM THE CLOCK PIN
+# The top times the agent and chain inputs of stops on phases 1 to 3 from the
+# tile's clock pin, as in function.
+set pin_hold [expr {8 - [mean_clock_arrival clk_sh]}]
+
 # NEIGHBOUR PORTS
 # Ring, pass-through and top ports face a neighbour that may sit on the phase
 # before or after this tile's own. Such a path has 2.5 ns from launch to
@@ -50,13 +55,14 @@ set_input_delay {*}$shift -min 0 [get_ports rst_n]
 set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
 set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
 set_input_delay {*}$shift -max 4025 $agent_inputs
-set_input_delay {*}$shift -min 0 $agent_inputs
+set_input_delay {*}$shift -min $pin_hold $agent_inputs
+set_input_delay {*}$shift -min -20 [get_ports ag_ej_ready]
 set_output_delay {*}$shift -max 4025 $agent_outputs
 set_output_delay {*}$shift -min 0 $agent_outputs
 
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$shift -max 4150 $scan_inputs
-set_input_delay {*}$shift -min 0 $scan_inputs
+set_input_delay {*}$shift -max 4150 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$shift -min $pin_hold [get_ports scan_in*]
+set_input_delay {*}$shift -min 0 [get_ports scan_en]
 set_output_delay {*}$shift -max 4150 [get_ports scan_out*]
 set_output_delay {*}$shift -min 0 [get_ports scan_out*]
 

@@ -10,7 +10,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # A BUFx12 tree on M5 keeps the insertion delay near 230 ps. The tree's skew
 # bound is a router option and comes from the tools' settings.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/pre_cts.tcl
+export PRE_CTS_TCL  = $(FLOW_DIR)/bf_tile/pre_cts.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
                       -root_buf BUFx12f_ASAP7_75t_L $(ROUTER_CTS_ARGS)
 
