@@ -149,13 +149,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lreverse $order]
   }
 
-  # A chain must not end on the first stage of a synchronizer.
+  # A chain must not end on a flop that matches SCAN_NOT_LAST, such as the
+  # first stage of a synchronizer, so the last flop that matches none moves
+  # to the end.
   if {[info exists ::env(SCAN_NOT_LAST)]} {
-    foreach pattern $::env(SCAN_NOT_LAST) {
-      if {[string match $pattern [[lindex $order end 0] getName]]} {
-        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
+      set name [[lindex $order $at 0] getName]
+      set barred 0
+      foreach pattern $::env(SCAN_NOT_LAST) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        break
       }
     }
+    if {$at < 0} {
+      error "chain $index has no flop that may end it"
+    }
+    set order [concat [lreplace $order $at $at] [list [lindex $order $at]]]
   }
 
   set net [chain_input_net "scan_in\[$index\]"]
