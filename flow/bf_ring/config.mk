@@ -15,12 +15,15 @@ export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile_slow.lib
 
 # FLOORPLAN
 # Four tile widths and five 11.664 um channels across, two tile heights, one
-# 11.88 um channel and two rows of 0.54 um at the edges up.
-export DIE_AREA  = 0 0 371.088 200.88
-export CORE_AREA = 0 0 371.088 200.88
+# 11.88 um channel and a strip of eleven rows at each outer edge up. The strips
+# hold the buffers of the agent and scan ports over the tiles. Their height
+# keeps every tile's M4 and M6 pins within 10 nm of the top's tracks, in both
+# orientations.
+export DIE_AREA  = 0 0 371.088 205.74
+export CORE_AREA = 0 0 371.088 205.74
 export RING_CHANNEL_WIDTH  = 11.664
 export RING_CHANNEL_HEIGHT = 11.88
-export RING_EDGE_MARGIN    = 0.54
+export RING_EDGE_MARGIN    = 2.97
 export FOOTPRINT_TCL      = $(FLOW_DIR)/bf_ring/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/bf_ring/post_floorplan.tcl
 export MACRO_PLACE_HALO   = 1 1
@@ -37,19 +40,20 @@ export END_CHANNEL_ADJUSTMENT = 0.25
 
 # SCAN
 # The controller's divider and its reset synchronizer form their own chain in
-# the RTL, on clk_test.
+# the RTL, on clk_test. The scan outputs are timed on the ring clock, so no
+# chain ends on a synchronizer's first stage or on a register port flop that
+# runs on clk_reg.
 export SCAN_ENABLE_PORT = scan_en[0]
 export SCAN_CHAINS      = 6
 export SCAN_FIRST_INDEX = 128
 export SCAN_MAX_LENGTH  = 400
 export SCAN_EXCLUDE     = u_tcc.divider* u_tcc.u_divider_reset.*
-export SCAN_NOT_LAST    = *.stage1*
+export SCAN_NOT_LAST    = *.stage1* u_regport.request* u_regport.rp_* u_regport.hold_* u_reset.u_reg_sync.*
 
 # PLACEMENT
-# The west and east ports get their buffers at their pins after global
-# placement, from the top's own script. The agent and scan ports sit over
-# their tiles, where no cell can go, and the tiles' own port buffers drive
-# them.
+# Every port gets its buffer at its pin after global placement, from the
+# top's own script: the west and east ports in the end channels, the agent
+# and scan ports over the tiles in the strips at the outer edges.
 export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1

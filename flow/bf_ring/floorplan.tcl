@@ -8,7 +8,8 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # Row 0 holds stops 0 to 3 upright from west to east, row 1 holds stops 4 to
 # 7 turned by 180 degrees from east to west, so the ring runs round the block
 # and both U-turns are planar. Channels separate the tiles and the rows, and
-# two rows of cells along the north and south edges carry the rails past them.
+# a strip of rows along the north and south edges holds the buffers of the
+# ports over the tiles.
 set tile [[$block findInst u_stop0] getMaster]
 set tile_width [expr {double([$tile getWidth]) / $dbu}]
 set tile_height [expr {double([$tile getHeight]) / $dbu}]
@@ -108,11 +109,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # NETS THAT MEET A TILE AT THE EDGE
-# No row reaches over a tile, so a buffer on a net from the north or south
-# edge would stand in a channel and send hundreds of wires along the strip
-# between the die edge and the tiles. The repairs leave these nets alone, and
-# the tiles' own port buffers drive them. The pass-through nets on the west
-# and east edges cross the end channels, where repairs have room.
+# Each of these nets runs straight from its pin through its port buffer in
+# the strip to the tile pin below, so the repairs leave them alone. The
+# pass-through nets on the west and east edges cross the end channels, where
+# repairs have room.
 foreach name $placed {
   set bterm [$block findBTerm $name]
   lassign [$bterm getFirstPinLocation] placed_pin x y
