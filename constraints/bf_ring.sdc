@@ -78,13 +78,13 @@ set_false_path -hold -from [get_ports {rst_ring_n rst_reg_n}]
 # two-flop synchronizer, and the held write flag, address and data, which are
 # stable from before the flag rises until done is seen. One ring period keeps
 # the synchronizer's settling time and lands the held fields ahead of the flag.
-# While scan_en is free in the layout, a chain that joins the two domains adds
-# shift paths, which get the same bound and no hold repair.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_ring]
-
 # From the ring clock to clk_reg run only done, which enters a two-flop
 # synchronizer, and the read data, which is held while done is high. The bound
 # is one ring period for the same reasons.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_ring]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_reg]
+
+# The layout keeps hold on these paths, and on the shift paths of chains that
+# join the two domains, because in shift and capture both clocks carry phase
+# 0 and the paths are synchronous. The functional mode of sign-off drops hold
+# on them in a file of its own.

@@ -18,7 +18,7 @@ gds = "build/bf_ring/results/asap7/bf_ring/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/bf_ring_func.sdc", "constraints/bf_ring.sdc"]
+sdc = ["constraints/bf_ring_func.sdc", "constraints/bf_ring.sdc", "constraints/bf_ring_func_crossings.sdc"]
 
 [[mode]]
 name = "shift"
