@@ -147,7 +147,8 @@ place-ring: synth-ring
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage keeps its database, and the judgement is made at global route:
 # detailed routing is started only from a global route without overflow.
-TILE_CTS_INPUTS := $(FLOW_DIR)/bf_tile/closure.mk $(FLOW_DIR)/scripts/pre_cts.tcl $(FLOW_DIR)/scripts/post_cts.tcl
+TILE_CTS_INPUTS := $(FLOW_DIR)/bf_tile/closure.mk $(FLOW_DIR)/bf_tile/pre_cts.tcl $(FLOW_DIR)/scripts/pre_cts.tcl \
+                   $(FLOW_DIR)/scripts/post_cts.tcl
 
 .PHONY: cts-tile grt-tile route-tile final-tile
 cts-tile: place-tile
@@ -182,7 +183,8 @@ abstract-tile: final-tile
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile_$(view).lib,$(RING_MACROS)/bf_tile_$(view).lib,$(RING_RESULTS)/1_synth.odb)$(newline))
 
 # THE TOP
-RING_CTS_INPUTS := $(FLOW_DIR)/bf_ring/closure.mk $(FLOW_DIR)/scripts/pre_cts.tcl $(FLOW_DIR)/scripts/post_cts.tcl
+RING_CTS_INPUTS := $(FLOW_DIR)/bf_ring/closure.mk $(FLOW_DIR)/bf_ring/post_cts.tcl $(FLOW_DIR)/scripts/pre_cts.tcl \
+                   $(FLOW_DIR)/scripts/post_cts.tcl
 
 .PHONY: cts-ring grt-ring route-ring final-ring
 cts-ring: place-ring

@@ -16,9 +16,9 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list BUFx1
 
 # REPAIR AFTER THE TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/bf_ring/post_cts.tcl
 export CLOCK_TREE_SDC         = $(LEVEL_SDC)
-export HOLD_SLACK_MARGIN      = 2
+export HOLD_SLACK_MARGIN      = 10
 
 # Sign-off's extraction found the tiles' event wires into the counter banks
 # 20 ps slower at the slow corner than the router's estimate, so setup is
