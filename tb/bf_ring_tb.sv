@@ -762,6 +762,39 @@ module bf_ring_tb;
     drain(2000);
   endtask
 
+  // WAIT AFTER A RETRY
+  // Stop 5 weighs estimates alone and its table is still empty, so its flows
+  // to stop 3 start counterclockwise by the tie rule. A stream of class 1
+  // then fills its counterclockwise slots, and both classes of the flow ask
+  // to turn at once. Class 0 asks first and is granted, class 1 is retried
+  // and may ask again only 32 cycles later, so REVERSE[5] must have risen by
+  // exactly one when it is read some 40 cycles after the stream starts. The
+  // starts are spread over 32 cycles of the ring reset's count, which moves
+  // the retry against the wait.
+  task automatic retry_wait();
+    localparam int SAMPLE = 40;
+    logic [31:0] start;
+    logic [31:0] data;
+    reg_write(5, ARB, 32'h010);
+    agents.traffic_off();
+    wait_ring(50);
+    for (int phase = 0; phase < 32; phase += 4) begin
+      reg_read(TOP, REVERSE + 5, start);
+      while ((agents.cycle - agents.rise_edge) % 32 != phase)
+        @(posedge clk_ring);
+      agents.dest_mask[5] = 8'b0000_1000;
+      agents.fixed_kind[5] = 3;
+      agents.generate_on[5] = 1;
+      wait_ring(SAMPLE);
+      reg_read(TOP, REVERSE + 5, data);
+      if (data - start != 1)
+        fail($sformatf("REVERSE[5] rose by %0d in the %0d cycles after stream 5->3 started at step %0d, expected one grant and a retry",
+                       data - start, SAMPLE, phase));
+      drain(2000);
+    end
+    reg_write(5, ARB, ARB_RESET);
+  endtask
+
   task automatic test_reorder();
     int unsigned granted [8];
     int unsigned counted [8];
@@ -771,6 +804,7 @@ module bf_ring_tb;
     int s1;
     int s2;
     start_up();
+    retry_wait();
 
     // Estimates dominate the cost and no margin holds a flow back, so busy
     // flows reverse often, also while other flows to the same stop ask.
