@@ -763,36 +763,43 @@ module bf_ring_tb;
   endtask
 
   // WAIT AFTER A RETRY
-  // Stop 5 weighs estimates alone and its table is still empty, so its flows
-  // to stop 3 start counterclockwise by the tie rule. A stream of class 1
-  // then fills its counterclockwise slots, and both classes of the flow ask
-  // to turn at once. Class 0 asks first and is granted, class 1 is retried
-  // and may ask again only 32 cycles later, so REVERSE[5] must have risen by
-  // exactly one when it is read some 40 cycles after the stream starts. The
-  // starts are spread over 32 cycles of the ring reset's count, which moves
-  // the retry against the wait.
-  task automatic retry_wait();
+  // Source s weighs estimates alone with an empty table, so its flows to d
+  // start the way of the tie rule. A stream of one type then fills that way,
+  // and both classes of the flow ask to turn at once: class 0 first, which
+  // is granted, and class 1, which is retried. Within 190 cycles the retried
+  // class must be granted or the granted one turn back. A stream of type 3
+  // (class 1) leaves the granted class idle, and the retried one may ask
+  // again only 32 cycles later, so REVERSE[s] must read exactly one more 40
+  // cycles after the start. The starts are spread over 32 cycles of the
+  // ring reset's count, which moves the retry against the wait.
+  task automatic retry_wait(input int s, input int d, input int kind);
     localparam int SAMPLE = 40;
+    localparam int LATER = 150;
     logic [31:0] start;
     logic [31:0] data;
-    reg_write(5, ARB, 32'h010);
+    reg_write(s, ARB, 32'h010);
     agents.traffic_off();
     wait_ring(50);
     for (int phase = 0; phase < 32; phase += 4) begin
-      reg_read(TOP, REVERSE + 5, start);
+      reg_read(TOP, REVERSE + s, start);
       while ((agents.cycle - agents.rise_edge) % 32 != phase)
         @(posedge clk_ring);
-      agents.dest_mask[5] = 8'b0000_1000;
-      agents.fixed_kind[5] = 3;
-      agents.generate_on[5] = 1;
+      agents.dest_mask[s] = 8'd1 << d;
+      agents.fixed_kind[s] = kind;
+      agents.generate_on[s] = 1;
       wait_ring(SAMPLE);
-      reg_read(TOP, REVERSE + 5, data);
-      if (data - start != 1)
-        fail($sformatf("REVERSE[5] rose by %0d in the %0d cycles after stream 5->3 started at step %0d, expected one grant and a retry",
-                       data - start, SAMPLE, phase));
+      reg_read(TOP, REVERSE + s, data);
+      if (kind == 3 && data - start != 1)
+        fail($sformatf("REVERSE[%0d] rose by %0d in the %0d cycles after stream %0d->%0d started at step %0d, expected one grant and a retry",
+                       s, data - start, SAMPLE, s, d, phase));
+      wait_ring(LATER);
+      reg_read(TOP, REVERSE + s, data);
+      if (data - start < 2)
+        fail($sformatf("REVERSE[%0d] rose by only %0d in the %0d cycles after stream %0d->%0d started at step %0d",
+                       s, data - start, SAMPLE + LATER, s, d, phase));
       drain(2000);
     end
-    reg_write(5, ARB, ARB_RESET);
+    reg_write(s, ARB, ARB_RESET);
   endtask
 
   task automatic test_reorder();
@@ -804,7 +811,9 @@ module bf_ring_tb;
     int s1;
     int s2;
     start_up();
-    retry_wait();
+    retry_wait(5, 3, 3);
+    retry_wait(2, 6, 3);
+    retry_wait(5, 4, 0);
 
     // Estimates dominate the cost and no margin holds a flow back, so busy
     // flows reverse often, also while other flows to the same stop ask.
