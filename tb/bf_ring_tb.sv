@@ -802,6 +802,40 @@ module bf_ring_tb;
     reg_write(s, ARB, ARB_RESET);
   endtask
 
+
+  // A TIE AGAINST A FULL SLOT COUNT
+  // Stops 0 and 1 stream counterclockwise past stop 7 to stops 5 and 6, and
+  // stop 7 streams to stop 6 the short way, so stop 7's counterclockwise
+  // slots are full and its own entry counts 14 or 15. With weight_hop 15,
+  // weight_est 8 and no margin, the long way to stop 6 costs 15 * 9 = 135
+  // plus its estimates, and the short way 15 * 1 + 8 * 15 = 135 at most, so
+  // the busy flow 7->6 must never ask to turn. A long way counted one cycle
+  // short would turn it.
+  task automatic tie_against_full_slots();
+    logic [31:0] start;
+    logic [31:0] data;
+    agents.traffic_off();
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, 32'hF01);
+    agents.dest_mask[0] = 8'b0110_0000;
+    agents.dest_mask[1] = 8'b0110_0000;
+    agents.dest_mask[7] = 8'b0100_0000;
+    agents.generate_on[0] = 1;
+    agents.generate_on[1] = 1;
+    agents.generate_on[7] = 1;
+    wait_ring(200);
+    reg_read(7, EST + 15, data);
+    if (data < 14)
+      fail($sformatf("stop 7 counted %0d full counterclockwise slots of 15 under the streams", data));
+    reg_read(TOP, REVERSE + 7, start);
+    reg_write(7, ARB, 32'h08F);
+    wait_ring(200);
+    reg_expect(TOP, REVERSE + 7, start, "REVERSE[7] with the long way to stop 6 never cheaper");
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, ARB_RESET);
+    drain(3000);
+  endtask
+
   task automatic test_reorder();
     int unsigned granted [8];
     int unsigned counted [8];
@@ -814,6 +848,7 @@ module bf_ring_tb;
     retry_wait(5, 3, 3);
     retry_wait(2, 6, 3);
     retry_wait(5, 4, 0);
+    tie_against_full_slots();
 
     // Estimates dominate the cost and no margin holds a flow back, so busy
     // flows reverse often, also while other flows to the same stop ask.
