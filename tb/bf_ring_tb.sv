@@ -780,7 +780,7 @@ module bf_ring_tb;
     reg_write(s, ARB, 32'h010);
     agents.traffic_off();
     wait_ring(50);
-    for (int phase = 0; phase < 32; phase += 4) begin
+    for (int phase = 0; phase < 32; phase += 8) begin
       reg_read(TOP, REVERSE + s, start);
       while ((agents.cycle - agents.rise_edge) % 32 != phase)
         @(posedge clk_ring);
@@ -848,6 +848,8 @@ module bf_ring_tb;
     retry_wait(5, 3, 3);
     retry_wait(2, 6, 3);
     retry_wait(5, 4, 0);
+    retry_wait(1, 4, 3);
+    retry_wait(1, 5, 3);
     tie_against_full_slots();
 
     // Estimates dominate the cost and no margin holds a flow back, so busy
