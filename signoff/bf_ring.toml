@@ -101,43 +101,101 @@ reason = "the top's own flops are swapped for scan flops and stitched into six c
 
 # POWER
 # Bumps at 50 um pitch, seven columns of four, VDD and VSS alternating along
-# each column and each row. A column sits over a VSS and VDD pair of M9 straps,
-# and each bump feeds its own net's strap at three points that span its 16 um
-# pad. The eighth VSS strap, at the east edge, is fed through the M8 mesh.
+# each column and each row. A column sits over three VSS and VDD pairs of M9
+# straps, and each bump feeds the three straps of its own net at three heights
+# that span its 16 um pad. The VSS strap at the east edge is fed through the
+# M8 mesh.
 [power]
 mode = "$power_mode"
 workload = "$power_run"
 
 [power.sources]
 VDD = [
-  ["M9", 29.0, 23.68], ["M9", 29.0, 28.68], ["M9", 29.0, 33.68],
-  ["M9", 29.0, 123.68], ["M9", 29.0, 128.68], ["M9", 29.0, 133.68],
-  ["M9", 79.0, 73.68], ["M9", 79.0, 78.68], ["M9", 79.0, 83.68],
-  ["M9", 79.0, 173.68], ["M9", 79.0, 178.68], ["M9", 79.0, 183.68],
-  ["M9", 129.0, 23.68], ["M9", 129.0, 28.68], ["M9", 129.0, 33.68],
-  ["M9", 129.0, 123.68], ["M9", 129.0, 128.68], ["M9", 129.0, 133.68],
-  ["M9", 179.0, 73.68], ["M9", 179.0, 78.68], ["M9", 179.0, 83.68],
-  ["M9", 179.0, 173.68], ["M9", 179.0, 178.68], ["M9", 179.0, 183.68],
-  ["M9", 229.0, 23.68], ["M9", 229.0, 28.68], ["M9", 229.0, 33.68],
-  ["M9", 229.0, 123.68], ["M9", 229.0, 128.68], ["M9", 229.0, 133.68],
-  ["M9", 279.0, 73.68], ["M9", 279.0, 78.68], ["M9", 279.0, 83.68],
-  ["M9", 279.0, 173.68], ["M9", 279.0, 178.68], ["M9", 279.0, 183.68],
-  ["M9", 329.0, 23.68], ["M9", 329.0, 28.68], ["M9", 329.0, 33.68],
-  ["M9", 329.0, 123.68], ["M9", 329.0, 128.68], ["M9", 329.0, 133.68]
+  ["M9", 20.95, 23.68], ["M9", 26.35, 23.68], ["M9", 31.75, 23.68],
+  ["M9", 20.95, 28.68], ["M9", 26.35, 28.68], ["M9", 31.75, 28.68],
+  ["M9", 20.95, 33.68], ["M9", 26.35, 33.68], ["M9", 31.75, 33.68],
+  ["M9", 20.95, 123.68], ["M9", 26.35, 123.68], ["M9", 31.75, 123.68],
+  ["M9", 20.95, 128.68], ["M9", 26.35, 128.68], ["M9", 31.75, 128.68],
+  ["M9", 20.95, 133.68], ["M9", 26.35, 133.68], ["M9", 31.75, 133.68],
+  ["M9", 70.95, 73.68], ["M9", 76.35, 73.68], ["M9", 81.75, 73.68],
+  ["M9", 70.95, 78.68], ["M9", 76.35, 78.68], ["M9", 81.75, 78.68],
+  ["M9", 70.95, 83.68], ["M9", 76.35, 83.68], ["M9", 81.75, 83.68],
+  ["M9", 70.95, 173.68], ["M9", 76.35, 173.68], ["M9", 81.75, 173.68],
+  ["M9", 70.95, 178.68], ["M9", 76.35, 178.68], ["M9", 81.75, 178.68],
+  ["M9", 70.95, 183.68], ["M9", 76.35, 183.68], ["M9", 81.75, 183.68],
+  ["M9", 120.95, 23.68], ["M9", 126.35, 23.68], ["M9", 131.75, 23.68],
+  ["M9", 120.95, 28.68], ["M9", 126.35, 28.68], ["M9", 131.75, 28.68],
+  ["M9", 120.95, 33.68], ["M9", 126.35, 33.68], ["M9", 131.75, 33.68],
+  ["M9", 120.95, 123.68], ["M9", 126.35, 123.68], ["M9", 131.75, 123.68],
+  ["M9", 120.95, 128.68], ["M9", 126.35, 128.68], ["M9", 131.75, 128.68],
+  ["M9", 120.95, 133.68], ["M9", 126.35, 133.68], ["M9", 131.75, 133.68],
+  ["M9", 170.95, 73.68], ["M9", 176.35, 73.68], ["M9", 181.75, 73.68],
+  ["M9", 170.95, 78.68], ["M9", 176.35, 78.68], ["M9", 181.75, 78.68],
+  ["M9", 170.95, 83.68], ["M9", 176.35, 83.68], ["M9", 181.75, 83.68],
+  ["M9", 170.95, 173.68], ["M9", 176.35, 173.68], ["M9", 181.75, 173.68],
+  ["M9", 170.95, 178.68], ["M9", 176.35, 178.68], ["M9", 181.75, 178.68],
+  ["M9", 170.95, 183.68], ["M9", 176.35, 183.68], ["M9", 181.75, 183.68],
+  ["M9", 220.95, 23.68], ["M9", 226.35, 23.68], ["M9", 231.75, 23.68],
+  ["M9", 220.95, 28.68], ["M9", 226.35, 28.68], ["M9", 231.75, 28.68],
+  ["M9", 220.95, 33.68], ["M9", 226.35, 33.68], ["M9", 231.75, 33.68],
+  ["M9", 220.95, 123.68], ["M9", 226.35, 123.68], ["M9", 231.75, 123.68],
+  ["M9", 220.95, 128.68], ["M9", 226.35, 128.68], ["M9", 231.75, 128.68],
+  ["M9", 220.95, 133.68], ["M9", 226.35, 133.68], ["M9", 231.75, 133.68],
+  ["M9", 270.95, 73.68], ["M9", 276.35, 73.68], ["M9", 281.75, 73.68],
+  ["M9", 270.95, 78.68], ["M9", 276.35, 78.68], ["M9", 281.75, 78.68],
+  ["M9", 270.95, 83.68], ["M9", 276.35, 83.68], ["M9", 281.75, 83.68],
+  ["M9", 270.95, 173.68], ["M9", 276.35, 173.68], ["M9", 281.75, 173.68],
+  ["M9", 270.95, 178.68], ["M9", 276.35, 178.68], ["M9", 281.75, 178.68],
+  ["M9", 270.95, 183.68], ["M9", 276.35, 183.68], ["M9", 281.75, 183.68],
+  ["M9", 320.95, 23.68], ["M9", 326.35, 23.68], ["M9", 331.75, 23.68],
+  ["M9", 320.95, 28.68], ["M9", 326.35, 28.68], ["M9", 331.75, 28.68],
+  ["M9", 320.95, 33.68], ["M9", 326.35, 33.68], ["M9", 331.75, 33.68],
+  ["M9", 320.95, 123.68], ["M9", 326.35, 123.68], ["M9", 331.75, 123.68],
+  ["M9", 320.95, 128.68], ["M9", 326.35, 128.68], ["M9", 331.75, 128.68],
+  ["M9", 320.95, 133.68], ["M9", 326.35, 133.68], ["M9", 331.75, 133.68]
 ]
 VSS = [
-  ["M9", 21.0, 73.68], ["M9", 21.0, 78.68], ["M9", 21.0, 83.68],
-  ["M9", 21.0, 173.68], ["M9", 21.0, 178.68], ["M9", 21.0, 183.68],
-  ["M9", 71.0, 23.68], ["M9", 71.0, 28.68], ["M9", 71.0, 33.68],
-  ["M9", 71.0, 123.68], ["M9", 71.0, 128.68], ["M9", 71.0, 133.68],
-  ["M9", 121.0, 73.68], ["M9", 121.0, 78.68], ["M9", 121.0, 83.68],
-  ["M9", 121.0, 173.68], ["M9", 121.0, 178.68], ["M9", 121.0, 183.68],
-  ["M9", 171.0, 23.68], ["M9", 171.0, 28.68], ["M9", 171.0, 33.68],
-  ["M9", 171.0, 123.68], ["M9", 171.0, 128.68], ["M9", 171.0, 133.68],
-  ["M9", 221.0, 73.68], ["M9", 221.0, 78.68], ["M9", 221.0, 83.68],
-  ["M9", 221.0, 173.68], ["M9", 221.0, 178.68], ["M9", 221.0, 183.68],
-  ["M9", 271.0, 23.68], ["M9", 271.0, 28.68], ["M9", 271.0, 33.68],
-  ["M9", 271.0, 123.68], ["M9", 271.0, 128.68], ["M9", 271.0, 133.68],
-  ["M9", 321.0, 73.68], ["M9", 321.0, 78.68], ["M9", 321.0, 83.68],
-  ["M9", 321.0, 173.68], ["M9", 321.0, 178.68], ["M9", 321.0, 183.68]
+  ["M9", 18.25, 73.68], ["M9", 23.65, 73.68], ["M9", 29.05, 73.68],
+  ["M9", 18.25, 78.68], ["M9", 23.65, 78.68], ["M9", 29.05, 78.68],
+  ["M9", 18.25, 83.68], ["M9", 23.65, 83.68], ["M9", 29.05, 83.68],
+  ["M9", 18.25, 173.68], ["M9", 23.65, 173.68], ["M9", 29.05, 173.68],
+  ["M9", 18.25, 178.68], ["M9", 23.65, 178.68], ["M9", 29.05, 178.68],
+  ["M9", 18.25, 183.68], ["M9", 23.65, 183.68], ["M9", 29.05, 183.68],
+  ["M9", 68.25, 23.68], ["M9", 73.65, 23.68], ["M9", 79.05, 23.68],
+  ["M9", 68.25, 28.68], ["M9", 73.65, 28.68], ["M9", 79.05, 28.68],
+  ["M9", 68.25, 33.68], ["M9", 73.65, 33.68], ["M9", 79.05, 33.68],
+  ["M9", 68.25, 123.68], ["M9", 73.65, 123.68], ["M9", 79.05, 123.68],
+  ["M9", 68.25, 128.68], ["M9", 73.65, 128.68], ["M9", 79.05, 128.68],
+  ["M9", 68.25, 133.68], ["M9", 73.65, 133.68], ["M9", 79.05, 133.68],
+  ["M9", 118.25, 73.68], ["M9", 123.65, 73.68], ["M9", 129.05, 73.68],
+  ["M9", 118.25, 78.68], ["M9", 123.65, 78.68], ["M9", 129.05, 78.68],
+  ["M9", 118.25, 83.68], ["M9", 123.65, 83.68], ["M9", 129.05, 83.68],
+  ["M9", 118.25, 173.68], ["M9", 123.65, 173.68], ["M9", 129.05, 173.68],
+  ["M9", 118.25, 178.68], ["M9", 123.65, 178.68], ["M9", 129.05, 178.68],
+  ["M9", 118.25, 183.68], ["M9", 123.65, 183.68], ["M9", 129.05, 183.68],
+  ["M9", 168.25, 23.68], ["M9", 173.65, 23.68], ["M9", 179.05, 23.68],
+  ["M9", 168.25, 28.68], ["M9", 173.65, 28.68], ["M9", 179.05, 28.68],
+  ["M9", 168.25, 33.68], ["M9", 173.65, 33.68], ["M9", 179.05, 33.68],
+  ["M9", 168.25, 123.68], ["M9", 173.65, 123.68], ["M9", 179.05, 123.68],
+  ["M9", 168.25, 128.68], ["M9", 173.65, 128.68], ["M9", 179.05, 128.68],
+  ["M9", 168.25, 133.68], ["M9", 173.65, 133.68], ["M9", 179.05, 133.68],
+  ["M9", 218.25, 73.68], ["M9", 223.65, 73.68], ["M9", 229.05, 73.68],
+  ["M9", 218.25, 78.68], ["M9", 223.65, 78.68], ["M9", 229.05, 78.68],
+  ["M9", 218.25, 83.68], ["M9", 223.65, 83.68], ["M9", 229.05, 83.68],
+  ["M9", 218.25, 173.68], ["M9", 223.65, 173.68], ["M9", 229.05, 173.68],
+  ["M9", 218.25, 178.68], ["M9", 223.65, 178.68], ["M9", 229.05, 178.68],
+  ["M9", 218.25, 183.68], ["M9", 223.65, 183.68], ["M9", 229.05, 183.68],
+  ["M9", 268.25, 23.68], ["M9", 273.65, 23.68], ["M9", 279.05, 23.68],
+  ["M9", 268.25, 28.68], ["M9", 273.65, 28.68], ["M9", 279.05, 28.68],
+  ["M9", 268.25, 33.68], ["M9", 273.65, 33.68], ["M9", 279.05, 33.68],
+  ["M9", 268.25, 123.68], ["M9", 273.65, 123.68], ["M9", 279.05, 123.68],
+  ["M9", 268.25, 128.68], ["M9", 273.65, 128.68], ["M9", 279.05, 128.68],
+  ["M9", 268.25, 133.68], ["M9", 273.65, 133.68], ["M9", 279.05, 133.68],
+  ["M9", 318.25, 73.68], ["M9", 323.65, 73.68], ["M9", 329.05, 73.68],
+  ["M9", 318.25, 78.68], ["M9", 323.65, 78.68], ["M9", 329.05, 78.68],
+  ["M9", 318.25, 83.68], ["M9", 323.65, 83.68], ["M9", 329.05, 83.68],
+  ["M9", 318.25, 173.68], ["M9", 323.65, 173.68], ["M9", 329.05, 173.68],
+  ["M9", 318.25, 178.68], ["M9", 323.65, 178.68], ["M9", 329.05, 178.68],
+  ["M9", 318.25, 183.68], ["M9", 323.65, 183.68], ["M9", 329.05, 183.68]
 ]
+

@@ -23,12 +23,24 @@ if {abs($width_needed - $die_width) > 0.001 || abs($height_needed - $die_height)
   error "die $die_width x $die_height does not match tiles and channels ($width_needed x $height_needed)"
 }
 
+# A tile turned by 180 degrees mirrors its M5 tracks about its width, which
+# puts its M5 pins half a track off the top's. Row 1 therefore sits that
+# much further east, so that the agent and inner-edge pins of both rows lie
+# on the top's M5 tracks.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+set m5_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
+set m5_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
+set row1_shift [expr {2 * $m5_offset - $tile_width}]
+set row1_shift [expr {$row1_shift - floor($row1_shift / $m5_pitch) * $m5_pitch}]
+
 set row0_y [expr {$margin + $tile_height + $channel_height}]
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$channel_width + $column * ($tile_width + $channel_width)}]
   place_macro -macro_name u_stop$column -location [list $x $row0_y] -orientation R0 -exact
-  place_macro -macro_name u_stop[expr {7 - $column}] -location [list $x $margin] -orientation R180 -exact
+  place_macro -macro_name u_stop[expr {7 - $column}] -location [list [expr {$x + $row1_shift}] $margin] \
+    -orientation R180 -exact
 }
+puts [format "Row 1 shifted east by %.3f um" $row1_shift]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
