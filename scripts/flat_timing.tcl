@@ -173,13 +173,32 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
 }
 # Estimates leave out nets that have no length, so only extracted files
-# must cover every driver.
+# must cover every driver. An output that drives nothing, such as a full
+# adder's unused carry, has no net to annotate and is left out.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set annotation [split [string trim $annotation] \n]
 puts [join [lsearch -all -inline $annotation Found*] \n]
-if {$parasitics eq "extracted" && [llength $annotation] > 2} {
-  puts [join [lrange $annotation 0 20] \n]
-  fail $where "some drivers have no or partial parasitics"
+set missing {}
+foreach line $annotation {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend missing $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    lappend missing $name
+  }
+}
+puts "Unannotated drivers with loads: [llength $missing]"
+if {$parasitics eq "extracted" && [llength $missing] > 0} {
+  puts [join [lrange $missing 0 20] \n]
+  fail $where "some loaded drivers have no or partial parasitics"
 }
 
 # CONSTRAINTS
