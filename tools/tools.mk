@@ -16,10 +16,10 @@ ROUTER_CTS_ARGS := -max_skew 20
 # At the top the tree builder's timing-driven mode left the tiles' registers
 # some 45 ps later than the top's, which the tiles' port hold cannot take, so the
 # top's tree is balanced without regard to the data paths. Its leaves in the
-# crowded bank regions reached 66 ps of slew at the typical corner, so the
-# slew at the slow corner is bounded to 75 ps, of which the builder aims at
-# four fifths.
-ROUTER_TOP_CTS_ARGS := $(ROUTER_CTS_ARGS) -no_timing -max_sink_slew 75
+# crowded bank regions reached 66 ps of slew at the typical corner, and 61 ps
+# with a bound of 75 ps at the slow corner, so the bound is 60 ps, of which
+# the builder aims at four fifths.
+ROUTER_TOP_CTS_ARGS := $(ROUTER_CTS_ARGS) -no_timing -max_sink_slew 60
 
 # Settings that only the router reads, given to every call of the kit's flow.
 # ROUTER_HOOK is sourced by a level's floorplan script.
