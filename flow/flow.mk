@@ -117,7 +117,7 @@ define newline
 endef
 
 # PLACEMENT
-TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.tcl $(FLOW_DIR)/bf_tile/pdn.tcl \
+TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.tcl $(FLOW_DIR)/scripts/pin_band.tcl $(FLOW_DIR)/bf_tile/pdn.tcl \
                          $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/parasitics.tcl
 TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
 

@@ -32,8 +32,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # VIEWS FOR THE TOP
-# The pins reach 0.2 um into the tile.
+# The pins reach 0.2 um into the tile. The 0.3 um band along its edges
+# carries no wire but in a hole 0.1 um to either side of each pin.
 export ABSTRACT_PIN_BAND = 0.3
+export PIN_BAND_GAP      = 0.1
 
 # LATER STAGES
 # They have their own file, so that a change there restarts the flow at the

@@ -157,3 +157,19 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no pin"
   }
 }
+
+# PIN BAND
+source $::env(FLOW_DIR)/scripts/pin_band.tcl
+set band $::env(ABSTRACT_PIN_BAND)
+set holes [pin_band_holes $::env(PIN_BAND_GAP)]
+set blocked 0
+set top_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+for {set level 1} {$level <= $top_level} {incr level} {
+  set layer [[[ord::get_db] getTech] findRoutingLayer $level]
+  foreach rect [pin_band_rects $holes [$layer getName] $band] {
+    lassign [lmap value $rect { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr blocked
+  }
+}
+puts "Pin band: $blocked routing obstructions"
