@@ -802,7 +802,6 @@ module bf_ring_tb;
     reg_write(s, ARB, ARB_RESET);
   endtask
 
-
   // A TIE AGAINST A FULL SLOT COUNT
   // Stops 0 and 1 stream counterclockwise past stop 7 to stops 5 and 6, and
   // stop 7 streams to stop 6 the short way, so stop 7's counterclockwise
