@@ -22,13 +22,15 @@ set ring [at_mean_arrival clk_ring]
 # top times the tester's agent and scan inputs of those stops from the tile's
 # clock pin. The agent and chain inputs therefore hold from the clock pin,
 # which is the mean arrival ahead of the registers, less the 8 ps that the
-# top's port buffer gives at the fast corner. scan_en is left at the mean, since its long
-# wire from the top's middle channel holds it. With the flow's two corners
-# loaded, the fast corner's arrival is taken, where hold is repaired.
+# top's port buffer gives at the fast corner. scan_en is left at the mean,
+# since its long wire from the top's middle channel holds it. With the flow's
+# two corners loaded, the fast corner's arrival is taken, where hold is
+# repaired. Before the tree the arrival is 0, and the budget stays at the
+# mean.
 if {[catch {mean_clock_arrival clk_ring} latency]} {
   set latency [mean_clock_arrival clk_ring fast]
 }
-set pin_hold [expr {8 - $latency}]
+set pin_hold [expr {min(0, 8 - $latency)}]
 
 # RING LINKS
 # A hop has 913 ps after the setup uncertainty. The upstream tile takes 783 ps

@@ -20,7 +20,7 @@ set shift [at_mean_arrival clk_sh]
 # HOLD FROM THE CLOCK PIN
 # The top times the agent and chain inputs of stops on phases 1 to 3 from the
 # tile's clock pin, as in function.
-set pin_hold [expr {8 - [mean_clock_arrival clk_sh]}]
+set pin_hold [expr {min(0, 8 - [mean_clock_arrival clk_sh])}]
 
 # NEIGHBOUR PORTS
 # Ring, pass-through and top ports face a neighbour that may sit on the phase
