@@ -84,14 +84,21 @@ module ring_counter_bank
   // A register write is applied after the increment of the same cycle and
   // wins over the event. The sums are formed from the counter alone and the
   // event only selects one, because the tile's pulse arrives late.
+  // Both sums are kept, so that synthesis cannot fold the event into the
+  // adder's carry chain.
   for (genvar index = 0; index < 4; index++) begin : g_counter
     logic [31:0] value;
     logic [31:0] next;
+    (* keep *) logic [31:0] plus_one;
+    (* keep *) logic [31:0] plus_two;
+
+    assign plus_one = value + 32'd1;
+    assign plus_two = value + 32'd2;
 
     always_comb begin
       case (increment[index])
-        2'd1:    next = value + 32'd1;
-        2'd2:    next = value + 32'd2;
+        2'd1:    next = plus_one;
+        2'd2:    next = plus_two;
         default: next = value;
       endcase
     end
