@@ -21,10 +21,10 @@ export CLOCK_TREE_SDC         = $(LEVEL_SDC)
 export HOLD_SLACK_MARGIN      = 10
 
 # Sign-off's extraction found the tiles' event wires into the counter banks
-# up to 44 ps slower at the slow corner than the router's estimate once the
+# up to 57 ps slower at the slow corner than the router's estimate once the
 # tiles' clock pins were delayed (runs record 010), so setup is repaired to
-# 45 ps.
-export SETUP_SLACK_MARGIN     = 45
+# 80 ps.
+export SETUP_SLACK_MARGIN     = 80
 
 # FINISH
 # The top's GDS takes the routed tile's layout for each copy.

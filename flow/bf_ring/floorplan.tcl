@@ -124,8 +124,12 @@ foreach bterm [$block getBTerms] {
 # Each of these nets runs straight from its pin through its port buffer in
 # the strip to the tile pin below, so the repairs leave them alone. The
 # pass-through nets on the west and east edges cross the end channels, where
-# repairs have room.
+# repairs have room. ag_ej_ready holds only 20 ps past the mean inside the
+# tile, so the repairs may add hold delay on its nets.
 foreach name $placed {
+  if {[string match ag_ej_ready* $name]} {
+    continue
+  }
   set bterm [$block findBTerm $name]
   lassign [$bterm getFirstPinLocation] placed_pin x y
   if {$y - [$die yMin] < [$die xMax] - $x && $y - [$die yMin] < $x - [$die xMin] \

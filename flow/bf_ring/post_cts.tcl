@@ -5,7 +5,9 @@
 # of sinks is early, ahead of each tile's clock pin and at the root of the
 # clk_reg tree, until the group is within half a buffer of the ring clock's
 # mean arrival at the slow corner. A tile's registers come the view's clock
-# tree delay after its pin.
+# tree delay after its pin. The clk_reg tree stops short of the mean rather
+# than pass it, because the fast corner leaves it later still, where the
+# register port's inputs hold in shift and capture.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
@@ -61,7 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set root [get_nets -of_objects [get_pins u_tcc.u_regport_mux.u_clock_ao/Y]]
 for {set added 0} {$added < 16} {incr added} {
   set gap [expr {$target - [mean_clock_arrival clk_reg slow]}]
-  if {$gap < $stage / 2} {
+  if {$gap < $stage} {
     break
   }
   insert_buffer -buffer_cell $buffer_cell -net $root -buffer_name regport_clock_delay -net_name regport_clock_delay
