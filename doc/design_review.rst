@@ -256,6 +256,80 @@ model of the whole ring.
      - serious
      - The compare takes seven bits, in the data and message halves.
      - Sign-off gate-level runs of ``+test=starve`` from random starts.
+   * - L5
+     - Found at the top's sign-off in shift and capture. No register of
+       the top runs on phases 1 to 3, so the tester's agent and chain
+       ports of stops 1 to 3 and 5 to 7 count from the tile's clock pin,
+       which is the tile's own tree (95 ps at FF, 150 ps at SS) ahead of
+       its registers. Hold into the tiles missed by up to 122 ps.
+     - serious
+     - The tile holds its agent and chain inputs from its clock pin, less
+       the 8 ps of the top's port buffer, with hold buffers of its own.
+       ``ag_inj_valid`` reached ``ag_inj_ready`` through nine levels, which
+       left no setup room for them, so the ready flag is now worked out
+       for both outcomes of the request and the valid bit drives only the
+       last select. ``ag_ej_ready`` keeps a 20 ps hold past the mean, and
+       the top misses hold on it at six stops in test modes (pending list).
+     - Tile and top sign-off slack in every mode (runs record 010), flat
+       timing.
+   * - L6
+     - Found at the top's sign-off. The agent and scan ports over the
+       tiles had no buffer of the top's own, since no row reached there.
+     - minor
+     - A strip of eleven rows at the north and south edges holds a buffer
+       for each of them. The strip's height keeps the tiles' M4 and M6
+       pins within 10 nm of the top's tracks in both orientations; a first
+       strip of eight rows put them 24 to 32 nm off and left 6,199 router
+       violations.
+     - Sign-off electrical check (runs record 010).
+   * - L7
+     - Found at the top's sign-off in shift and capture. The register
+       port's flops sit on the ``clk_reg`` tree, which ran 100 ps (FF) to
+       160 ps (SS) ahead of the ring tree, and both trees carry phase 0 in
+       test modes. The handshake crossings, the chains that join the two
+       domains and ``rp_rdata`` missed hold by up to 45 ps.
+     - serious
+     - The layout keeps hold on those paths (only the functional mode of
+       sign-off drops it), and buffers at the root of the ``clk_reg`` tree
+       bring it to the ring tree's mean. The same step puts a buffer ahead
+       of each tile's clock pin, where the tree had left the top's
+       registers 12 to 24 ps after the tiles' own.
+     - Top sign-off slack in every mode (runs record 010).
+   * - L8
+     - Found at the top's crossing check. A chain ended on
+       ``u_regport.hold_addr``, a ``clk_reg`` register, while the scan
+       outputs are timed on the ring clock.
+     - minor
+     - The stitcher moves the last flop that is neither a synchronizer's
+       first stage nor a ``clk_reg`` register to the end of each chain.
+     - Sign-off crossings check (runs record 010).
+   * - L9
+     - Found by gate-level simulation of the final netlist. The reset
+       synchronizer and ``top_rst_n`` sit on a phase-0 chain, so after a
+       shift they hold pattern bits and held ``scan_phase_mark`` low for up
+       to three phase-0 edges.
+     - serious
+     - The mark takes the ring reset in function only. In test mode it
+       toggles at every phase-0 edge while ``scan_en[0]`` is low.
+     - Sign-off gate-level ``+test=shift`` on the final netlist.
+   * - L10
+     - Found at the top's LVS. The tile's abstract left its edge band open,
+       and the top's router ran along the tile's own wires there (436
+       shorts). With the band kept clear by the tile's router but for holes
+       at the pins, 479 shorts remain where a ``cw_in`` pin on M4 and a
+       ``ccw_out`` pin on M6 share a height and both routers reach them
+       through M5.
+     - serious
+     - Open. The next step is to stagger the two pins of each pair, or to
+       keep M5 out of the tile's holes at the west and east edges.
+     - Top sign-off LVS (runs record 011).
+   * - L11
+     - Found at the top's sign-off. Synthesis folded each counter's event
+       select into the adder's carry chain, so the tiles' late event pulses
+       ran through twenty levels (setup -11 ps at SS).
+     - minor
+     - Both sums of each counter are kept apart from the select.
+     - Top sign-off slack (runs record 011).
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

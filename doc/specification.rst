@@ -663,8 +663,22 @@ The top is two rows of four tiles with 12 um channels:
 
 - width 4 x 78.192 + 5 x 11.664 = 371.088 um (four tiles, three channels
   between tiles and an end channel at each end, each channel 27 sites),
-- height 2 x 93.96 + 11.88 + 2 x 0.54 = 200.88 um (two rows, the channel
-  between them, and a margin at the outer edges).
+- height 2 x 93.96 + 11.88 + 2 x 2.97 = 205.74 um (two rows, the channel
+  between them, and a strip of eleven cell rows at each outer edge).
+
+The strips hold the buffers of the agent and scan ports, which sit over the
+tiles. Their height is chosen so that every tile's M4 and M6 pins lie within
+10 nm of the top's tracks in both orientations. The tracks repeat every
+48 nm on M4 and 64 nm on M6, and a rotated tile's pins move by its height
+modulo those pitches. Row 1 sits 24 nm further east than row 0 for the same
+reason on M5, whose tracks a rotated tile mirrors about its width.
+
+The tile's router keeps out of a 0.3 um band along the tile's edges, but
+for a hole 0.1 um to either side of each pin on the pin's layer and the
+routing layers next to it. The abstract closes every layer over the tile
+but that band, which the top's router may use to reach the pins. It
+cannot see the tile's own wires, and before the band was kept clear it ran
+along them (436 LVS shorts).
 
 The channels between tiles in a row carry the ring links and the bus
 straight across, since each east pin faces its partner at the same height.
@@ -675,7 +689,9 @@ wrap-around registers of its link. The top's own cells, about 2,000 um2
 after the swap (estimate), use 13% of the 15,400 um2 of channels.
 
 The agent ports of stops 0 to 3 sit on the north edge and those of stops 4
-to 7 on the south edge, each beside its own tile. ``pt_in`` and ``pt_out``
+to 7 on the south edge, each beside its own tile. Every port has a buffer
+of the top's own beside its pin: in the strips for the ports over the
+tiles, in the end channels for the others. ``pt_in`` and ``pt_out``
 sit on the west edge and ``pt_east_out`` and ``pt_east_in`` on the east
 edge, at the height of the rows' pass-through pins. Each stop's own
 ``scan_in`` and ``scan_out`` bits sit beside its agent port on M7 and run
@@ -847,6 +863,16 @@ the top's ports at 470 ps with 30 ps of end-channel wire.
      - ``scan_en`` held at 0
      - 5.0 / 5.0 ns
      - top's 4 ns plus 1 ns for the wiring in the middle channel
+
+The ring and pass-through inputs hold 40 ps past the mean arrival, since a
+register of the neighbour drives each of them. In shift and capture no
+register of the top runs on phases 1 to 3, so the top counts the tester's
+ports of those stops from the tile's clock pin, which is the tile's own
+tree ahead of its registers. The agent and chain inputs therefore hold from
+the clock pin, less the 8 ps that the top's port buffer gives at FF.
+``ag_ej_ready`` is the exception. It reaches the reorder buffer's read
+select and the credit messages with no setup room for hold delay, so it
+holds 20 ps past the mean arrival only.
 
 In test modes a tile sees only its own phase. Neighbouring phases are 2.5 ns
 apart, so 8.8 ns budgets on a 10 ns clock hold each side to 1.17 ns and
