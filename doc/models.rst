@@ -336,8 +336,8 @@ Counterexamples and bench cases
      - ``reorder``: reversal of one flow while another flow to the same
        destination asks
    * - in-order flit bouncing behind a full buffer (R3)
-     - ``stall``: the eject port released while the buffer is full of later
-       flits, the in-order flit must be delivered within one loop
+     - ``stall``: the agent takes a flit every fifth cycle while the buffer
+       fills with later flits, and every take must find the in-order flit
 
 What the models leave out
 -------------------------

@@ -975,10 +975,13 @@ It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
        an idle gap
    * - ``+test=reorder``
      - reversals forced by bursts, idle flows, a reversal while another
-       flow to the same stop asks (retry), order within every flow
+       flow to the same stop asks (retry, and the 32-cycle wait before it
+       asks again), two grants reaching one stop in one cycle, a busy flow
+       held at a cost tie against full slots, order within every flow
    * - ``+test=stall``
      - one eject port stalled for 2,000 cycles, every other stop keeps a
-       nonzero rate and stop 1 to stop 2 keeps flowing
+       nonzero rate and stop 1 to stop 2 keeps flowing; takes every fifth
+       cycle behind a full reorder buffer
    * - ``+test=starve``
      - stop 0 streaming to stops 2, 3 and 4 and stops 6 and 7 to stop 2,
        stop 1's flits to stop 2 delivered within a bound
