@@ -131,3 +131,25 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 3,692
      - d1a7982
+   * - `010 <010-test-hold-and-strips.rst>`_
+     - 2026-12-23
+     - both
+     - GDS, views
+     - +0.7
+     - 0
+     - +0.5
+     - 0
+     - router 30
+     - 2,348
+     - 372cdce
+   * - `011 <011-whole-signoff.rst>`_
+     - 2026-12-23
+     - both
+     - whole sign-off; tile recorded
+     - +10.8
+     - 0
+     - +10.4
+     - 0
+     - 3,204
+     - 2,348
+     - 2c922df

@@ -11,64 +11,80 @@ four and a top (`bf_ring`), with scan on four staggered 100 MHz shift phases.
 
 ![Routed top: eight stop tiles, row 1 turned by 180 degrees](doc/img/bf_ring_routed.png)
 
-**The design is not signed off.** The tile passes every check of a whole
-sign-off run but the mutant bar (SIGNOFF OPEN). The top is routed to GDS,
-meets function-mode timing and IR, and still misses test-mode hold, DRC,
-LVS, port buffers and the checks listed under "Open". Every miss stands in
-`signoff/pending` with its figure.
+**The tile is signed off; the top is not.** The tile passes every check of a
+whole sign-off run (SIGNOFF PASS). The top's whole run is open on LVS shorts
+at the tiles' ring pins, clock slew at 31 bank registers, a VSS drop 0.1%
+over its share, DRC and six test-mode hold ports that the sign-off command
+cannot time against the tiles' registers (a `tool:` row, for which flat
+timing stands in). Every miss stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; their records are in
-`runs/`. The tile figures are from the layout built at commit `d1a7982`
-(whole sign-off run at commit `f35f77f`), the top's from the layouts of
-runs 008 (`d1a7982`, timing) and 009 (`5094dc7`, the rest).
+`runs/`. The tile's figures are from its whole sign-off run on the layout
+built at commit `0ef776c` (SIGNOFF PASS, recorded in `runs/signoff.csv`),
+the top's from its whole run on the layout built at commit `2c922df`
+(runs record 011).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, least stop | at least 0.7 flits per cycle | 0.771 | sign-off bench `+test=sustained` |
 | Next-stop latency without contention | at most 7 cycles | 3 | bench `+test=latency` |
-| Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +3.4 ps | tile sign-off (008 layout) |
-| Tile hold at SS, TT and FF, every mode | met | +4.1 ps | tile sign-off (008 layout) |
-| Top setup at SS | met, every mode | +1.2 ps | top slack run (008) |
-| Top hold, every corner | met, every mode; shift clean across phases | +3.7 ps in function; -122 ps in shift and capture at the tiles' agent pins | top slack run (008) |
-| Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 53.4% routed | tile sign-off (008 layout) |
-| Top channels | at most 12 um | 11.664 um between tiles, 11.88 um between rows | `make check-floorplan-ring` |
+| Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +5.6 ps | tile sign-off |
+| Tile hold at SS, TT and FF, every mode | met | +7.5 ps | tile sign-off |
+| Top setup at SS | met, every mode | +10.8 ps | top sign-off (011) |
+| Top setup at SS, flat across both levels | met | -3.6 ps at 3 endpoints | `make flat-timing` (011) |
+| Top hold, every corner | met, every mode; shift clean across phases | met in function (+10.4 ps); -88 ps at six `ag_ej_ready` ports in shift and capture, counted from the tiles' clock pins; +5 ps flat, and at least 2.49 ns between phases | top sign-off, flat timing (011) |
+| Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 55.5% routed | tile sign-off |
+| Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows | `make check-floorplan-ring` |
 | SLVT share | at most 25% a level | 0% tile, 0% top | `make check-vt` |
-| Scan chains | at most 400 flops, tile chains within 10% | tile 16 x 311 to 312; top 6 x 330; controller 4 | `make chains` |
-| Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes on the tile's clock-tree and the top's placed netlists | `make scan-sim` |
-| Static IR per rail, functional workload | 3% at 1.25 x power, shared 0.6% tile and 1.8% top | tile 0.43%, top 1.17% | tile sign-off (008 layout), top sign-off (009) |
-| Static IR per rail, shift workload | as above | tile 0.04%; top not yet run | tile shift run (008 layout) |
-| DRC, LVS | clean | tile clean; top 43,094 DRC markers and 403 LVS shorts | sign-off runs 007 and 009 |
-| Cells | about 206,000 placed | 8 x 23,305 in the tiles and 15,006 of the top's own | tile sign-off (008 layout), top sign-off (009) |
+| Scan chains | at most 400 flops, tile chains within 10% | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4 | `make chains` |
+| Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top | `make scan-sim` |
+| Static IR per rail, functional workload | 3% at 1.25 x power, shared 0.6% tile and 1.8% top | tile 0.41%; top VDD 1.61%, VSS 1.90%; sum 2.31% (2.89% at 1.25 x) | sign-off runs, `make ir-sum` (011) |
+| Static IR per rail, shift workload | as above | tile 0.04%, top 0.79%, sum 0.82% | shift runs, `make ir-sum` (011) |
+| DRC, LVS | clean | tile clean; top 3,204 DRC markers and 479 LVS shorts at the tiles' ring pins | sign-off runs (011) |
+| Mutants | 85% at each level | tile 26 of 30, top 29 of 30 | sign-off runs |
+| Coverage | 90% of lines and branches | tile 100% and 99.6% | tile sign-off |
+| Cells | about 206,000 placed | 160,185 at all levels: 8 x 24,722 in the tiles and 18,646 of the top's own | sign-off runs (011) |
 
 ## Closed
 
 - Specification, interface, integration notes and the review table (`doc/`),
-  with the five cases of the second review fixed in the design.
+  with the five cases of the second review fixed in the design and the
+  findings of the layout runs (L1 to L11) answered or listed as open.
 - Murphi models of the ordering protocol and the ejection pipeline
   (`make model`) and the cycle reference model (`make refmodel`), which set
   three credits per destination at a reorder depth of 12.
 - RTL of both levels and the self-checking testbench with eleven runs;
-  coverage 100% of lines and over 99% of branches at both levels.
+  mutants over their bars at both levels.
 - The tile: synthesis, scan, floorplan, power grid, clock tree, routing,
-  GDS and its LEF and Liberty views; a whole sign-off run passes every check
-  of layout, timing, decks, equivalence, crossings, power and IR.
+  GDS and its LEF and Liberty views; SIGNOFF PASS in every mode.
+- The top: port buffers for every port, the strips at the outer edges, the
+  power grid without the via-array markers, clock trees balanced to the
+  tiles' registers, functional timing, crossings, equivalence and the
+  gate-level bench on the final netlist.
 - CI (`make ci`): lock, bench and mutants of both levels, the reference
   model, the reset simulation, the tile flow through global placement with
   its equivalence and floorplan checks, and early sign-off of both levels.
 
 ## Open
 
-- Mutants: 24 of 30 at both levels (bar 26), and 12 of 20 in the top's
-  control logic (bar 14).
-- The top: hold into the tiles' agent pins in shift and capture, clock
-  slew at 36 bank registers, 2,409 agent and scan ports over the tiles
-  without a buffer, DRC in the power grid's M6 to M7 via arrays, LVS
-  shorts, one crossing at a chain end, and the shift run's phase mark on
-  the final netlist.
-- The shift workload's IR, flat timing across the hierarchy and the IR sum
-  of the two levels, whose scripts wait for the top's sign-off run.
+- The top's LVS: 479 shorts where a tile's `cw_in` pin on M4 and `ccw_out`
+  pin on M6 share a height at its west and east edges and both routers
+  reach them through M5 (review row L10).
+- The top's DRC: 3,204 markers at the same ring pins, most of them V6 cuts
+  that the router puts 36 nm apart where the deck asks 45.
+- The top's clock slew at 31 bank registers (64 ps against 60) and the VSS
+  drop at the strips' port buffers (1.90% against 1.8%).
+- Flat timing: functional setup misses by 3.6 ps at three endpoints from
+  `ag_inj_valid` into a tile, where the hierarchical runs meet it.
+- Hold in shift and capture at the six `ag_ej_ready` ports of stops on
+  phases 1 to 3: the sign-off command counts their budgets from the tiles'
+  clock pins, since no register of the top runs on those phases. Flat
+  timing across the hierarchy stands in (`make flat-timing`).
 
 ## Using it
 
