@@ -86,9 +86,12 @@ of the tile and all 135 of the top on these final netlists.
 
 Open:
 
-- LVS and DRC at the ring pins. Staggering the two pins of each pair by half
-  their step, or keeping M5 out of the tile's pin holes on its west and
-  east edges, was not tried.
+- LVS and DRC at the ring pins. A trial that staggered the two pins of each
+  pair by half their step, let the tile's router use only the pin's layer
+  and the one below in its holes, and closed the abstract's band but for
+  holes on the pin's layer and the one above, left the top's router with
+  1,007 violations at those pins (V6 cut spacing and M6 spacing), and was
+  not kept.
 - Clock slew at 31 registers of bank 4, at the crowded east end of the
   middle channel, with the tree's sink slew bounded at 60 ps at SS.
 - The VSS drop at the strips; M6 straps along the strips were not tried.
