@@ -670,10 +670,8 @@ The strips hold the buffers of the agent and scan ports, which sit over the
 tiles. Their height is chosen so that every tile's M4 and M6 pins lie within
 10 nm of the top's tracks in both orientations. The tracks repeat every
 48 nm on M4 and 64 nm on M6, and a rotated tile's pins move by its height
-modulo those pitches. Row 1 sits 0.216 um (four sites) further east than
-row 0 for the same reason on M5, whose tracks a rotated tile mirrors about
-its width: the shift is an odd number of half tracks that keeps the tiles
-on the site grid.
+modulo those pitches. Row 1 sits 24 nm further east than row 0 for the same
+reason on M5, whose tracks a rotated tile mirrors about its width.
 
 The tile's router keeps out of a 0.3 um band along the tile's edges, but
 for a hole 0.1 um to either side of each pin on the pin's layer and the

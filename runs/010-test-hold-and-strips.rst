@@ -37,8 +37,7 @@ put the tiles' M6 pins 24 to 32 nm off the top's tracks and left 6,199
 router violations; eleven rows (2.97 um) keep every M4 and M6 pin within
 10 nm, and the router closed to 0. Row 1 also moves east by an odd number
 of half M5 tracks, which puts the rotated tiles' M5 pins on the top's tracks
-(24 nm in this run; 0.216 um in runs record 011, which also keeps the tiles
-on the site grid). Taking the M5 supply straps out of the strips, where they
+(24 nm, which leaves row 1 off the site grid; runs record 011). Taking the M5 supply straps out of the strips, where they
 stand on some agent pins' tracks, left the strips' port buffers 4.1% (VDD)
 and 4.7% (VSS) below the supply, so they stay.
 

@@ -92,6 +92,13 @@ Open:
   holes on the pin's layer and the one above, left the top's router with
   1,007 violations at those pins (V6 cut spacing and M6 spacing), and was
   not kept.
+- The project's floorplan check fails tile_grid: row 1 sits 24 nm east, off
+  the site grid. A second whole run on a layout with row 1 four sites
+  (0.216 um) east, which meets both grids, gave setup -9.4 ps at SS from
+  ``ag_inj_valid``, VDD drop 2.26%, clock slew 62 ps at 25 bank registers
+  and 515 LVS shorts, so the 24 nm layout was kept. The layout at the last
+  commit was rebuilt from the same inputs as this run's, but not signed off
+  again.
 - Clock slew at 31 registers of bank 4, at the crowded east end of the
   middle channel, with the tree's sink slew bounded at 60 ps at SS.
 - The VSS drop at the strips; M6 straps along the strips were not tried.

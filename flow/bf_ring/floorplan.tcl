@@ -24,29 +24,14 @@ if {abs($width_needed - $die_width) > 0.001 || abs($height_needed - $die_height)
 }
 
 # A tile turned by 180 degrees mirrors its M5 tracks about its width, which
-# puts its M5 pins half a track off the top's. Row 1 therefore sits further
-# east by an odd number of half tracks, so that the agent and inner-edge pins
-# of both rows lie on the top's M5 tracks.
+# puts its M5 pins half a track off the top's. Row 1 therefore sits that
+# much further east, so that the agent and inner-edge pins of both rows lie
+# on the top's M5 tracks.
 set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
 set m5_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
 set m5_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
 set row1_shift [expr {2 * $m5_offset - $tile_width}]
 set row1_shift [expr {$row1_shift - floor($row1_shift / $m5_pitch) * $m5_pitch}]
-
-# The shift also keeps the tiles on the site grid, so it is the least
-# multiple of the site's width that has the same remainder on the M5 pitch.
-set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-for {set sites 0} {$sites < 100} {incr sites} {
-  set shift [expr {$sites * $site_width}]
-  set off [expr {fmod($shift - $row1_shift + 100 * $m5_pitch, $m5_pitch)}]
-  if {$off < 0.0005 || $m5_pitch - $off < 0.0005} {
-    break
-  }
-}
-if {$sites == 100} {
-  error "no shift of row 1 fits both the site grid and the M5 tracks"
-}
-set row1_shift $shift
 
 set row0_y [expr {$margin + $tile_height + $channel_height}]
 for {set column 0} {$column < 4} {incr column} {
