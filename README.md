@@ -39,7 +39,7 @@ the top's from its whole run on the layout built at commit `2c922df`
 | Top setup at SS, flat across both levels | met | -3.6 ps at 3 endpoints | `make flat-timing` (011) |
 | Top hold, every corner | met, every mode; shift clean across phases | met in function (+10.4 ps); -88 ps at six `ag_ej_ready` ports in shift and capture, counted from the tiles' clock pins; +5 ps flat, and at least 2.49 ns between phases | top sign-off, flat timing (011) |
 | Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 55.5% routed | tile sign-off |
-| Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows | `make check-floorplan-ring` |
+| Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows; row 1 24 nm off the site grid | `make check-floorplan-ring` (fails on the site grid) |
 | SLVT share | at most 25% a level | 0% tile, 0% top | `make check-vt` |
 | Scan chains | at most 400 flops, tile chains within 10% | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4 | `make chains` |
 | Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top | `make scan-sim` |
@@ -79,6 +79,8 @@ the top's from its whole run on the layout built at commit `2c922df`
   that the router puts 36 nm apart where the deck asks 45.
 - The top's clock slew at 31 bank registers (64 ps against 60) and the VSS
   drop at the strips' port buffers (1.90% against 1.8%).
+- The project's floorplan check: row 1 sits 24 nm east, off the site grid,
+  to put its M5 pins on the top's tracks (runs record 011).
 - Flat timing: functional setup misses by 3.6 ps at three endpoints from
   `ag_inj_valid` into a tile, where the hierarchical runs meet it.
 - Hold in shift and capture at the six `ag_ej_ready` ports of stops on
