@@ -667,18 +667,22 @@ The top is two rows of four tiles with 12 um channels:
   between them, and a strip of eleven cell rows at each outer edge).
 
 The strips hold the buffers of the agent and scan ports, which sit over the
-tiles. Their height is chosen so that every tile's M4 and M6 pins lie within
-10 nm of the top's tracks in both orientations. The tracks repeat every
-48 nm on M4 and 64 nm on M6, and a rotated tile's pins move by its height
-modulo those pitches. Row 1 sits 24 nm further east than row 0 for the same
-reason on M5, whose tracks a rotated tile mirrors about its width.
+tiles. Every tile sits on the site grid, and row 1 is turned by 180 degrees,
+which mirrors a tile's tracks about its center. The tile's M5 tracks lie
+half a pitch (24 nm) from its origin and its M6 tracks 12 nm up, so that
+the mirrored tracks fall on the upright ones. The top then lays its M4, M5
+and M6 tracks through the tiles' pins (offsets 6, 24 and 22 nm), and every
+side and edge pin of both rows lies on a track of the top.
 
 The tile's router keeps out of a 0.3 um band along the tile's edges, but
-for a hole 0.1 um to either side of each pin on the pin's layer and the
-routing layers next to it. The abstract closes every layer over the tile
-but that band, which the top's router may use to reach the pins. It
-cannot see the tile's own wires, and before the band was kept clear it ran
-along them (436 LVS shorts).
+for a hole on each pin's own layer, 75 nm to either side of the pin, which
+leaves only the pin's track open. The tile's wires in the band are
+therefore only the stubs from each pin's inner end to the band's inner
+edge. The abstract closes every layer over the tile and those stubs, and
+leaves the rest of the band to the top's router, which may reach a pin
+from the layers next to it. Before the tile's wires were kept to the pin's
+own layer and track, the top's router, which cannot see them, ran along
+them (479 LVS shorts).
 
 The channels between tiles in a row carry the ring links and the bus
 straight across, since each east pin faces its partner at the same height.

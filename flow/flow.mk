@@ -58,11 +58,12 @@ endef
 # The kit's flow also rebuilds a stage when a hook script is newer than its
 # database. The stamps above judge the hooks by content, so the flow is told
 # to take them as old. FLOW_ARGS adds settings for one run (a seed, say).
-# Arguments: level, results folder, sdc, netlist.
+# The kit's settings overwrite MAKE_TRACKS, so each level's tracks script is
+# given here. Arguments: level, results folder, sdc, netlist.
 FLOW_ARGS ?=
 orfs_call = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) MAKE_TRACKS=$(FLOW_DIR)/$(1)/tracks.tcl \
 	LEVEL_SDC=$(3) LEVEL_NETLIST=$(4) LEVEL_MACROS=$(RING_MACROS) NUM_CORES=$(FLOW_CORES) \
 	OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ROUTER_FLOW_SETTINGS) \
 	-o $(2)/1_2_yosys.v -o $(2)/1_2_yosys.sdc \
@@ -118,6 +119,7 @@ endef
 
 # PLACEMENT
 TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.tcl $(FLOW_DIR)/scripts/pin_band.tcl $(FLOW_DIR)/bf_tile/pdn.tcl \
+                         $(FLOW_DIR)/bf_tile/tracks.tcl $(FLOW_DIR)/scripts/tracks.tcl \
                          $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/parasitics.tcl
 TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
 
@@ -130,6 +132,7 @@ place-tile: synth-tile
 	$(call picture,,$(TILE_RESULTS)/3_place.def,$(TILE_DIR)/bf_tile_place.png)
 
 RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floorplan.tcl $(FLOW_DIR)/bf_ring/pdn.tcl $(FLOW_DIR)/bf_ring/post_pdn.tcl \
+                         $(FLOW_DIR)/bf_ring/tracks.tcl $(FLOW_DIR)/bf_ring/tile_sites.tcl $(FLOW_DIR)/scripts/tracks.tcl \
                          $(FLOW_DIR)/bf_ring/post_floorplan.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
                          $(FLOW_DIR)/scripts/check_end_channels.tcl $(FLOW_DIR)/scripts/parasitics.tcl \
                          $(FLOW_DIR)/bf_ring/banks.tcl $(ROUTER_HOOK) $(RING_MACROS)/bf_tile.lef

@@ -1063,6 +1063,61 @@ if {$level eq "ring"} {
     }
   }
 
+  # TILE PINS ON TRACKS
+  # The top's router meets a tile pin along its own track, so every side pin
+  # on M4 and M6 and every edge pin on M5 must lie on a track of the top.
+  rule tile_pin_tracks {
+    set tech [[ord::get_db] getTech]
+    set grids {}
+    foreach {layer axis} {M4 y M5 x M6 y} {
+      set grid [$block findTrackGrid [$tech findLayer $layer]]
+      if {$grid eq "NULL"} {
+        error "no $layer tracks"
+      }
+      set pattern [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
+      lassign $pattern origin count step
+      dict set grids $layer [list $axis $origin $step]
+    }
+    set pins 0
+    set wrong {}
+    for {set stop 0} {$stop < 8} {incr stop} {
+      set inst [tile $stop]
+      set transform [$inst getTransform]
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [[$box getTechLayer] getName]
+            if {![dict exists $grids $layer]} {
+              continue
+            }
+            lassign [dict get $grids $layer] axis origin step
+            set shape [odb::Rect]
+            $shape init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $transform apply $shape
+            set center [expr {$axis eq "x" ? ([$shape xMin] + [$shape xMax]) / 2 : ([$shape yMin] + [$shape yMax]) / 2}]
+            set off [expr {($center - $origin) % $step}]
+            set off [expr {min($off, $step - $off)}]
+            incr pins
+            if {$off != 0} {
+              lappend wrong [format "u_stop%d/%s %d nm off %s" $stop [$mterm getName] $off $layer]
+            }
+          }
+        }
+      }
+    }
+    if {$pins == 0} {
+      error "no tile pins on M4 to M6"
+    }
+    if {[llength $wrong] > 0} {
+      list 0 "[llength $wrong] of $pins pins off the top's tracks, first [lindex $wrong 0]"
+    } else {
+      list 1 "all $pins side and edge pins of the tiles on the top's tracks"
+    }
+  }
+
   # ROUTING LAYERS
   rule routing_layers {
     check_routing_layers M2 M7

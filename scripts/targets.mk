@@ -54,5 +54,6 @@ check-vt-ring:
 check-floorplan-cases:
 	@mkdir -p $(TARGET_CHECKS)/cases
 	CHECK_PNR='$(CHECK_PNR)' TILE_CHECK_DB=$(TILE_CHECK_DB) TILE_CHECK_FLOW=$(TILE_CHECK_FLOW) \
+	  FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  CASE_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE)' CASE_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  CASES_OUT=$(TARGET_CHECKS)/cases tests/cases/floorplan/run_cases.sh

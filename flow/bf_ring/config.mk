@@ -16,10 +16,9 @@ export ADDITIONAL_LIBS = $(LEVEL_MACROS)/bf_tile_slow.lib
 # FLOORPLAN
 # Four tile widths and five 11.664 um channels across, two tile heights, one
 # 11.88 um channel and a strip of eleven rows at each outer edge up. The strips
-# hold the buffers of the agent and scan ports over the tiles. Their height
-# keeps every tile's M4 and M6 pins within 10 nm of the top's tracks, in both
-# orientations, and the channel keeps the two rows' M6 straps on one 5.4 um
-# pattern for the M8 straps above them.
+# hold the buffers of the agent and scan ports over the tiles. The channel
+# keeps the two rows' M6 straps on one 5.4 um pattern for the M8 straps
+# above them.
 export DIE_AREA  = 0 0 371.088 205.74
 export CORE_AREA = 0 0 371.088 205.74
 export RING_CHANNEL_WIDTH  = 11.664

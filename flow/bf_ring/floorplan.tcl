@@ -5,42 +5,13 @@ set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
 # TILE ROWS
-# Row 0 holds stops 0 to 3 upright from west to east, row 1 holds stops 4 to
-# 7 turned by 180 degrees from east to west, so the ring runs round the block
-# and both U-turns are planar. Channels separate the tiles and the rows, and
-# a strip of rows along the north and south edges holds the buffers of the
-# ports over the tiles.
-set tile [[$block findInst u_stop0] getMaster]
-set tile_width [expr {double([$tile getWidth]) / $dbu}]
-set tile_height [expr {double([$tile getHeight]) / $dbu}]
-set channel_width $::env(RING_CHANNEL_WIDTH)
-set channel_height $::env(RING_CHANNEL_HEIGHT)
-set margin $::env(RING_EDGE_MARGIN)
-
-set width_needed [expr {4 * $tile_width + 5 * $channel_width}]
-set height_needed [expr {2 * ($tile_height + $margin) + $channel_height}]
-if {abs($width_needed - $die_width) > 0.001 || abs($height_needed - $die_height) > 0.001} {
-  error "die $die_width x $die_height does not match tiles and channels ($width_needed x $height_needed)"
+# The tracks script has already laid the top's M4 to M6 tracks through the
+# pins of tiles at these sites.
+source $::env(FLOW_DIR)/bf_ring/tile_sites.tcl
+foreach site [tile_sites] {
+  lassign $site name x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
-
-# A tile turned by 180 degrees mirrors its M5 tracks about its width, which
-# puts its M5 pins half a track off the top's. Row 1 therefore sits that
-# much further east, so that the agent and inner-edge pins of both rows lie
-# on the top's M5 tracks.
-set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-set m5_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
-set m5_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
-set row1_shift [expr {2 * $m5_offset - $tile_width}]
-set row1_shift [expr {$row1_shift - floor($row1_shift / $m5_pitch) * $m5_pitch}]
-
-set row0_y [expr {$margin + $tile_height + $channel_height}]
-for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$channel_width + $column * ($tile_width + $channel_width)}]
-  place_macro -macro_name u_stop$column -location [list $x $row0_y] -orientation R0 -exact
-  place_macro -macro_name u_stop[expr {7 - $column}] -location [list [expr {$x + $row1_shift}] $margin] \
-    -orientation R180 -exact
-}
-puts [format "Row 1 shifted east by %.3f um" $row1_shift]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -171,6 +142,10 @@ foreach bterm [$block getBTerms] {
     lappend west_names $name
   }
 }
+set tile [[$block findInst u_stop0] getMaster]
+set tile_height [expr {double([$tile getHeight]) / $dbu}]
+set channel_height $::env(RING_CHANNEL_HEIGHT)
+set margin $::env(RING_EDGE_MARGIN)
 set channel_bottom [expr {$margin + $tile_height}]
 set channel_top [expr {$channel_bottom + $channel_height}]
 place_column [lsort -dictionary $west_names] west $channel_bottom $channel_top

@@ -33,9 +33,11 @@ export SKIP_REPORT_METRICS   = 1
 
 # VIEWS FOR THE TOP
 # The pins reach 0.2 um into the tile. The 0.3 um band along its edges
-# carries no wire but in a hole 0.1 um to either side of each pin.
+# carries no wire but in a hole 75 nm to either side of each pin on its own
+# layer. A wire on the pin's track then keeps the 72 nm that M4 to M6 ask
+# from a wide shape, and the tracks further out are closed.
 export ABSTRACT_PIN_BAND = 0.3
-export PIN_BAND_GAP      = 0.1
+export PIN_BAND_GAP      = 0.075
 
 # LATER STAGES
 # They have their own file, so that a change there restarts the flow at the

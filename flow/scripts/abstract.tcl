@@ -33,11 +33,12 @@ if {[string match 6_* $::env(ABSTRACT_STAGE)]} {
 write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$view.lib
 
 # ABSTRACT
-# Every layer in use is closed over the tile but for its edge band, where the
-# tile's own router kept out except in a hole at each pin. The top's router
-# may then use the band to reach the pins, off its tracks too.
-# The band's routing obstructions guided the tile's router only, and are
-# left out of the abstract.
+# Every layer in use is closed over the tile but for its edge band, where
+# the tile's own wires are only the stubs from each pin's inner end to the
+# band's inner edge, on the pin's layer and track. The abstract closes those
+# stubs and leaves the rest of the band to the top's router, which can then
+# reach a pin from the layers next to it. The band's routing obstructions
+# guided the tile's router only, and are left out.
 foreach obstruction [[ord::get_db_block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
@@ -49,14 +50,60 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set band $::env(ABSTRACT_PIN_BAND)
-set channel [open $lef]
-set text [read $channel]
-close $channel
+set gap $::env(PIN_BAND_GAP)
+
+# STUBS
+set stubs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$x0 < 0.001} {
+        set stub [list $x1 [expr {$y0 - $gap}] $band [expr {$y1 + $gap}]]
+      } elseif {$x1 > $width - 0.001} {
+        set stub [list [expr {$width - $band}] [expr {$y0 - $gap}] $x0 [expr {$y1 + $gap}]]
+      } elseif {$y0 < 0.001} {
+        set stub [list [expr {$x0 - $gap}] $y1 [expr {$x1 + $gap}] $band]
+      } elseif {$y1 > $height - 0.001} {
+        set stub [list [expr {$x0 - $gap}] [expr {$height - $band}] [expr {$x1 + $gap}] $y0]
+      } else {
+        error "pin [$bterm getName] is not on the block's edge"
+      }
+      dict lappend stubs [[$box getTechLayer] getName] $stub
+    }
+  }
+}
+
 set closed [format "RECT  %g %g %g %g ;" 0 0 $width $height]
-set open [format "RECT  %g %g %g %g ;" $band $band [expr {$width - $band}] [expr {$height - $band}]]
-if {[string first $closed $text] < 0} {
-  error "no layer of $lef is closed over the die"
+set open [format "RECT  %.3f %.3f %.3f %.3f ;" $band $band [expr {$width - $band}] [expr {$height - $band}]]
+set channel [open $lef]
+set lines {}
+set layer ""
+set written 0
+foreach line [split [read $channel] \n] {
+  regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+  if {[string trim $line] ne $closed} {
+    lappend lines $line
+    continue
+  }
+  lappend lines "     $open"
+  if {[dict exists $stubs $layer]} {
+    foreach stub [dict get $stubs $layer] {
+      lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$stub]
+      incr written
+    }
+  }
+}
+close $channel
+if {$written != [tcl::mathop::+ {*}[lmap {name shapes} $stubs {llength $shapes}]]} {
+  error "$written of the pins' stubs written: a pin layer of $lef is not closed over the die"
 }
 set channel [open $lef w]
-puts -nonewline $channel [string map [list $closed $open] $text]
+puts -nonewline $channel [join $lines \n]
 close $channel

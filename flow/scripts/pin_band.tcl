@@ -1,8 +1,8 @@
 # PIN BAND
-# A band along the block's edges carries no wire but in a hole around each
-# pin, on the pin's layer and the routing layers next to it. The tile's own
-# router keeps out of the band, and the tile's abstract closes it, so that
-# the top reaches the pins from outside and never meets the tile's wires.
+# A band along the block's edges carries no wire but in a hole at each pin,
+# on the pin's own layer and as wide as its track, so that the tile's router
+# meets each pin straight along its track. The abstract leaves the band to
+# the top's router, but for those stubs.
 proc pin_band_holes {gap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -15,7 +15,6 @@ proc pin_band_holes {gap} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        set level [[$box getTechLayer] getRoutingLevel]
         set x0 [expr {[$box xMin] / double($dbu)}]
         set y0 [expr {[$box yMin] / double($dbu)}]
         set x1 [expr {[$box xMax] / double($dbu)}]
@@ -31,12 +30,7 @@ proc pin_band_holes {gap} {
         } else {
           error "pin [$bterm getName] is not on the block's edge"
         }
-        foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
-          set layer [[[ord::get_db] getTech] findRoutingLayer $near]
-          if {$layer ne "NULL"} {
-            dict lappend holes [$layer getName],[lindex $hole 0] [lrange $hole 1 2]
-          }
-        }
+        dict lappend holes [[$box getTechLayer] getName],[lindex $hole 0] [lrange $hole 1 2]
       }
     }
   }

@@ -12,12 +12,14 @@ set block [odb::dbBlock_create $chip bf_ring]
 set dbu [$tech getDbUnitsPerMicron]
 
 # OUTLINE
-# Channels are the largest multiple of the site under 12 um.
+# Channels are the largest multiple of the site under 12 um, and side
+# channels also of the M5 pitch, as in the top.
 set site_width 54
 set row_height 270
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
-set side_channel [expr {(12 * $dbu / $site_width) * $site_width}]
+set side_step [expr {8 * $site_width}]
+set side_channel [expr {(12 * $dbu / $side_step) * $side_step}]
 set row_channel [expr {(12 * $dbu / $row_height) * $row_height}]
 set die_width [expr {5 * $side_channel + 4 * $tile_width}]
 set die_height [expr {2 * $tile_height + $row_channel}]
@@ -43,6 +45,13 @@ for {set stop 0} {$stop < 8} {incr stop} {
   $inst setLocation [expr {$side_channel + $column * ($tile_width + $side_channel)}] $y
   $inst setPlacementStatus FIRM
 }
+
+# TRACKS
+# Laid by the top's own tracks script, through the tiles' pins.
+set ::env(RING_CHANNEL_WIDTH) [expr {double($side_channel) / $dbu}]
+set ::env(RING_CHANNEL_HEIGHT) [expr {double($row_channel) / $dbu}]
+set ::env(RING_EDGE_MARGIN) 0
+source $::env(FLOW_DIR)/bf_ring/tracks.tcl
 
 # PORTS
 proc port {name direction} {

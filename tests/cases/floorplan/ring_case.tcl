@@ -35,8 +35,12 @@ switch $::env(CASE) {
     [tile 1] setLocation {*}$second
     [tile 2] setLocation {*}$first
   }
+  off_track {
+    # u_stop2 one site east: on the site grid, off the M5 tracks
+    move [tile 2] 54 0
+  }
   wide_channel {
-    # u_stop3 50 sites east leaves 14.7 um to u_stop2
+    # u_stop3 50 sites east leaves 14.4 um to u_stop2
     move [tile 3] 2700 0
   }
   overlap {
