@@ -34,10 +34,11 @@ set_output_delay {*}$ring -max 470 [get_ports {pt_out* pt_east_out*}]
 set_output_delay {*}$ring -min 0 [get_ports {pt_out* pt_east_out*}]
 
 # SCAN PORTS
-# The scan ports are idle in function. Chain inputs and outputs get the share
-# of the ring period that the 4 ns scan budget takes of the 10 ns shift
-# period, so that the layout repairs hold on the chains.
-set_input_delay {*}$ring -max 377 [get_ports scan_in*]
+# The scan ports are idle in function. Chain outputs get the share of the
+# ring period that the 4 ns scan budget takes of the 10 ns shift period, so
+# that the layout repairs hold on the chains. Chain inputs get 30% of the
+# period, which leaves the tiles room for their hold delay.
+set_input_delay {*}$ring -max 283 [get_ports scan_in*]
 set_input_delay {*}$ring -min 0 [get_ports scan_in*]
 
 # scan_en changes only between shift and capture, where it has 6 ns to reach

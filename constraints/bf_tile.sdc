@@ -88,11 +88,14 @@ set_input_delay {*}$ring -max 300 [get_ports rst_n]
 set_input_delay {*}$ring -min 0 [get_ports rst_n]
 
 # SCAN
-# The scan ports are idle in function. They get the share of the ring period
-# that the 4 ns scan budget takes of the 10 ns shift period (377 ps) and 150 ps
-# of the top's wire, so that the layout buffers scan_en and repairs hold on the
-# chains.
-set_input_delay {*}$ring -max 530 [get_ports {scan_en scan_in*}]
+# The scan ports are idle in function. Outputs and scan_en get the share of
+# the ring period that the 4 ns scan budget takes of the 10 ns shift period
+# (377 ps) and 150 ps of the top's wire, so that the layout buffers scan_en.
+# Chain inputs get 283 ps at the top's pins and the same 150 ps, because
+# their hold delay from the clock pin costs three times as much at the slow
+# corner and needs the rest of the period.
+set_input_delay {*}$ring -max 530 [get_ports scan_en]
+set_input_delay {*}$ring -max 433 [get_ports scan_in*]
 set_input_delay {*}$ring -min $pin_hold [get_ports scan_in*]
 set_input_delay {*}$ring -min 0 [get_ports scan_en]
 set_output_delay {*}$ring -max 530 [get_ports scan_out*]

@@ -33,14 +33,15 @@ name = "tcc_shift"
 sdc = ["constraints/bf_ring_tcc_shift.sdc"]
 
 # PORT BUDGETS IN FUNCTION
-# Scan chain ports are idle in function. They are timed at 40% of their
-# clock's period, the share that 4 ns takes of the 10 ns shift period. The
-# scan enables are held at 0 by case analysis in function and carry their
+# Scan chain ports are idle in function. Outputs are timed at 40% of their
+# clock's period, the share that 4 ns takes of the 10 ns shift period, and
+# inputs at 30%, which leaves the tiles room for their hold delay. The scan
+# enables are held at 0 by case analysis in function and carry their
 # budget in the test modes.
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_phase_mark"]
 modes = ["func"]
-input_ns = [0.0, 0.377]
+input_ns = [0.0, 0.283]
 output_ns = [0.0, 0.377]
 
 [[timing.port]]

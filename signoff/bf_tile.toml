@@ -66,8 +66,8 @@ input_ns = [0.0, 0.300]            # a top flop beside the tile
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.530]            # 40% of the ring period, as 4 ns of the shift period, and the top's wire
-output_ns = [0.0, 0.530]
+input_ns = [0.0, 0.433]            # 30% of the ring period at the top's pins and the top's wire
+output_ns = [0.0, 0.530]           # 40% of the ring period, as 4 ns of the shift period, and the top's wire
 
 # PORT BUDGETS IN TEST
 # A neighbour on the next phase leaves 2.5 ns, so the functional budgets count
