@@ -38,12 +38,13 @@ ci-synth-ring:
 # HAND-OFF VIEWS
 # Collected from the layout flow and the functional sign-off run of each
 # level into build/handoff/LEVEL, with the chain description and pin order.
+# The top's layout is the hold ECO's.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
 handoff: chains
 	@for level in bf_tile bf_ring; do \
-	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  results=$(BUILD)/$$level/results/asap7/$$level/$$([ $$level = bf_ring ] && echo eco || echo base); \
 	  signoff_out=$(BUILD)/signoff/$$level-func; \
 	  out=$(HANDOFF)/$$level; \
 	  mkdir -p $$out/sdc $$out/spef; \

@@ -204,6 +204,39 @@ final-ring: route-ring
 	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) finish
 	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/6_final.def,$(RING_DIR)/bf_ring_final.png)
 
+# HOLD IN THE TEST MODES
+# The flow times the functional mode alone. One session for each test mode
+# repairs hold on the routed top (eco.tcl), each from the last one's layout,
+# and the finish steps then run on the result as the flow's variant eco,
+# which sign-off reads. The stage runs again when the routed top, the script
+# or the constraints change.
+RING_ECO        := $(RING_DIR)/results/asap7/bf_ring/eco
+RING_ECO_MODES  := $(shell python3 -c 'import tomllib, sys; print(*(m["name"] + ":" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] != "func"))' signoff/bf_ring.toml)
+ECO_HOLD_MARGIN := 5
+
+.PHONY: eco-ring
+eco-ring: final-ring
+	$(call restart_on_change,$(RING_DIR)/stamps/eco,$(FLOW_DIR)/bf_ring/eco.tcl $(RING_RESULTS)/6_final.odb $(wildcard constraints/bf_ring*),$(RING_ECO)/6_1_fill.odb)
+	@if [ ! -f $(RING_ECO)/6_1_fill.odb ]; then \
+	  mkdir -p $(RING_ECO); \
+	  input=$(RING_RESULTS)/6_final.odb; \
+	  for entry in $(RING_ECO_MODES); do \
+	    mode=$${entry%%:*}; \
+	    $(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) run \
+	      RUN_SCRIPT=$(FLOW_DIR)/bf_ring/eco.tcl RUN_LOG_NAME_STEM=eco_$$mode CORNERS=fast ECO_ROOT=$(ROOT) \
+	      ECO_MODE=$$mode ECO_SDC=$${entry#*:} ECO_INPUT=$$input ECO_OUTPUT=$(RING_ECO)/eco_$$mode.odb \
+	      ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null || exit 1; \
+	    grep -h '^ECO ' $(RING_DIR)/logs/asap7/bf_ring/base/eco_$$mode.log; \
+	    input=$(RING_ECO)/eco_$$mode.odb; \
+	  done; \
+	  cp $$input $(RING_ECO)/6_1_fill.odb; \
+	  cp $(RING_RESULTS)/6_final.sdc $(RING_ECO)/6_1_fill.sdc; \
+	fi
+	@if [ ! -f $(RING_ECO)/6_final.gds ] || [ $(RING_ECO)/6_1_fill.odb -nt $(RING_ECO)/6_final.gds ]; then \
+	  $(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+	fi
+	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_ECO)/6_final.def,$(RING_DIR)/bf_ring_final.png)
+
 # PICTURES
 # The router's databases are read only by the router, so pictures are drawn
 # from a DEF. Arguments: level LEFs, DEF, picture.

@@ -1,12 +1,14 @@
 # SCAN HAND-OFF AND SHIFT SIMULATION
-# Both read the last stage of each level that exists. A stage can be named
-# on the command line (TILE_SCAN_STAGE=5_route, say).
+# Both read the last stage of each level that exists, at the top the hold
+# ECO's final layout where it exists. A stage can be named on the command
+# line (TILE_SCAN_STAGE=5_route, say).
 SCAN_STAGES     := 6_final 5_route 4_cts 3_place
 last_stage       = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(1)/$(stage).odb),$(stage))) 3_place)
 TILE_SCAN_STAGE ?= $(call last_stage,$(TILE_RESULTS))
 RING_SCAN_STAGE ?= $(call last_stage,$(RING_RESULTS))
 TILE_SCAN_DB     = $(TILE_RESULTS)/$(TILE_SCAN_STAGE).odb
-RING_SCAN_DB     = $(RING_RESULTS)/$(RING_SCAN_STAGE).odb
+RING_ECO_FINAL  := $(BUILD)/bf_ring/results/asap7/bf_ring/eco/6_final.odb
+RING_SCAN_DB     = $(if $(and $(filter 6_final,$(RING_SCAN_STAGE)),$(wildcard $(RING_ECO_FINAL))),$(RING_ECO_FINAL),$(RING_RESULTS)/$(RING_SCAN_STAGE).odb)
 
 HANDOFF   := $(BUILD)/handoff
 SCAN_SIM  := $(BUILD)/scan_sim

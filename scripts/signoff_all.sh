@@ -27,7 +27,7 @@ step() {
 
 # LAYOUT OF BOTH LEVELS
 step layout_tile make final-tile abstract-tile
-step layout_ring make final-ring
+step layout_ring make eco-ring
 
 # SIGN-OFF COMMAND
 # The functional workload is the main run of each level; the shift workload

@@ -12,8 +12,8 @@ tile_views = "build/bf_tile/results/asap7/bf_tile/base"
 
 [files]
 synth = "build/bf_ring/synth/bf_ring.v"
-def = "build/bf_ring/results/asap7/bf_ring/base/6_final.def"
-gds = "build/bf_ring/results/asap7/bf_ring/base/6_final.gds"
+def = "build/bf_ring/results/asap7/bf_ring/eco/6_final.def"
+gds = "build/bf_ring/results/asap7/bf_ring/eco/6_final.gds"
 
 # MODES
 [[mode]]
