@@ -65,3 +65,90 @@ puts "Removed $removed M7 supply shapes, added $pads M7 pads over via stacks"
 if {$removed == 0} {
   error "no M7 straps to remove"
 }
+
+# EDGE RAILS
+# The rails of the strips' outer rows lie on the die's edge, and pdngen gives
+# them vias only where a channel's M5 straps run through to the edge. The
+# straps over the strips stop at the next rail in, so the outer rows' ground
+# current ran along the rail to the nearest channel, up to 45 um away
+# (13.3 mV on VSS at the south strip). Under each such strap, a bar on the
+# layer above the rail joins the edge rail to that next rail. The straps
+# themselves stay clear of the edge, where the agent ports' M5 pins sit.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set bridges {}
+foreach name {VDD VSS} {
+  set edges {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [$box getTechLayer]
+        if {($center == [$die yMin] || $center == [$die yMax])
+            && (![dict exists $edges $center] || [$layer getRoutingLevel] > [[dict get $edges $center] getRoutingLevel])} {
+          dict set edges $center $layer
+        }
+      }
+    }
+  }
+
+  dict for {edge rail_layer} $edges {
+    set inward [expr {$edge == [$die yMin] ? 1 : -1}]
+    foreach swire [[$block findNet $name] getSWires] {
+      set shapes [$swire getWires]
+      foreach strap $shapes {
+        if {[$strap isVia] || [$strap getTechLayer] ne $m5 || [$strap getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        set gap [expr {(($inward > 0 ? [$strap yMin] : [$strap yMax]) - $edge) * $inward}]
+        if {$gap <= 0 || $gap > 4 * $row_height} {
+          continue
+        }
+
+        # Via on the rail next to the edge
+        set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+        set nearest {}
+        foreach box $shapes {
+          if {![$box isVia]} {
+            continue
+          }
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] box_x box_y
+          set distance [expr {($box_y - $edge) * $inward}]
+          if {$box_x != $x || [$via getBottomLayer] ne $rail_layer || $distance <= 0 || $distance > $gap + $row_height} {
+            continue
+          }
+          if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $via $distance $box_y]
+          }
+        }
+        if {$nearest ne ""} {
+          lappend bridges [list $swire $x $edge {*}$nearest]
+        }
+      }
+    }
+  }
+}
+
+# The bars go in once all are found, since each search reads the shapes of
+# the whole net.
+foreach bridge $bridges {
+  lassign $bridge swire x edge via distance rail_y
+  odb::dbSBox_create $swire $via $x $edge STRIPE
+  foreach part [$via getBoxes] {
+    if {[$part getTechLayer] eq [$via getTopLayer]} {
+      set bottom [expr {min($edge, $rail_y) + [$part yMin]}]
+      set top [expr {max($edge, $rail_y) + [$part yMax]}]
+      odb::dbSBox_create $swire [$via getTopLayer] [expr {$x + [$part xMin]}] $bottom [expr {$x + [$part xMax]}] $top STRIPE
+    }
+  }
+}
+puts "Edge rails: [llength $bridges] bars to the next rail"
+if {[llength $bridges] == 0} {
+  error "no bar joins an edge rail"
+}
