@@ -55,14 +55,19 @@ add_pdn_stripe -grid top -layer M8 -width $upper_width -spacing $upper_spacing -
 # The bump array has a 50 um pitch, its first column at x = 25 um, and its
 # bumps alternate between the nets. M9 takes no strap over 2 um wide, so each
 # column sits over three VSS and VDD pairs of straps within its 16 um pads,
-# and each pad feeds the three straps of its own net. The six straps come
-# from one command, because pdngen drops a strap that lies this close to one
-# of another command.
+# and each pad feeds the three straps of its own net. The kit gives M9 the
+# sheet resistance of M7 (0.4 ohm a square), so the straps go on at the same
+# step between the columns, 18 to a column pitch, and carry the current of
+# the edges and corners towards the bumps alongside M8. They all come from
+# one command, because pdngen drops a strap that lies this close to one of
+# another command.
 set bump_pitch 50.0
 set bump_column 25.0
 set upper_pitch [expr {$upper_width + $upper_spacing}]
+set column_straps [expr {int($bump_pitch / $upper_pitch)}]
 add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_column - 2.5 * $upper_pitch}] -nets {VSS VDD VSS VDD VSS VDD}
+  -offset [expr {$bump_column - ($column_straps / 2 - 0.5) * $upper_pitch}] \
+  -nets [lrepeat [expr {$column_straps / 2}] VSS VDD]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
