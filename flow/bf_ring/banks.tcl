@@ -37,6 +37,13 @@ proc owner {inst members} {
   return $found
 }
 
+# The tree builder clocks the two banks of a tile column from leaf buffers
+# between them, and the placer keeps every other cell out of a bank's region.
+# With the regions touching, those buffers went to the channels between the
+# tiles, up to 37 um from their registers, which left 31 of them at 64 ps of
+# clock slew at the typical corner. So each region stops two rows short of
+# the channel's middle line, and the lane between them takes the leaves.
+set lane [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set banks 0
 foreach tile [$block getInsts] {
   if {![[$tile getMaster] isBlock] || ![regexp {^u_stop([0-9]+)$} [$tile getName] -> stop]} {
@@ -44,11 +51,11 @@ foreach tile [$block getInsts] {
   }
   set box [$tile getBBox]
   if {[$box yMin] > $middle} {
-    set bottom [expr {[$box yMin] - $half}]
+    set bottom [expr {[$box yMin] - $half + $lane}]
     set top [$box yMin]
   } else {
     set bottom [$box yMax]
-    set top [expr {[$box yMax] + $half}]
+    set top [expr {[$box yMax] + $half - $lane}]
   }
   set region [odb::dbRegion_create $block bank$stop]
   $region setRegionType INCLUSIVE
