@@ -164,8 +164,13 @@ grt-tile: cts-tile
 route-tile: grt-tile
 	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) route
 
+# The kit's finish merges the GDS again on every call, with a new time stamp
+# in it, and the top's sign-off then finds no run of the tile's own on that
+# GDS. It runs only when the routed database is newer than the GDS.
 final-tile: route-tile
-	$(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) finish
+	@if [ ! -f $(TILE_RESULTS)/6_final.gds ] || [ $(TILE_RESULTS)/5_route.odb -nt $(TILE_RESULTS)/6_final.gds ]; then \
+	  $(call orfs_call,bf_tile,$(TILE_RESULTS),$(TILE_SDC),$(TILE_DIR)/synth/bf_tile.v) finish || exit 1; \
+	fi
 	$(call picture,,$(TILE_RESULTS)/6_final.def,$(TILE_DIR)/bf_tile_final.png)
 
 # TILE VIEWS FOR THE TOP
@@ -184,10 +189,11 @@ abstract-tile: final-tile
 	$(call install_on_change,$(TILE_RESULTS)/6_final.gds,$(RING_MACROS)/bf_tile.gds,$(RING_RESULTS)/6_final.gds)
 	$(foreach view,slow fast typical,\
 	$(call install_on_change,$(TILE_RESULTS)/bf_tile_$(view).lib,$(RING_MACROS)/bf_tile_$(view).lib,$(RING_RESULTS)/1_synth.odb)$(newline))
+	$(call install_on_change,$(TILE_RESULTS)/bf_tile_slow.latency,$(RING_MACROS)/bf_tile_slow.latency,$(RING_RESULTS)/4_1_cts.odb)
 
 # THE TOP
 RING_CTS_INPUTS := $(FLOW_DIR)/bf_ring/closure.mk $(FLOW_DIR)/bf_ring/post_cts.tcl $(FLOW_DIR)/scripts/pre_cts.tcl \
-                   $(FLOW_DIR)/scripts/post_cts.tcl
+                   $(FLOW_DIR)/scripts/post_cts.tcl $(RING_MACROS)/bf_tile_slow.latency
 
 .PHONY: cts-ring grt-ring route-ring final-ring
 cts-ring: place-ring
@@ -201,7 +207,9 @@ route-ring: grt-ring
 	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) route
 
 final-ring: route-ring
-	$(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) finish
+	@if [ ! -f $(RING_RESULTS)/6_final.gds ] || [ $(RING_RESULTS)/5_route.odb -nt $(RING_RESULTS)/6_final.gds ]; then \
+	  $(call orfs_call,bf_ring,$(RING_RESULTS),$(RING_SDC),$(RING_DIR)/synth/bf_ring.v) finish || exit 1; \
+	fi
 	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/6_final.def,$(RING_DIR)/bf_ring_final.png)
 
 # HOLD IN THE TEST MODES

@@ -4,29 +4,16 @@
 # carries the same phase in shift and capture. Buffers are added where a group
 # of sinks is early, ahead of each tile's clock pin and at the root of the
 # clk_reg tree, until the group is within half a buffer of the ring clock's
-# mean arrival at the slow corner. A tile's registers come the view's clock
-# tree delay after its pin. The clk_reg tree stops short of the mean rather
-# than pass it, because the fast corner leaves it later still, where the
-# register port's inputs hold in shift and capture.
+# mean arrival at the slow corner. A tile's registers come its own mean clock
+# arrival after its pin, which the tile's flow writes beside its views. The
+# views' clock tree paths give the tree's span, and balancing to their middle
+# left the tiles' registers 28 ps ahead of the top's. The clk_reg tree stops
+# short of the mean rather than pass it, because the fast corner leaves it
+# later still, where the register port's inputs hold in shift and capture.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc view_tree_delay {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set delays {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind;" $text]
-    if {$at < 0 || ![regexp -start $at {values\("([^"]+)"\)} $text -> values]} {
-      error "no $kind in $lib"
-    }
-    lappend delays [lindex [split $values ,] 3]
-  }
-  expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
-}
 
 # The ring clock's rising arrival at a pin at the slow corner, midway between
 # early and late.
@@ -40,8 +27,12 @@ proc pin_arrival {name} {
 
 set buffer_cell BUFx4_ASAP7_75t_L
 set stage 22.0
+set fine_cell BUFx2_ASAP7_75t_L
+set fine_gap 3.0
 set target [mean_clock_arrival clk_ring slow]
-set tile_delay [view_tree_delay $::env(LEVEL_MACROS)/bf_tile_slow.lib]
+set channel [open $::env(LEVEL_MACROS)/bf_tile_slow.latency]
+set tile_delay [string trim [read $channel]]
+close $channel
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -57,7 +48,17 @@ foreach inst [[ord::get_db_block] getInsts] {
       -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
     estimate_parasitics -placement
   }
-  puts [format "%s: %d clock buffers, %.1f ps early" [$inst getName] $added $gap]
+
+  # A tile's agent inputs leave the top 25 ps for its port buffer, and its
+  # outputs have over 40 ps to spare at SS (runs record 012), so a tile that
+  # is still a few ps early gets smaller buffers until it is level or late.
+  for {set fine 0} {$fine < 2 && $gap >= $fine_gap} {incr fine} {
+    insert_buffer -buffer_cell $fine_cell -load_pins [get_pins $pin] \
+      -buffer_name [$inst getName]_clock_trim -net_name [$inst getName]_clock_trim
+    estimate_parasitics -placement
+    set gap [expr {$target - [pin_arrival $pin] - $tile_delay}]
+  }
+  puts [format "%s: %d clock buffers and %d smaller ones, %.1f ps early" [$inst getName] $added $fine $gap]
 }
 
 set root [get_nets -of_objects [get_pins u_tcc.u_regport_mux.u_clock_ao/Y]]

@@ -32,6 +32,17 @@ if {[string match 6_* $::env(ABSTRACT_STAGE)]} {
 
 write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$view.lib
 
+# MEAN CLOCK ARRIVAL
+# The tile's port budgets count from the mean arrival of its clock at its
+# registers, which the top sets level with its own registers' mean. The
+# view's clock tree paths give the tree's span, not that mean, so the mean
+# from the clock pin (ps) is written beside the view.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set latency [open $::env(RESULTS_DIR)/$view.latency w]
+puts $latency [format %.2f [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]]
+close $latency
+
 # ABSTRACT
 # Every layer in use is closed over the tile but for its edge band, where
 # the tile's own wires are only the stubs from each pin's inner end to the
