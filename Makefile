@@ -53,5 +53,6 @@ handoff: chains
 	  cp $$signoff_out/parasitics/*.spef $$out/spef/ || exit 1; \
 	  cp constraints/$$level*.sdc constraints/$$level*.tcl $$out/sdc/ 2>/dev/null; \
 	done
-	cp $(BUILD)/bf_tile/results/asap7/bf_tile/base/bf_tile.lef $(BUILD)/bf_tile/results/asap7/bf_tile/base/bf_tile_*.lib $(HANDOFF)/bf_tile/
+	cp $(BUILD)/bf_tile/results/asap7/bf_tile/base/bf_tile.lef $(BUILD)/bf_tile/results/asap7/bf_tile/base/bf_tile_*.lib \
+	  $(BUILD)/bf_tile/results/asap7/bf_tile/base/bf_tile_*.latency $(HANDOFF)/bf_tile/
 	@ls -R $(HANDOFF)

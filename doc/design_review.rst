@@ -277,10 +277,9 @@ model of the whole ring.
        tiles had no buffer of the top's own, since no row reached there.
      - minor
      - A strip of eleven rows at the north and south edges holds a buffer
-       for each of them. The strip's height keeps the tiles' M4 and M6
-       pins within 10 nm of the top's tracks in both orientations; a first
-       strip of eight rows put them 24 to 32 nm off and left 6,199 router
-       violations.
+       for each of them. A first strip of eight rows put the tiles' M4 and
+       M6 pins 24 to 32 nm off the top's tracks and left 6,199 router
+       violations (since L10 every pin lies on a track).
      - Sign-off electrical check (runs record 010).
    * - L7
      - Found at the top's sign-off in shift and capture. The register
@@ -316,13 +315,16 @@ model of the whole ring.
      - Found at the top's LVS. The tile's abstract left its edge band open,
        and the top's router ran along the tile's own wires there (436
        shorts). With the band kept clear by the tile's router but for holes
-       at the pins, 479 shorts remain where a ``cw_in`` pin on M4 and a
-       ``ccw_out`` pin on M6 share a height and both routers reach them
-       through M5.
+       at the pins, 479 shorts remained where a ``cw_in`` pin on M4 and a
+       ``ccw_out`` pin on M6 share a height and both routers reached them
+       through M5, and the pins stood up to 10 nm off the top's tracks.
      - serious
-     - Open. The next step is to stagger the two pins of each pair, or to
-       keep M5 out of the tile's holes at the west and east edges.
-     - Top sign-off LVS (runs record 011).
+     - The tile's M5 and M6 tracks are laid so that a copy turned by 180
+       degrees keeps them, and the top lays its tracks through the tiles'
+       pins. The tile's router enters the band only on each pin's own
+       layer and track, and the abstract closes just those stubs.
+     - Top sign-off LVS and DRC, floorplan check ``tile_pin_tracks``
+       (runs record 012).
    * - L11
      - Found at the top's sign-off. Synthesis folded each counter's event
        select into the adder's carry chain, so the tiles' late event pulses
@@ -330,6 +332,50 @@ model of the whole ring.
      - minor
      - Both sums of each counter are kept apart from the select.
      - Top sign-off slack (runs record 011).
+   * - L12
+     - Found at the rebuilt tile's sign-off. The chain inputs hold from the
+       tile's clock pin, and their hold delay costs about three times as
+       much at SS, so with 530 ps of functional input budget the first
+       flops on late clock leaves could not meet both (hold -15.8 ps at FF).
+     - serious
+     - The idle chain inputs get 30% of the ring period at the top's pins
+       (283 ps) and 433 ps at the tile.
+     - Tile sign-off slack in every mode (runs record 012).
+   * - L13
+     - Found at the top's sign-off in shift and capture. The register
+       port's tree takes phase 0 from the test clock controller over a
+       long wire to its mux at the east end, and its inputs missed hold by
+       17.6 ps, where the flow repairs the functional mode alone.
+     - serious
+     - A hold ECO on the routed top repairs each test mode at the fast
+       corner, one session a mode (``make eco-ring``).
+     - Top sign-off slack in every mode (runs record 012).
+   * - L14
+     - Found at the top's IR check. The outer rail of each strip lies on
+       the die's edge and met the grid only in the channels, so the
+       ground current of the strips' port buffers ran along it for up to
+       45 um (VSS 1.90% against 1.8%). M9 also carries current along the
+       rows, since it has the sheet resistance of M7.
+     - minor
+     - An M3 bar joins each strip strap's next rail to the edge rail, and
+       M9 straps continue between the bump columns.
+     - Top sign-off IR (runs record 012).
+   * - L15
+     - Found at the top's clock check. The counter banks of the two rows
+       filled the middle channel to its center line, so the leaf buffers of
+       a tile column's banks sat up to 37 um away (slew 64 ps against 60).
+     - minor
+     - Each bank region stops two rows short of the center line.
+     - Top sign-off clocks (runs record 012).
+   * - L16
+     - Found at the top's sign-off. The top balanced each tile's clock pin
+       to the middle of the views' clock tree paths, not to the tile's
+       mean register arrival, and four tiles were left early, where their
+       agent inputs have 25 ps for the port buffer (setup -1.0 ps).
+     - minor
+     - The tile's flow writes its mean clock arrival beside its views, and
+       an early tile gets one smaller buffer.
+     - Top sign-off slack (runs record 012).
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

@@ -183,8 +183,10 @@ is outside it.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout. None has been
-produced by the flow yet.
+``make handoff`` collects the views into ``build/handoff`` from the layout
+flow and from each level's functional sign-off run. The top has no LEF or
+Liberty view of its own, since it is the block's top; its GDS is the hold
+ECO's layout with the tiles merged.
 
 .. list-table::
    :header-rows: 1
@@ -192,44 +194,36 @@ produced by the flow yet.
    * - View
      - Levels
      - Per
-     - Status
    * - GDS
      - ``bf_tile``, ``bf_ring`` (tiles merged)
-     - 
-     - not yet produced
-   * - LEF abstract
-     - ``bf_tile``, ``bf_ring``
-     - 
-     - not yet produced
-   * - Liberty timing model
-     - ``bf_tile``, ``bf_ring``
-     - corner (SS 0.63 V 100 C, FF 0.77 V 0 C)
-     - not yet produced
+     -
+   * - LEF abstract (edge band closed at the pins' stubs only)
+     - ``bf_tile``
+     -
+   * - Liberty timing model, written one corner a session from the SDC
+       without its driving cells
+     - ``bf_tile``
+     - corner (slow, typical, fast)
+   * - Mean clock arrival at the registers, from the clock pin, in ps
+       (``bf_tile_CORNER.latency``), which the top's tree balance reads
+     - ``bf_tile``
+     - corner
    * - Routed netlist with scan
      - ``bf_tile``, ``bf_ring``
-     - 
-     - not yet produced
+     -
    * - SPEF
      - ``bf_tile``, ``bf_ring``
-     - corner
-     - not yet produced
+     - corner (SS, TT, FF)
    * - SDC
      - ``bf_ring`` (func, shift, capture, tcc_shift), ``bf_tile`` (func,
        shift, capture)
      - mode
-     - not yet produced
    * - Pin order
      - ``bf_tile``, ``bf_ring``
      - edge
-     - not yet produced
    * - Chain description
      - ``bf_ring`` with its tiles
      - chain
-     - not yet produced
-   * - Timing and IR reports
-     - ``bf_tile``, ``bf_ring``
-     - mode and corner
-     - not yet produced
 
 The chain description lists, for each chain, its scan-in and scan-out
 ports, its phase, its length, its inversion parity (the scan flops have an

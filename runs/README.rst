@@ -153,3 +153,14 @@ area is the standard cells' (tiles left out at the top).
      - 3,204
      - 2,348
      - 2c922df
+   * - `012 <012-pin-tracks-and-eco.rst>`_
+     - 2026-12-23
+     - both
+     - whole sign-off of both, recorded; top after its hold ECO
+     - +3.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,260
+     - d7b9725
