@@ -90,7 +90,11 @@ the layout built at ``d7b9725`` (after the hold ECO)::
 
 The top's record item failed only because its pending row was still
 listed; the figures were written to ``runs/signoff.csv`` and the row went.
-The only other open item is the ``tool:`` rows' hold at six agent ports.
+A last whole run at ``f42899e``, on the same layout, gives::
+
+    SIGNOFF OPEN bf_ring-func (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The open item is the ``tool:`` rows' hold at six agent ports.
 
 .. list-table::
    :header-rows: 1

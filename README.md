@@ -20,8 +20,11 @@ is open on one `tool:` row: hold in shift and capture at six `ag_ej_ready`
 ports of stops on phases 1 to 3, which the command counts from the tiles'
 clock pins because no register of the top runs on those phases. Flat
 timing across both levels stands in for it and meets those ports. The
-run's verdict is therefore not SIGNOFF PASS, and the top is not signed off.
-Every open item stands in `signoff/pending` with its figure.
+run's verdict is `SIGNOFF OPEN bf_ring-func (not signed off): 29 passed;
+open: slack` (whole run at commit `f42899e`, same layout as `d7b9725`), so
+the top is not signed off. Every open item stands in `signoff/pending` with
+its figure. CI (`.ci/run`) passed 12 of 12 steps in a fresh clone at
+`f42899e`, in about 19 minutes.
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test.
