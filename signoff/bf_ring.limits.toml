@@ -89,3 +89,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sustained_flits_per_stop"
 min = 0.7                          # least over the eight stops, uniform random traffic
+
+# OUTLINE
+# Frozen with the RTL: 371.088 x 205.74 um, four tiles a row and two rows
+# with channels of at most 12 um, and a strip of port buffers at the outer edges.
+[[goal]]
+figure = "die_area_um2"
+max = 76350

@@ -25,3 +25,10 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Frozen with the RTL: 78.192 x 93.96 um, sized from the scanned cells at 49%
+# placed so that the routed tile lands near the 52% of the specification.
+[[goal]]
+figure = "die_area_um2"
+max = 7350
