@@ -54,6 +54,7 @@ if {$mode eq "compare"} {
 
   set rows {}
   set phases {}
+  set extras {}
   foreach session_mode $::env(FLAT_MODES) {
     foreach corner $::env(FLAT_CORNERS) {
       set path $out/$session_mode-$corner.tsv
@@ -66,6 +67,8 @@ if {$mode eq "compare"} {
         set fields [split $line \t]
         if {[lindex $fields 0] eq "phase"} {
           lappend phases [lrange $fields 1 end]
+        } elseif {[lindex $fields 0] in {top outside}} {
+          lappend extras $fields
         } else {
           lappend rows $fields
         }
@@ -119,6 +122,18 @@ if {$mode eq "compare"} {
         append line " " $cell
       }
       puts $line
+    }
+  }
+
+  if {[llength $extras]} {
+    puts ""
+    foreach entry $extras {
+      lassign $entry kind what slack
+      if {$kind eq "top"} {
+        puts [format "Shift hold at FF from the top's phase-0 registers to stop %s: %s ns" $what $slack]
+      } else {
+        puts [format "Hold at FF in %s outside the tool rows' ports: %s ns" $what $slack]
+      }
     }
   }
 
@@ -272,6 +287,68 @@ if {$mode eq "shift" && $corner eq "FF"} {
     }
   }
 }
+# TOP TO THE PHASE-0 STOPS
+# The top's own registers run on phase 0 with stops 0 and 4, and reach them
+# through the wrap-around links and the port buffers.
+if {$mode eq "shift" && $corner eq "FF"} {
+  set top_launch {}
+  foreach pin [all_registers -clock clk_sh0 -clock_pins] {
+    if {![string match u_stop* [get_full_name $pin]]} {
+      lappend top_launch $pin
+    }
+  }
+  set phase_data [all_registers -clock clk_sh0 -data_pins]
+  foreach stop {0 4} {
+    set capturing {}
+    foreach pin $phase_data {
+      if {[string match u_stop$stop/* [get_full_name $pin]]} {
+        lappend capturing $pin
+      }
+    }
+    set path [lindex [find_timing_paths -path_delay min -from $top_launch -to $capturing -group_path_count 1] 0]
+    if {$path eq ""} {
+      fail $where "no hold path from the top's phase-0 registers to stop $stop"
+    }
+    set slack [ns [get_property $path slack]]
+    puts [format "shift hold top phase 0 to stop %d: %.3f ns from %s to %s" $stop $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $results [join [list top $stop [format %.3f $slack]] \t]
+    if {$slack < 0} {
+      incr negative
+    }
+  }
+}
+
+# OUTSIDE THE TOOL ROWS
+# The sign-off command counts the agent inputs of the stops on phases 1 to 3
+# from their tile's clock pin. The worst hold at FF in the test modes over
+# every other startpoint shows that the rows hide nothing else.
+if {$mode in {shift capture} && $corner eq "FF"} {
+  set row_ports {}
+  foreach stop {1 2 3 5 6 7} {
+    foreach {name width} {ag_inj_valid 1 ag_inj_dest 3 ag_inj_type 2 ag_inj_payload 128 ag_ej_ready 1} {
+      for {set bit [expr {$stop * $width}]} {$bit < ($stop + 1) * $width} {incr bit} {
+        lappend row_ports "$name\[$bit\]"
+      }
+    }
+  }
+  set others {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $row_ports} {
+      lappend others $port
+    }
+  }
+  set starts [concat [all_registers -clock_pins] $others]
+  set path [lindex [find_timing_paths -path_delay min -from $starts -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail $where "no hold path outside the tool rows"
+  }
+  set slack [ns [get_property $path slack]]
+  puts [format "%s hold outside the tool rows: %.3f ns from %s to %s" $mode $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $results [join [list outside $mode [format %.3f $slack]] \t]
+}
+
 close $results
 file rename -force $out/$mode-$corner.part $out/$mode-$corner.tsv
 
