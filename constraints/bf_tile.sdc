@@ -18,14 +18,16 @@ source /opt/signoff/sdc.tcl
 set ring [at_mean_arrival clk_ring]
 
 # HOLD FROM THE CLOCK PIN
-# In shift and capture no register of the top runs on phases 1 to 3, so the
-# top times the tester's agent and scan inputs of those stops from the tile's
-# clock pin. The agent and chain inputs therefore hold from the clock pin,
-# which is the mean arrival ahead of the registers, less the 8 ps that the
-# top's port buffer gives at the fast corner. scan_en is left at the mean,
-# since its long wire from the top's middle channel holds it. With the flow's
-# two corners loaded, the fast corner's arrival is taken, where hold is
-# repaired. Before the tree the arrival is 0, and the budget stays at the
+# In shift and capture no register of the top runs on phases 1 to 3, and the
+# top counts the tester's ports of those stops from the tile's clock pin.
+# That pin is ahead of the tile's registers by the tile's own tree, so a hold
+# budget counted from it buys delay that no path needs. Each input holds from
+# its true reference, the mean arrival at the registers of its phase. Only
+# the chain inputs, which idle in function and have the setup room, keep the
+# clock pin's budget. That is the mean arrival ahead of the registers, less
+# the 8 ps that the top's port buffer gives at the fast corner. With the
+# flow's two corners loaded, the fast corner's arrival is taken, where hold
+# is repaired. Before the tree the arrival is 0, and the budget stays at the
 # mean.
 if {[catch {mean_clock_arrival clk_ring} latency]} {
   set latency [mean_clock_arrival clk_ring fast]
@@ -63,12 +65,14 @@ set_output_delay {*}$ring -min -40 [get_ports pt_out*]
 set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
 set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
 set_input_delay {*}$ring -max 450 $agent_inputs
-set_input_delay {*}$ring -min $pin_hold $agent_inputs
 
-# ag_ej_ready reaches the read select of the reorder buffer and the credit
-# messages with no setup room for hold delay, so it holds 20 ps past the mean
-# arrival only. The top's test modes miss hold on it at stops 1 to 3 and 5 to
-# 7 when counted from the clock pin.
+# The injection inputs reach the queue's entries and select with no setup
+# room for the clock pin's budget (flat timing missed by up to 11 ps at SS
+# with it, at the end columns), and ag_ej_ready reaches the read select of
+# the reorder buffer and the credit messages. They hold from the mean
+# arrival, and ag_ej_ready 20 ps past it. The top's test modes miss hold on
+# them at stops 1 to 3 and 5 to 7 when counted from the clock pin.
+set_input_delay {*}$ring -min 0 $agent_inputs
 set_input_delay {*}$ring -min -20 [get_ports ag_ej_ready]
 set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
