@@ -298,10 +298,16 @@ if {$level eq "bf_tile"} {
   # Each is listed by the tile's own description, with the top's ports, the
   # phase of the tile's clock pin and any inversion between port and tile.
   set tile_chains {}
+  set tile_orders {}
   set file [open $::env(CHAIN_TILE_DESCRIPTION)]
   foreach line [split [read $file] \n] {
     if {[regexp {^chain\s+(\d+)\s+\S+\s+\S+\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+(\d+)} $line -> index length inversion latches]} {
       dict set tile_chains $index [list $length $inversion $latches]
+    } elseif {[regexp {^(flop|latch)\s+(\d+)\s+(\d+)\s+(\S+)$} $line -> kind index position name]} {
+      if {$position != ([dict exists $tile_orders $index] ? [llength [dict get $tile_orders $index]] : 0)} {
+        error "tile chain $index lists position $position out of order"
+      }
+      dict lappend tile_orders $index [list $kind $name]
     }
   }
   close $file
@@ -334,6 +340,18 @@ if {$level eq "bf_tile"} {
       set inversion [expr {$inversion ^ $in_inversion ^ $out_inversion}]
       lappend chains [chain_line $index "scan_in\[$index\]" "scan_out\[$index\]" $clock $enable \
         $length $inversion $latches "bf_tile u_stop$stop chain $chain"]
+
+      # The tile's own order, under the stop's instance name.
+      if {![dict exists $tile_orders $chain]} {
+        error "tile chain $chain has no order in $::env(CHAIN_TILE_DESCRIPTION)"
+      }
+      set elements [lmap element [dict get $tile_orders $chain] {
+        list [lindex $element 0] "u_stop$stop/[lindex $element 1]"
+      }]
+      if {[count_kind $elements flop] != $length} {
+        error "tile chain $chain lists [count_kind $elements flop] flops in its order, not $length"
+      }
+      lappend orders $index $elements
     }
   }
 
@@ -489,6 +507,69 @@ if {$level eq "bf_tile"} {
   lappend orders tcc $elements
 }
 
+# SHIFT CONDITIONS
+# The ports that each shift mode's constraints hold by case analysis, which
+# the tester holds through the shift. The project's sourced constraint files
+# are followed, the sign-off's helpers outside the checkout are not.
+proc case_values {path} {
+  set values {}
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
+      if {[file pathtype $sourced] eq "relative"} {
+        lappend values {*}[case_values $sourced]
+      }
+    } elseif {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> value patterns]} {
+      foreach pattern $patterns {
+        set matched 0
+        foreach bterm [$::block getBTerms] {
+          if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
+            lappend values [$bterm getName] $value
+            incr matched
+          }
+        }
+        if {$matched == 0} {
+          error "$path holds $pattern, which names no port"
+        }
+      }
+    }
+  }
+  return $values
+}
+
+set holds {}
+if {[info exists ::env(CHAIN_SHIFT_MODES)]} {
+  foreach entry $::env(CHAIN_SHIFT_MODES) {
+    lassign [split $entry :] mode files
+    set values {}
+    foreach path [split $files ,] {
+      lappend values {*}[case_values $path]
+    }
+    if {[llength $values] == 0} {
+      error "mode $mode holds no port by case analysis"
+    }
+    dict for {port value} $values {
+      lappend holds [format "hold %-10s %-14s %s" $mode $port $value]
+    }
+  }
+}
+
+# SHIFT CLOCKS
+# Every chain shifts at 10 ns. The four phases of clk_test rise 2.5 ns apart.
+set shift_period 10.0
+set phase_step 2.5
+set shift_clocks {}
+foreach line $chains {
+  set clock [lindex $line 4]
+  if {[regexp {^clk_sh(\d)$} $clock -> phase]} {
+    dict set shift_clocks $clock [expr {$phase * $phase_step}]
+  } else {
+    dict set shift_clocks $clock 0.0
+  }
+}
+
 # DESCRIPTION
 set file [open $out/chains.txt w]
 puts $file "# $level scan chains from $stage"
@@ -503,14 +584,31 @@ puts $file "# the phases in this order:"
 puts $file ""
 puts $file "capture_order clk_sh0 clk_sh1 clk_sh2 clk_sh3"
 puts $file ""
+puts $file "# SHIFT CLOCKS"
+puts $file "# clock, rising edge within the shift cycle (ns), shift cycle (ns)"
+foreach {clock offset} [lsort -stride 2 $shift_clocks] {
+  puts $file [format "shift_clock %-9s %4.1f %5.1f" $clock $offset $shift_period]
+}
+puts $file ""
+puts $file "# SHIFT CONDITIONS"
+puts $file "# mode, port and the value that the tester holds on it through the shift"
+foreach line $holds {
+  puts $file $line
+}
+puts $file ""
 puts $file "# CHAINS"
 puts $file "# index scan_in scan_out clock enable length inversion lockup_latches \[tile reference\]"
+puts $file "# Length counts the scan flops, which is the number of shift cycles from"
+puts $file "# scan_in to scan_out. Inversion is the parity of the inverting stages."
 foreach line $chains {
   puts $file $line
 }
 puts $file ""
 puts $file "# ORDER FROM SCAN_IN TO SCAN_OUT"
 puts $file "# kind chain position instance"
+puts $file "# Position 0 takes scan_in. The bit applied before shift edge j is held at"
+puts $file "# position p after edge j + p, and the last flop drives scan_out. A latch"
+puts $file "# is a lockup latch, which takes no shift cycle of its own."
 foreach {index elements} $orders {
   set position 0
   foreach element $elements {

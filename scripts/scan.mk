@@ -21,10 +21,14 @@ chains: chains-tile chains-ring
 scan-sim: scan-sim-tile scan-sim-ring
 
 # CHAIN DESCRIPTION AND PIN ORDER
+# The shift modes of a level, as sign-off reads them (mode:file,file), give
+# the ports that the tester holds through the shift.
+shift_modes = $(shell python3 -c 'import tomllib, sys; print(*(m["name"] + ":" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"].endswith("shift")))' signoff/$(1).toml)
+
 # Arguments: level, database, output folder, further settings.
 define chain_description
 	@mkdir -p $(3)
-	set -o pipefail; CHAIN_LEVEL=$(1) CHAIN_DB=$(2) CHAIN_OUT=$(3) $(4) \
+	set -o pipefail; CHAIN_LEVEL=$(1) CHAIN_DB=$(2) CHAIN_OUT=$(3) CHAIN_SHIFT_MODES='$(call shift_modes,$(1))' $(4) \
 	  $(SCAN_PNR) $(ROOT)/scripts/chain_description.tcl 2>&1 | tee $(3)/chain_description.log
 endef
 
