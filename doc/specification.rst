@@ -12,8 +12,10 @@ clock. A 200 MHz register port sets the arbiter weights, filter constants
 and flow classes.
 
 We build the ring as eight copies of one hardened stop tile in two rows of
-four, and a top level that joins them. The block is about 206,000 placed
-cells (estimate) and has no macros. What is seen at the block's ports and
+four, and a top level that joins them. The plan put the block at about
+206,000 placed cells (estimate). The routed block has 216,161, which are
+8 x 24,762 in the tiles and 18,065 of the top's own (whole sign-off runs of
+runs record 012). It has no macros. What is seen at the block's ports and
 registers is given in the Bellflower-RS interface.
 
 Levels and names
@@ -35,7 +37,7 @@ Levels and names
      - ``bf_ring``
      - wrap-around link registers, register port, test clock controller,
        traffic counters and the eight tiles
-     - 14,000 of its own
+     - 14,000 of its own (18,065 placed, see Size of the top)
 
 The cell counts are the plan's estimates until the first synthesis replaces
 them. ``bf_tile`` has two parameters, ``DEPTH`` = 12 (reorder buffer
@@ -440,6 +442,90 @@ synchronizers are instantiated behind wrappers (``bf_clock_gate``,
 the counter banks (1,024 of them counter bits) and the rest in the register
 port, the test clock controller and the reset pipeline.
 
+Size of the top
+~~~~~~~~~~~~~~~
+
+The plan gave the top about 14,000 cells of its own (estimate), for the
+wrap-around registers, the register port, the test clock controller and the
+counters. The routed top after its hold ECO has 18,065 placed cells, counted
+as sign-off counts them, that is without the tiles and without tap, decap
+and fill cells. The figures come from the layout built at ``d7b9725`` and
+its whole sign-off run at ``f42899e`` (runs record 012), and ``make
+cell-parts`` at ``3b71fbf`` splits that run's layout into the parts below,
+whose sum it checks against the run's count.
+
+Synthesis flattens the top, so only registers and kept cells keep the name
+of their unit. The script gives each synthesized gate to the unit whose
+registers it drives, or, where it drives only tiles and ports, to the unit
+whose registers drive it. Cells that the layout flow inserts are counted by
+the step that named them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Contents
+   * - counter banks
+     - 8,235
+     - 1,424 registers and their logic: 960 to 1,011 cells in each bank and
+       336 in the register chain between the banks
+   * - wrap-around registers
+     - 1,504
+     - 704 registers and their logic
+   * - register port
+     - 361
+     - both clock sides and the synchronizers
+   * - test clock controller
+     - 31
+     - divider, phase gates, clock muxes and ``scan_phase_mark``
+   * - reset synchronizers
+     - 10
+     - 
+   * - ``stop_id`` ties
+     - 24
+     - three for each tile
+   * - ``scan_en[0]`` fan-out
+     - 1
+     - an inverter that reaches units of every kind
+   * - port buffers
+     - 3,534
+     - one for each port bit, clocks aside
+   * - chain end buffers
+     - 6
+     - one at the end of each of the top's chains
+   * - clock tree buffers
+     - 122
+     - 
+   * - clock balance buffers
+     - 9
+     - ahead of the tiles' clock pins and at the root of the ``clk_reg``
+       tree
+   * - hold buffers
+     - 2,635
+     - from the flow's repair and from the hold ECO
+   * - setup repair buffers
+     - 1,562
+     - 
+   * - slew and load repair buffers
+     - 31
+     - 
+   * - total
+     - 18,065
+     - 
+
+The same layout also holds 7,612 tap cells, 45,451 decap cells and 11,510
+fill cells, which are not counted. The layout before the ECO of that build
+was not kept, so the hold buffers of the flow and of the ECO stand on one
+line. ``make cell-parts`` gives them separately wherever both layouts are
+present.
+
+The units came in below the estimate, at 10,166 cells with the ties and the
+``scan_en[0]`` inverter (sign-off's size check counts 11,435 in the
+synthesized netlist, buffers and ties aside). The other 7,899 cells are
+buffers that the plan did not count: a buffer at every port that switches,
+which sign-off asks for, the clock tree, and the hold and setup repair.
+
 Register chain
 ~~~~~~~~~~~~~~
 
@@ -689,8 +775,12 @@ straight across, since each east pin faces its partner at the same height.
 The channel between the rows holds the register port at its east end, the
 counter bank of each stop beside that tile's inner edge, the test clock
 controller and the clock roots. Each end channel holds the
-wrap-around registers of its link. The top's own cells, about 2,000 um2
-after the swap (estimate), use 13% of the 15,400 um2 of channels.
+wrap-around registers of its link. The top's own cells were planned at
+about 2,000 um2 after the swap (estimate), 13% of the 15,400 um2 of
+channels. On the routed top after its hold ECO they take 2,259.7 um2 (cell
+area of the whole sign-off run at ``f42899e``, taps, decap and fill
+aside), which is 14.7% of the channels, or 12.9% of the 17,572 um2 that
+channels and strips give together.
 
 The agent ports of stops 0 to 3 sit on the north edge and those of stops 4
 to 7 on the south edge, each beside its own tile. Every port has a buffer
