@@ -4,18 +4,323 @@ Bellflower-RS integration notes
 The block ``bf_ring`` is one cluster ring, and the chip places four. Each
 copy connects eight core and L3-slice agents, one segment of the I/O
 fabric's 256-bit bus, one register port, three clocks, two resets, the
-tester's scan ports and the bump array above it. Port names, widths and
-the register map are in the Bellflower-RS interface. These notes give what
-the chip must supply and what it gets back.
+tester's scan ports and the bump array above it. Port names, widths and the
+register map are in the Bellflower-RS interface. These notes give what the
+chip team needs to place, supply, time and test the block. Figures from the
+layout come from the top's layout built at ``d7b9725`` after its hold ECO
+and its whole sign-off run at ``f42899e`` (runs record 012).
+
+Outline and pins
+----------------
+
+The block is placed as one hard macro of 371.088 x 205.74 um
+(76,347.6 um2). It uses every layer from M1 to
+M9 inside its outline, and M8 and M9 carry its supply over the whole area,
+so the chip routes nothing across it. Stops 0 to 3 sit in the north row
+from west to east, and stops 4 to 7 in the south row from east to west. The
+row heights are 2.97 to 96.93 um (south) and 108.81 to 202.77 um (north),
+and the channel between the rows lies between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - agent ports of stops 0 to 3
+     - north
+     - M5
+     - over their own tile, each at the x of its tile pin
+   * - agent ports of stops 4 to 7
+     - south
+     - M5
+     - under their own tile
+   * - ``scan_in[16s+c]``, ``scan_out[16s+c]`` of stop ``s``
+     - north (stops 0 to 3), south (stops 4 to 7)
+     - M7
+     - beside the stop's agent port
+   * - ``pt_in``, ``pt_out``
+     - west
+     - M4, M6
+     - at the height of the north row's (``pt_in``) and the south row's
+       (``pt_out``) pass-through pins
+   * - ``pt_east_out``, ``pt_east_in``
+     - east
+     - M4, M6
+     - at the height of the north row's (``pt_east_out``) and the south
+       row's (``pt_east_in``) pass-through pins
+   * - clocks, resets, ``test_mode``, ``scan_en``, ``scan_tcc_*``,
+       ``scan_phase_mark``, ``scan_in[130:128]``, ``scan_out[130:128]``
+     - west
+     - M4 and M6 in turn
+     - spread over the channel between the rows (y = 96.93 to 108.81 um)
+   * - ``rp_*``, ``scan_in[133:131]``, ``scan_out[133:131]``
+     - east
+     - M4 and M6 in turn
+     - spread over the channel between the rows
+
+Every port but the three clocks has a buffer of the block's own beside its
+pin. The pin
+order, with the clock and budget of each port, is among the hand-off
+views.
+
+Supply
+------
+
+The block takes VDD and VSS from 28 bumps at 50 um pitch, seven columns of
+four, in which the two nets alternate along each column and each row. The
+bumps land on the top's M9 straps. Each 16 um pad feeds the three M9 straps of its own net under it (1.6 um wide at a 2.7 um
+step, VSS and VDD in turn), and the M8 straps join the tiles' M6 grid
+through stacked vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump centers (um)
+     - Net
+   * - x = 25 + 50i (i = 0 to 6), y = 28.68 + 50j (j = 0 to 3), i + j even
+     - VDD
+   * - the same grid, i + j odd
+     - VSS
+
+The chip's bump plan must keep these positions, or at least the pitch and
+the alternation, since the grid and the IR analysis are built on them. The
+block is signed off for a static drop of at most 3% per rail at 1.25 times
+the power of two workloads (the functional sustained run and the shift
+run), which is 2.4% at the workloads' own power. That share is used up
+inside the block, 0.6% in each tile and 1.8% at the top, and is measured
+from the bumps as ideal sources. Drop in the package and the bumps is
+outside it. The functional workload draws 96.8 mW at the typical corner,
+86.7 mW of it in the tiles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Runs in
+     - Relation
+   * - ``clk_ring``
+     - 0.943 ns (1.06 GHz)
+     - func
+     - asynchronous to ``clk_reg``
+   * - ``clk_reg``
+     - 5.0 ns (200 MHz)
+     - func
+     - asynchronous to ``clk_ring``
+   * - ``clk_test``
+     - 2.5 ns (400 MHz), 10 ns in ``tcc_shift``
+     - every mode
+     - tester clock, source of the four phases
+   * - ``clk_sh0`` to ``clk_sh3`` (inside the block)
+     - 10 ns
+     - shift, capture
+     - ``clk_test`` divided by four. Phase ``p`` rises one ``clk_test``
+       period (2.5 ns) after phase ``p-1`` and is high for 5 ns.
+
+In function the clock muxes pass ``clk_ring`` to the tiles and the top's
+ring logic and ``clk_reg`` to the register port's requester side. The two
+meet only in the register port's handshake, through two-flop
+synchronizers. In shift and capture, phase ``p`` clocks stops ``p`` and
+``p+4``, and phase 0 also clocks all of the top's own flops, the register
+port included. ``clk_test`` also clocks the divider and its reset
+synchronizer. The block is timed with ``clk_test`` running in function,
+because the divider runs there. Holding ``clk_test`` low in function is also
+safe, since no functional flop takes a shift phase while ``test_mode`` is 0.
+
+``test_mode`` is static. The clock muxes are plain AO22 gates and can
+glitch when it changes, so the chip changes it only while ``rst_ring_n``
+and ``rst_reg_n`` are both low.
+
+The mean clock arrival at the top's registers, from the clock port, is the
+reference of the port budgets below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at the top's registers
+     - SS (ns)
+     - TT (ns)
+     - FF (ns)
+   * - ``clk_ring`` (func)
+     - 0.364
+     - 0.275
+     - 0.224
+   * - ``clk_reg`` (func)
+     - 0.354
+     - 0.269
+     - 0.220
+   * - phase 0 from ``clk_test`` (shift, capture)
+     - 0.626
+     - 0.448
+     - 0.350
+
+The top's tree delays each tile's clock pin until the tile's own registers
+lie within half a clock buffer of the ring clock's mean arrival at the
+top's registers.
+
+Port timing
+-----------
+
+A budget is an external delay counted from the mean clock arrival at the
+registers behind the port, with a minimum of 0. An input may change no
+earlier than that arrival and settles at most the budget after it. An
+output holds until that arrival and is valid at the budget before the next
+one. Inputs are assumed to be driven by a BUFx2 and the clock ports by a
+BUFx4, and each output loads 4 fF. Every clock has 30 ps of setup and 8 ps
+of hold uncertainty, and cells and wires are derated by 5%. The budgets of
+each mode are set by the mode's constraints, ``bf_ring_func.sdc`` with
+``bf_ring.sdc`` and ``bf_ring_func_crossings.sdc`` for function,
+``bf_ring_shift.sdc``, ``bf_ring_capture.sdc`` (both through
+``bf_ring_test.tcl``) and ``bf_ring_tcc_shift.sdc``, as the top's sign-off
+configuration lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - In / out
+     - Counted from
+   * - ``ag_*``
+     - func
+     - 425 / 425 ps
+     - ``clk_ring`` at the top's registers
+   * - ``pt_*``
+     - func
+     - 470 / 470 ps
+     - ``clk_ring`` at the top's registers
+   * - ``rp_*``
+     - func
+     - 2.0 / 2.0 ns
+     - ``clk_reg`` at the top's registers
+   * - ``scan_in``, ``scan_out``, ``scan_phase_mark`` (idle)
+     - func
+     - 283 / 377 ps
+     - ``clk_ring`` at the top's registers
+   * - ``scan_tcc_en``, ``scan_tcc_in``, ``scan_tcc_out``
+     - func
+     - 1.0 / 1.0 ns
+     - ``clk_test`` at the divider
+   * - ``scan_en``, ``test_mode``
+     - func
+     - held at 0
+     - 
+   * - agent and scan ports of stops 0 and 4, ``scan_en[0]``
+     - shift, capture
+     - 4 / 4 ns
+     - phase 0 at the top's registers
+   * - agent and scan ports of stops 1 to 3 and 5 to 7, ``scan_en[1]`` to
+       ``scan_en[3]``
+     - shift, capture
+     - 4 / 4 ns
+     - the clock pin of the port's own tile, on its phase
+   * - ``pt_in``, ``pt_east_in``
+     - shift, capture
+     - 4 ns in
+     - phase 0 at the top's registers
+   * - ``pt_out``, ``pt_east_out``
+     - shift, capture
+     - 4 ns out
+     - phase 3 at its phase gate, since no register of the top runs on it
+   * - ``rp_*``, ``scan_in[133:128]``, ``scan_out[133:128]``,
+       ``scan_phase_mark``
+     - shift, capture
+     - 4 / 4 ns
+     - phase 0 at the top's registers
+   * - ``scan_tcc_in``, ``scan_tcc_out``
+     - shift, capture
+     - not timed (the controller's chain holds)
+     - 
+   * - every port that is not held, the resets aside
+     - tcc_shift
+     - 4 / 4 ns
+     - ``clk_test`` (10 ns) at the divider
+   * - ``rst_ring_n``, ``rst_reg_n``
+     - func, shift, capture, and ``rst_ring_n`` in tcc_shift
+     - 943 ps from the port to the synchronizers, no hold
+     - 
+
+``scan_en`` is held at 1 in shift, and in capture each bit is timed as an
+input of its own phase. ``scan_tcc_en`` is held at 0 in shift and capture
+and at 1 in ``tcc_shift``.
+
+Phases 1 to 3 clock no register of the top, so sign-off counts the ports of
+stops 1 to 3 and 5 to 7 from each tile's clock pin, which is ahead of the
+tile's registers by the tile's own tree (95 ps at FF to 155 ps at SS). The
+tile's agent inputs (``ag_inj_*``, ``ag_ej_ready``) now hold from the mean
+clock arrival at their tile's registers, which is their true reference. In
+shift and capture the top's sign-off therefore reports hold misses on every
+agent input of stops 1 to 3 and 5 to 7. These are listed as tool items in
+the pending list, and flat timing across both levels, which sees the
+tiles' registers, stands in for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Agent inputs of stops 1 to 3 and 5 to 7, shift and capture
+     - Reference
+     - Hold
+   * - sign-off of the top
+     - the tile's clock pin
+     - misses, see signoff/pending
+   * - flat timing of both levels
+     - the tile's registers
+     - see signoff/pending
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low, and may be asserted and
+released at any time relative to any clock. Each is synchronized inside
+into the domain it clears, and every flop that has a reset resets
+synchronously, so every clock must run while the reset of its domain is
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Path inside
+   * - ``rst_ring_n``
+     - 32 ns (33 ``clk_ring`` cycles, 12 ``clk_test`` cycles)
+     - the stops, the wrap-around registers, the counters, the register
+       port's ring side, the test clock divider
+     - two synchronizer flops and one more flop at the top or at each
+       tile's inner edge on ``clk_ring``, and two synchronizer flops on
+       ``clk_test`` for the divider
+   * - ``rst_reg_n``
+     - 40 ns (8 ``clk_reg`` cycles)
+     - the register port's ``clk_reg`` side
+     - two synchronizer flops on ``clk_reg``
+
+A synchronizer catches a low pulse for certain once the pulse spans two
+rising edges of its clock, which is 5 ns for the divider at 400 MHz and
+10 ns for ``clk_reg``. Both minimums lie well above that. The testbench
+tests each reset at its minimum, alone in mid-traffic and both together in
+each cycle of a register access. While the ring reset is low, every agent
+sees ``ag_inj_ready`` and ``ag_ej_valid`` low from at most 4 ``clk_ring``
+edges after the fall until at most 8 edges after the rise. The ring carries
+on through a register-port reset alone, and the register port holds an
+access through a ring reset alone. The Bellflower-RS interface, section
+Resets, gives the outcome of each.
+
+In test mode the ring reset serves the divider. Its synchronizer on the
+ring side runs on phase 0, which stands still while the divider is in
+reset, so it does not initialize the tiles and the top's flops, which take
+their state from the shift instead.
 
 Agents
 ------
 
-Stops 0 to 3 sit in the north row and stops 4 to 7 in the south row, and
-each agent port is on the block's edge directly beside its own stop. The
-agent ports are timed 425 ps in and out against ``clk_ring``.
-
-Every agent must follow one rule: ``ag_ej_ready`` never waits on
+Each agent port is on the block's edge directly beside its own stop. Every
+agent must follow one rule: ``ag_ej_ready`` never waits on
 ``ag_inj_ready``. An eject port may stall for any time, and flits for it
 then wait in its reorder buffer or circulate on the ring. The end-to-end
 credits keep enough of each ring direction free that traffic between other
@@ -47,11 +352,10 @@ the east edge, four ``clk_ring`` cycles later. It enters again at
 ``pt_out`` on the west edge, again four cycles later.
 
 The fabric makes the turn between ``pt_east_out`` and ``pt_east_in``
-outside the block, with whatever pipeline its own timing needs. We moved the
-turn out because the block's east end channel has room for the ring's
+outside the block, with whatever pipeline its own timing needs. We moved
+the turn out because the block's east end channel has room for the ring's
 U-turn only. The block has no path between the two east ports, so the
-fabric owns that connection and its timing. All four bus ports are timed
-470 ps in and out against ``clk_ring``.
+fabric owns that connection and its timing.
 
 The bus stages have no reset and no enable. After power-up or a ring reset
 the bus carries whatever was last clocked in, so the fabric must qualify
@@ -61,124 +365,92 @@ Register port
 -------------
 
 The port is a four-phase request and acknowledge on ``clk_reg``, 12-bit
-address and 32-bit data, timed 2.0 ns in and out. One access takes about
-12 ``clk_ring`` cycles and 6 ``clk_reg`` cycles. The requester holds its
-address, data and ``rp_we`` until ``rp_ack`` rises, and raises the next
-request only after it sees ``rp_ack`` low.
+address and 32-bit data. The requester holds its address, data and
+``rp_we`` until ``rp_ack`` rises, and raises the next request only after it
+sees ``rp_ack`` low. The handshake, the access time and the register map
+(the stop registers and the top's counters) are in the Bellflower-RS
+interface, sections Register port, Stop registers and Top registers.
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Period
-     - Needed in
-     - Relation
-   * - ``clk_ring``
-     - 0.943 ns (1.06 GHz)
-     - function
-     - asynchronous to ``clk_reg``
-   * - ``clk_reg``
-     - 5.0 ns (200 MHz)
-     - function
-     - asynchronous to ``clk_ring``
-   * - ``clk_test``
-     - 2.5 ns (400 MHz), 10 ns in the controller's own shift
-     - shift, capture, controller shift
-     - tester clock
-
-The block is timed with ``clk_test`` running in function as well, because
-the divider keeps running there. Holding ``clk_test`` low in function is
-also safe, since no functional flop takes a shift phase while ``test_mode``
-is 0. Every clock must run while the reset of its domain is low, because
-all flops reset synchronously.
-
-``test_mode`` is static. The clock muxes are plain AO22 gates and can
-glitch when it changes, so the chip changes it only while ``rst_ring_n``
-and ``rst_reg_n`` are both low.
-
-Resets
-------
-
-Both resets are asynchronous inputs, active low, and may be asserted and
-released at any time relative to any clock. Each is synchronized inside
-into the domain it clears.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-     - Cycles this covers
-   * - ``rst_ring_n``
-     - 32 ns
-     - 33 ``clk_ring`` cycles, 12 ``clk_test`` cycles
-   * - ``rst_reg_n``
-     - 40 ns
-     - 8 ``clk_reg`` cycles
-
-While the ring reset is low, every agent sees ``ag_inj_ready`` and
-``ag_ej_valid`` low from at most 4 ``clk_ring`` edges after the fall until at
-most 8 edges after the rise. The ring carries on through a register-port
-reset alone, and the register port holds an access through a ring reset
-alone. The Bellflower-RS interface, section Resets, gives the exact
-outcome of each.
-
-Test sequence
--------------
+Test
+----
 
 The tester drives ``clk_test`` and the scan ports. In test mode the block
-divides ``clk_test`` into four 100 MHz phases, 2.5 ns apart. Phase ``p``
-clocks stops ``p`` and ``p+4``, and phase 0 also clocks the top's own flops.
-Every scan port is timed 4 ns in and out against its own phase.
+divides ``clk_test`` into four 100 MHz phases 2.5 ns apart, and every scan
+port is timed 4 ns in and out against its own phase. Each chain holds at
+most 400 flops. The chain description lists each chain's ports, phase,
+length, inversion parity and lockup latches, then the controller's chain
+and the capture order.
 
-#. Hold both resets low, set ``test_mode`` to 1 and ``scan_tcc_en``,
-   ``scan_en[3:0]`` to 0, and run ``clk_test`` at 400 MHz.
-#. Release ``rst_ring_n`` and ``rst_reg_n`` after their minimum times. The
-   ring reset also resets the divider, through its synchronizer on
-   ``clk_test``.
-#. With ``scan_en[0]`` low, watch ``scan_phase_mark``. It toggles at every
-   rising edge of phase 0, and the tester aligns its 10 ns cycle to it.
-   The divider's release can fall on any of four ``clk_test`` edges, so
-   this step is needed after every divider reset.
-#. Shift with ``scan_en[3:0]`` high. Each chain holds at most 400 flops,
-   so 400 cycles of 10 ns load every chain. ``scan_in[16s+c]`` and
-   ``scan_out[16s+c]`` are chain ``c`` of stop ``s`` on phase ``s mod 4``,
-   and ``scan_in[133:128]`` and ``scan_out[133:128]`` are the top's chains
-   on phase 0.
-#. Capture with ``scan_en[3:0]`` low for one 10 ns cycle. The phases
-   capture in the order 0, 1, 2, 3 within the cycle, and the chain
-   description states this order.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Phase
+   * - 16 of stop ``s`` (``c`` = 0 to 15)
+     - ``scan_in[16s+c]``, ``scan_out[16s+c]``
+     - ``s mod 4``, enable ``scan_en[s mod 4]``
+   * - 6 of the top
+     - ``scan_in[133:128]``, ``scan_out[133:128]``
+     - 0, enable ``scan_en[0]``
+   * - the controller's chain (4 flops)
+     - ``scan_tcc_in``, ``scan_tcc_out``
+     - ``clk_test``, enable ``scan_tcc_en``
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+#. Hold both resets low, set ``test_mode`` to 1, ``scan_tcc_en`` and
+   ``scan_en[3:0]`` to 0, and run ``clk_test`` at 400 MHz. While the
+   divider is in reset, phases 0 and 1 are low and phases 2 and 3 high.
+#. Release ``rst_reg_n`` and ``rst_ring_n`` after their minimum times. The
+   ring reset reaches the divider through two synchronizer flops on
+   ``clk_test``, so phase 0 first rises two ``clk_test`` edges after the
+   edge at which the first flop takes the release. Which edge that is
+   depends on the release's timing against ``clk_test``.
+#. With ``scan_en[0]`` low, find phase 0 from ``scan_phase_mark``, which
+   toggles at every rising edge of phase 0. It changes about 0.8 ns after
+   that ``clk_test`` edge at SS (its output path has 5.8 ns of slack
+   against the 4 ns budget in shift), well inside one ``clk_test`` period,
+   so the ``clk_test`` rising edge just before each change is a phase-0
+   edge. Two changes four ``clk_test`` edges apart confirm it, and phase
+   ``p`` then rises ``p`` ``clk_test`` periods later.
+#. Shift with ``scan_en[3:0]`` high, 10 ns per bit on every phase. The
+   tester drives the inputs of a phase-``p`` chain between 0 and 4 ns after
+   each phase-``p`` edge and strobes its outputs from 6 ns after the edge up
+   to the next one, each edge taken at the reference of its port in Port
+   timing (0.35 ns at FF to 0.63 ns at SS after the ``clk_test`` edge for
+   phase 0). 400 cycles load every chain.
+#. Capture with each ``scan_en[p]`` low for one 10 ns cycle, changed within
+   4 ns after a phase-``p`` edge like any input of that phase. The phases
+   capture in the order 0, 1, 2, 3 within the cycle, so the pattern
+   generator must pulse them as four clocks in that order. A flop that
+   takes data from the phase before its own sees the value captured 2.5 ns
+   earlier, and one that takes data from a later phase sees the loaded
+   value. Paths between different phases have at least 2.5 ns of hold
+   margin.
 #. Shift out, loading the next pattern at the same time.
 
-In test mode the ring reset does not initialize the flops. While the
-divider is in reset the four phases stand still, so no synchronous reset
-is clocked in, and every flop takes its state from the shift instead.
+The alignment of step 3 is needed after every divider reset and after
+every shift of the controller's chain. The testbench's shift test releases
+the divider at several offsets into ``clk_test`` and aligns after each
+release, after the shift and after the controller's shift.
 
-The test clock controller has its own chain of four flops (the divider and
-its reset synchronizer). To shift it, run ``clk_test`` at 100 MHz and hold
-``scan_tcc_en`` high, which stops all four phases, and use ``scan_tcc_in``
-and ``scan_tcc_out``. Whatever is shifted in becomes the divider's state,
-so the tester either resets the divider or aligns to ``scan_phase_mark``
-again before the next shift of the main chains.
+Controller chain
+~~~~~~~~~~~~~~~~
 
-Power
------
-
-The block takes its supply from a bump array at 50 um pitch over its whole
-area, VDD and VSS alternating. The top's M9 straps lie under the bumps and
-its M8 straps join the tiles' M6 grid through stacked vias. The chip's
-bump plan must keep the block's pitch and the alternation of the two
-supplies.
-
-The block is signed off for a static drop of at most 3% per rail at 1.25
-times the power of two workloads (the functional sustained run and the
-shift run), which is 2.4% at the workloads' own power. That share is used
-up inside the block, 0.6% in each tile and 1.8% at the top, and is
-measured from the bumps as ideal sources. Drop in the package and the bumps
-is outside it.
+The controller's chain runs from ``scan_tcc_in`` through the divider's
+reset synchronizer (two flops) and the divider (two flops) to
+``scan_tcc_out``. To shift it, set
+``clk_test`` to 100 MHz and raise ``scan_tcc_en``, both while ``clk_test``
+is low. ``scan_tcc_en`` holds all four phases low, and whatever is shifted
+in becomes the divider's state. Two of the four phases are high in any
+state of the divider, so when ``scan_tcc_en`` falls those two phases rise
+at once, out of step with ``clk_test``, and their chains take one edge.
+A 0 shifted into the synchronizer also resets the divider at one of the
+next two edges. After a controller shift the tester therefore sets ``clk_test``
+back to 400 MHz, aligns to ``scan_phase_mark`` again and loads the main
+chains afresh.
 
 Hand-off views
 --------------
