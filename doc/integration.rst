@@ -14,12 +14,12 @@ Outline and pins
 ----------------
 
 The block is placed as one hard macro of 371.088 x 205.74 um
-(76,347.6 um2). It uses every layer from M1 to
-M9 inside its outline, and M8 and M9 carry its supply over the whole area,
-so the chip routes nothing across it. Stops 0 to 3 sit in the north row
-from west to east, and stops 4 to 7 in the south row from east to west. The
-row heights are 2.97 to 96.93 um (south) and 108.81 to 202.77 um (north),
-and the channel between the rows lies between them.
+(76,347.6 um2). It uses every layer from M1 to M9 inside its outline, and
+M8 and M9 carry its supply over the whole area, so the chip routes nothing
+across it. Stops 0 to 3 sit in the north row from west to east, and stops 4
+to 7 in the south row from east to west. The south row spans y = 2.97 to
+96.93 um and the north row y = 108.81 to 202.77 um, with the channel
+between the rows in between.
 
 .. list-table::
    :header-rows: 1
@@ -61,18 +61,17 @@ and the channel between the rows lies between them.
      - spread over the channel between the rows
 
 Every port but the three clocks has a buffer of the block's own beside its
-pin. The pin
-order, with the clock and budget of each port, is among the hand-off
-views.
+pin. The pin order, with the clock and budget of each port, is among the
+hand-off views.
 
 Supply
 ------
 
 The block takes VDD and VSS from 28 bumps at 50 um pitch, seven columns of
 four, in which the two nets alternate along each column and each row. The
-bumps land on the top's M9 straps. Each 16 um pad feeds the three M9 straps of its own net under it (1.6 um wide at a 2.7 um
-step, VSS and VDD in turn), and the M8 straps join the tiles' M6 grid
-through stacked vias.
+bumps land on the top's M9 straps. Each 16 um pad feeds the three M9
+straps of its own net under it (1.6 um wide at a 2.7 um step, VSS and VDD
+in turn), and the M8 straps join the tiles' M6 grid through stacked vias.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +83,8 @@ through stacked vias.
    * - the same grid, i + j odd
      - VSS
 
-The chip's bump plan must keep these positions, or at least the pitch and
-the alternation, since the grid and the IR analysis are built on them. The
-block is signed off for a static drop of at most 3% per rail at 1.25 times
+The chip's bump plan must keep these positions, since the M9 straps and
+the IR analysis are built on them. The block is signed off for a static drop of at most 3% per rail at 1.25 times
 the power of two workloads (the functional sustained run and the shift
 run), which is 2.4% at the workloads' own power. That share is used up
 inside the block, 0.6% in each tile and 1.8% at the top, and is measured
@@ -218,7 +216,8 @@ configuration lists them.
        ``scan_en[3]``
      - shift, capture
      - 4 / 4 ns
-     - the clock pin of the port's own tile, on its phase
+     - the clock pin of the port's own tile, on its phase (the tile's agent
+       inputs hold from the tile's registers, see below)
    * - ``pt_in``, ``pt_east_in``
      - shift, capture
      - 4 ns in
@@ -441,16 +440,15 @@ Controller chain
 
 The controller's chain runs from ``scan_tcc_in`` through the divider's
 reset synchronizer (two flops) and the divider (two flops) to
-``scan_tcc_out``. To shift it, set
-``clk_test`` to 100 MHz and raise ``scan_tcc_en``, both while ``clk_test``
-is low. ``scan_tcc_en`` holds all four phases low, and whatever is shifted
-in becomes the divider's state. Two of the four phases are high in any
-state of the divider, so when ``scan_tcc_en`` falls those two phases rise
-at once, out of step with ``clk_test``, and their chains take one edge.
-A 0 shifted into the synchronizer also resets the divider at one of the
-next two edges. After a controller shift the tester therefore sets ``clk_test``
-back to 400 MHz, aligns to ``scan_phase_mark`` again and loads the main
-chains afresh.
+``scan_tcc_out``. To shift it, set ``clk_test`` to 100 MHz and raise
+``scan_tcc_en``, both while ``clk_test`` is low. ``scan_tcc_en`` holds all
+four phases low, and whatever is shifted in becomes the divider's state.
+Two of the four phases are high in any state of the divider, so when
+``scan_tcc_en`` falls those two phases rise at once, out of step with
+``clk_test``, and their chains take one edge. A 0 shifted into the
+synchronizer also resets the divider at one of the next two edges. After a
+controller shift the tester therefore sets ``clk_test`` back to 400 MHz,
+aligns to ``scan_phase_mark`` again and loads the main chains afresh.
 
 Hand-off views
 --------------
