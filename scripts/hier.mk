@@ -108,7 +108,8 @@ IR_SUPPLY_V  := 0.7
 ir-sum:
 	@mkdir -p $(HIER)
 	set -o pipefail; python3 scripts/ir_sum.py --tile $(SIGNOFF_RUNS)/bf_tile-{workload} \
-	  --top $(SIGNOFF_RUNS)/bf_ring-{workload} --sources signoff/bf_ring.toml --workloads $(IR_WORKLOADS) \
+	  --tile-def $(SIGNOFF_RUNS)/bf_tile-{workload}/layout/final.def \
+	  --top $(SIGNOFF_RUNS)/bf_ring-{workload} --sources signoff/bf_ring.toml --tile-copies 8 --workloads $(IR_WORKLOADS) \
 	  --supply $(IR_SUPPLY_V) --limit 3.0 --power-factor 1.25 2>&1 | tee $(HIER)/ir_sum.log
 
 # FAILING INPUTS
