@@ -610,7 +610,9 @@ module bf_ring_tb;
   // An idle flow takes the cheaper way at once. The bench reads the source's
   // table and picks ARB weights that put the cost difference on a tie or one
   // step from it, so a cost one cycle or one estimate off turns the flit the
-  // other way, which its latency on the idle ring shows.
+  // other way, which its latency on the idle ring shows. The steps to either
+  // side are taken with weight_hop 1 or more where the table allows it, since
+  // a cycle miscounted under a zero hop weight leaves the cost unchanged.
   task automatic route_probes(input int way, input int base);
     int entries [16];
     int t;
@@ -641,21 +643,22 @@ module bf_ring_tb;
           est_cw += entries[2 * ((s + i) % 8)];
         for (int i = 1; i < 8 - h; i++)
           est_ccw += entries[2 * ((s + 8 - i) % 8) + 1];
-        for (int pass = 0; pass < 2; pass++) begin
-          target = pass == 0 ? 0 : (s % 2 == 0 ? 1 : -1);
+        for (int pass = 0; pass < 3; pass++) begin
+          target = pass == 0 ? 0 : (pass == 1 ? 1 : -1);
           found = 0;
-          for (int sum = 1; sum <= 30 && !found; sum++)
-            for (int wh = 0; wh <= 15 && !found; wh++) begin
-              int we;
-              we = sum - wh;
-              if (we < 0 || we > 15)
-                continue;
-              if (wh * (cycles_cw - cycles_ccw) + we * (est_cw - est_ccw) == target) begin
-                hop_weight = wh;
-                est_weight = we;
-                found = 1;
+          for (int least_hop = pass == 0 ? 0 : 1; least_hop >= 0 && !found; least_hop--)
+            for (int sum = 1; sum <= 30 && !found; sum++)
+              for (int wh = least_hop; wh <= 15 && !found; wh++) begin
+                int we;
+                we = sum - wh;
+                if (we < 0 || we > 15)
+                  continue;
+                if (wh * (cycles_cw - cycles_ccw) + we * (est_cw - est_ccw) == target) begin
+                  hop_weight = wh;
+                  est_weight = we;
+                  found = 1;
+                end
               end
-            end
           if (!found) begin
             continue;
           end
