@@ -450,52 +450,55 @@ synchronizer also resets the divider at one of the next two edges. After a
 controller shift the tester therefore sets ``clk_test`` back to 400 MHz,
 aligns to ``scan_phase_mark`` again and loads the main chains afresh.
 
-Hand-off views
---------------
+Views
+-----
 
-``make handoff`` collects the views into ``build/handoff`` from the layout
-flow and from each level's functional sign-off run. The top has no LEF or
-Liberty view of its own, since it is the block's top; its GDS is the hold
-ECO's layout with the tiles merged.
+``make handoff`` writes the views of both levels into ``build/handoff`` from
+the final layouts and from the functional and shift sign-off runs, and
+lists every file with its checksum and origin in ``MANIFEST.tsv``. It fails
+when an input is missing or has changed since the sign-off run that judged
+it. The constraints source the sign-off's SDC helpers
+(``/opt/signoff/sdc.tcl``), which the reader must supply.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Per
-   * - GDS
-     - ``bf_tile``, ``bf_ring`` (tiles merged)
-     -
-   * - LEF abstract (edge band closed at the pins' stubs only)
-     - ``bf_tile``
-     -
-   * - Liberty timing model, written one corner a session from the SDC
-       without its driving cells
-     - ``bf_tile``
-     - corner (slow, typical, fast)
-   * - Mean clock arrival at the registers, from the clock pin, in ps
-       (``bf_tile_CORNER.latency``), which the top's tree balance reads
-     - ``bf_tile``
-     - corner
-   * - Routed netlist with scan
-     - ``bf_tile``, ``bf_ring``
-     -
+     - File (``LEVEL`` is ``bf_tile`` or ``bf_ring``)
+     - Corners or modes
+   * - GDS, the top with the tiles merged
+     - ``LEVEL/LEVEL.gds``
+     - none
+   * - Netlist with scan, without and with supplies
+     - ``LEVEL/LEVEL.v``, ``LEVEL/LEVEL.pg.v``
+     - none
    * - SPEF
-     - ``bf_tile``, ``bf_ring``
-     - corner (SS, TT, FF)
-   * - SDC
-     - ``bf_ring`` (func, shift, capture, tcc_shift), ``bf_tile`` (func,
-       shift, capture)
-     - mode
-   * - Pin order
-     - ``bf_tile``, ``bf_ring``
-     - edge
+     - ``LEVEL/spef/LEVEL_CORNER.spef``
+     - SS, TT, FF (one extraction, as the kit has one rule set)
+   * - SDC, the mode's files in order and their sourced helper
+     - ``LEVEL/sdc/MODE/``
+     - func, shift, capture, and tcc_shift at the top
+   * - LEF abstract
+     - ``LEVEL/LEVEL.lef``
+     - none
+   * - Liberty timing model, functional mode
+     - ``LEVEL/LEVEL_VIEW.lib``
+     - slow (SS), typical (TT), fast (FF)
+   * - Mean clock arrival at the registers (ps)
+     - ``LEVEL/LEVEL_VIEW.latency``
+     - slow, typical, fast
+   * - Timing reports and port budgets
+     - ``LEVEL/timing/``
+     - every mode at SS, TT and FF
+   * - Static IR drop with the worst instance and bump
+     - ``LEVEL/ir/``
+     - func and shift workloads at TT
+   * - Pin order with the clock and budget of each port
+     - ``LEVEL/pin_order.tsv``
+     - every mode
    * - Chain description
-     - ``bf_ring`` with its tiles
-     - chain
-
-The chain description lists, for each chain, its scan-in and scan-out
-ports, its phase, its length, its inversion parity (the scan flops have an
-inverting output) and any lockup latch, followed by the controller's chain
-and the capture order.
+     - ``LEVEL/chains.txt``
+     - shift, and tcc_shift at the top
+   * - Flat timing and IR sum of both levels
+     - ``flat_timing.log``, ``ir_sum.log``
+     - every mode of the top at SS and FF, func and shift workloads
