@@ -69,11 +69,12 @@ set_input_delay {*}$ring -max 450 $agent_inputs
 # The injection inputs reach the queue's entries and select with no setup
 # room for the clock pin's budget (flat timing missed by up to 11 ps at SS
 # with it, at the end columns), and ag_ej_ready reaches the read select of
-# the reorder buffer and the credit messages. They hold from the mean
-# arrival, and ag_ej_ready 20 ps past it. The top's test modes miss hold on
-# them at stops 1 to 3 and 5 to 7 when counted from the clock pin.
-set_input_delay {*}$ring -min 0 $agent_inputs
-set_input_delay {*}$ring -min -20 [get_ports ag_ej_ready]
+# the reorder buffer and the credit messages. They hold 20 ps past the mean
+# arrival, which covers the spread of the tiles' registers and the top's
+# port paths about the mean of a phase (flat timing missed by up to 13 ps in
+# shift at FF with 0 ps). The top's test modes miss hold on them at stops 1
+# to 3 and 5 to 7 when counted from the clock pin.
+set_input_delay {*}$ring -min -20 $agent_inputs
 set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 

@@ -212,14 +212,15 @@ final-ring: route-ring
 	fi
 	$(call picture,$(RING_MACROS)/bf_tile.lef,$(RING_RESULTS)/6_final.def,$(RING_DIR)/bf_ring_final.png)
 
-# HOLD IN THE TEST MODES
-# The flow times the functional mode alone. One session for each test mode
-# repairs hold on the routed top (eco.tcl), each from the last one's layout,
-# and the finish steps then run on the result as the flow's variant eco,
-# which sign-off reads. The stage runs again when the routed top, the script
+# HOLD AFTER ROUTING
+# The flow times the functional mode alone, and on placement's estimates.
+# One session for each mode, the functional one first, repairs hold on the
+# routed top (eco.tcl), each from the last one's layout, and the finish
+# steps then run on the result as the flow's variant eco, which sign-off
+# reads. The stage runs again when the routed top, the script
 # or the constraints change.
 RING_ECO        := $(RING_DIR)/results/asap7/bf_ring/eco
-RING_ECO_MODES  := $(shell python3 -c 'import tomllib, sys; print(*(m["name"] + ":" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] != "func"))' signoff/bf_ring.toml)
+RING_ECO_MODES  := $(shell python3 -c 'import tomllib, sys; print(*(m["name"] + ":" + ",".join(m["sdc"]) for m in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/bf_ring.toml)
 ECO_HOLD_MARGIN := 5
 
 .PHONY: eco-ring

@@ -1,10 +1,12 @@
-# HOLD IN THE TEST MODES
-# The flow repairs against the functional constraints alone. In shift and
-# capture the register port's tree starts from the test clock controller at
-# the far end of a long wire, later than the ring's, and its inputs can miss
-# hold there. Each session of this stage reads one test mode's constraints on
-# the routed layout, as sign-off reads them, repairs hold, and places and
-# routes the new cells, leaving the rest of the layout as it was.
+# HOLD AFTER ROUTING
+# The flow repairs against the functional constraints alone, and on
+# placement's estimates, so a few functional paths miss hold by a fraction
+# of a ps once routed. In shift and capture the register port's tree starts
+# from the test clock controller at the far end of a long wire, later than
+# the ring's, and its inputs can miss hold there. Each session of this stage
+# reads one mode's constraints on the routed layout, as sign-off reads them,
+# repairs hold, and places and routes the new cells, leaving the rest of the
+# layout as it was.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -47,26 +49,67 @@ proc report_misses {stage} {
 report_misses before
 
 # PORTS OF THE TILES' AGENTS
-# The tester's agent ports of phases 1 to 3 are timed from each tile's clock
-# pin, ahead of the tile's own registers, so their hold misses are the
-# timer's count and not the layout's (flat timing meets them). Their nets,
-# on both sides of the port buffers, are left alone.
+# In the test modes the tester's agent ports of phases 1 to 3 are timed from
+# each tile's clock pin, ahead of the tile's own registers, so their hold
+# misses are the timer's count and not the layout's (flat timing meets
+# them). Every net from such a port to its tile pin is left alone: the
+# port's own, the port buffer's and those of the hold buffers that the
+# functional repair added. ag_ej_ready has little setup room, and this
+# stage sees the fast corner alone: with the margin of the other paths its
+# hold delay at stop 0 broke setup at SS (-17 ps). At the stops on phase 0
+# it is repaired afterwards with the least margin.
+proc keep_net {net} {
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    return 0
+  }
+  set_dont_touch [get_nets [$net getName]]
+  return 1
+}
+
+proc keep_input_path {net} {
+  set kept 0
+  while {$net ne "NULL"} {
+    incr kept [keep_net $net]
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inputs {}
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] == 1 && ![[[$iterm getInst] getMaster] isBlock]} {
+        set next [[lindex $inputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return $kept
+}
+
 set kept 0
+set narrow {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set phase_zero [regexp {^u_stop[04]$} [$inst getName]]
   foreach iterm [$inst getITerms] {
-    if {[string match ag_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      set_dont_touch [get_nets [[$iterm getNet] getName]]
-      incr kept
+    set pin [[$iterm getMTerm] getName]
+    if {![string match ag_* $pin] || ($phase_zero || $::env(ECO_MODE) eq "func") && $pin ne "ag_ej_ready"} {
+      continue
     }
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[string match ag_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
-    incr kept
+    if {![$iterm isInputSignal]} {
+      incr kept [keep_net [$iterm getNet]]
+      continue
+    }
+    incr kept [keep_input_path [$iterm getNet]]
+    if {$phase_zero && $pin eq "ag_ej_ready"} {
+      lappend narrow [$iterm getNet]
+    }
   }
 }
 
@@ -82,6 +125,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::env(ECO_MODE) ne "func" && [llength $narrow]} {
+  foreach net $narrow {
+    while {$net ne "NULL" && [$net isDoNotTouch]} {
+      unset_dont_touch [get_nets [$net getName]]
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+          foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal]} {
+              set next [$pin getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+  }
+  repair_timing -hold -hold_margin 1
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

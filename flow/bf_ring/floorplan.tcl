@@ -95,10 +95,10 @@ foreach bterm [$block getBTerms] {
 # Each of these nets runs straight from its pin through its port buffer in
 # the strip to the tile pin below, so the repairs leave them alone. The
 # pass-through nets on the west and east edges cross the end channels, where
-# repairs have room. ag_ej_ready holds only 20 ps past the mean inside the
-# tile, so the repairs may add hold delay on its nets.
+# repairs have room. The tiles' agent inputs hold only from the mean clock
+# arrival, so the repairs may add hold delay on their nets.
 foreach name $placed {
-  if {[string match ag_ej_ready* $name]} {
+  if {[string match ag_* $name] && [[$block findBTerm $name] getIoType] eq "INPUT"} {
     continue
   }
   set bterm [$block findBTerm $name]

@@ -28,7 +28,7 @@ proc pin_arrival {name} {
 set buffer_cell BUFx4_ASAP7_75t_L
 set stage 22.0
 set fine_cell BUFx2_ASAP7_75t_L
-set fine_gap 3.0
+set fine_gap 15.0
 set target [mean_clock_arrival clk_ring slow]
 set channel [open $::env(LEVEL_MACROS)/bf_tile_slow.latency]
 set tile_delay [string trim [read $channel]]
@@ -49,9 +49,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     estimate_parasitics -placement
   }
 
-  # A tile's agent inputs leave the top 25 ps for its port buffer, and its
-  # outputs have over 40 ps to spare at SS (runs record 012), so a tile that
-  # is still a few ps early gets smaller buffers until it is level or late.
+  # A tile that is still early by more than half a small buffer gets one,
+  # which leaves it within 15 ps of the mean either way. A late tile costs
+  # hold at its agent inputs, which hold only from the mean arrival.
   for {set fine 0} {$fine < 2 && $gap >= $fine_gap} {incr fine} {
     insert_buffer -buffer_cell $fine_cell -load_pins [get_pins $pin] \
       -buffer_name [$inst getName]_clock_trim -net_name [$inst getName]_clock_trim
