@@ -77,17 +77,17 @@ which holds 200 shift cycles of every phase. The chains were traced from
      - 311 to 312
      - 0.459 to 0.560
      - 0.41 to 0.60
-   * - top, chains 128 to 133 (``ring-shift-1``)
+   * - top, chains 128 to 133 (``ring-shift-5``)
      - 0
      - 375 to 376
      - 0.466 to 0.520
      - 0.42 to 0.60
 
 The sign-off command writes the activity of the named tile (stop 0) alone.
-For the other stops the top's run gives the tiles' pins: every tile's
-``clk`` runs 200 cycles in the window with ``scan_en`` high throughout, and
-its 16 ``scan_in`` bits toggle 0.42 to 0.59 times a shift cycle, on stops 0
-to 7 alike. The flops of stops 1 to 7 were not counted one by one.
+For the other stops the top's run (``ring-shift-5``) gives the tiles'
+pins: every tile's ``clk`` runs 200 cycles in the window with ``scan_en``
+high throughout, and its 16 ``scan_in`` bits toggle 0.42 to 0.59 times a
+shift cycle, on stops 0 to 7 alike. The flops of stops 1 to 7 were not counted one by one.
 
 The tile's clock power in shift is 0.411 mW against 1.86 mW in function,
 more than the ratio of the clocks (0.094) gives, because the clock gates
