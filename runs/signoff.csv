@@ -1,21 +1,23 @@
 name,figure,value
 bf_ring-func,bench_cycles,8836
+bf_ring-func,bench_shift_end_ns,8267.1
+bf_ring-func,bench_shift_start_ns,6267.1
 bf_ring-func,bench_sustained_end_ns,7622.8
 bf_ring-func,bench_sustained_flits_per_stop,0.7708
 bf_ring-func,bench_sustained_start_ns,1964.8
-bf_ring-func,cell_area_um2,2259.68
-bf_ring-func,core_area_um2,76347.6
-bf_ring-func,die_area_um2,76347.6
-bf_ring-func,excepted_endpoints,308
+bf_ring-func,cell_area_um2,2254.3
+bf_ring-func,core_area_um2,76348
+bf_ring-func,die_area_um2,76348
+bf_ring-func,excepted_endpoints,336
 bf_ring-func,exceptions,23
-bf_ring-func,hold_slack_ns,-0.085958
+bf_ring-func,hold_slack_ns,-0.099326
 bf_ring-func,max_delays_ns,0.943
 bf_ring-func,period_ns,0.943
-bf_ring-func,power_mw,96.7868
-bf_ring-func,setup_slack_ns,0.003526
-bf_ring-func,synth_cells,11443
+bf_ring-func,power_mw,94.621
+bf_ring-func,setup_slack_ns,0.012016
+bf_ring-func,synth_cells,11398
 bf_ring-func,timed_endpoints,39815
-bf_ring-func,wire_length_um,302036
+bf_ring-func,wire_length_um,2.983e+05
 bf_tile-func,bench_cycles,8836
 bf_tile-func,bench_shift_end_ns,8267.1
 bf_tile-func,bench_shift_start_ns,6267.1

@@ -31,11 +31,11 @@ step layout_ring make eco-ring
 
 # SIGN-OFF COMMAND
 # The functional workload is the main run of each level; the shift workload
-# is the same configuration with the shift run's activity, for power and IR.
+# has a configuration of its own that includes it, for power and IR.
 step signoff_tile signoff run signoff/bf_tile.toml -j "$jobs"
-step signoff_tile_shift signoff run signoff/bf_tile.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
+step signoff_tile_shift signoff run signoff/bf_tile_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
 step signoff_ring signoff run signoff/bf_ring.toml -j "$jobs"
-step signoff_ring_shift signoff run signoff/bf_ring.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
+step signoff_ring_shift signoff run signoff/bf_ring_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
 
 # OWN SCRIPTS
 step targets make check-targets

@@ -2,8 +2,8 @@ include = "signoff/bf_ring.limits.toml"
 name = "bf_ring-$power_mode"
 design = "design.json"
 
-# The shift IR workload is a variant of this file:
-#   signoff run signoff/bf_ring.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10"
+# The shift IR workload is signoff/bf_ring_shift.toml, which includes this file:
+#   signoff run signoff/bf_ring_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10"
 # The bench then runs every clock of the shift at the 10 ns of the mode.
 [vars]
 power_mode = "func"

@@ -2,8 +2,8 @@ include = "signoff/bf_tile.limits.toml"
 name = "bf_tile-$power_mode"
 design = "designs/bf_tile.json"
 
-# The shift IR workload is a variant of this file:
-#   signoff run signoff/bf_tile.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10"
+# The shift IR workload is signoff/bf_tile_shift.toml, which includes this file:
+#   signoff run signoff/bf_tile_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10"
 # The bench then runs every clock of the shift at the 10 ns of the mode.
 [vars]
 power_mode = "func"
