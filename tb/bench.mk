@@ -10,7 +10,12 @@ BENCH_CELLS   ?= $(addprefix $(BENCH_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF
 BENCH_PERIOD  ?= 0.943
 BENCH_THREADS ?= 2
 
-.PHONY: bench bench-verilator
+# The tile's own bench drives one stop's ring, bus and agent ports directly.
+TILE_BENCH_TOP   := bf_tile_tb
+TILE_BENCH_TESTS := ports
+TILE_BENCH_FILES := tb/bf_tile_tb.sv
+
+.PHONY: bench bench-verilator bench-tile-verilator
 
 # Every run in the simulator, through its own script.
 bench: $(BENCH_FILES) $(BENCH_RTL)
@@ -38,4 +43,23 @@ bench-verilator: $(BENCH_DIR)/verilator/bench
 	  printf '%-12s %-5s %6d ms  %s\n' $$test $$result $$time "$$(grep -m 1 '^FIGURE sustained_flits' $$log)"; \
 	done; \
 	printf 'all runs %d ms\n' $$total; \
+	exit $$failed
+
+# The tile's bench in Verilator, as sign-off runs it beside the top's.
+$(BENCH_DIR)/verilator_tile/bench: $(TILE_BENCH_FILES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/verilator_tile
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -Wno-UNOPTFLAT --top-module $(TILE_BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator_tile -o bench \
+	  -DFUNCTIONAL -Irtl $(BENCH_RTL) $(BENCH_CELLS) $(TILE_BENCH_FILES) > $(BENCH_DIR)/verilator_tile/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_DIR)/verilator_tile/build.log; exit 1; }
+
+bench-tile-verilator: $(BENCH_DIR)/verilator_tile/bench
+	@failed=0; \
+	for test in $(TILE_BENCH_TESTS); do \
+	  log=$(BENCH_DIR)/verilator_tile/$$test.log; \
+	  $(BENCH_DIR)/verilator_tile/bench +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-12s %-5s\n' $$test $$result; \
+	done; \
 	exit $$failed
