@@ -376,6 +376,58 @@ model of the whole ring.
      - The tile's flow writes its mean clock arrival beside its views, and
        an early tile gets one smaller buffer.
      - Top sign-off slack (runs record 012).
+   * - L17
+     - Found by flat timing. The tile's agent inputs held from its clock
+       pin, the reference that the top's sign-off falls back to for phases
+       1 to 3, and that pin is 95 ps (FF) to 155 ps (SS) ahead of the
+       tile's registers. The hold delay bought for it took the functional
+       budget, and flat setup at SS missed by 11.0 ps at the end columns'
+       agent inputs.
+     - serious
+     - Agent inputs hold 20 ps past the tile's mean clock arrival, their
+       true reference with the spread of a phase's registers; the chain
+       inputs keep the pin's budget. The 810 agent inputs of stops 1 to 3
+       and 5 to 7 stay open against the pin as ``tool:`` rows.
+     - Flat timing in every mode and corner, tile sign-off (runs record
+       013).
+   * - L18
+     - Found at the top's sign-off. A tile a few ps early got a trim
+       buffer that left it 26.5 ps late, and with the agent inputs no
+       longer padded the top's functional hold missed by 27 ps at SS.
+     - serious
+     - A tile is trimmed only when early by more than half the buffer,
+       and the top's repairs may buffer the agent inputs.
+     - Top sign-off slack (runs record 013).
+   * - L19
+     - Found in the hold ECO. It kept only the nets that touch an agent
+       pin, buffered the repair's hold buffers between them for the
+       clock-pin count (5,039 cells, shorts after routing), and at stop 0
+       its hold delay on ``ag_ej_ready`` broke setup at SS by 17.4 ps,
+       since it sees the fast corner alone.
+     - serious
+     - The ECO follows each agent input from the tile back to the port
+       and keeps all of it at phases 1 to 3; ``ag_ej_ready`` gets a
+       least-margin repair at phase 0 only.
+     - Top sign-off slack and DRC (runs record 013).
+   * - L20
+     - Found by comparing the levels' shift IR. The tile's shift power was
+       averaged over the whole shift run, with ``scan_en`` high 19.6% of
+       the time, and the top counted each tile with the tile's functional
+       power (86.7 of its 87.8 mW).
+     - serious
+     - The bench fills every chain and marks 200 shift cycles, which the
+       shift configurations count, and the top's shift configuration gives
+       each tile the tile's own shift power; ``make ir-sum`` fails when
+       the two differ.
+     - Shift runs of both levels, ``make ir-sum`` (runs record 014).
+   * - L21
+     - Found by counting the top's cells. The plan gave the top about
+       14,000 cells of its own; the routed top has 18,065, of which 7,899
+       are port, clock, hold and repair buffers that the plan did not count.
+     - minor
+     - The specification gives the measured size by part beside the
+       estimate. Nothing was padded or cut.
+     - ``make cell-parts`` against sign-off's placed-cell count.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

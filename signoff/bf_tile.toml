@@ -14,6 +14,15 @@ synth = "build/bf_tile/synth/bf_tile.v"
 def = "build/bf_tile/results/asap7/bf_tile/base/6_final.def"
 gds = "build/bf_tile/results/asap7/bf_tile/base/6_final.gds"
 
+# TILE BENCH
+# The top's bench reaches one stop's ring and bus ports only through the
+# other stops. The tile's own bench plays the ring around it and checks the
+# pass-through bus, the slot reservations and the flow reversal at its pins.
+[[extra_bench]]
+top = "bf_tile_tb"
+files = ["tb/bf_tile_tb.sv"]
+plusargs = ["+test=ports"]
+
 # MODES
 [[mode]]
 name = "func"
