@@ -428,6 +428,20 @@ model of the whole ring.
      - The specification gives the measured size by part beside the
        estimate. Nothing was padded or cut.
      - ``make cell-parts`` against sign-off's placed-cell count.
+   * - L22
+     - Found by the mutant check. Tile mutants 1, 10, 14 and 105 change
+       only what a tile shows at its own ring and bus ports, which the
+       top's bench reaches only through the other stops (a bus bit
+       inverted in all four stages of a row cancels out). Top mutants 25,
+       96 and 103 need timing that random traffic does not set up.
+     - minor
+     - A bench of the tile alone checks the bus bit for bit, the slot
+       reservations and a flow's reversal at its pins, and the top's
+       direction probes take the steps beside a tie with a nonzero hop
+       weight. Tile mutant 23 changes a lane that the specification leaves
+       free; top mutants 107 and 108 are equivalent by written argument.
+       Top mutants 25, 96 and 103 survive, each with the test it needs.
+     - Sign-off mutants of both levels (runs record 015).
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

@@ -164,3 +164,36 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,260
      - d7b9725
+   * - `013 <013-agent-hold-reference.rst>`_
+     - 2026-12-23
+     - both
+     - whole sign-off of both, recorded; top after its hold ECO
+     - +12.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,254
+     - 5ac40b8
+   * - `014 <014-shift-ir.rst>`_
+     - 2026-12-23
+     - both
+     - shift power and IR of both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3472e08
+   * - `015 <015-mutants.rst>`_
+     - 2026-12-23
+     - both
+     - bench and mutants of both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3a8f7e0
