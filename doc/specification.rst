@@ -13,9 +13,9 @@ and flow classes.
 
 We build the ring as eight copies of one hardened stop tile in two rows of
 four, and a top level that joins them. The plan put the block at about
-206,000 placed cells (estimate). The routed block has 216,161, which are
-8 x 24,762 in the tiles and 18,065 of the top's own (whole sign-off runs of
-runs record 012). It has no macros. What is seen at the block's ports and
+206,000 placed cells (estimate). The routed block has 210,288, which are
+8 x 24,084 in the tiles and 17,616 of the top's own (release run, runs
+record 016). It has no macros. What is seen at the block's ports and
 registers is given in the Bellflower-RS interface.
 
 Levels and names
@@ -37,7 +37,7 @@ Levels and names
      - ``bf_ring``
      - wrap-around link registers, register port, test clock controller,
        traffic counters and the eight tiles
-     - 14,000 of its own (18,065 placed, see Size of the top)
+     - 14,000 of its own (17,616 placed, see Size of the top)
 
 The cell counts are the plan's estimates until the first synthesis replaces
 them. ``bf_tile`` has two parameters, ``DEPTH`` = 12 (reorder buffer
@@ -447,18 +447,18 @@ Size of the top
 
 The plan gave the top about 14,000 cells of its own (estimate), for the
 wrap-around registers, the register port, the test clock controller and the
-counters. The routed top after its hold ECO has 18,065 placed cells, counted
+counters. The routed top after its hold ECO has 17,616 placed cells, counted
 as sign-off counts them, that is without the tiles and without tap, decap
-and fill cells. The figures come from the layout built at ``d7b9725`` and
-its whole sign-off run at ``f42899e`` (runs record 012), and ``make
-cell-parts`` at ``3b71fbf`` splits that run's layout into the parts below,
-whose sum it checks against the run's count.
+and fill cells. The figures come from the release run, ``make signoff`` at
+``97dca9d`` (runs record 016), and ``make cell-parts`` on its layouts splits
+them into the parts below and checks their sum against the count.
 
 Synthesis flattens the top, so only registers and kept cells keep the name
 of their unit. The script gives each synthesized gate to the unit whose
 registers it drives, or, where it drives only tiles and ports, to the unit
 whose registers drive it. Cells that the layout flow inserts are counted by
-the step that named them.
+the step that named them, and the hold ECO's buffers are those that the
+routed layout before the ECO does not hold.
 
 .. list-table::
    :header-rows: 1
@@ -467,21 +467,21 @@ the step that named them.
      - Cells
      - Contents
    * - counter banks
-     - 8,235
-     - 1,424 registers and their logic: 960 to 1,011 cells in each bank and
-       336 in the register chain between the banks
+     - 8,240
+     - 1,424 registers and their logic: 958 to 1,011 cells in each bank and
+       321 in the register chain between the banks
    * - wrap-around registers
      - 1,504
      - 704 registers and their logic
    * - register port
-     - 361
+     - 359
      - both clock sides and the synchronizers
    * - test clock controller
      - 31
      - divider, phase gates, clock muxes and ``scan_phase_mark``
    * - reset synchronizers
-     - 10
-     - 
+     - 7
+     -
    * - ``stop_id`` ties
      - 24
      - three for each tile
@@ -496,35 +496,33 @@ the step that named them.
      - one at the end of each of the top's chains
    * - clock tree buffers
      - 122
-     - 
+     -
    * - clock balance buffers
-     - 9
-     - ahead of the tiles' clock pins and at the root of the ``clk_reg``
-       tree
-   * - hold buffers
-     - 2,635
-     - from the flow's repair and from the hold ECO
+     - 5
+     - at the root of the ``clk_reg`` tree
+   * - hold buffers of the flow
+     - 1,442
+     - functional repair before routing
+   * - hold buffers of the ECO
+     - 1,308
+     - after routing, every mode at the fast corner
    * - setup repair buffers
-     - 1,562
-     - 
+     - 1,002
+     -
    * - slew and load repair buffers
      - 31
-     - 
+     -
    * - total
-     - 18,065
-     - 
+     - 17,616
+     -
 
-The same layout also holds 7,612 tap cells, 45,451 decap cells and 11,510
-fill cells, which are not counted. The layout before the ECO of that build
-was not kept, so the hold buffers of the flow and of the ECO stand on one
-line. ``make cell-parts`` gives them separately wherever both layouts are
-present.
+The same layout also holds 7,612 tap cells, 45,547 decap cells and 11,759
+fill cells, which are not counted.
 
 The units came in below the estimate, at 10,166 cells with the ties and the
-``scan_en[0]`` inverter (sign-off's size check counts 11,435 in the
-synthesized netlist, buffers and ties aside). The other 7,899 cells are
-buffers that the plan did not count: a buffer at every port that switches,
-which sign-off asks for, the clock tree, and the hold and setup repair.
+``scan_en[0]`` inverter. The other 7,450 cells are buffers that the plan did
+not count: a buffer at every port that switches, which sign-off asks for,
+the clock tree, and the hold and setup repair.
 
 Register chain
 ~~~~~~~~~~~~~~

@@ -197,3 +197,14 @@ area is the standard cells' (tiles left out at the top).
      - 
      - 
      - 3a8f7e0
+   * - `016 <016-release.rst>`_
+     - 2026-12-23
+     - both
+     - clean ``make signoff``, release 1.0; hand-off views
+     - +12.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,254
+     - 97dca9d

@@ -11,89 +11,99 @@ four and a top (`bf_ring`), with scan on four staggered 100 MHz shift phases.
 
 ![Routed top: eight stop tiles, row 1 turned by 180 degrees](doc/img/bf_ring_routed.png)
 
-**The tile is signed off; the top passes every check but one that the
-sign-off command cannot judge.** The tile passes every check of a whole
-sign-off run (SIGNOFF PASS). The top's whole run passes layout, DRC, LVS,
-grid, IR, clocks, electrical, crossings, equivalence, the bench and the
-gate-level bench, mutants, power and the level check, and its slack check
-is open on one `tool:` row: hold in shift and capture at six `ag_ej_ready`
-ports of stops on phases 1 to 3, which the command counts from the tiles'
-clock pins because no register of the top runs on those phases. Flat
-timing across both levels stands in for it and meets those ports. The
-run's verdict is `SIGNOFF OPEN bf_ring-func (not signed off): 29 passed;
-open: slack` (whole run at commit `f42899e`, same layout as `d7b9725`), so
-the top is not signed off. Every open item stands in `signoff/pending` with
-its figure. CI (`.ci/run`) passed 12 of 12 steps in a fresh clone at
-`f42899e`, in about 19 minutes.
+**The tile is signed off. The top is not signed off by the sign-off
+command while its two `tool:` rows stand**, because the command counts the
+tester's ports of stops on phases 1 to 3 from the tiles' clock pins, where
+no register sits, and not from the tiles' registers. Every other check of
+the top passes, and flat timing across both levels, which sees the tiles'
+registers, meets those ports. Release 1.0 is commit `97dca9d`
+(2026-12-23), at which one `make signoff` from a clean checkout gave the
+figures below (`make signoff` at `97dca9d`, records in `runs/016-release.rst`):
+
+    SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bf_ring-func (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; their records are in
-`runs/` (012 for this state). The tile's figures are from its whole sign-off
-run on the layout built at commit `addbfb7` (SIGNOFF PASS), the top's from
-its whole run on the layout built at commit `d7b9725`, after the hold ECO.
-Both are recorded in `runs/signoff.csv`.
+Every figure comes from the release run at `97dca9d` unless another run
+is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, least stop | at least 0.7 flits per cycle | 0.771 | sign-off bench `+test=sustained` |
 | Next-stop latency without contention | at most 7 cycles | 3 | bench `+test=latency` |
-| Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +7.5 ps | tile sign-off |
-| Tile hold at SS, TT and FF, every mode | met | +5.7 ps | tile sign-off |
-| Top setup at SS | met, every mode | +3.5 ps | top sign-off |
-| Top setup at SS, flat across both levels | met | -11.0 ps at stop 3's agent inputs (TNS 0.39 ns) | `make flat-timing` |
-| Top hold, every corner | met, every mode; shift clean across phases | met in function (+12 ps); -86 ps at six `ag_ej_ready` ports in shift and capture, counted from the tiles' clock pins; +8 ps flat, and at least 2.49 ns between phases | top sign-off, flat timing |
-| Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 55.3% routed | tile sign-off |
+| Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +6.2 ps (function); +1.56 ns (shift, capture) | tile sign-off |
+| Tile hold at SS, TT and FF | met, every mode | +5.0 ps | tile sign-off |
+| Top setup at SS | met, every mode | +12.0 ps (function); +0.82 ns (test modes) | top sign-off |
+| Top hold in function | met | +10.7 ps at FF | top sign-off |
+| Top hold in shift and capture | met | -99.3 ps at SS, -70.0 ps at FF at the 810 agent inputs of stops 1 to 3 and 5 to 7 counted from the tiles' clock pins (`tool:` rows), and at no other endpoint; +10.7 ps at FF on the report's other paths | top sign-off |
+| Flat timing across both levels | met, every mode | setup +5 ps at SS, hold +5 ps at FF in shift and capture, +8 ps at FF outside the `tool:` rows' ports | `make flat-timing` |
+| Shift hold at FF across all four phases | clean | +5 to +8 ps within a phase, at least 2.456 ns between phases, +19 ps from the top's phase-0 registers to stops 0 and 4 | `make flat-timing` |
+| Static IR, functional workload, 3% at 1.25 x power | tile 0.6%, top 1.8% | tile VDD 0.40%, VSS 0.33%; top VDD 0.93%, VSS 1.14%; sum at 1.25 x VDD 1.66%, VSS 1.84% | sign-off runs, `make ir-sum` |
+| Static IR, shift workload | as above | tile VDD 0.073%, VSS 0.064%; top VDD 0.25%, VSS 0.30%; sum at 1.25 x VDD 0.40%, VSS 0.46% | shift runs, `make ir-sum` |
+| Worst instance and bump, functional | named | tile: `hold4009` (VDD, M6 strap at y 37.26), `input353` (VSS, strap at y 66.96); top: `clkbuf_leaf_57__06842_` (VDD bump at 326.3, 28.7), `hold6493` (VSS bump at 23.7, 178.7) | `make ir-sum` |
+| Worst instance and bump, shift | named | tile: `clkbuf_0__04984_` (VDD, strap at y 58.86), `clkbuf_0__04989_` (VSS, strap at y 56.16); top: `hold6511` (VDD bump at 326.3, 28.7), `hold3255` (VSS bump at 23.7, 178.7) | `make ir-sum` |
+| Power | | tile 10.57 mW function, 2.19 mW shift; top 94.6 mW function (10.1 of its own), 19.4 mW shift (1.9 of its own) | sign-off and shift runs |
+| Clock slew, skew at port registers | 60 ps; 5% of the period | tile 28.7 ps, 7.6 ps; top 28.0 ps, 9.4 ps | sign-off clocks |
+| Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 54.3% placed | tile sign-off |
 | Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows; every tile on the site grid and every tile pin on a track | `make check-floorplan-ring` |
 | SLVT share | at most 25% a level | 0% tile, 0% top | `make check-vt` |
-| Scan chains | at most 400 flops, tile chains within 10% | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4 | `make chains` |
+| Scan chains | at most 400 flops, tile chains within 10%, a lockup latch at each phase crossing | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4 | `make chains` |
 | Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top | `make scan-sim` |
-| Static IR per rail, functional workload | 3% at 1.25 x power, shared 0.6% tile and 1.8% top | tile 0.42% and 0.39%; top VDD 0.96%, VSS 1.06%; sum 1.45% (1.82% at 1.25 x) | sign-off runs, `make ir-sum` |
-| Static IR per rail, shift workload | as above | tile 0.03%, top 0.70%, sum 0.74% | shift runs, `make ir-sum` |
-| Clock slew, skew at port registers | 60 ps; 5% of the period | top 32 ps, 6.2 ps; tile 30 ps, 3.2 ps | sign-off clocks |
 | DRC, LVS | clean | clean at both levels | sign-off runs |
-| Mutants | 85% at each level | tile 26 of 30, top 29 of 30 | sign-off runs |
+| Mutants | 85% at each level | tile 29 of 30 (26 by the top's bench alone); top 29 of 30 | sign-off runs |
 | Coverage | 90% of lines and branches | tile 100% and 99.6%, top 100% and 99.7% | sign-off runs |
-| Cells | about 206,000 placed | 216,161 placed: 8 x 24,762 in the tiles and 18,065 of the top's own | sign-off runs |
-| Power, functional workload | | tile 10.8 mW, top 96.8 mW with the tiles | sign-off power |
+| Cells | about 206,000 placed (estimate) | 210,288 placed: 8 x 24,084 in the tiles and 17,616 of the top's own | sign-off runs, `make cell-parts` |
 
 ## Closed
 
 - Specification, interface, integration notes and the review table (`doc/`),
   with the five cases of the second review fixed in the design and the
-  findings of the layout runs (L1 to L16) answered, but for the tool row.
+  findings of the layout runs (L1 to L22) answered.
 - Murphi models of the ordering protocol and the ejection pipeline
   (`make model`) and the cycle reference model (`make refmodel`), which set
   three credits per destination at a reorder depth of 12.
-- RTL of both levels and the self-checking testbench with eleven runs;
-  mutants over their bars at both levels.
+- RTL of both levels, the self-checking testbench of the top and the tile's
+  own bench; mutants over their bars at both levels.
 - The tile: synthesis, scan, floorplan, tracks and pin band for both
   orientations, power grid, clock tree, routing, GDS and its LEF and Liberty
   views with its mean clock arrival; SIGNOFF PASS in every mode.
 - The top: tracks through the tiles' pins, port buffers for every port, the
   strips at the outer edges, the power grid, clock trees balanced to the
-  tiles' registers, a hold ECO for the test modes (`make eco-ring`), DRC,
-  LVS, IR, clocks, functional timing, crossings, equivalence and the
-  gate-level bench on the final netlist.
+  tiles' registers, a hold ECO after routing (`make eco-ring`), and every
+  sign-off check but the `tool:` rows.
+- Flat timing, IR sum of both workloads, scan shift simulation, chains,
+  reset simulation, floorplan, scan and Vt checks on the release layouts.
+- Hand-off views from the release run (`make handoff`), with the top as a
+  whole block (LEF, Liberty by corner).
 - CI (`make ci`): lock, bench and mutants of both levels, the reference
   model, the reset simulation, the tile flow through global placement with
   its equivalence and floorplan checks, and early sign-off of both levels.
 
 ## Open
 
-- Hold in shift and capture at the six `ag_ej_ready` ports of stops on
-  phases 1 to 3 (`tool:` rows). The sign-off command counts port budgets
-  from the mean clock arrival at the top's own registers and leaves the
-  tiles out, so these ports count from the tiles' clock pins, about 95 ps
-  (FF) to 155 ps (SS) ahead of the tiles' registers. Flat timing across the
-  hierarchy stands in (`make flat-timing`, +8 ps at FF).
-- Flat timing misses functional setup by 11.0 ps at stop 3's agent inputs,
-  where both levels meet it: flat timing counts those budgets from the mean
-  over every register, tiles included, and the tiles' agent inputs carry
-  hold delay for the test modes' clock-pin reference.
+Every open item stands in `signoff/pending` with its figure.
+
+- `bf_ring:slack:hold/shift/*` and `bf_ring:slack:hold/capture/*`
+  (`tool:`). The command's port reference leaves hardened blocks out of the
+  mean clock arrival, so phases 1 to 3, which clock only tiles, have no
+  register at the top to count from, and the constraints count them from
+  each tile's clock pin, 95 ps (FF) to 155 ps (SS) ahead of its registers.
+  All 810 agent inputs of stops 1 to 3 and 5 to 7 miss against that pin, by
+  up to 99.3 ps at SS and 70.0 ps at FF, and nothing else misses. Flat
+  timing stands in and meets them. Holding them from the pin instead cost
+  functional setup (flat -11.0 ps, runs record 013).
+- Top mutants 25, 96 and 103 survive; runs record 015 gives the test each
+  needs. Tile mutant 23 changes a message lane that the specification
+  leaves free, and top mutants 107 and 108 are equivalent by written
+  argument only, with no proof run.
+- Not covered by the release: no chip-level tool has read the top's LEF and
+  Liberty; the `bump` named for an instance is the nearest feed point along
+  the grid's axes, with no current traced.
 
 ## Using it
 
@@ -103,9 +113,10 @@ Both are recorded in `runs/signoff.csv`.
 | `make model` | the Murphi models (outside CI; needs Debian's `rumur`) |
 | `make bench` | every bench run in the simulator |
 | `make place-tile`, `make final-tile`, `make final-ring` | the layout flow through placement, or to GDS |
-| `make eco-ring` | the top's hold ECO for the test modes on the routed top, the layout that sign-off reads |
+| `make eco-ring` | the top's hold ECO after routing, one session a mode, the layout that sign-off reads |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
-| `make handoff` | GDS, netlists, parasitics, constraints, the tile's views, the chain description and pin order, in `build/handoff` |
+| `make handoff` | GDS, netlists, parasitics, constraints, LEF and Liberty of the tile and of the top as one block, timing and IR reports, the chain description, pin order and a manifest, in `build/handoff` |
+| `make flat-timing`, `make ir-sum`, `make cell-parts` | flat timing across both levels, the IR sum of the levels, the top's cells by part |
 
 `build/` must be a link to a folder outside the checkout, made by hand:
 `ln -s /var/cache/bellflower/build build`. The project needs the machine's
