@@ -62,11 +62,22 @@ The tile's mutant figure counts the tile's own bench. By the top's bench
 alone it is 86.7%, the figure that binds at a release of the sign-off
 command, and still above the bar.
 
-Flat timing (``make flat-timing``)::
+Exactly the 810 ports of the rows miss. The report's worst other path in
+shift and capture at FF holds +10.7 ps (``u_reset.u_reg_sync.stage1`` to
+``stage2``); its groups of phases 1 to 3 show only the rows' ports, and
+flat timing covers the rest.
+
+Flat timing (``make flat-timing``), with shift hold at FF by launching and
+capturing phase (all paths / between registers across a tile's edge)::
 
     func       SS     setup      0.005      0.000     0.006     0.012    -0.001
     shift      FF     hold       0.005      0.000     0.005    -0.070     0.075
     capture    FF     hold       0.005      0.000     0.005    -0.070     0.075
+    from                    to 0                to 1                to 2                to 3
+    phase 0        0.008 / 0.019       7.593 / 7.593       5.088 / 5.088       2.526 / 2.526
+    phase 1        2.456 / 2.456           0.008 / -       7.511 / 7.511               - / -
+    phase 2        4.999 / 4.999       2.548 / 2.548           0.007 / -       7.506 / 7.506
+    phase 3        7.507 / 7.507               - / -       2.547 / 2.547           0.005 / -
     Shift hold at FF from the top's phase-0 registers to stop 0: 0.019 ns
     Shift hold at FF from the top's phase-0 registers to stop 4: 0.021 ns
     Hold at FF in shift outside the tool rows' ports: 0.008 ns
@@ -94,5 +105,5 @@ Top cells by part (``make cell-parts``, after the run)::
 What was not run
 ----------------
 
-CI (``.ci/run``) was not run on this commit. No chip-level tool read the
-top's LEF and Liberty views.
+No chip-level tool read the top's LEF and Liberty views. CI (``.ci/run``)
+ran on the README's commit after the release, not on ``97dca9d`` itself.
