@@ -104,6 +104,12 @@ Every open item stands in `signoff/pending` with its figure.
 - Not covered by the release: no chip-level tool has read the top's LEF and
   Liberty; the `bump` named for an instance is the nearest feed point along
   the grid's axes, with no current traced.
+- Known weaknesses: the minimum reset lengths of the interface (32 ns for
+  the ring reset, 40 ns for the register port's) are stated but not derived
+  in the specification, where the logic needs two edges of the slowest
+  clock that each reset clears; a shift of the controller's chain makes two
+  phases rise together when `scan_tcc_en` falls, so the tester reloads the
+  main chains after it, as the integration notes say.
 
 ## Using it
 
