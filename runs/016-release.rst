@@ -106,4 +106,5 @@ What was not run
 ----------------
 
 No chip-level tool read the top's LEF and Liberty views. CI (``.ci/run``)
-ran on the README's commit after the release, not on ``97dca9d`` itself.
+ran on the README's commit ``8da8f99`` after the release (12 of 12 steps
+passed), not on ``97dca9d`` itself.

@@ -23,6 +23,9 @@ figures below (`make signoff` at `97dca9d`, records in `runs/016-release.rst`):
     SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN bf_ring-func (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
+CI (`.ci/run`) passed 12 of 12 steps in a fresh clone at `8da8f99`, the
+release's README commit, with an empty HOME, in about 14 minutes.
+
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
