@@ -38,7 +38,7 @@ HANDOFF_TIMING := $(foreach view,$(HANDOFF_VIEWS),handoff-timing-$(firstword $(s
 
 # The timing sessions are made by a pattern rule, which make never applies
 # to a phony target, so they are left off the phony list.
-.PHONY: handoff handoff-views handoff-gds handoff-abstract
+.PHONY: handoff handoff-views handoff-gds handoff-abstract handoff-read
 
 # The inputs are checked before the last hand-off is cleared, and the
 # chains are traced on the final databases alone.
@@ -49,6 +49,7 @@ handoff:
 	$(MAKE) --no-print-directory chains TILE_SCAN_STAGE=6_final RING_SCAN_STAGE=6_final > $(HANDOFF_LOGS)/chains.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/chains.log; exit 1; }
 	$(MAKE) --no-print-directory -j3 handoff-views
+	$(MAKE) --no-print-directory handoff-read
 	python3 scripts/handoff_collect.py collect $(HANDOFF_ARGS)
 
 handoff-views: handoff-gds handoff-abstract $(HANDOFF_TIMING)
@@ -80,3 +81,27 @@ handoff-timing-%:
 	  $(HANDOFF_PNR) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }
 	@grep '^Timing model' $(HANDOFF_LOGS)/timing_$*.log
+
+# READ BACK
+# The top's abstract and each timing model are read back in a session of
+# their own, as a chip would read them, with a one-instance chip netlist.
+# Every signal pin must have a port in each model, and the corners must
+# order the clock-to-output range from fast to slow.
+HANDOFF_CLOCKS = $(shell python3 -c 'import json; print(*(str(c[key]) for c in json.load(open("design.json"))["clocks"] for key in ("port", "period_ns")))')
+HANDOFF_READ  := $(foreach view,$(HANDOFF_VIEWS),handoff-read-$(firstword $(subst :, ,$(view))))
+
+handoff-read: $(HANDOFF_READ)
+	@awk '/^Read / { sub(":", "", $$2); early[$$2] = $$15; late[$$2] = $$17 } \
+	  END { if (!("fast" in early) || !("typical" in early) || !("slow" in early)) { print "Read back: a corner is missing"; exit 1 } \
+	        if (!(early["fast"] < early["typical"] && early["typical"] < early["slow"] && late["fast"] < late["typical"] && late["typical"] < late["slow"])) \
+	          { print "Read back: the corners do not order clock to output from fast to slow"; exit 1 } \
+	        print "Read back: fast, typical and slow ordered" }' $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_LOGS)/read_$(firstword $(subst :, ,$(view))).log)
+
+handoff-read-%:
+	@mkdir -p $(HANDOFF_LOGS)
+	READ_TOP=bf_ring READ_CORNER=$* READ_WORK=$(HANDOFF_LOGS) READ_CLOCKS='$(HANDOFF_CLOCKS)' \
+	  READ_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(HANDOFF)/bf_ring/bf_ring.lef' \
+	  READ_LIBS='$(call handoff_libs,$(call handoff_corner,$*)) $(HANDOFF)/bf_ring/bf_ring_$*.lib' \
+	  $(HANDOFF_PNR) scripts/handoff_read.tcl > $(HANDOFF_LOGS)/read_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/read_$*.log; exit 1; }
+	@grep '^Read ' $(HANDOFF_LOGS)/read_$*.log
