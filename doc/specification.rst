@@ -346,6 +346,13 @@ Messages are never refused. Credit returns owed to a source are counted at
 the destination and sent as one message with the count. Answers owed are
 held in a table of one entry per flow.
 
+Requests and switch messages travel in the flow's direction, as above.
+Credit returns and answers go back to the source in the direction that
+takes fewer cycles, whatever the flow's direction and the costs. Where both
+directions take 5 cycles (the four opposite pairs), the flow tie rule is
+applied to the stop that sends the message, so stop 0 answers stop 4
+clockwise and stop 1 answers stop 5 counterclockwise.
+
 Ejection
 ~~~~~~~~
 

@@ -8,6 +8,7 @@ module bf_tile_tb;
   localparam int CREDIT    = 1;
   localparam int REQUEST   = 2;
   localparam int GRANT     = 3;
+  localparam int RETRY     = 4;
   localparam int SWITCH    = 5;
   localparam int ARB       = 8'h01;
   localparam int STARVE    = 8'h04;
@@ -595,6 +596,58 @@ module bf_tile_tb;
     join
   endtask
 
+  // MESSAGE LANES
+  // Credit returns and answers go to their stop the way with fewer cycles.
+  // Stop 4 is 5 cycles away both ways, so stop 0 sends them clockwise by the
+  // tie rule, and stop 5 is 4 cycles away counterclockwise.
+  task automatic expect_lane(input int kind, input int to, input int value, input int way, input string what);
+    logic [MSG_W-1:0] sent;
+    int seen [2];
+    seen = '{0, 0};
+    for (int i = 0; i < 20; i++) begin
+      next_cycle();
+      drive_passing();
+      for (int d = 0; d < 2; d++) begin
+        sent = out_msg(d);
+        if (sent[14:12] == 3'(kind) && sent[11:9] == 3'(LOCAL) && sent[8:6] == 3'(to)) begin
+          seen[d]++;
+          if (sent[4:0] != 5'(value))
+            fail($sformatf("%s to stop %0d left with value %0d, expected %0d", what, to, sent[4:0], value));
+        end
+      end
+    end
+    if (seen[way] != 1 || seen[1 - way] != 0)
+      fail($sformatf("%s to stop %0d left %0d times clockwise and %0d times counterclockwise, expected once %s", what, to,
+                     seen[0], seen[1], name(way)));
+    else
+      note($sformatf("%s to stop %0d left %s", what, to, name(way)));
+  endtask
+
+  task automatic test_lanes();
+    start_up();
+    feed_data = '{0, 0};
+    feed_msg = '{0, 0};
+
+    // credit returns for ejected flits
+    for (int source = 4; source <= 5; source++) begin
+      next_cycle();
+      drive_passing();
+      cw_in_valid = 1'b1;
+      cw_in_flit = flit(LOCAL, source, 0, 0, random_payload());
+      expect_lane(CREDIT, source, 1, source == 4 ? 0 : 1, "a credit return");
+    end
+
+    // a grant, then a retry while the reversal credit is out
+    next_cycle();
+    drive_passing();
+    cw_in_msg = message(REQUEST, 4, LOCAL, 0, 0);
+    expect_lane(GRANT, 4, 0, 0, "a grant");
+    next_cycle();
+    drive_passing();
+    cw_in_msg = message(REQUEST, 5, LOCAL, 1, 0);
+    expect_lane(RETRY, 5, 0, 1, "a retry");
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -603,10 +656,12 @@ module bf_tile_tb;
       "passthru": test_passthru();
       "reserve":  test_reserve();
       "switch":   test_switch();
+      "lanes":    test_lanes();
       "ports": begin
         test_passthru();
         test_reserve();
         test_switch();
+        test_lanes();
       end
       default:    fail($sformatf("unknown test %s", test));
     endcase
