@@ -208,3 +208,25 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,254
      - 97dca9d
+   * - `017 <017-rebuild.rst>`_
+     - 2026-12-23
+     - both
+     - clean ``make signoff`` on a new machine; hand-off read-back
+     - +12.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,254
+     - 93ecd6d
+   * - `019 <019-tile-lane.rst>`_
+     - 2026-12-23
+     - tile
+     - bench and mutants of the tile; message lane rule
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cb83bae
