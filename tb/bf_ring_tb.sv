@@ -1544,6 +1544,30 @@ module bf_ring_tb;
     check_traffic_counters();
   endtask
 
+  // RESET LENGTHS
+  // The interface's minimum low times. +ring_reset_ns and +reg_reset_ns
+  // shorten them to show what a pulse below the minimum breaks.
+  real ring_reset_ns = 32.0;
+  real reg_reset_ns = 40.0;
+
+  task automatic read_reset_lengths();
+    if (!$value$plusargs("ring_reset_ns=%f", ring_reset_ns))
+      ring_reset_ns = 32.0;
+    if (!$value$plusargs("reg_reset_ns=%f", reg_reset_ns))
+      reg_reset_ns = 40.0;
+    note($sformatf("rst_ring_n held low %0.3f ns, rst_reg_n %0.3f ns", ring_reset_ns, reg_reset_ns));
+  endtask
+
+  // A reset sweep moves the fall by three quarters of a clk_ring cycle each
+  // step, so the fall lands in every ring cycle of a register access and at
+  // four points within the cycle. 56 steps span 39.6 ns, from rp_req rising
+  // until past the end of a stop register's handshake.
+  localparam int SWEEP_STEPS = 56;
+
+  function automatic real sweep_offset(input int step);
+    return step * 0.75 * ring_period_ns;
+  endfunction
+
   // RING RESET ALONE
   // Outcome of an access that a ring reset met, from the time of rp_ack
   // against the reset.
@@ -1586,12 +1610,57 @@ module bf_ring_tb;
       outcome = AFTER;
   endtask
 
+  // Every stop register and counter takes a random value before traffic
+  // starts, with the counters stopped so they keep it. Bit 31 of each counter
+  // is set, which no count since the reset can reach.
+  task automatic randomize_registers();
+    for (int s = 0; s < 8; s++) begin
+      reg_write(s, ARB, $urandom);
+      reg_write(s, FILTER, $urandom);
+      reg_write(s, CLASSMAP, $urandom);
+      reg_write(s, STARVE, $urandom);
+    end
+    reg_write(TOP, COUNT_CTRL, 0);
+    agents.count_enable = 0;
+    for (int word = 0; word < 32; word++)
+      reg_write(TOP, word, $urandom | 32'h8000_0000);
+  endtask
+
+  task automatic expect_registers_reset();
+    logic [31:0] data;
+    for (int s = 0; s < 8; s++)
+      expect_config(s);
+    reg_expect(TOP, COUNT_CTRL, 1, "COUNT_CTRL after a ring reset");
+    for (int word = 0; word < 32; word++) begin
+      reg_read(TOP, word, data);
+      if (data[31] || (word < 8 && data > agents.inject_count[word]))
+        fail($sformatf("top counter word %h read %h after a ring reset", word, data));
+    end
+  endtask
+
+  // A write acknowledged before the ring side left reset is wiped by the
+  // reset and must not be performed again. One acknowledged after the reset
+  // was held and is performed once.
+  task automatic expect_held_write(input int s, input logic [31:0] written, input outcome_t outcome);
+    logic [31:0] data;
+    reg_read(s, ARB, data);
+    if (outcome == AFTER && data[11:0] != written[11:0])
+      fail($sformatf("ARB %h after a write held across a ring reset, expected %h", data[11:0], written[11:0]));
+    if ((outcome == BEFORE || outcome == EARLY) && data[11:0] != ARB_RESET[11:0])
+      fail($sformatf("ARB %h after a ring reset that followed the acknowledge of a write of %h, so the write ran again",
+                     data[11:0], written[11:0]));
+    config_shadow[s][ARB] = data & 32'hFFF;
+  endtask
+
   task automatic test_reset_ring();
+    int outcomes [4] = '{0, 0, 0, 0};
     logic [31:0] data;
     logic [31:0] written;
     outcome_t outcome;
     int s;
+    read_reset_lengths();
     start_up();
+    randomize_registers();
     traffic_uniform(70, 85);
     for (s = 0; s < 8; s++)
       agents.self_percent[s] = 2;
@@ -1602,10 +1671,12 @@ module bf_ring_tb;
       wait_ring($urandom_range(350, 150));
       #($urandom_range(900, 0) / 1000.0);
       rst_ring_n = 1'b0;
-      #32.0;
+      #(ring_reset_ns);
       rst_ring_n = 1'b1;
       reg_expect(i + 2, ID, 32'h3C0 | (i + 2), "ID in the first cycle after a ring reset");
       reg_expect(i + 2, ARB, ARB_RESET, "ARB after a ring reset");
+      if (i == 0)
+        expect_registers_reset();
     end
 
     // mid-handshake, at each register-port cycle of the access
@@ -1616,18 +1687,13 @@ module bf_ring_tb;
         written = 32'h300 | (k << 4) | 2;
         reg_write(s, FILTER, 32'h31);
         ring_reset_during_access(1'b1, s, ARB, written, k, $urandom_range(4000, 0) / 1000.0,
-                                 k == 4 ? 200.0 : 32.0, data, outcome);
-        reg_read(s, ARB, data);
-        if (outcome == AFTER && data[11:0] != written[11:0])
-          fail($sformatf("ARB %h after a write held across a ring reset, expected %h", data[11:0], written[11:0]));
-        if (outcome != AFTER && data[11:0] != written[11:0] && data[11:0] != ARB_RESET)
-          fail($sformatf("ARB %h after a write met by a ring reset", data[11:0]));
+                                 k == 4 ? 200.0 : ring_reset_ns, data, outcome);
+        expect_held_write(s, written, outcome);
         reg_expect(s, FILTER, FILTER_RESET, "FILTER after a ring reset");
-        config_shadow[s][ARB] = data & 32'hFFF;
       end else begin
         reg_write(s, FILTER, 32'h31);
         ring_reset_during_access(1'b0, s, FILTER, 0, k, $urandom_range(4000, 0) / 1000.0,
-                                 k == 5 ? 200.0 : 32.0, data, outcome);
+                                 k == 5 ? 200.0 : ring_reset_ns, data, outcome);
         if (outcome == AFTER && data[7:0] != FILTER_RESET)
           fail($sformatf("FILTER read %h across a ring reset, expected the reset value", data[7:0]));
         if (outcome == BEFORE && data[7:0] != 8'h31)
@@ -1637,6 +1703,18 @@ module bf_ring_tb;
       end
       note($sformatf("ring reset met an access at cycle %0d: %s", k, outcome.name()));
     end
+
+    // sweep over a stop register write, with the write read back first after
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      s = step % 8;
+      written = 32'h500 | step;
+      wait_ring($urandom_range(40, 10));
+      ring_reset_during_access(1'b1, s, ARB, written, 0, sweep_offset(step), ring_reset_ns, data, outcome);
+      expect_held_write(s, written, outcome);
+      outcomes[outcome]++;
+    end
+    note($sformatf("ring reset sweep: %0d before the access, %0d while it ended, %0d held, %0d broken",
+                   outcomes[BEFORE], outcomes[EARLY], outcomes[AFTER], outcomes[BROKEN]));
 
     drain(3000);
     for (s = 0; s < 8; s++)
@@ -1651,6 +1729,7 @@ module bf_ring_tb;
     logic [31:0] written;
     bit ok;
     int s;
+    read_reset_lengths();
     start_up();
     traffic_uniform(70, 90);
 
@@ -1673,12 +1752,13 @@ module bf_ring_tb;
           end
           #($urandom_range(4500, 200) / 1000.0);
           rst_reg_n = 1'b0;
-          #40.0;
+          #(reg_reset_ns);
           rst_reg_n = 1'b1;
         end
       join
 
-      // first cycle after the reset
+      // first cycle after the reset, a read that the abandoned access cannot answer
+      reg_expect(s, ID, 32'h3C0 | s, "ID in the first access after a register-port reset");
       reg_read(s, ARB, data);
       if (k % 3 != 1 && k < 8 && data[11:0] != old[11:0] && data[11:0] != written[11:0])
         fail($sformatf("ARB %h after an abandoned write of %h over %h", data[11:0], written[11:0], old[11:0]));
@@ -1696,40 +1776,61 @@ module bf_ring_tb;
   endtask
 
   // BOTH RESETS TOGETHER
+  // Each reset is held for its minimum length and falls in each ring cycle of
+  // a write. On even steps both fall together and the ring reset ends first.
+  // On odd steps the ring reset falls later and ends 20 ns after the
+  // register-port reset, which is after the register port's own side has
+  // left reset, so the first access after waits for the ring side.
   task automatic test_reset_both();
     logic [31:0] data;
+    realtime ring_rise;
+    real ring_later;
     bit ok;
     int s;
+    read_reset_lengths();
     start_up();
     traffic_uniform(40, 90);
 
-    for (int k = 0; k < 8; k++) begin
-      s = k;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      s = step % 8;
+      ring_later = step % 2 == 1 ? reg_reset_ns - ring_reset_ns + 20.0 : 0.0;
+      if (ring_later < 0.0)
+        ring_later = 0.0;
       reg_write(s, STARVE, 5);
       reg_write(s, FILTER, 32'h31);
-      wait_ring($urandom_range(80, 20));
+      wait_ring($urandom_range(40, 10));
+      ring_rise = 0;
       fork
         regs.access(1'b1, {4'(s), 8'(ARB)}, 32'h5A3, data, ok);
         begin
           wait (rp_req === 1'b1);
-          repeat (k) @(posedge clk_reg);
-          #($urandom_range(4500, 200) / 1000.0);
-          rst_ring_n = 1'b0;
+          #(sweep_offset(step));
+          fork
+            begin
+              #(ring_later);
+              rst_ring_n = 1'b0;
+              #(ring_reset_ns);
+              rst_ring_n = 1'b1;
+              ring_rise = $realtime;
+            end
+          join_none
           rst_reg_n = 1'b0;
-          #32.0;
-          rst_ring_n = 1'b1;
-          #8.0;
+          #(reg_reset_ns);
           rst_reg_n = 1'b1;
         end
       join
 
+      // first access after the register-port reset, which only the ring side out of reset answers
+      reg_expect(s, ID, 32'h3C0 | s, "ID in the first access after both resets");
+      if (ring_rise == 0 || regs.ack_time <= ring_rise)
+        fail("rp_ack rose for a request raised after both resets before rst_ring_n rose");
+      wait (rst_ring_n === 1'b1);
       reg_read(s, ARB, data);
       if (data[11:0] != ARB_RESET && data[11:0] != 12'h5A3)
         fail($sformatf("ARB %h after both resets met a write of 5A3", data[11:0]));
       config_shadow[s][ARB] = data & 32'hFFF;
       reg_expect(s, STARVE, STARVE_RESET, "STARVE after both resets");
       reg_expect(s, FILTER, FILTER_RESET, "FILTER after both resets");
-      reg_expect(s, ID, 32'h3C0 | s, "ID after both resets");
       reg_expect(TOP, COUNT_CTRL, 1, "COUNT_CTRL after both resets");
     end
 
