@@ -422,6 +422,10 @@ Ring reset alone:
   rise until the ring side is out of reset. The access is then performed,
   so a write may take effect twice and the second time lands on reset
   values.
+- An access that the ring side had finished before the reset reached it
+  can still be acknowledged up to 3 ``clk_reg`` cycles after
+  ``rst_ring_n`` falls. Its write is then lost with the reset and is not
+  performed again.
 
 Register-port reset alone:
 
@@ -437,3 +441,104 @@ Both resets together:
   effect, and the order in which the two resets end is free. A request
   raised after ``rst_reg_n`` ends is acknowledged once the ring side is out
   of reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The block has no glitch filter on either reset. A synchronizer passes on
+every edge at which its first flop sees the input low, so the domain behind
+it stays in reset for as many edges as the pulse spans. The ring side's
+flops see it three ``clk_ring`` edges later (two synchronizer flops and one
+flop at the top or at each tile's inner edge), and the register port's
+``clk_reg`` side two edges later. A pulse that changes inside the first
+flop's sampling window can leave that flop metastable, and the second flop
+resolves it to either value, so an edge at either end of the pulse may or
+may not count. A pulse shorter than the minimum is seen at fewer edges or
+at none. One edge clears every flop that has a reset, and the minimums below
+come from the register port's handshake, which crosses between the clocks.
+We count edges at the specification's clocks: ``clk_ring`` 943 ps,
+``clk_reg`` 5 ns and ``clk_test`` 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it must clear or hold off
+     - Edges of reset
+   * - ``rst_ring_n``
+     - every flop with a reset on the ring side
+     - 1 ``clk_ring``
+   * - 
+     - the reserved bits of the ring slots, which have no reset and are
+       driven low by a stop in reset once its starvation state is cleared
+     - 2 ``clk_ring``
+   * - 
+     - the divider, through its own two synchronizer flops
+     - 1 ``clk_test`` (2.5 ns)
+   * - 
+     - a second run of an acknowledged access
+     - 14 ``clk_ring`` (13.2 ns)
+   * - ``rst_reg_n``
+     - ``rp_ack``, ``rp_rdata`` and the held request
+     - 1 ``clk_reg``
+   * - 
+     - the end of an abandoned access meeting the next request, register-port
+       reset alone
+     - 2 ``clk_reg`` (10 ns)
+   * - 
+     - the same with both resets together
+     - 3 ``clk_reg`` (15 ns)
+
+The ring reset clears the ring side's done flag at its first edge. The
+``clk_reg`` side may have sampled the flag just before. It then drops its
+request two ``clk_reg`` edges later, and the ring side sees the drop two or
+three ``clk_ring`` edges after that, three when the synchronizer's first
+flop goes metastable. A ring side that left reset before then would run the
+acknowledged access once more, and the end of that run could acknowledge
+the requester's next request with the old read data, without performing
+it. The ring side must therefore stay in reset for 2 x 5 ns + 3 x 0.943 ns,
+which is 13.6 edges, so 14.
+
+The register-port reset leaves the ring side running, so an access that the
+``clk_reg`` side took in its last cycle before the reset runs to the end.
+That request is high for at least one ``clk_reg`` cycle, which the ring side
+always sees. The ring side launches it at most 4 ``clk_ring`` edges after it
+rises, a stop register's access comes back 11 edges later, and the done
+flag rises and falls on the next two edges. A request raised in the first
+cycle after the reset must not reach the ring side before then, which needs
+2 ``clk_reg`` edges of reset with 0.85 ns to spare. With both resets, a
+ring reset that ends first can let the ring side launch the abandoned
+access once more, up to 3 ``clk_ring`` edges after the register port's side
+entered reset, and the same count then needs 3 ``clk_reg`` edges with
+1.8 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Derived minimum
+     - Stated minimum
+     - Margin
+   * - ``rst_ring_n``
+     - 14 ``clk_ring`` edges, 13.2 ns and the first flop's sampling window
+     - 32 ns, 33 edges
+     - 19 edges, 18.8 ns
+   * - ``rst_reg_n``
+     - 3 ``clk_reg`` edges, 15 ns and the first flop's sampling window
+     - 40 ns, 8 edges
+     - 5 edges, 25 ns
+
+We keep the stated figures, which give each reset more than twice the
+derived time and are what the integration notes, the testbench and the
+four-state simulation use. The ring reset's 32 ns also covers the
+handshake for a ring clock slowed to 5.5 ns. The testbench's reset runs
+hold both resets at the stated figures. At shorter pulses they fail where
+the table predicts, except that the simulator has no metastable flop and
+so finds the ring reset's limit one edge lower (runs record 020).
+
+In shift and capture the ring reset serves the divider alone. Phase 0
+stands still while the divider is in reset, so the ring side and the
+register port take their state from the chains, and the reset needs one
+``clk_test`` edge. In ``tcc_shift`` the divider's synchronizer shifts
+``scan_tcc_in`` instead of sampling ``rst_ring_n``, which then has no
+effect.

@@ -1081,14 +1081,17 @@ It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
      - every register of every unit, counters against the bench's own
        counts, unused addresses
    * - ``+test=reset_ring``
-     - ring reset alone in mid-traffic and mid-handshake, access in the
-       first cycle after, minimum length
+     - ring reset alone at its minimum length, in mid-traffic from random
+       values in every register and counter, in each ``clk_reg`` cycle and
+       then in each ``clk_ring`` cycle of a register write, access in the
+       first cycle after, and no acknowledged write performed again
    * - ``+test=reset_reg``
-     - register-port reset alone, mid-handshake, access in the first cycle
-       after
+     - register-port reset alone at its minimum length, mid-handshake, a
+       read in the first cycle after that the abandoned access cannot answer
    * - ``+test=reset_both``
-     - both resets at their minimum lengths in each cycle of a register
-       transfer
+     - both resets at their minimum lengths in each ``clk_ring`` cycle of a
+       register write, ending in either order, a read in the first cycle
+       after, acknowledged only once the ring side is out of reset
    * - ``+test=shift``
      - random patterns through every chain on the four phases (the shift
        IR workload), ``scan_phase_mark`` after divider releases at several
