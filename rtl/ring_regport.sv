@@ -38,9 +38,9 @@ module ring_regport
   logic [31:0] read_data;
 
   // REQUEST CAPTURE
-  // A new request is taken only once the ring side has dropped done, which
-  // is also what stops a request raised just after a register port reset
-  // from meeting the end of the abandoned access.
+  // A new request is taken only once the ring side has dropped done. After a
+  // register port reset, the reset's minimum length keeps a new request from
+  // meeting the end of the abandoned access, since done may be one cycle wide.
   assign start = regport_rst_n && rp_req && !request && !rp_ack && !done_sync;
 
   always_ff @(posedge clk_regport) begin
