@@ -442,6 +442,33 @@ model of the whole ring.
        free; top mutants 107 and 108 are equivalent by written argument.
        Top mutants 25, 96 and 103 survive, each with the test it needs.
      - Sign-off mutants of both levels (runs record 015).
+   * - L23
+     - Found by the tile's mutant check. The specification left free the
+       lane of credit returns and reversal answers, which shows at a
+       tile's ring ports and, under contention, moves the cycle in which
+       such a message arrives.
+     - minor
+     - Credit returns and answers take the direction with fewer cycles,
+       and at the four opposite pairs the flow tie rule of the sending
+       stop. Tile mutant 23, which changes only the count from stop 3 to
+       itself, is equivalent under the protocol, since no stop sends a
+       message to itself.
+     - Tile bench ``+test=ports``, message lanes to stops 4 and 5 (runs
+       record 019).
+   * - L24
+     - Found in deriving the reset lengths, which the interface stated
+       without a derivation. A ring reset shorter than 14 ring edges lets
+       the ring side run an acknowledged register access again, and a
+       register-port reset shorter than 3 ``clk_reg`` edges, with both
+       resets together, lets the end of an abandoned access acknowledge the
+       next request with old data.
+     - serious
+     - The interface derives both minimums from the register port's
+       handshake and keeps the stated 32 ns and 40 ns, more than twice the
+       derived lengths. The bench sweeps a ring reset over every cycle of a
+       register write and ends both resets in either order.
+     - Top bench ``+test=reset_ring`` and ``+test=reset_both`` (runs
+       record 020).
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

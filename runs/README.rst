@@ -230,3 +230,14 @@ area is the standard cells' (tiles left out at the top).
      - 
      - 
      - cb83bae
+   * - `020 <020-reset-length.rst>`_
+     - 2026-12-24
+     - top
+     - bench reset runs at the derived minimum lengths
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3ac7369
