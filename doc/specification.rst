@@ -1069,14 +1069,20 @@ It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
      - reversals forced by bursts, idle flows, a reversal while another
        flow to the same stop asks (retry, and the 32-cycle wait before it
        asks again), two grants reaching one stop in one cycle, a busy flow
-       held at a cost tie against full slots, order within every flow
+       held at a cost tie against full slots, a retried flow that falls
+       idle and turns to the cheaper way within its wait, two requests
+       reaching a stalled stop in one cycle from both ways (one grant, and
+       the credit back once the stop takes its flits), order within every
+       flow
    * - ``+test=stall``
      - one eject port stalled for 2,000 cycles, every other stop keeps a
        nonzero rate and stop 1 to stop 2 keeps flowing; takes every fifth
        cycle behind a full reorder buffer
    * - ``+test=starve``
      - stop 0 streaming to stops 2, 3 and 4 and stops 6 and 7 to stop 2,
-       stop 1's flits to stop 2 delivered within a bound
+       stop 1's flits to stop 2 delivered within a bound, the way of lone
+       flits sent within one hop weight of a cost tie, from tables left by
+       traffic and from tables that the bench sets up and reads back
    * - ``+test=regport``
      - every register of every unit, counters against the bench's own
        counts, unused addresses

@@ -713,6 +713,117 @@ module bf_ring_tb;
     end
     for (int s = 0; s < 8; s++)
       reg_write(s, FILTER, FILTER_RESET);
+    check_route_from_table(base);
+  endtask
+
+  // DIRECTION CHOICE FROM A TABLE SET UP BY THE BENCH
+  // Stop s starts with an empty table, which then holds its entries (decay
+  // shift 15) and takes every field as it comes (filter shift 0). Its
+  // neighbour n, one stop away in direction way, sends a flit onward in
+  // that direction every fifth cycle and sixteen lone flits back to s,
+  // 15 cycles apart. Only n's flits reach s, and n's table holds nothing
+  // but its own counts, so s ends with n's count in direction way, at least
+  // 1 under the stream, as the one entry on the paths of its flits. The
+  // bench reads the table back and picks weights that put the cost
+  // difference within weight_hop of zero, so a wrap-around link counted
+  // once too often or too rarely on either way turns the flit.
+  task automatic set_up_table(input int s, input int way, output int entries [16]);
+    int n;
+    int onward;
+    n = way == 0 ? (s + 1) % 8 : (s + 7) % 8;
+    onward = way == 0 ? (n + 1) % 8 : (n + 7) % 8;
+    agents.traffic_off();
+    reg_write(n, ARB, 32'h001);
+    reg_write(s, FILTER, 32'h00);
+    reg_write(n, FILTER, 32'h00);
+    wait_ring(20);
+    reg_write(s, FILTER, 32'hF0);
+    reg_write(n, FILTER, FILTER_RESET);
+
+    for (int c = 0; c < 15 + 16 * 15 + 10; c++) begin
+      if (c % 5 == 0)
+        agents.send(n, onward, c % 4);
+      if (c >= 15 && c < 15 + 16 * 15 && (c - 15) % 15 == 0)
+        agents.send(n, s, 0);
+      wait_ring(1);
+    end
+    drain(500);
+    reg_write(n, ARB, ARB_RESET);
+
+    read_table(s, entries);
+    for (int i = 0; i < 16; i++)
+      if (i / 2 != n && entries[i] != 0)
+        fail($sformatf("stop %0d reads %0d in its entry of stop %0d %s, and only stop %0d sent it flits",
+                       s, entries[i], i / 2, i % 2 == 0 ? "clockwise" : "counterclockwise", n));
+    if (entries[2 * n + way] == 0)
+      fail($sformatf("stop %0d reads 0 in its entry of stop %0d %s after lone flits from that stop while its slots were busy",
+                     s, n, way == 0 ? "clockwise" : "counterclockwise"));
+  endtask
+
+  // Lone flit s->t under weights that must send it the given way, judged by
+  // its latency on the idle ring.
+  task automatic probe_way(input int s, input int t, input int hop_weight, input int est_weight, input int base,
+                           input bit expect_ccw, input string why);
+    int cycles_cw;
+    int cycles_ccw;
+    int latency;
+    cycles_cw = ring_cycles(s, (t - s + 8) % 8, 0);
+    cycles_ccw = ring_cycles(s, (s - t + 8) % 8, 1);
+    reg_write(s, ARB, est_weight << 4 | hop_weight);
+    wait_ring(20);
+    measure(s, t, 0, latency);
+    if (latency - base != (expect_ccw ? cycles_ccw : cycles_cw))
+      fail($sformatf("lone flit %0d->%0d took %0d cycles, expected %0d %s (%s)", s, t, latency,
+                     base + (expect_ccw ? cycles_ccw : cycles_cw), expect_ccw ? "counterclockwise" : "clockwise", why));
+  endtask
+
+  task automatic check_route_from_table(input int base);
+    int entries [16];
+    int t;
+    int cycle_gap;
+    int est_gap;
+    int gap;
+    int hop_weight;
+    int est_weight;
+    int probes;
+    bit found;
+    probes = 0;
+    for (int s = 0; s < 8; s++)
+      for (int way = 0; way < 2; way++) begin
+        set_up_table(s, way, entries);
+        for (int h = 1; h < 8; h++) begin
+          t = (s + h) % 8;
+          cycle_gap = ring_cycles(s, h, 0) - ring_cycles(s, 8 - h, 1);
+          est_gap = 0;
+          for (int i = 0; i < h; i++)
+            est_gap += entries[2 * ((s + i) % 8)];
+          for (int i = 0; i < 8 - h; i++)
+            est_gap -= entries[2 * ((s + 8 - i) % 8) + 1];
+
+          // A gap of exactly weight_hop still turns on the tie rule's side.
+          for (int side = -1; side <= 1; side += 2) begin
+            found = 0;
+            for (int wh = 1; wh <= 15 && !found; wh++)
+              for (int we = 0; we <= 15 && !found; we++) begin
+                gap = wh * cycle_gap + we * est_gap;
+                if ((side * gap >= 1 && side * gap < wh) || (side * gap == wh && (side < 0) == (s % 2 == 1))) begin
+                  hop_weight = wh;
+                  est_weight = we;
+                  found = 1;
+                end
+              end
+            if (found) begin
+              probes++;
+              probe_way(s, t, hop_weight, est_weight, base, side > 0,
+                        $sformatf("weight_hop %0d, weight_est %0d, cycle difference %0d, estimate difference %0d",
+                                  hop_weight, est_weight, cycle_gap, est_gap));
+            end
+          end
+        end
+        reg_write(s, ARB, ARB_RESET);
+        reg_write(s, FILTER, FILTER_RESET);
+      end
+    note($sformatf("%0d lone flits sent within weight_hop of a cost tie from tables set up by the bench", probes));
   endtask
 
   // REVERSALS AND ORDER
@@ -976,7 +1087,180 @@ module bf_ring_tb;
     retry_while_granted(7, 2, 1);
     retry_while_granted(4, 1, 2);
     two_grants_in_one_cycle();
+    turn_after_retry();
+    for (int d = 0; d < 8; d++)
+      two_requests_in_one_cycle(d);
     check_traffic_counters();
+  endtask
+
+  // TWO REQUESTS IN ONE CYCLE
+  // Stops a (even) and b (odd) weigh estimates alone with empty tables, so
+  // by the tie rule a reaches d clockwise and b counterclockwise. d's agent
+  // stalls behind a flit from stop c, so every later flit for d waits in
+  // its reorder buffer. a and b each send d one flit of each class, their
+  // own counts then make the other way cheaper, and every one of the four
+  // flows asks to turn. b sends earlier or later by the difference between
+  // the two request paths, so that the first requests from a and b reach d
+  // in one cycle from the two directions. d has one reversal credit, and
+  // no granted flow can reach its switch number while d stalls, so exactly
+  // one request may be granted. Once d takes its flits again the credit
+  // must come back, and a flow that asks alone must be granted.
+  task automatic two_requests_in_one_cycle(input int d);
+    int a;
+    int b;
+    int c;
+    int lead;
+    int waited;
+    logic [31:0] start_a;
+    logic [31:0] start_b;
+    logic [31:0] data_a;
+    logic [31:0] data_b;
+    logic [31:0] asked;
+    logic [31:0] answered;
+    a = d % 2 == 1 ? (d + 7) % 8 : (d + 6) % 8;
+    b = d % 2 == 0 ? (d + 1) % 8 : (d + 2) % 8;
+    c = (d + 4) % 8;
+    lead = ring_cycles(a, (d - a + 8) % 8, 0) - ring_cycles(b, (b - d + 8) % 8, 1);
+    agents.traffic_off();
+    agents.ready_percent[d] = 0;
+    agents.send(c, d, 0);
+    waited = 0;
+    while (ag_ej_valid[d] !== 1'b1 && waited < 100) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (ag_ej_valid[d] !== 1'b1)
+      fail($sformatf("flit %0d->%0d not presented at the stalled port within 100 cycles", c, d));
+
+    reg_write(a, ARB, 32'h010);
+    reg_write(b, ARB, 32'h010);
+    reg_write(a, FILTER, 32'h00);
+    reg_write(b, FILTER, 32'h00);
+    wait_ring(20);
+    reg_write(a, FILTER, 32'hF0);
+    reg_write(b, FILTER, 32'hF0);
+    reg_read(TOP, REVERSE + a, start_a);
+    reg_read(TOP, REVERSE + b, start_b);
+
+    @(posedge clk_ring);
+    if (lead < 0) begin
+      agents.send(b, d, 0);
+      agents.send(b, d, 3);
+      wait_ring(-lead);
+    end
+    agents.send(a, d, 0);
+    agents.send(a, d, 3);
+    if (lead > 0) begin
+      wait_ring(lead);
+      agents.send(b, d, 0);
+      agents.send(b, d, 3);
+    end
+    wait_ring(150);
+    reg_read(TOP, REVERSE + a, data_a);
+    reg_read(TOP, REVERSE + b, data_b);
+    if (data_a - start_a + data_b - start_b != 1)
+      fail($sformatf("REVERSE[%0d] rose by %0d and REVERSE[%0d] by %0d after requests met at stalled stop %0d, expected one grant in all",
+                     a, data_a - start_a, b, data_b - start_b, d));
+
+    agents.ready_percent[d] = 100;
+    drain(2000);
+    for (int i = 0; i < 2; i++) begin
+      int s;
+      s = i == 0 ? a : b;
+      reg_read(TOP, REVERSE + s, asked);
+      agents.traffic_off();
+      agents.dest_mask[s] = 8'd1 << d;
+      agents.fixed_kind[s] = 3 * i;
+      agents.generate_on[s] = 1;
+      wait_ring(30);
+      agents.generate_on[s] = 0;
+      wait_ring(30);
+      reg_read(TOP, REVERSE + s, answered);
+      if (answered == asked)
+        fail($sformatf("flow %0d->%0d was not granted a reversal after requests met at stop %0d", s, d, d));
+      drain(2000);
+    end
+    reg_write(a, ARB, ARB_RESET);
+    reg_write(b, ARB, ARB_RESET);
+    reg_write(a, FILTER, FILTER_RESET);
+    reg_write(b, FILTER, FILTER_RESET);
+  endtask
+
+  // A RETRIED FLOW THAT FALLS IDLE
+  // Stop 2 weighs an estimate unit as fifteen cycles, so with empty tables
+  // its flows to stop 3 go clockwise, one cycle against nine. Six flits of
+  // type 3 then raise its own clockwise count, both classes of the flow ask
+  // to turn, and one is granted while the other is retried. From the third
+  // cycle on stop 1 sends a flit to stop 4 every fifth cycle, which keeps
+  // stop 2's clockwise count above zero and the counterclockwise way
+  // cheaper. Once the six flits are delivered and their credits are back,
+  // a lone flit of type 3 must go counterclockwise, also while its class
+  // still waits to ask again. The starts are spread over the ring reset's
+  // count of 32 cycles, which moves the lone flit against that wait.
+  task automatic turn_after_retry();
+    localparam int SOURCE = 2;
+    localparam int DEST = 3;
+    localparam int FEED = 1;
+    bit feed_on;
+    int first;
+    int waited;
+    int latency;
+    int base;
+    logic [31:0] start;
+    logic [31:0] data;
+    agents.traffic_off();
+    for (int s = 0; s < 8; s++)
+      reg_write(s, ARB, ARB_RESET);
+    measure(FEED, FEED + 1, 0, latency);
+    base = latency - 1;
+    reg_write(SOURCE, ARB, 32'h0F1);
+    reg_write(FEED, ARB, 32'h001);
+    reg_write(SOURCE, FILTER, 32'h00);
+    reg_write(FEED, FILTER, 32'h00);
+    wait_ring(20);
+    reg_write(SOURCE, FILTER, FILTER_RESET);
+    reg_write(FEED, FILTER, FILTER_RESET);
+
+    for (int phase = 0; phase < 32; phase += 4) begin
+      reg_read(TOP, REVERSE + SOURCE, start);
+      first = agents.delivered[SOURCE*8 + DEST];
+      while ((agents.cycle - agents.rise_edge) % 32 != phase)
+        @(posedge clk_ring);
+      for (int i = 0; i < 6; i++)
+        agents.send(SOURCE, DEST, 3);
+      feed_on = 1;
+      fork
+        begin
+          wait_ring(2);
+          while (feed_on) begin
+            agents.send(FEED, FEED + 3, 0);
+            wait_ring(5);
+          end
+        end
+      join_none
+
+      waited = 0;
+      while (agents.delivered[SOURCE*8 + DEST] - first < 6 && waited < 300) begin
+        @(posedge clk_ring);
+        waited++;
+      end
+      if (agents.delivered[SOURCE*8 + DEST] - first < 6)
+        fail($sformatf("six flits %0d->%0d not delivered within 300 cycles at step %0d", SOURCE, DEST, phase));
+      wait_ring(10);
+      measure(SOURCE, DEST, 3, latency);
+      if (latency - base != ring_cycles(SOURCE, 7, 1))
+        fail($sformatf("lone flit %0d->%0d of a retried flow took %0d cycles at step %0d, expected %0d counterclockwise",
+                       SOURCE, DEST, latency, phase, base + ring_cycles(SOURCE, 7, 1)));
+      wait_ring(10);
+      feed_on = 0;
+      drain(1000);
+      reg_read(TOP, REVERSE + SOURCE, data);
+      if (data - start != 1)
+        fail($sformatf("REVERSE[%0d] rose by %0d at step %0d, expected one class granted and the other retried",
+                       SOURCE, data - start, phase));
+    end
+    reg_write(SOURCE, ARB, ARB_RESET);
+    reg_write(FEED, ARB, ARB_RESET);
   endtask
 
   // TWO GRANTS IN ONE CYCLE
