@@ -2309,6 +2309,11 @@ module bf_ring_tb;
   endtask
 
   // RUN SELECTION
+  // Each run has a process of its own. The simulator's C++ build took half
+  // an hour over one process that called every run, because every task is
+  // inlined into the process that calls it.
+  bit selected;
+
   initial begin
     int seed;
     reset_shadows();
@@ -2321,21 +2326,99 @@ module bf_ring_tb;
     #0.1;
     agents.skew_ns = 0.25 * ring_period_ns;
     pt.skew_ns = 0.25 * ring_period_ns;
-    case (test)
-      "sustained":  test_sustained();
-      "latency":    test_latency();
-      "reorder":    test_reorder();
-      "stall":      test_stall();
-      "starve":     test_starve();
-      "regport":    test_regport();
-      "reset_ring": test_reset_ring();
-      "reset_reg":  test_reset_reg();
-      "reset_both": test_reset_both();
-      "shift":      test_shift();
-      "mixed":      test_mixed();
-      default:      fail($sformatf("no test named %s", test));
-    endcase
-    finish_run();
+    if (!(test inside {"sustained", "latency", "reorder", "stall", "starve", "regport", "reset_ring", "reset_reg", "reset_both", "shift", "mixed"})) begin
+      fail($sformatf("no test named %s", test));
+      finish_run();
+    end
+    selected = 1;
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "sustained") begin
+      test_sustained();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reorder") begin
+      test_reorder();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "starve") begin
+      test_starve();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "regport") begin
+      test_regport();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_ring") begin
+      test_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_reg") begin
+      test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_both") begin
+      test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "shift") begin
+      test_shift();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "mixed") begin
+      test_mixed();
+      finish_run();
+    end
   end
 
 endmodule
