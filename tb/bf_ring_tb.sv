@@ -957,6 +957,7 @@ module bf_ring_tb;
     logic [31:0] data;
     int s1;
     int s2;
+    int latency;
     start_up();
     retry_wait(5, 3, 3);
     retry_wait(2, 6, 3);
@@ -1087,9 +1088,15 @@ module bf_ring_tb;
     retry_while_granted(7, 2, 1);
     retry_while_granted(4, 1, 2);
     two_grants_in_one_cycle();
-    turn_after_retry();
+    agents.traffic_off();
+    measure(1, 2, 0, latency);
+    for (int d = 0; d < 8; d++)
+      if (d != 2 && d != 6)
+        turn_after_retry(d, latency - 1);
     for (int d = 0; d < 8; d++)
       two_requests_in_one_cycle(d);
+    for (int offset = 53; offset <= 55; offset++)
+      retried_request_meets(offset);
     check_traffic_counters();
   endtask
 
@@ -1186,81 +1193,167 @@ module bf_ring_tb;
     reg_write(b, FILTER, FILTER_RESET);
   endtask
 
+  // A RETRIED CLASS MEETS ANOTHER REQUEST
+  // Stop 1 stalls behind stop 5's first flit. Stop 5 weighs estimates alone
+  // and sends three flits of type 3, which go counterclockwise by the tie
+  // rule. Its own count then makes both classes ask to turn, class 0 is
+  // granted and class 1 retried. Stop 6 then sends a flit to stop 4 every
+  // fifth cycle, which keeps stop 5's counterclockwise count up, so class 0
+  // stays clockwise and class 1 asks again alone once its wait is over. Stop
+  // 2, which also weighs estimates alone, sends stop 1 a flit clockwise,
+  // and its answers leave stop 1 on the other lane. Offsets of 53 to 55
+  // cycles after stop 5's flits bring its request to stop 1 from the other
+  // side in the cycle of that second request, and the check holds at any
+  // offset. While stop 1 stalls, every flow that holds the
+  // credit has a flit before its switch number, so stops 5 and 2 must count
+  // two grants in all. Once stop 1 takes its flits again, a flow that asks
+  // alone must be granted.
+  task automatic retried_request_meets(input int offset);
+    localparam int D = 1;
+    localparam int RETRIED = 5;
+    localparam int OTHER = 2;
+    localparam int FEED = 6;
+    bit feed_on;
+    logic [31:0] start_retried;
+    logic [31:0] start_other;
+    logic [31:0] data_retried;
+    logic [31:0] data_other;
+    logic [31:0] asked;
+    logic [31:0] answered;
+    agents.traffic_off();
+    reg_write(RETRIED, ARB, 32'h010);
+    reg_write(OTHER, ARB, 32'h010);
+    reg_write(FEED, ARB, 32'h001);
+    for (int i = 0; i < 3; i++)
+      reg_write(i == 0 ? RETRIED : (i == 1 ? OTHER : FEED), FILTER, 32'h00);
+    wait_ring(20);
+    for (int i = 0; i < 3; i++)
+      reg_write(i == 0 ? RETRIED : (i == 1 ? OTHER : FEED), FILTER, 32'hF0);
+    reg_read(TOP, REVERSE + RETRIED, start_retried);
+    reg_read(TOP, REVERSE + OTHER, start_other);
+    agents.ready_percent[D] = 0;
+
+    while ((agents.cycle - agents.rise_edge) % 32 != 0)
+      @(posedge clk_ring);
+    for (int i = 0; i < 3; i++)
+      agents.send(RETRIED, D, 3);
+    feed_on = 1;
+    fork
+      begin
+        wait_ring(2);
+        while (feed_on) begin
+          agents.send(FEED, FEED - 2, 0);
+          wait_ring(5);
+        end
+      end
+    join_none
+    wait_ring(offset);
+    agents.send(OTHER, D, 0);
+    wait_ring(200 - offset);
+    reg_read(TOP, REVERSE + RETRIED, data_retried);
+    reg_read(TOP, REVERSE + OTHER, data_other);
+    if (data_retried - start_retried + data_other - start_other != 2)
+      fail($sformatf("REVERSE[%0d] rose by %0d and REVERSE[%0d] by %0d while stop %0d stalled (offset %0d), expected two grants in all",
+                     RETRIED, data_retried - start_retried, OTHER, data_other - start_other, D, offset));
+    feed_on = 0;
+    agents.ready_percent[D] = 100;
+    drain(2000);
+
+    reg_read(TOP, REVERSE + OTHER, asked);
+    agents.dest_mask[OTHER] = 8'd1 << D;
+    agents.fixed_kind[OTHER] = 3;
+    agents.generate_on[OTHER] = 1;
+    wait_ring(30);
+    agents.generate_on[OTHER] = 0;
+    wait_ring(30);
+    reg_read(TOP, REVERSE + OTHER, answered);
+    if (answered == asked)
+      fail($sformatf("flow %0d->%0d was not granted a reversal after a retried class met another request", OTHER, D));
+    drain(2000);
+    reg_write(RETRIED, ARB, ARB_RESET);
+    reg_write(OTHER, ARB, ARB_RESET);
+    reg_write(FEED, ARB, ARB_RESET);
+    for (int i = 0; i < 3; i++)
+      reg_write(i == 0 ? RETRIED : (i == 1 ? OTHER : FEED), FILTER, FILTER_RESET);
+  endtask
+
   // A RETRIED FLOW THAT FALLS IDLE
   // Stop 2 weighs an estimate unit as fifteen cycles, so with empty tables
-  // its flows to stop 3 go clockwise, one cycle against nine. Six flits of
-  // type 3 then raise its own clockwise count, both classes of the flow ask
-  // to turn, and one is granted while the other is retried. From the third
-  // cycle on stop 1 sends a flit to stop 4 every fifth cycle, which keeps
-  // stop 2's clockwise count above zero and the counterclockwise way
-  // cheaper. Once the six flits are delivered and their credits are back,
-  // a lone flit of type 3 must go counterclockwise, also while its class
-  // still waits to ask again. The starts are spread over the ring reset's
-  // count of 32 cycles, which moves the lone flit against that wait.
-  task automatic turn_after_retry();
+  // its flows to d take the way of fewer cycles. Six flits of type 3 then
+  // raise its own count on that way, both classes of the flow ask to turn,
+  // and one is granted while the other is retried. From the third cycle on
+  // a neighbour sends a flit past stop 2 on the same way every fifth cycle,
+  // to a stop other than d so that no two flits meet at d's eject port.
+  // That keeps stop 2's count above zero and the other way cheaper. Once the
+  // six flits are delivered and their credits are back, a lone flit of
+  // type 3 must take the other way, also while its class still waits to ask
+  // again. The starts are spread over the ring reset's count of 32 cycles,
+  // which moves the lone flit against that wait.
+  task automatic turn_after_retry(input int d, input int base);
     localparam int SOURCE = 2;
-    localparam int DEST = 3;
-    localparam int FEED = 1;
+    int short_ccw;
+    int feed;
+    int feed_dest;
+    int long_cycles;
     bit feed_on;
     int first;
     int waited;
     int latency;
-    int base;
     logic [31:0] start;
     logic [31:0] data;
+    short_ccw = ring_cycles(SOURCE, (SOURCE - d + 8) % 8, 1) < ring_cycles(SOURCE, (d - SOURCE + 8) % 8, 0);
+    feed = short_ccw ? SOURCE + 1 : SOURCE - 1;
+    feed_dest = short_ccw ? (d == SOURCE - 1 ? SOURCE - 2 : SOURCE - 1) : (d == SOURCE + 1 ? SOURCE + 2 : SOURCE + 1);
+    long_cycles = short_ccw ? ring_cycles(SOURCE, (d - SOURCE + 8) % 8, 0) : ring_cycles(SOURCE, (SOURCE - d + 8) % 8, 1);
     agents.traffic_off();
-    for (int s = 0; s < 8; s++)
-      reg_write(s, ARB, ARB_RESET);
-    measure(FEED, FEED + 1, 0, latency);
-    base = latency - 1;
     reg_write(SOURCE, ARB, 32'h0F1);
-    reg_write(FEED, ARB, 32'h001);
+    reg_write(feed, ARB, 32'h001);
     reg_write(SOURCE, FILTER, 32'h00);
-    reg_write(FEED, FILTER, 32'h00);
+    reg_write(feed, FILTER, 32'h00);
     wait_ring(20);
     reg_write(SOURCE, FILTER, FILTER_RESET);
-    reg_write(FEED, FILTER, FILTER_RESET);
+    reg_write(feed, FILTER, FILTER_RESET);
 
-    for (int phase = 0; phase < 32; phase += 4) begin
+    for (int phase = 0; phase < 32; phase += 8) begin
       reg_read(TOP, REVERSE + SOURCE, start);
-      first = agents.delivered[SOURCE*8 + DEST];
+      first = agents.delivered[SOURCE*8 + d];
       while ((agents.cycle - agents.rise_edge) % 32 != phase)
         @(posedge clk_ring);
       for (int i = 0; i < 6; i++)
-        agents.send(SOURCE, DEST, 3);
+        agents.send(SOURCE, d, 3);
       feed_on = 1;
       fork
         begin
           wait_ring(2);
           while (feed_on) begin
-            agents.send(FEED, FEED + 3, 0);
+            agents.send(feed, feed_dest, 0);
             wait_ring(5);
           end
         end
       join_none
 
       waited = 0;
-      while (agents.delivered[SOURCE*8 + DEST] - first < 6 && waited < 300) begin
+      while (agents.delivered[SOURCE*8 + d] - first < 6 && waited < 300) begin
         @(posedge clk_ring);
         waited++;
       end
-      if (agents.delivered[SOURCE*8 + DEST] - first < 6)
-        fail($sformatf("six flits %0d->%0d not delivered within 300 cycles at step %0d", SOURCE, DEST, phase));
+      if (agents.delivered[SOURCE*8 + d] - first < 6)
+        fail($sformatf("six flits %0d->%0d not delivered within 300 cycles at step %0d", SOURCE, d, phase));
       wait_ring(10);
-      measure(SOURCE, DEST, 3, latency);
-      if (latency - base != ring_cycles(SOURCE, 7, 1))
-        fail($sformatf("lone flit %0d->%0d of a retried flow took %0d cycles at step %0d, expected %0d counterclockwise",
-                       SOURCE, DEST, latency, phase, base + ring_cycles(SOURCE, 7, 1)));
+      measure(SOURCE, d, 3, latency);
+      if (latency - base != long_cycles)
+        fail($sformatf("lone flit %0d->%0d of a retried flow took %0d cycles at step %0d, expected %0d %s",
+                       SOURCE, d, latency, phase, base + long_cycles, short_ccw ? "clockwise" : "counterclockwise"));
       wait_ring(10);
       feed_on = 0;
       drain(1000);
       reg_read(TOP, REVERSE + SOURCE, data);
       if (data - start != 1)
-        fail($sformatf("REVERSE[%0d] rose by %0d at step %0d, expected one class granted and the other retried",
-                       SOURCE, data - start, phase));
+        fail($sformatf("REVERSE[%0d] rose by %0d at step %0d with stream %0d->%0d, expected one class granted and the other retried",
+                       SOURCE, data - start, phase, SOURCE, d));
     end
     reg_write(SOURCE, ARB, ARB_RESET);
-    reg_write(FEED, ARB, ARB_RESET);
+    reg_write(feed, ARB, ARB_RESET);
   endtask
 
   // TWO GRANTS IN ONE CYCLE
