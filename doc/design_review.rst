@@ -438,10 +438,11 @@ model of the whole ring.
      - A bench of the tile alone checks the bus bit for bit, the slot
        reservations and a flow's reversal at its pins, and the top's
        direction probes take the steps beside a tie with a nonzero hop
-       weight. Tile mutant 23 changes a lane that the specification leaves
-       free; top mutants 107 and 108 are equivalent by written argument.
-       Top mutants 25, 96 and 103 survive, each with the test it needs.
-     - Sign-off mutants of both levels (runs record 015).
+       weight. Top mutants 107 and 108 are equivalent by written
+       argument. Directed checks for a retried flow that falls idle and for
+       two reversal requests meeting at a stalled stop catch top mutants
+       96 and 103; top mutant 25 survives.
+     - Sign-off mutants of both levels (runs records 015, 018 and 021).
    * - L23
      - Found by the tile's mutant check. The specification left free the
        lane of credit returns and reversal answers, which shows at a

@@ -241,3 +241,14 @@ area is the standard cells' (tiles left out at the top).
      - 
      - 
      - 3ac7369
+   * - `021 <021-top-mutants-bench-build.rst>`_
+     - 2026-12-24
+     - top
+     - bench and mutants of the top after the bench's build fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6ecbbbb

@@ -18,13 +18,17 @@ no register sits, and not from the tiles' registers. Every other check of
 the top passes, and flat timing across both levels, which sees the tiles'
 registers, meets those ports. Release 1.0 is commit `97dca9d`
 (2026-12-23), at which one `make signoff` from a clean checkout gave the
-figures below (`make signoff` at `97dca9d`, records in `runs/016-release.rst`):
+figures below (`make signoff` at `97dca9d`, records in `runs/016-release.rst`).
+The same run at `93ecd6d` on a new machine gave identical layouts and
+figures (runs record 017):
 
     SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN bf_ring-func (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
 CI (`.ci/run`) passed 12 of 12 steps in a fresh clone at `8da8f99`, the
-release's README commit, with an empty HOME, in about 14 minutes.
+release's README commit, with an empty HOME, in about 14 minutes. Later
+commits changed the benches and documents only; the bench and mutants of
+the top ran again at `6ecbbbb` (runs record 021).
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -58,7 +62,7 @@ figures.
 | Scan chains | at most 400 flops, tile chains within 10%, a lockup latch at each phase crossing | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4 | `make chains` |
 | Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top | `make scan-sim` |
 | DRC, LVS | clean | clean at both levels | sign-off runs |
-| Mutants | 85% at each level | tile 29 of 30 (26 by the top's bench alone); top 29 of 30 | sign-off runs |
+| Mutants | 85% at each level | tile 29 of 30 (26 by the top's bench alone), control 20 of 20; top 29 of 30 (3 more proved equivalent), control 18 of 20 | sign-off runs; the top's at `6ecbbbb` (runs record 021) |
 | Coverage | 90% of lines and branches | tile 100% and 99.6%, top 100% and 99.7% | sign-off runs |
 | Cells | about 206,000 placed (estimate) | 210,288 placed: 8 x 24,084 in the tiles and 17,616 of the top's own | sign-off runs, `make cell-parts` |
 
@@ -66,7 +70,11 @@ figures.
 
 - Specification, interface, integration notes and the review table (`doc/`),
   with the five cases of the second review fixed in the design and the
-  findings of the layout runs (L1 to L22) answered.
+  findings of the layout and verification runs (L1 to L24) answered. The
+  interface derives each reset's minimum length from the register port's
+  handshake (ring reset 14 ring edges, register-port reset 3 `clk_reg`
+  edges) and keeps the stated 32 ns and 40 ns, and it fixes the lane of
+  credit returns and answers.
 - Murphi models of the ordering protocol and the ejection pipeline
   (`make model`) and the cycle reference model (`make refmodel`), which set
   three credits per destination at a reorder depth of 12.
@@ -82,7 +90,10 @@ figures.
 - Flat timing, IR sum of both workloads, scan shift simulation, chains,
   reset simulation, floorplan, scan and Vt checks on the release layouts.
 - Hand-off views from the release run (`make handoff`), with the top as a
-  whole block (LEF, Liberty by corner).
+  whole block (LEF, Liberty by corner, each corner written in a session of
+  its own). The hand-off reads the top's abstract and models back with a
+  one-instance chip netlist and fails unless every pin has a model port
+  and the corners order the clock-to-output range (runs record 017).
 - CI (`make ci`): lock, bench and mutants of both levels, the reference
   model, the reset simulation, the tile flow through global placement with
   its equivalence and floorplan checks, and early sign-off of both levels.
@@ -100,19 +111,24 @@ Every open item stands in `signoff/pending` with its figure.
   up to 99.3 ps at SS and 70.0 ps at FF, and nothing else misses. Flat
   timing stands in and meets them. Holding them from the pin instead cost
   functional setup (flat -11.0 ps, runs record 013).
-- Top mutants 25, 96 and 103 survive; runs record 015 gives the test each
-  needs. Tile mutant 23 changes a message lane that the specification
-  leaves free, and top mutants 107 and 108 are equivalent by written
-  argument only, with no proof run.
-- Not covered by the release: no chip-level tool has read the top's LEF and
-  Liberty; the `bump` named for an instance is the nearest feed point along
-  the grid's axes, with no current traced.
-- Known weaknesses: the minimum reset lengths of the interface (32 ns for
-  the ring reset, 40 ns for the register port's) are stated but not derived
-  in the specification, where the logic needs two edges of the slowest
-  clock that each reset clears; a shift of the controller's chain makes two
-  phases rise together when `scan_tcc_en` falls, so the tester reloads the
-  main chains after it, as the integration notes say.
+- Top mutant 25 survives: the bench's direction probes from tables that it
+  sets up (runs record 018) catch the wrap-around count that record 015
+  describes, but not the constant bit that sign-off inverts at stop 5.
+  Top mutants 96 and 103 are now caught (runs record 021). Tile mutant 23
+  changes only the count from stop 3 to itself, and top mutants 107 and
+  108 are equivalent by written argument (runs records 019 and 015), with
+  no proof run.
+- Not covered by the release: the top's LEF and Liberty were read back by
+  the router alone, and no chip floorplan has used them; the `bump` named
+  for an instance is the nearest feed point along the grid's axes, with no
+  current traced.
+- Known weaknesses: a shift of the controller's chain makes two phases rise
+  together when `scan_tcc_en` falls, so the tester reloads the main chains
+  after it, as the integration notes say. The simulator never makes a flop
+  metastable, so the extra synchronizer edge in each derived reset length
+  is argued and not simulated, and the register-port reset alone passes
+  the bench even at one edge, since the bench raises no request while it
+  is low.
 
 ## Using it
 
