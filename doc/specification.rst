@@ -1078,9 +1078,9 @@ It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
        asks again), two grants reaching one stop in one cycle, a busy flow
        held at a cost tie against full slots, a retried flow that falls
        idle and turns to the cheaper way within its wait, two requests
-       reaching a stalled stop in one cycle from both ways (one grant, and
-       the credit back once the stop takes its flits), order within every
-       flow
+       reaching a stalled stop in one cycle from both ways, also a retried
+       class asking again alone (one grant, and the credit back once the
+       stop takes its flits), order within every flow
    * - ``+test=stall``
      - one eject port stalled for 2,000 cycles, every other stop keeps a
        nonzero rate and stop 1 to stop 2 keeps flowing; takes every fifth

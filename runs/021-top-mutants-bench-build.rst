@@ -47,8 +47,8 @@ UTC::
 Mutant 25 still survives. Record 018's probes catch a wrap-around link
 counted once too often or too rarely, put into a copy of the RTL by hand,
 but sign-off's mutant inverts bit 1 of the constant in stop 5's
-``local_id - 3'(i)`` only, and no probe of the bench meets the one
-destination and cost difference that this changes. Mutants 107 and 108
+``local_id - 3'(i)`` for one ``i`` only, which record 018 shows to be
+equivalent after the first edge. Mutants 107 and 108
 stay equivalent by the written argument of record 015.
 
 The tile's bench is the same file. Its mutants were not run again on this

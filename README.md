@@ -111,10 +111,12 @@ Every open item stands in `signoff/pending` with its figure.
   up to 99.3 ps at SS and 70.0 ps at FF, and nothing else misses. Flat
   timing stands in and meets them. Holding them from the pin instead cost
   functional setup (flat -11.0 ps, runs record 013).
-- Top mutant 25 survives: the bench's direction probes from tables that it
-  sets up (runs record 018) catch the wrap-around count that record 015
-  describes, but not the constant bit that sign-off inverts at stop 5.
-  Top mutants 96 and 103 are now caught (runs record 021). Tile mutant 23
+- Top mutant 25 survives. It inverts a constant bit of stop 5's
+  wrap-around count for one stop, which a flop loaded with the stop's
+  number every cycle masks from the first edge after reset, so it is
+  equivalent by written argument (runs record 018); sign-off's proof, which
+  starts from zeros, gave up. Top mutants 96 and 103 are now caught (runs
+  records 018 and 021). Tile mutant 23
   changes only the count from stop 3 to itself, and top mutants 107 and
   108 are equivalent by written argument (runs records 019 and 015), with
   no proof run.
