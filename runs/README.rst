@@ -219,6 +219,17 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,254
      - 93ecd6d
+   * - `018 <018-top-mutants.rst>`_
+     - 2026-12-24
+     - top
+     - directed checks for the top's surviving mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9d6a450
    * - `019 <019-tile-lane.rst>`_
      - 2026-12-23
      - tile
