@@ -263,3 +263,14 @@ area is the standard cells' (tiles left out at the top).
      - 
      - 
      - 6ecbbbb
+   * - `022 <022-release.rst>`_
+     - 2026-12-24
+     - both
+     - clean ``make signoff``, release 1.1; hand-off views
+     - +12.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,254
+     - 95a95d6

@@ -16,26 +16,27 @@ command while its two `tool:` rows stand**, because the command counts the
 tester's ports of stops on phases 1 to 3 from the tiles' clock pins, where
 no register sits, and not from the tiles' registers. Every other check of
 the top passes, and flat timing across both levels, which sees the tiles'
-registers, meets those ports. Release 1.0 is commit `97dca9d`
-(2026-12-23), at which one `make signoff` from a clean checkout gave the
-figures below (`make signoff` at `97dca9d`, records in `runs/016-release.rst`).
-The same run at `93ecd6d` on a new machine gave identical layouts and
-figures (runs record 017):
+registers, meets those ports. Release 1.1 is commit `95a95d6`
+(2026-12-24), at which one `make signoff` from a clean checkout passed 12
+of 12 steps and gave the figures below (records in `runs/022-release.rst`),
+and `make handoff` built every view from that run. Its layouts and
+physical figures equal those of release 1.0 (`97dca9d`, runs record 016):
 
     SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN bf_ring-func (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
-CI (`.ci/run`) passed 12 of 12 steps in a fresh clone at `8da8f99`, the
-release's README commit, with an empty HOME, in about 14 minutes. Later
-commits changed the benches and documents only; the bench and mutants of
-the top ran again at `6ecbbbb` (runs record 021).
+CI (`.ci/run`) last passed 12 of 12 steps in a fresh clone at `8da8f99`,
+with an empty HOME, in about 14 minutes; it was not run again on the
+benches of release 1.1. The bench and mutants of the top ran again at
+`6ecbbbb`, which adds the second round of directed checks (runs record
+021).
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from the release run at `97dca9d` unless another run
+Every figure comes from the release run at `95a95d6` unless another run
 is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
 figures.
 
