@@ -152,15 +152,54 @@ offset sweep was therefore run on its own from reset.
 Results
 -------
 
-Sign-off's check on the second round, at commit ``6ecbbbb``, caught 96 and
-103 and left 25, 107 and 108 (runs record 021): 29 of 30 over all modules
-with 3 proved equivalent, and 18 of 20 in control logic, against 16 of 20
-in record 015.
+Figures of the top's mutant check, with the draw of record 015:
 
-The bench grew from 228,952 to about 276,000 cycles over all runs,
-``starve`` from 22,796 to 49,817 and ``reorder`` from 44,970 to about
-65,000. In sign-off's first run (``mut_1``), on a loaded machine, the
-bench took 23.4 s of simulation, against 15.2 s in record 015.
-``make bench`` passes every run after the second round. ``make
-bench-verilator`` passed every run after the first round (50.7 s on the
-loaded machine) and was not repeated.
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Record 015
+     - First round (``mut_3``)
+     - Second round (``mut_4``)
+   * - all (30)
+     - 29 caught, 3 equivalent
+     - 29 caught, 3 equivalent
+     - 29 caught, 3 equivalent
+   * - control (20)
+     - 16 caught
+     - 16 caught
+     - 18 caught
+
+In ``mut_4`` mutants 96 and 103 are caught by ``test=reorder``. The
+survivors are 25, 107 and 108, all three equivalent by written argument
+(25 above, 107 and 108 in record 015). Mutant 19 hung in ``test=reset_reg``
+instead of failing, which counts as caught.
+
+The out folders are under ``/var/cache/bellflower/``:
+
+- ``mut_1``, ``signoff run signoff/bf_ring.toml --only bench,mutants -j
+  3``: the bench passed 16 of 16 items on the first round, and the mutant
+  check failed because its mutated bench had not compiled after 60 minutes
+  on the loaded machine.
+- ``mut_2``: the same compile was ended by a signal from outside the run.
+- ``mut_3`` (first round) and ``mut_4`` (second round), ``--only mutants
+  -j 3``, through a configuration kept outside the repository that
+  includes ``signoff/bf_ring.toml`` and sets ``patience = 6``. The
+  compile then took about 75 minutes.
+
+Every run passed with no mutant on in ``mut_4``, which is the sign-off
+simulator on the final bench.
+
+The bench grew from 228,851 to 276,152 cycles over all runs, ``starve``
+from 22,796 to 49,970 and ``reorder`` from 44,970 to 65,023. In ``mut_1``,
+on a loaded machine, the first round's bench took 23.4 s of simulation,
+against 15.2 s in record 015. At record 015's rate the final bench would
+take about 18.3 s, and the bench check was not repeated on it. ``make
+bench`` passes every run of the final bench. ``make bench-verilator``
+passed every run of the first round (50.7 s on the loaded machine) and was
+not repeated.
+
+The 75-minute compile came from the bench's single process before the
+build fix of record 021. Sign-off's bench and mutants on a clean clone of
+``6ecbbbb``, which holds that fix and the second round, gave the same
+figures with the configuration's own patience (record 021).

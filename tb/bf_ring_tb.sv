@@ -1116,7 +1116,7 @@ module bf_ring_tb;
     int a;
     int b;
     int c;
-    int lead;
+    int advance;
     int waited;
     logic [31:0] start_a;
     logic [31:0] start_b;
@@ -1127,7 +1127,7 @@ module bf_ring_tb;
     a = d % 2 == 1 ? (d + 7) % 8 : (d + 6) % 8;
     b = d % 2 == 0 ? (d + 1) % 8 : (d + 2) % 8;
     c = (d + 4) % 8;
-    lead = ring_cycles(a, (d - a + 8) % 8, 0) - ring_cycles(b, (b - d + 8) % 8, 1);
+    advance = ring_cycles(a, (d - a + 8) % 8, 0) - ring_cycles(b, (b - d + 8) % 8, 1);
     agents.traffic_off();
     agents.ready_percent[d] = 0;
     agents.send(c, d, 0);
@@ -1150,15 +1150,15 @@ module bf_ring_tb;
     reg_read(TOP, REVERSE + b, start_b);
 
     @(posedge clk_ring);
-    if (lead < 0) begin
+    if (advance < 0) begin
       agents.send(b, d, 0);
       agents.send(b, d, 3);
-      wait_ring(-lead);
+      wait_ring(-advance);
     end
     agents.send(a, d, 0);
     agents.send(a, d, 3);
-    if (lead > 0) begin
-      wait_ring(lead);
+    if (advance > 0) begin
+      wait_ring(advance);
       agents.send(b, d, 0);
       agents.send(b, d, 3);
     end
