@@ -18,8 +18,6 @@ module ring_tcc (
   logic       divider_rst_n;
   logic [1:0] divider;
   logic [3:0] phase_n;
-  logic [3:0] phase_en;
-  logic [3:0] phase_stop;
   logic [3:0] clk_shift;
 
   // DIVIDER RESET
@@ -34,15 +32,12 @@ module ring_tcc (
   // JOHNSON DIVIDER
   // The sequence 00, 01, 11, 10 gives phase 0 on divider[0], phase 1 on
   // divider[1] and phases 2 and 3 on their complements, each rising one
-  // clk_test period after the one before. In reset the divider steps on
-  // through the same sequence until it reaches 00 and stops there, so that
-  // every edge changes one bit and no two phases rise together, whatever
-  // state the controller's chain left in it.
+  // clk_test period after the one before.
   always_ff @(posedge clk_test) begin
     if (scan_tcc_en) begin
       divider[0] <= divider_rst_n;
       divider[1] <= divider[0];
-    end else if (!divider_rst_n && divider == 2'b00) begin
+    end else if (!divider_rst_n) begin
       divider <= 2'b00;
     end else begin
       divider[0] <= ~divider[1];
@@ -58,27 +53,10 @@ module ring_tcc (
   assign phase_n[2] = divider[0];
   assign phase_n[3] = divider[1];
 
-  // PHASE ENABLES
-  // Each enable is cleared on the falling edges of clk_test while the
-  // controller's chain shifts, and set again on a falling edge at which its
-  // phase is low. It changes only at falling edges, where the divider is
-  // steady, and rises only while its phase is low, so a phase resumes at its
-  // own next rising edge of clk_test with full high and low times, and never
-  // when scan_tcc_en falls.
-  always_ff @(negedge clk_test) begin
-    if (scan_tcc_en) begin
-      phase_en <= 4'b0000;
-    end else begin
-      phase_en <= phase_en | phase_n;
-    end
-  end
-
-  assign phase_stop = {4{scan_tcc_en}} | ~phase_en;
-
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase
     bf_clock_phase_gate u_gate (
       .clk_n (phase_n[phase]),
-      .stop  (phase_stop[phase]),
+      .stop  (scan_tcc_en),
       .clk   (clk_shift[phase])
     );
 
