@@ -26,6 +26,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include $(wildcard scripts/*.mk)
+-include eco/eco.mk
 
 # CI VIEWS OF THE TOP
 # CI times the top's constraints on a netlist synthesized with the tile as a
