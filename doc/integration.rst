@@ -125,10 +125,11 @@ ring logic and ``clk_reg`` to the register port's requester side. The two
 meet only in the register port's handshake, through two-flop
 synchronizers. In shift and capture, phase ``p`` clocks stops ``p`` and
 ``p+4``, and phase 0 also clocks all of the top's own flops, the register
-port included. ``clk_test`` also clocks the divider and its reset
-synchronizer. The block is timed with ``clk_test`` running in function,
-because the divider runs there. Holding ``clk_test`` low in function is also
-safe, since no functional flop takes a shift phase while ``test_mode`` is 0.
+port included. ``clk_test`` also clocks the divider, its reset
+synchronizer and, on its falling edge, the four phase enables. The block is
+timed with ``clk_test`` running in function, because the divider runs
+there. Holding ``clk_test`` low in function is also safe, since no
+functional flop takes a shift phase while ``test_mode`` is 0.
 
 ``test_mode`` is static. The clock muxes are plain AO22 gates and can
 glitch when it changes, so the chip changes it only while ``rst_ring_n``
@@ -303,7 +304,9 @@ low.
 
 A synchronizer catches a low pulse for certain once the pulse spans two
 rising edges of its clock, which is 5 ns for the divider at 400 MHz and
-10 ns for ``clk_reg``. Both minimums lie well above that. The testbench
+10 ns for ``clk_reg``. The divider must see its reset at three edges to
+step to 00 from any state, which a pulse spanning four ``clk_test`` edges
+(10 ns) ensures. Both minimums lie well above these. The testbench
 tests each reset at its minimum, alone in mid-traffic and both together in
 each cycle of a register access. While the ring reset is low, every agent
 sees ``ag_inj_ready`` and ``ag_ej_valid`` low from at most 4 ``clk_ring``
@@ -313,7 +316,7 @@ access through a ring reset alone. The Bellflower-RS interface, section
 Resets, gives the outcome of each.
 
 In test mode the ring reset serves the divider. Its synchronizer on the
-ring side runs on phase 0, which stands still while the divider is in
+ring side runs on phase 0, which does not rise while the divider is in
 reset, so it does not initialize the tiles and the top's flops, which take
 their state from the shift instead.
 
@@ -402,8 +405,11 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 #. Hold both resets low, set ``test_mode`` to 1, ``scan_tcc_en`` and
-   ``scan_en[3:0]`` to 0, and run ``clk_test`` at 400 MHz. While the
-   divider is in reset, phases 0 and 1 are low and phases 2 and 3 high.
+   ``scan_en[3:0]`` to 0, and run ``clk_test`` at 400 MHz. The divider
+   steps on to 00 within three ``clk_test`` edges of its reset and stops
+   there, with phases 0 and 1 low. Phases 2 and 3 are then high if their
+   enables are set and low otherwise. After power-up an enable is unknown
+   until the first controller shift or the first low time of its phase.
 #. Release ``rst_reg_n`` and ``rst_ring_n`` after their minimum times. The
    ring reset reaches the divider through two synchronizer flops on
    ``clk_test``, so phase 0 first rises two ``clk_test`` edges after the
@@ -432,8 +438,11 @@ Shift and capture
    margin.
 #. Shift out, loading the next pattern at the same time.
 
-The alignment of step 3 is needed after every divider reset and after
-every shift of the controller's chain. The testbench's shift test releases
+The alignment of step 3 is needed after every divider reset. After a shift
+of the controller's chain the tester aligns to ``scan_phase_mark`` in the
+same way, or derives the alignment from the bits it shifted in (see
+Controller chain). The main chains keep their contents through a
+controller shift and need no reload. The testbench's shift test releases
 the divider at several offsets into ``clk_test`` and aligns after each
 release, after the shift and after the controller's shift.
 
@@ -441,16 +450,84 @@ Controller chain
 ~~~~~~~~~~~~~~~~
 
 The controller's chain runs from ``scan_tcc_in`` through the divider's
-reset synchronizer (two flops) and the divider (two flops) to
-``scan_tcc_out``. To shift it, set ``clk_test`` to 100 MHz and raise
-``scan_tcc_en``, both while ``clk_test`` is low. ``scan_tcc_en`` holds all
-four phases low, and whatever is shifted in becomes the divider's state.
-Two of the four phases are high in any state of the divider, so when
-``scan_tcc_en`` falls those two phases rise at once, out of step with
-``clk_test``, and their chains take one edge. A 0 shifted into the
-synchronizer also resets the divider at one of the next two edges. After a
-controller shift the tester therefore sets ``clk_test`` back to 400 MHz,
-aligns to ``scan_phase_mark`` again and loads the main chains afresh.
+reset synchronizer (``stage1``, then ``stage2``) and the divider
+(``divider[0]``, then ``divider[1]``) to ``scan_tcc_out``. After a full
+load the first bit shifted in sits in ``divider[1]`` and the last in
+``stage1``. The four phase enables are on no chain, and every controller
+shift clears them. The tester shifts the chain as follows:
+
+#. With ``clk_test`` held low, set it to 100 MHz and raise
+   ``scan_tcc_en``.
+#. Shift at 10 ns per bit. Four rising edges of ``clk_test`` load the whole
+   chain. All four phases stay low, so the main chains see no edge and keep
+   their contents.
+#. With ``clk_test`` low, lower ``scan_tcc_en``.
+#. Run ``clk_test`` at 400 MHz again.
+
+The shift must contain at least one falling edge of ``clk_test`` while
+``scan_tcc_en`` is high, because that edge clears the enables. Every shift
+of one bit or more contains one. A pulse on ``scan_tcc_en`` with no
+falling edge of ``clk_test`` inside it leaves the enables as they were, so
+the phases that the divider holds high can rise together when it falls.
+
+After ``scan_tcc_en`` falls, every phase stays low until its enable is set
+at a falling edge of ``clk_test``. We count the rising edges of
+``clk_test`` from the fall. The first phase rises at edge 2 or 3, and the
+other phases follow one per edge in divider order (phase ``p+1`` mod 4 at
+the next edge), each high for two ``clk_test`` periods. With
+``rst_ring_n`` high, the first phase and its edge depend on the state
+shifted in as follows (divider written as ``divider[1]`` ``divider[0]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``stage1``
+     - ``stage2``
+     - Divider 00
+     - Divider 01
+     - Divider 11
+     - Divider 10
+   * - 0
+     - 0
+     - phase 0 at edge 3
+     - phase 2 at edge 2
+     - phase 3 at edge 2
+     - phase 0 at edge 3
+   * - 0
+     - 1
+     - phase 1 at edge 2
+     - phase 2 at edge 2
+     - phase 3 at edge 2
+     - phase 0 at edge 3
+   * - 1
+     - 0
+     - phase 0 at edge 2
+     - phase 2 at edge 2
+     - phase 3 at edge 2
+     - phase 0 at edge 2
+   * - 1
+     - 1
+     - phase 1 at edge 2
+     - phase 2 at edge 2
+     - phase 3 at edge 2
+     - phase 0 at edge 2
+
+Phase 0, and with it ``scan_phase_mark``, therefore first rises at edge 2
+or 3 where the table gives phase 0, at edge 3 after phase 3, at edge 4
+after phase 2 and at edge 5 after phase 1. The tester aligns to
+``scan_phase_mark`` as after a reset, or takes the alignment from this
+table and the bits it shifted in. It does not reload the main chains. A
+ring reset during or after the shift stops the divider at 00 as in any
+other reset.
+
+Release 1.1 of the block stopped the phases with ``scan_tcc_en`` alone,
+and its divider jumped to 00 at the first edge of reset. When
+``scan_tcc_en`` fell, the two phases that the divider held high rose at
+once, out of step with ``clk_test``, and every chain on them took an edge.
+A 0 left in the synchronizer reset the divider, and a jump from 11 to 00
+raised phases 2 and 3 together. With that release the tester reloads the
+main chains and realigns after every controller shift. Release 1.1 is
+still built by ``make signoff-1.1``.
 
 Views
 -----

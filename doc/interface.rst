@@ -174,7 +174,7 @@ Agent buses are stop-index major: bit ``b`` of stop ``s`` on a port of width
      - in
      - 1
      - test
-     - shifts the test clock controller's chain and stops the four phases
+     - shifts the test clock controller's chain and stops the four phases, which resume at their own ``clk_test`` edges after it falls
    * - ``scan_tcc_in``
      - in
      - 1
@@ -382,11 +382,22 @@ four 100 MHz shift phases, made at the top from ``clk_test``. Phase ``p``
 rises ``2.5 * p`` ns after phase 0, and phase ``p`` clocks stops ``p`` and
 ``p+4``. The top's ring-clock flops and register-port flops take phase 0.
 
-After every release of the divider's reset and after every shift of the
-controller's chain, the tester finds phase 0 from ``scan_phase_mark``, which
-toggles at each rising edge of phase 0 while ``test_mode`` is 1 and
-``scan_en[0]`` is 0. The tester aligns its 10 ns cycle to it before it
-shifts. Within each cycle the phases capture in the order 0, 1, 2, 3.
+After every release of the divider's reset, the tester finds phase 0 from
+``scan_phase_mark``, which toggles at each rising edge of phase 0 while
+``test_mode`` is 1 and ``scan_en[0]`` is 0. The tester aligns its 10 ns
+cycle to it before it shifts. Within each cycle the phases capture in the
+order 0, 1, 2, 3.
+
+While ``scan_tcc_en`` is high every phase is low, so a shift of the
+controller's chain leaves the other chains as they were. After
+``scan_tcc_en`` falls, each phase resumes at a rising edge of ``clk_test``
+in its own slot, with full high and low times and never together with
+another phase. The first phase rises at the second or third ``clk_test``
+edge after the fall, as the bits shifted in determine. The tester then
+aligns to ``scan_phase_mark`` again or derives the alignment from those
+bits, and need not reload the other chains. The Bellflower-RS integration
+notes, section Controller chain, give the sequence and the first edge for
+every state of the chain.
 
 Resets
 ------
@@ -473,8 +484,9 @@ We count edges at the specification's clocks: ``clk_ring`` 943 ps,
        driven low by a stop in reset once its starvation state is cleared
      - 2 ``clk_ring``
    * - 
-     - the divider, through its own two synchronizer flops
-     - 1 ``clk_test`` (2.5 ns)
+     - the divider, through its own two synchronizer flops, which steps on
+       to 00 and stops there
+     - 3 ``clk_test`` (7.5 ns)
    * - 
      - a second run of an acknowledged access
      - 14 ``clk_ring`` (13.2 ns)
@@ -537,8 +549,11 @@ the table predicts, except that the simulator has no metastable flop and
 so finds the ring reset's limit one edge lower (runs record 020).
 
 In shift and capture the ring reset serves the divider alone. Phase 0
-stands still while the divider is in reset, so the ring side and the
-register port take their state from the chains, and the reset needs one
-``clk_test`` edge. In ``tcc_shift`` the divider's synchronizer shifts
-``scan_tcc_in`` instead of sampling ``rst_ring_n``, which then has no
-effect.
+does not rise while the divider is in reset, so the ring side and the
+register port take their state from the chains. The reset needs three
+``clk_test`` edges, the most that the divider takes to step on to 00.
+There phases 0 and 1 are low, and phases 2 and 3 are high if their enables
+are set and low otherwise. After power-up an enable is unknown until the
+first controller shift or the first low time of its phase. In
+``tcc_shift`` the divider's synchronizer shifts ``scan_tcc_in`` instead of
+sampling ``rst_ring_n``, which then has no effect.

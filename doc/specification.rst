@@ -434,7 +434,8 @@ ends planar.
        its tile's ``cfg_*`` bus and one stage of the register chain
    * - test clock controller
      - ``ring_tcc``
-     - divider, phase gates, clock muxes and ``scan_phase_mark``
+     - divider, phase enables, phase gates, clock muxes and
+       ``scan_phase_mark``
    * - resets
      - ``ring_reset``
      - ``rst_ring_n`` and ``rst_reg_n`` synchronized into their domains,
@@ -628,20 +629,59 @@ Test clock controller and scan
 
 The controller divides ``clk_test`` with a two-flop Johnson counter. Its
 two outputs and their complements give four 100 MHz phases a quarter period
-apart. Each phase leaves through a gate that also stops it while
-``scan_tcc_en`` is high, and the generated clocks sit on the gates'
-outputs. Per phase ``p`` a clock mux gives ``test_mode ? clk_sh<p> :
-clk_ring`` to tiles ``p`` and ``p+4``. These are diagonal pairs, so no two
-neighbours share a phase. The top's ring-clock flops take the phase-0 mux,
-and the register-port flops take ``test_mode ? clk_sh0 : clk_reg``. ASAP7
-has no mux cell, so each clock mux is an AO22 with an inverter on
-``test_mode``, instantiated with dont_touch.
+apart. Phase 0 is ``divider[0]``, phase 1 is ``divider[1]`` and phases 2
+and 3 are their complements. The divider steps through 00, 01, 11 and 10
+(``divider[1]`` written first), which raises phases 0, 1, 2 and 3 in turn,
+one ``clk_test`` period apart, and holds each phase high for two periods.
+Every step changes one bit.
+
+Each phase leaves through a gate that stops it while ``scan_tcc_en`` is
+high or while the phase's enable is clear, and the generated clocks sit on
+the gates' outputs. The four enables are flops on the falling edge of
+``clk_test``. They are cleared at every falling edge while ``scan_tcc_en``
+is high, and an enable is set at a falling edge at which ``scan_tcc_en`` is
+low and its phase is low. An enable thus changes only while the divider is
+steady and rises only while its phase is low, so a stopped phase comes back
+at a rising edge of ``clk_test`` of its own. The enables are on no chain.
+
+Per phase ``p`` a clock mux gives ``test_mode ? clk_sh<p> : clk_ring`` to
+tiles ``p`` and ``p+4``. These are diagonal pairs, so no two neighbours
+share a phase. The top's ring-clock flops take the phase-0 mux, and the
+register-port flops take ``test_mode ? clk_sh0 : clk_reg``. ASAP7 has no
+mux cell, so each clock mux is an AO22 with an inverter on ``test_mode``,
+instantiated with dont_touch.
+
+The controller must behave as follows in test mode:
+
+- Every phase is low while ``scan_tcc_en`` is high. The main chains see no
+  rising edge during a controller shift and keep their contents.
+- After ``scan_tcc_en`` falls, each phase resumes only at a rising edge of
+  ``clk_test`` in its own slot of the divider sequence, with a full high
+  time (two ``clk_test`` periods) and a low time of at least two periods.
+  The phases resume in divider order and no two phases rise at one edge,
+  whatever state was shifted into the divider and its reset synchronizer.
+  The same holds while a ring reset stops the divider and after it releases
+  it, except that a phase that is high when the divider stops at 00 stays
+  high until the release.
+- A controller shift must contain at least one falling edge of
+  ``clk_test`` while ``scan_tcc_en`` is high, because that edge clears the
+  enables. Every shift of one bit or more contains one.
+- Once the divider's reset is asserted, the divider steps on to 00 within
+  three rising edges of ``clk_test`` and stops there. Phases 0 and 1 are
+  then low. Phases 2 and 3 are high if their enables are set and low
+  otherwise. After power-up an enable is unknown until the first controller
+  shift or the first falling edge at which its phase is low.
+
+The first phase edge after a controller shift depends on the bits shifted
+in. The Bellflower-RS integration notes, section Controller chain, give it
+for every state of the chain.
 
 ``scan_phase_mark`` is a phase-0 flop that toggles at each rising edge of
 phase 0 while ``test_mode`` is 1 and ``scan_en[0]`` is 0. It is timed as a
 scan port against ``clk_sh0``. The divider's reset release can land on any
 of four ``clk_test`` edges, so the tester aligns its 10 ns cycle to this
-output after every divider reset and every shift of the controller's chain.
+output after every divider reset. After a controller shift it either aligns
+to the mark again or derives the alignment from the bits it shifted in.
 
 Scan
 ~~~~
@@ -1108,7 +1148,10 @@ It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
    * - ``+test=shift``
      - random patterns through every chain on the four phases (the shift
        IR workload), ``scan_phase_mark`` after divider releases at several
-       offsets, the controller's own shift
+       offsets, the controller's own shift from every state of its chain
+       (no phase edge during it, the main chains' contents kept, and each
+       phase's first edge after it as the Bellflower-RS integration notes
+       give in section Controller chain)
    * - ``+test=mixed``
      - traffic mixed with random register accesses
 
