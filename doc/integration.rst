@@ -304,9 +304,7 @@ low.
 
 A synchronizer catches a low pulse for certain once the pulse spans two
 rising edges of its clock, which is 5 ns for the divider at 400 MHz and
-10 ns for ``clk_reg``. The divider must see its reset at three edges to
-step to 00 from any state, which a pulse spanning four ``clk_test`` edges
-(10 ns) ensures. Both minimums lie well above these. The testbench
+10 ns for ``clk_reg``. Both minimums lie well above that. The testbench
 tests each reset at its minimum, alone in mid-traffic and both together in
 each cycle of a register access. While the ring reset is low, every agent
 sees ``ag_inj_ready`` and ``ag_ej_valid`` low from at most 4 ``clk_ring``
@@ -405,11 +403,10 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 #. Hold both resets low, set ``test_mode`` to 1, ``scan_tcc_en`` and
-   ``scan_en[3:0]`` to 0, and run ``clk_test`` at 400 MHz. The divider
-   steps on to 00 within three ``clk_test`` edges of its reset and stops
-   there, with phases 0 and 1 low. Phases 2 and 3 are then high if their
-   enables are set and low otherwise. After power-up an enable is unknown
-   until the first controller shift or the first low time of its phase.
+   ``scan_en[3:0]`` to 0, and run ``clk_test`` at 400 MHz. While the
+   divider is in reset, all four phases are low. After power-up they are
+   unknown until two rising edges of ``clk_test`` and the falling edge
+   after them have passed.
 #. Release ``rst_reg_n`` and ``rst_ring_n`` after their minimum times. The
    ring reset reaches the divider through two synchronizer flops on
    ``clk_test``, so phase 0 first rises two ``clk_test`` edges after the
@@ -490,20 +487,20 @@ shifted in as follows (divider written as ``divider[1]`` ``divider[0]``):
    * - 0
      - 0
      - phase 0 at edge 3
-     - phase 2 at edge 2
-     - phase 3 at edge 2
+     - phase 0 at edge 3
+     - phase 0 at edge 3
      - phase 0 at edge 3
    * - 0
      - 1
-     - phase 1 at edge 2
-     - phase 2 at edge 2
-     - phase 3 at edge 2
+     - phase 0 at edge 3
+     - phase 0 at edge 3
+     - phase 0 at edge 3
      - phase 0 at edge 3
    * - 1
      - 0
      - phase 0 at edge 2
-     - phase 2 at edge 2
-     - phase 3 at edge 2
+     - phase 0 at edge 2
+     - phase 0 at edge 2
      - phase 0 at edge 2
    * - 1
      - 1
@@ -512,16 +509,19 @@ shifted in as follows (divider written as ``divider[1]`` ``divider[0]``):
      - phase 3 at edge 2
      - phase 0 at edge 2
 
-Phase 0, and with it ``scan_phase_mark``, therefore first rises at edge 2
-or 3 where the table gives phase 0, at edge 3 after phase 3, at edge 4
-after phase 2 and at edge 5 after phase 1. The tester aligns to
-``scan_phase_mark`` as after a reset, or takes the alignment from this
-table and the bits it shifted in. It does not reload the main chains. A
-ring reset during or after the shift stops the divider at 00 as in any
-other reset.
+A 0 in either synchronizer flop resets the divider, so a full load that
+leaves one there restarts the phases at phase 0, as after a reset. Phase 0,
+and with it ``scan_phase_mark``, therefore first rises at edge 2 or 3 where
+the table gives phase 0, at edge 3 after phase 3, at edge 4 after phase 2
+and at edge 5 after phase 1. The tester aligns to ``scan_phase_mark`` as
+after a reset, or takes the alignment from this table and the bits it
+shifted in. It does not reload the main chains. While ``scan_tcc_en`` is
+high the synchronizer takes ``scan_tcc_in`` instead of ``rst_ring_n``. A
+ring reset after the shift takes every phase low and restarts the phases at
+phase 0 as any other reset does.
 
-Release 1.1 of the block stopped the phases with ``scan_tcc_en`` alone,
-and its divider jumped to 00 at the first edge of reset. When
+Release 1.1 of the block stopped the phases with ``scan_tcc_en`` alone and
+held phases 2 and 3 high while the divider was in reset. When
 ``scan_tcc_en`` fell, the two phases that the divider held high rose at
 once, out of step with ``clk_test``, and every chain on them took an edge.
 A 0 left in the synchronizer reset the divider, and a jump from 11 to 00

@@ -484,9 +484,8 @@ We count edges at the specification's clocks: ``clk_ring`` 943 ps,
        driven low by a stop in reset once its starvation state is cleared
      - 2 ``clk_ring``
    * - 
-     - the divider, through its own two synchronizer flops, which steps on
-       to 00 and stops there
-     - 3 ``clk_test`` (7.5 ns)
+     - the divider, through its own two synchronizer flops
+     - 1 ``clk_test`` (2.5 ns)
    * - 
      - a second run of an acknowledged access
      - 14 ``clk_ring`` (13.2 ns)
@@ -550,10 +549,10 @@ so finds the ring reset's limit one edge lower (runs record 020).
 
 In shift and capture the ring reset serves the divider alone. Phase 0
 does not rise while the divider is in reset, so the ring side and the
-register port take their state from the chains. The reset needs three
-``clk_test`` edges, the most that the divider takes to step on to 00.
-There phases 0 and 1 are low, and phases 2 and 3 are high if their enables
-are set and low otherwise. After power-up an enable is unknown until the
-first controller shift or the first low time of its phase. In
-``tcc_shift`` the divider's synchronizer shifts ``scan_tcc_in`` instead of
-sampling ``rst_ring_n``, which then has no effect.
+register port take their state from the chains, and the reset needs one
+``clk_test`` edge. All four phases are low from half a ``clk_test`` period
+before that edge until the release, and phase 0 first rises two
+``clk_test`` edges after the edge at which the first synchronizer flop
+takes the release. In ``tcc_shift`` the divider's synchronizer shifts
+``scan_tcc_in`` instead of sampling ``rst_ring_n``, which then has no
+effect.

@@ -532,6 +532,10 @@ The units came in below the estimate, at 10,166 cells with the ties and the
 not count: a buffer at every port that switches, which sign-off asks for,
 the clock tree, and the hold and setup repair.
 
+These figures are those of release 1.1. Release 1.2 changes the test clock
+controller by an ECO on the routed top, which adds four flops and twelve
+gates (16 cells) to the controller and removes one buffer.
+
 Register chain
 ~~~~~~~~~~~~~~
 
@@ -639,10 +643,17 @@ Each phase leaves through a gate that stops it while ``scan_tcc_en`` is
 high or while the phase's enable is clear, and the generated clocks sit on
 the gates' outputs. The four enables are flops on the falling edge of
 ``clk_test``. They are cleared at every falling edge while ``scan_tcc_en``
-is high, and an enable is set at a falling edge at which ``scan_tcc_en`` is
-low and its phase is low. An enable thus changes only while the divider is
-steady and rises only while its phase is low, so a stopped phase comes back
-at a rising edge of ``clk_test`` of its own. The enables are on no chain.
+is high or while the divider's reset (``stage2`` of its synchronizer) is
+low. Otherwise an enable is set at a falling edge at which its phase is
+low. An enable thus changes only while the divider is steady and rises
+only while its phase is low, so a stopped phase comes back at a rising edge
+of ``clk_test`` of its own. The enables are on no chain.
+
+The divider's reset synchronizer has two flops (``stage1`` and ``stage2``)
+on ``clk_test``. While ``stage2`` is low the divider is forced to 00 at
+each rising edge of ``clk_test``, so one edge reaches 00. The enables are
+cleared half a ``clk_test`` period before that first reset edge, and no
+reset edge raises a phase.
 
 Per phase ``p`` a clock mux gives ``test_mode ? clk_sh<p> : clk_ring`` to
 tiles ``p`` and ``p+4``. These are diagonal pairs, so no two neighbours
@@ -660,17 +671,24 @@ The controller must behave as follows in test mode:
   time (two ``clk_test`` periods) and a low time of at least two periods.
   The phases resume in divider order and no two phases rise at one edge,
   whatever state was shifted into the divider and its reset synchronizer.
-  The same holds while a ring reset stops the divider and after it releases
-  it, except that a phase that is high when the divider stops at 00 stays
-  high until the release.
+  A full load that leaves a 0 in either synchronizer flop restarts the
+  phases at phase 0, as a reset does.
 - A controller shift must contain at least one falling edge of
   ``clk_test`` while ``scan_tcc_en`` is high, because that edge clears the
   enables. Every shift of one bit or more contains one.
-- Once the divider's reset is asserted, the divider steps on to 00 within
-  three rising edges of ``clk_test`` and stops there. Phases 0 and 1 are
-  then low. Phases 2 and 3 are high if their enables are set and low
-  otherwise. After power-up an enable is unknown until the first controller
-  shift or the first falling edge at which its phase is low.
+- While the divider is in reset, all four phases are low. A phase that is
+  high when the reset reaches ``stage2`` falls at the next falling edge of
+  ``clk_test``, so its high time can end early (after half a period at the
+  least). After the release, phase 0 first rises two ``clk_test`` edges
+  after the edge at which ``stage1`` takes it, and phases 1, 2 and 3 follow
+  one per edge with full high times. A reset that ``stage1`` sees at two or
+  more rising edges leaves every phase low for at least two periods before
+  it rises again. After a reset seen at one edge only, phase 0 can rise
+  again 1.5 periods after it fell.
+- After power-up with the ring reset low, the phases are unknown until two
+  rising edges of ``clk_test`` and the falling edge after them have passed.
+  From then on they are low, and the divider is at 00 from the next rising
+  edge.
 
 The first phase edge after a controller shift depends on the bits shifted
 in. The Bellflower-RS integration notes, section Controller chain, give it
