@@ -6,7 +6,7 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all help ci signoff
+.PHONY: all help ci signoff signoff-1.1
 all: help
 
 # The test command of the README: every CI step on this checkout.
@@ -14,8 +14,13 @@ ci:
 	.ci/steps
 
 # Every level from a clean checkout to GDS, the sign-off command and the
-# project's own scripts. It runs outside CI.
+# project's own scripts. It runs outside CI. make signoff builds release 1.2,
+# which is release 1.1 with the controller fix of eco/; make signoff-1.1
+# builds and signs off release 1.1 alone.
 signoff:
+	eco/signoff_release.sh
+
+signoff-1.1:
 	scripts/signoff_all.sh
 
 help:

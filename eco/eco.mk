@@ -5,17 +5,18 @@
 ECO_SRC      := $(BUILD)/eco/src
 ECO_OLD_SRC  := $(BUILD)/eco/src_1.1
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_TREE     := rtl tb constraints scripts design.json
+ECO_TREE     := Makefile rtl tb constraints scripts tools flow model signoff design.json
 FIX_DIR      := $(BUILD)/bf_ring_fix
 RING_FIX     := $(RING_DIR)/results/asap7/bf_ring/fix
 
 # PATCHED COPIES
-# src holds every patch, src_1.1 every patch but the RTL's, so that the new
-# tests also run on the RTL of release 1.1. Both are made again when a patch
+# src holds every patch, src_1.1 only the bench's, so that the new tests
+# also run on the RTL of release 1.1. Each copy's build is this build. Both are made again when a patch
 # or a frozen source changes.
 define eco_copy
 	rm -rf $(1) && mkdir -p $(1) && cp -r $(ECO_TREE) $(1)/
 	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	ln -s $(realpath $(BUILD)) $(1)/build
 endef
 
 .PHONY: eco-src
@@ -30,7 +31,7 @@ eco-src:
 .PHONY: eco-copies
 eco-copies:
 	$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
-	$(call eco_copy,$(ECO_OLD_SRC),$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
+	$(call eco_copy,$(ECO_OLD_SRC),$(filter eco/bench.patch,$(ECO_PATCHES)))
 
 # SYNTHESIS OF THE PATCHED RTL
 FIX_RTL := $(addprefix $(ECO_SRC)/,$(RING_RTL))
@@ -77,3 +78,58 @@ $(BUILD)/eco/design.json: design.json eco-src
 	fix = lambda p: "build/eco/src/" + p if p.split("/")[0] in ("rtl", "tb", "constraints") else p; \
 	d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \
 	d["flow"]["sdc"] = [fix(p) for p in d["flow"]["sdc"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+# OWN CHECKS OF RELEASE 1.2
+# Run in the patched copy, on the ECO's layout and sign-off runs, with their
+# results beside release 1.1's. The copy's top configuration names the ECO's
+# netlist and layout, and the run folders carry release 1.1's names.
+ECO_RUNS := $(BUILD)/eco/signoff_runs
+ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) HANDOFF=$(BUILD)/eco/handoff SCAN_SIM=$(BUILD)/eco/scan_sim \
+            HIER=$(BUILD)/eco/hier TARGET_CHECKS=$(BUILD)/eco/target_checks TOP_CHECKS=$(BUILD)/eco/rtl_top \
+            SIGNOFF_RUNS=$(ECO_RUNS) HANDOFF_RUNS=$(ECO_RUNS) RING_ECO_FINAL=$(RING_FIX)/6_final.odb
+
+.PHONY: eco-runs eco-check-targets eco-chains eco-scan-sim eco-flat-timing eco-ir-sum eco-reset-sim eco-handoff
+eco-runs: eco-src
+	@mkdir -p $(ECO_RUNS)
+	@for workload in func shift; do \
+	  ln -sfn $(realpath $(BUILD))/signoff/bf_tile-$$workload $(ECO_RUNS)/bf_tile-$$workload; \
+	  ln -sfn $(realpath $(BUILD))/signoff/bf_ring_fix-$$workload $(ECO_RUNS)/bf_ring-$$workload; \
+	done
+
+eco-check-targets: eco-src
+	$(ECO_MAKE) check-targets RING_CHECK_DB=$(RING_FIX)/6_final.odb
+
+eco-chains: eco-src
+	$(ECO_MAKE) chains TILE_SCAN_STAGE=6_final RING_SCAN_STAGE=6_final
+
+eco-scan-sim: eco-src
+	$(ECO_MAKE) scan-sim TILE_SCAN_STAGE=6_final RING_SCAN_STAGE=6_final
+
+eco-flat-timing: eco-runs
+	$(ECO_MAKE) flat-timing
+
+eco-ir-sum: eco-runs
+	$(ECO_MAKE) ir-sum
+
+eco-reset-sim: eco-src
+	$(ECO_MAKE) reset-sim
+
+eco-handoff: eco-runs
+	$(ECO_MAKE) handoff
+
+# RELEASE 1.1 UNCHANGED
+# The tile's layout and views and the top's start database, as release 1.1
+# built them. Their GDS files hold the time of the merge, so the DEF stands
+# for each layout. make eco-hashes wrote release-1.1.sha256 from the build of
+# release 1.1, and make eco-unchanged holds every rebuild to it.
+ECO_FROZEN := build/bf_tile/results/asap7/bf_tile/base/6_final.def build/bf_tile/results/asap7/bf_tile/base/6_final.v \
+              build/bf_tile/results/asap7/bf_tile/base/bf_tile.lef \
+              $(foreach view,slow typical fast,build/bf_tile/results/asap7/bf_tile/base/bf_tile_$(view).lib) \
+              build/bf_ring/results/asap7/bf_ring/eco/6_final.def
+
+.PHONY: eco-hashes eco-unchanged
+eco-hashes:
+	sha256sum $(ECO_FROZEN) > eco/release-1.1.sha256
+
+eco-unchanged:
+	sha256sum -c eco/release-1.1.sha256
