@@ -133,3 +133,21 @@ eco-hashes:
 
 eco-unchanged:
 	sha256sum -c eco/release-1.1.sha256
+
+# HAND-OFF OF RELEASE 1.2
+# The same views as release 1.1's, from the fix's layout and sign-off runs.
+# handoff-1.1.tsv is the manifest of release 1.1's hand-off (make handoff at
+# its release commit), and handoff_changes.tsv lists each file as changed,
+# same or new against it.
+ECO_GIT = GIT_DIR=$(shell git -C $(ROOT) rev-parse --absolute-git-dir) GIT_WORK_TREE=$(ROOT)
+
+eco-handoff: eco-runs
+	$(ECO_GIT) $(ECO_MAKE) handoff
+	python3 -c 'import sys; \
+	read = lambda path: {f[0]: f[1] for f in (l.rstrip("\n").split("\t") for l in open(path)) if len(f) == 4 and f[0] != "path"}; \
+	old, new = read(sys.argv[1]), read(sys.argv[2]); \
+	rows = [(p, "new" if p not in old else "same" if old[p] == new[p] else "changed") for p in sorted(new)]; \
+	rows += [(p, "dropped") for p in sorted(old) if p not in new]; \
+	open(sys.argv[3], "w").write("path\tagainst release 1.1\n" + "".join(f"{p}\t{s}\n" for p, s in rows)); \
+	print(*(f"{s}: {sum(1 for r in rows if r[1] == s)}" for s in ("same", "changed", "new", "dropped")))' \
+	  eco/handoff-1.1.tsv $(BUILD)/eco/handoff/MANIFEST.tsv $(BUILD)/eco/handoff_changes.tsv
