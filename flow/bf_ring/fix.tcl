@@ -96,7 +96,10 @@ foreach cell $eco_added_cells {
   if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
     error "cannot add $name of $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+
+  # Bus brackets in a cell's name are escaped, as in the rest of the layout,
+  # so that the DEF and the netlist name the same instance.
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   lappend added $inst
   foreach entry $pins {
     lassign $entry pin reference
