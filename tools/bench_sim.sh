@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: bench_sim.sh FILELIST TOP OUTDIR PERIOD_NS TEST...
+# Usage: [SEED=N] bench_sim.sh FILELIST TOP OUTDIR PERIOD_NS TEST...
 set -u
 
 files=$1
@@ -8,12 +8,16 @@ out=$3
 period=$4
 shift 4
 sim=${SIM_EXE:-poppy}
+seed=()
+if [ -n "${SEED:-}" ]; then
+  seed=(--seed "$SEED")
+fi
 failed=0
 
 for test in "$@"; do
   log=$out/$test.log
   start=$(date +%s%N)
-  "$sim" sim -f "$files" --top "$top" --timescale 1ns/1ps --threads 1 --build-threads 2 --cache "$out/cache" \
+  "$sim" sim -f "$files" --top "$top" "${seed[@]}" --timescale 1ns/1ps --threads 1 --build-threads 2 --cache "$out/cache" \
     +test="$test" +period_ns="$period" > "$log" 2> "$log.err"
   code=$?
   time=$(( ($(date +%s%N) - start) / 1000000 ))
