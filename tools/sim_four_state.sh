@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: sim_four_state.sh FILELIST TOP LOG [PLUSARGS...]
+# Usage: [SEED=N] [SIM_TIMEOUT=S] sim_four_state.sh FILELIST TOP LOG [PLUSARGS...]
 set -uo pipefail
 
 filelist=$1
@@ -9,8 +9,9 @@ shift 3
 
 sim=${SIM_EXE:-poppy}
 seed=${SEED:-1}
+limit=${SIM_TIMEOUT:-600}
 
-timeout 600 "$sim" sim -f "$filelist" --top "$top" --seed "$seed" \
+timeout "$limit" "$sim" sim -f "$filelist" --top "$top" --seed "$seed" \
     --timescale 1ns/1ps -nospecify --threads 1 "$@" > "$log" 2>&1
 status=$?
 
