@@ -151,3 +151,18 @@ eco-handoff: eco-runs
 	open(sys.argv[3], "w").write("path\tagainst release 1.1\n" + "".join(f"{p}\t{s}\n" for p, s in rows)); \
 	print(*(f"{s}: {sum(1 for r in rows if r[1] == s)}" for s in ("same", "changed", "new", "dropped")))' \
 	  eco/handoff-1.1.tsv $(BUILD)/eco/handoff/MANIFEST.tsv $(BUILD)/eco/handoff_changes.tsv
+
+# CONTROLLER TEST
+# The controller bench must fail on release 1.1's RTL and pass on release
+# 1.2's.
+.PHONY: eco-controller-test
+eco-controller-test: eco-src
+	@if $(MAKE) --no-print-directory -C $(ECO_OLD_SRC) bench-tcc TCC_BENCH_DIR=$(BUILD)/eco/tcc_1.1 > $(BUILD)/eco/tcc_1.1.log 2>&1; then \
+	  echo "FAIL the controller bench passes on release 1.1's RTL"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(BUILD)/eco/tcc_1.1/sim/tcc.log || { echo "FAIL the controller bench did not run on release 1.1's RTL"; exit 1; }
+	@echo "release 1.1: $$(grep '^BENCH FAIL' $(BUILD)/eco/tcc_1.1/sim/tcc.log)"
+	$(MAKE) --no-print-directory -C $(ECO_SRC) bench-tcc TCC_BENCH_DIR=$(BUILD)/eco/tcc
+	@echo "release 1.2: $$(tail -n 1 $(BUILD)/eco/tcc/sim/tcc.log)"
+
+.PHONY: eco-design
+eco-design: $(BUILD)/eco/design.json
