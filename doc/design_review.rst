@@ -470,6 +470,23 @@ model of the whole ring.
        register write and ends both resets in either order.
      - Top bench ``+test=reset_ring`` and ``+test=reset_both`` (runs
        record 020).
+   * - L25
+     - Found in release 1.1's integration notes, which made the tester
+       reload the main chains after every shift of the controller's chain.
+       When ``scan_tcc_en`` fell, the two phases that the divider held high
+       rose at once, out of step with ``clk_test``, and every chain on them
+       took an edge. A 0 left in the divider's synchronizer reset the
+       divider, and its jump from 11 to 00 raised phases 2 and 3 together.
+     - serious
+     - RTL change after the freeze, for release 1.2: each phase gets an
+       enable on the falling edge of ``clk_test``, cleared while the
+       controller shifts or the divider is in reset and set only while its
+       phase is low. The change is an ECO on release 1.1's routed top
+       (``eco/``, ``make fix-ring``), with the tile untouched.
+     - Controller bench ``make bench-tcc`` (fails on release 1.1's RTL,
+       passes on release 1.2's), the scan shift simulation with 16
+       controller shifts between the main chains' load and unload (fails
+       on release 1.1's layout, passes on the ECO's), runs record 023.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

@@ -43,9 +43,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The 21 nets of the new and moved pins, and the net of the removed buffer.
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 22
 
 # MODES
 [[mode]]
