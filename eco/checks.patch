@@ -42,3 +42,100 @@ index 1c3e882..dbcf2c4 100644
    }
  
    rule scan_clocks {
+diff --git a/scripts/handoff.mk b/scripts/handoff.mk
+index 5a7f896..e56c751 100644
+--- a/scripts/handoff.mk
++++ b/scripts/handoff.mk
+@@ -29,7 +29,7 @@ handoff_libs     = $(foreach vt,$(FLOW_VTS),\
+                      $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                      $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+ 
+-HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --workloads $(IR_WORKLOADS) \
++HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --run-name bf_ring=$(RING_RUN) --workloads $(IR_WORKLOADS) \
+                --flat-timing $(FLAT_OUT)/compare.log --ir-sum $(HIER)/ir_sum.log \
+                --view-corners $(HANDOFF_VIEWS) --database bf_tile $(HANDOFF_TILE_DB) --database bf_ring $(HANDOFF_RING_DB) \
+                $(if $(filter 1,$(HANDOFF_WAIVE)),--waive)
+@@ -73,10 +73,10 @@ handoff-abstract:
+ handoff-timing-%:
+ 	@mkdir -p $(HANDOFF_LOGS)
+ 	VIEW_KIND=timing VIEW_CORNER=$* VIEW_OUT=$(HANDOFF)/bf_ring VIEW_WORK=$(HANDOFF_LOGS) \
+-	  VIEW_DB=$(HANDOFF_RUNS)/bf_ring-func/layout/final.def \
++	  VIEW_DB=$(HANDOFF_RUNS)/$(RING_RUN)-func/layout/final.def \
+ 	  VIEW_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(TILE_RESULTS)/bf_tile.lef' \
+ 	  VIEW_LIBS='$(call handoff_libs,$(call handoff_corner,$*)) $(TILE_RESULTS)/bf_tile_$*.lib' \
+-	  VIEW_SPEF=$(HANDOFF_RUNS)/bf_ring-func/parasitics/$(call handoff_corner,$*).spef \
++	  VIEW_SPEF=$(HANDOFF_RUNS)/$(RING_RUN)-func/parasitics/$(call handoff_corner,$*).spef \
+ 	  VIEW_SDC='$(HANDOFF_RING_SDC)' VIEW_SDC_HELPERS=$(SIGNOFF_SDC_DIR)/sdc.tcl \
+ 	  $(HANDOFF_PNR) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 \
+ 	  || { tail -20 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }
+diff --git a/scripts/handoff_collect.py b/scripts/handoff_collect.py
+index 83f96e9..162ed83 100644
+--- a/scripts/handoff_collect.py
++++ b/scripts/handoff_collect.py
+@@ -187,9 +187,10 @@ class Handoff:
+         self.stale = []
+         self.configs = {level: load_config(level) for level in LEVELS}
+         self.reports = {}
++        self.names = dict(entry.split("=", 1) for entry in self.args.run_name)
+ 
+     def run_folder(self, level, workload):
+-        return self.runs / f"{level}-{workload}"
++        return self.runs / f"{self.names.get(level, level)}-{workload}"
+ 
+     # INPUTS
+     def check(self):
+@@ -211,7 +212,7 @@ class Handoff:
+             attempt(lambda: need(config["files"]["def"].with_suffix(".odb")))
+             for workload in self.args.workloads:
+                 folder = self.run_folder(level, workload)
+-                report = attempt(lambda: read_run(folder, f"{level}-{workload}"))
++                report = attempt(lambda: read_run(folder, folder.name))
+                 if report is None:
+                     continue
+                 self.reports[(level, workload)] = report
+@@ -481,6 +482,8 @@ def main():
+     parser.add_argument("step", choices=["check", "collect"])
+     parser.add_argument("--out", required=True)
+     parser.add_argument("--runs", required=True, help="folder of the sign-off runs LEVEL-WORKLOAD")
++    parser.add_argument("--run-name", action="append", default=[], metavar="LEVEL=NAME",
++                        help="a level whose runs are named NAME-WORKLOAD")
+     parser.add_argument("--workloads", nargs="+", required=True)
+     parser.add_argument("--flat-timing", required=True)
+     parser.add_argument("--ir-sum", required=True)
+diff --git a/scripts/hier.mk b/scripts/hier.mk
+index 27f10fb..5244eff 100644
+--- a/scripts/hier.mk
++++ b/scripts/hier.mk
+@@ -3,8 +3,9 @@
+ # named on the command line (TILE_SIGNOFF=build/signoff/bf_tile-func, say).
+ HIER         := $(BUILD)/hier
+ SIGNOFF_RUNS ?= $(BUILD)/signoff
++RING_RUN     ?= bf_ring
+ TILE_SIGNOFF ?= $(SIGNOFF_RUNS)/bf_tile-func
+-RING_SIGNOFF ?= $(SIGNOFF_RUNS)/bf_ring-func
++RING_SIGNOFF ?= $(SIGNOFF_RUNS)/$(RING_RUN)-func
+ HIER_PNR      = $(PNR_EXE) -threads 1 -no_init -no_splash -exit
+ 
+ .PHONY: flat-timing flat-timing-placed ir-sum hier-cases
+@@ -109,7 +110,7 @@ ir-sum:
+ 	@mkdir -p $(HIER)
+ 	set -o pipefail; python3 scripts/ir_sum.py --tile $(SIGNOFF_RUNS)/bf_tile-{workload} \
+ 	  --tile-def $(SIGNOFF_RUNS)/bf_tile-{workload}/layout/final.def \
+-	  --top $(SIGNOFF_RUNS)/bf_ring-{workload} --sources signoff/bf_ring.toml --tile-copies 8 --workloads $(IR_WORKLOADS) \
++	  --top $(SIGNOFF_RUNS)/$(RING_RUN)-{workload} --sources signoff/bf_ring.toml --tile-copies 8 --workloads $(IR_WORKLOADS) \
+ 	  --supply $(IR_SUPPLY_V) --limit 3.0 --power-factor 1.25 2>&1 | tee $(HIER)/ir_sum.log
+ 
+ # FAILING INPUTS
+diff --git a/scripts/ir_sum.py b/scripts/ir_sum.py
+index 92a0079..00e9090 100755
+--- a/scripts/ir_sum.py
++++ b/scripts/ir_sum.py
+@@ -41,7 +41,7 @@ def main():
+             else:
+                 pins = {rail: [("(no tile DEF given)", [(0.0, 0.0, 0.0, 0.0)])] for rail in bumps}
+             tile = named_level(tile_run, f"bf_tile-{workload}", args.supply, pins)
+-            top = named_level(top_run, f"bf_ring-{workload}", args.supply, bumps)
++            top = named_level(top_run, top_run.name, args.supply, bumps)
+         except (Missing, OSError, json.JSONDecodeError) as error:
+             problems.append(f"{workload}: {error}")
+             continue

@@ -82,20 +82,12 @@ $(BUILD)/eco/design.json: design.json eco-src
 # OWN CHECKS OF RELEASE 1.2
 # Run in the patched copy, on the ECO's layout and sign-off runs, with their
 # results beside release 1.1's. The copy's top configuration names the ECO's
-# netlist and layout, and the run folders carry release 1.1's names.
-ECO_RUNS := $(BUILD)/eco/signoff_runs
+# netlist and layout, and its checks read the top's runs as bf_ring_fix.
 ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) HANDOFF=$(BUILD)/eco/handoff SCAN_SIM=$(BUILD)/eco/scan_sim \
             HIER=$(BUILD)/eco/hier TARGET_CHECKS=$(BUILD)/eco/target_checks TOP_CHECKS=$(BUILD)/eco/rtl_top \
-            SIGNOFF_RUNS=$(ECO_RUNS) HANDOFF_RUNS=$(ECO_RUNS) RING_ECO_FINAL=$(RING_FIX)/6_final.odb
+            RING_RUN=bf_ring_fix RING_ECO_FINAL=$(RING_FIX)/6_final.odb
 
-.PHONY: eco-runs eco-check-targets eco-chains eco-scan-sim eco-flat-timing eco-ir-sum eco-reset-sim eco-handoff
-eco-runs: eco-src
-	@mkdir -p $(ECO_RUNS)
-	@for workload in func shift; do \
-	  ln -sfn $(realpath $(BUILD))/signoff/bf_tile-$$workload $(ECO_RUNS)/bf_tile-$$workload; \
-	  ln -sfn $(realpath $(BUILD))/signoff/bf_ring_fix-$$workload $(ECO_RUNS)/bf_ring-$$workload; \
-	done
-
+.PHONY: eco-check-targets eco-chains eco-scan-sim eco-flat-timing eco-ir-sum eco-reset-sim eco-handoff
 eco-check-targets: eco-src
 	$(ECO_MAKE) check-targets RING_CHECK_DB=$(RING_FIX)/6_final.odb
 
@@ -105,16 +97,16 @@ eco-chains: eco-src
 eco-scan-sim: eco-src
 	$(ECO_MAKE) scan-sim TILE_SCAN_STAGE=6_final RING_SCAN_STAGE=6_final
 
-eco-flat-timing: eco-runs
+eco-flat-timing: eco-src
 	$(ECO_MAKE) flat-timing
 
-eco-ir-sum: eco-runs
+eco-ir-sum: eco-src
 	$(ECO_MAKE) ir-sum
 
 eco-reset-sim: eco-src
 	$(ECO_MAKE) reset-sim
 
-eco-handoff: eco-runs
+eco-handoff: eco-src
 	$(ECO_MAKE) handoff
 
 # RELEASE 1.1 UNCHANGED
@@ -141,7 +133,7 @@ eco-unchanged:
 # same or new against it.
 ECO_GIT = GIT_DIR=$(shell git -C $(ROOT) rev-parse --absolute-git-dir) GIT_WORK_TREE=$(ROOT)
 
-eco-handoff: eco-runs
+eco-handoff: eco-src
 	$(ECO_GIT) $(ECO_MAKE) handoff
 	python3 -c 'import sys; \
 	read = lambda path: {f[0]: f[1] for f in (l.rstrip("\n").split("\t") for l in open(path)) if len(f) == 4 and f[0] != "path"}; \
