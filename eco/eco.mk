@@ -106,8 +106,6 @@ eco-ir-sum: eco-src
 eco-reset-sim: eco-src
 	$(ECO_MAKE) reset-sim
 
-eco-handoff: eco-src
-	$(ECO_MAKE) handoff
 
 # RELEASE 1.1 UNCHANGED
 # The tile's layout and views and the top's start database, as release 1.1
