@@ -43,7 +43,7 @@ index 1c3e882..dbcf2c4 100644
  
    rule scan_clocks {
 diff --git a/scripts/handoff.mk b/scripts/handoff.mk
-index 5a7f896..e56c751 100644
+index 5a7f896..6f52111 100644
 --- a/scripts/handoff.mk
 +++ b/scripts/handoff.mk
 @@ -29,7 +29,7 @@ handoff_libs     = $(foreach vt,$(FLOW_VTS),\
@@ -51,7 +51,7 @@ index 5a7f896..e56c751 100644
                       $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
  
 -HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --workloads $(IR_WORKLOADS) \
-+HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --run-name bf_ring=$(RING_RUN) --workloads $(IR_WORKLOADS) \
++HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --run-name bf_ring=$(RING_RUN) $(HANDOFF_LEVEL_ROOTS) --workloads $(IR_WORKLOADS) \
                 --flat-timing $(FLAT_OUT)/compare.log --ir-sum $(HIER)/ir_sum.log \
                 --view-corners $(HANDOFF_VIEWS) --database bf_tile $(HANDOFF_TILE_DB) --database bf_ring $(HANDOFF_RING_DB) \
                 $(if $(filter 1,$(HANDOFF_WAIVE)),--waive)
@@ -69,14 +69,28 @@ index 5a7f896..e56c751 100644
  	  $(HANDOFF_PNR) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 \
  	  || { tail -20 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }
 diff --git a/scripts/handoff_collect.py b/scripts/handoff_collect.py
-index 83f96e9..162ed83 100644
+index 83f96e9..4b93283 100644
 --- a/scripts/handoff_collect.py
 +++ b/scripts/handoff_collect.py
-@@ -187,9 +187,10 @@ class Handoff:
+@@ -78,10 +78,10 @@ def failed_checks(folder, report):
+ 
+ 
+ # Every input that a run recorded must still hold the contents that it judged.
+-def stale_inputs(folder, report):
++def stale_inputs(folder, report, root=ROOT):
+     changed = []
+     for name, recorded in sorted(report.get("inputs", {}).items()):
+-        path = ROOT / name
++        path = root / name
+         if not path.is_file():
+             changed.append(f"{name} is gone since {folder.name}")
+         elif sha256(path) != recorded:
+@@ -187,9 +187,11 @@ class Handoff:
          self.stale = []
          self.configs = {level: load_config(level) for level in LEVELS}
          self.reports = {}
 +        self.names = dict(entry.split("=", 1) for entry in self.args.run_name)
++        self.roots = {level: Path(path) for level, path in (entry.split("=", 1) for entry in self.args.level_root)}
  
      def run_folder(self, level, workload):
 -        return self.runs / f"{level}-{workload}"
@@ -84,7 +98,7 @@ index 83f96e9..162ed83 100644
  
      # INPUTS
      def check(self):
-@@ -211,7 +212,7 @@ class Handoff:
+@@ -211,11 +213,11 @@ class Handoff:
              attempt(lambda: need(config["files"]["def"].with_suffix(".odb")))
              for workload in self.args.workloads:
                  folder = self.run_folder(level, workload)
@@ -93,12 +107,19 @@ index 83f96e9..162ed83 100644
                  if report is None:
                      continue
                  self.reports[(level, workload)] = report
-@@ -481,6 +482,8 @@ def main():
+-                self.stale += failed_checks(folder, report) + stale_inputs(folder, report)
++                self.stale += failed_checks(folder, report) + stale_inputs(folder, report, self.roots.get(level, ROOT))
+                 attempt(lambda: [need(folder / "ir" / f"{item['name'].removeprefix('drop/')}.log")
+                                  for item in items(report, "ir")])
+             report = self.reports.get((level, "func"))
+@@ -481,6 +483,10 @@ def main():
      parser.add_argument("step", choices=["check", "collect"])
      parser.add_argument("--out", required=True)
      parser.add_argument("--runs", required=True, help="folder of the sign-off runs LEVEL-WORKLOAD")
 +    parser.add_argument("--run-name", action="append", default=[], metavar="LEVEL=NAME",
 +                        help="a level whose runs are named NAME-WORKLOAD")
++    parser.add_argument("--level-root", action="append", default=[], metavar="LEVEL=PATH",
++                        help="a level whose runs are judged against the sources in PATH")
      parser.add_argument("--workloads", nargs="+", required=True)
      parser.add_argument("--flat-timing", required=True)
      parser.add_argument("--ir-sum", required=True)

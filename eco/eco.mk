@@ -5,7 +5,7 @@
 ECO_SRC      := $(BUILD)/eco/src
 ECO_OLD_SRC  := $(BUILD)/eco/src_1.1
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_TREE     := Makefile rtl tb constraints scripts tools flow model signoff design.json
+ECO_TREE     := Makefile rtl tb constraints scripts tools flow model signoff design.json designs
 FIX_DIR      := $(BUILD)/bf_ring_fix
 RING_FIX     := $(RING_DIR)/results/asap7/bf_ring/fix
 
@@ -126,13 +126,15 @@ eco-unchanged:
 
 # HAND-OFF OF RELEASE 1.2
 # The same views as release 1.1's, from the fix's layout and sign-off runs.
+# The tile is release 1.1's, and its runs, whose benches hold the top's RTL,
+# are judged against the sources of release 1.1.
 # handoff-1.1.tsv is the manifest of release 1.1's hand-off (make handoff at
 # its release commit), and handoff_changes.tsv lists each file as changed,
 # same or new against it.
 ECO_GIT = GIT_DIR=$(shell git -C $(ROOT) rev-parse --absolute-git-dir) GIT_WORK_TREE=$(ROOT)
 
 eco-handoff: eco-src
-	$(ECO_GIT) $(ECO_MAKE) handoff
+	$(ECO_GIT) $(ECO_MAKE) handoff HANDOFF_LEVEL_ROOTS='--level-root bf_tile=$(ROOT)'
 	python3 -c 'import sys; \
 	read = lambda path: {f[0]: f[1] for f in (l.rstrip("\n").split("\t") for l in open(path)) if len(f) == 4 and f[0] != "path"}; \
 	old, new = read(sys.argv[1]), read(sys.argv[2]); \
