@@ -158,3 +158,13 @@ eco-controller-test: eco-src
 
 .PHONY: eco-design
 eco-design: $(BUILD)/eco/design.json
+
+# PICTURE OF THE CHANGE
+# The controller's corner of the fixed top, 12 um square, with the ECO's
+# cells highlighted (doc/img/bf_ring_fix_controller.png).
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(RING_MACROS)/bf_tile.lef' \
+	  PICTURE_DEF=$(RING_FIX)/6_final.def PICTURE_FILE=$(BUILD)/eco/bf_ring_fix_controller.png \
+	  PICTURE_AREA='0 100 12 112' PICTURE_HIGHLIGHT='eco_tcc_* u_tcc.phase_en*' \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture_area.tcl > $(BUILD)/eco/picture.log 2>&1

@@ -12,6 +12,6 @@ set view {
   foreach pattern $::env(PICTURE_HIGHLIGHT) {
     select -type Inst -name $pattern -highlight 0
   }
-  save_image -area $::env(PICTURE_AREA) -width 1000 $::env(PICTURE_FILE)
+  save_image -area $::env(PICTURE_AREA) -width 500 $::env(PICTURE_FILE)
 }
 gui::show $view false
