@@ -274,3 +274,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,254
      - 95a95d6
+   * - `023 <023-controller-fix.rst>`_
+     - 2026-12-24
+     - top
+     - controller ECO on release 1.1's routed top, whole sign-off
+     - +12.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,256
+     - ead4e87

@@ -16,29 +16,40 @@ command while its two `tool:` rows stand**, because the command counts the
 tester's ports of stops on phases 1 to 3 from the tiles' clock pins, where
 no register sits, and not from the tiles' registers. Every other check of
 the top passes, and flat timing across both levels, which sees the tiles'
-registers, meets those ports. Release 1.1 is commit `95a95d6`
-(2026-12-24), at which one `make signoff` from a clean checkout passed 12
-of 12 steps and gave the figures below (records in `runs/022-release.rst`),
-and `make handoff` built every view from that run. Its layouts and
-physical figures equal those of release 1.0 (`97dca9d`, runs record 016):
+registers, meets those ports.
 
-    SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN bf_ring-func (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+**Release 1.2** is commit `RELEASE_COMMIT` (2026-12-24). It is release 1.1
+with one late fix of the test clock controller, made as an ECO on release
+1.1's routed top: after a shift of the controller's own chain the four
+shift phases now resume one by one at their own `clk_test` edges, and the
+main chains keep their contents, so the tester no longer reloads them
+(integration notes, "Controller chain"; review row L25; runs record 023).
+The RTL and bench change is the patch set in `eco/`, which make applies to
+a copy of the sources, so `rtl/` and the scripts still build release 1.1.
+The ECO adds 16 cells next to the controller, removes one buffer, moves no
+other instance and routes 22 nets again. The tile's layout and views are
+release 1.1's, bit for bit by their hashes. One `make signoff` from a clean
+checkout (RELEASE_TIMES) built release 1.1, applied the ECO and signed off
+the tile and the fixed top; its figures are below (runs record 024).
+The verdicts of the release are:
 
-CI (`.ci/run`) last passed 12 of 12 steps in a fresh clone at `8da8f99`,
-with an empty HOME, in about 14 minutes; it was not run again on the
-benches of release 1.1. The bench and mutants of the top ran again at
-`6ecbbbb`, which adds the second round of directed checks (runs record
-021).
+RELEASE_VERDICTS
+
+Release 1.1 is commit `95a95d6` (runs record 022); `make signoff-1.1`
+builds and signs off it alone, and its layouts and figures equal release
+1.0's (`97dca9d`).
+
+CI_LINE
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test; release 1.2's controller change has
+review row L25.
 
 ## Targets and results
 
-Every figure comes from the release run at `95a95d6` unless another run
-is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
-figures.
+Every figure comes from release 1.2's run at `RELEASE_COMMIT` unless another
+run is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
+figures. The top's sign-off is the fixed top's (`signoff/bf_ring_fix.toml`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,23 +60,25 @@ figures.
 | Top setup at SS | met, every mode | +12.0 ps (function); +0.82 ns (test modes) | top sign-off |
 | Top hold in function | met | +10.7 ps at FF | top sign-off |
 | Top hold in shift and capture | met | -99.3 ps at SS, -70.0 ps at FF at the 810 agent inputs of stops 1 to 3 and 5 to 7 counted from the tiles' clock pins (`tool:` rows), and at no other endpoint; +10.7 ps at FF on the report's other paths | top sign-off |
-| Flat timing across both levels | met, every mode | setup +5 ps at SS, hold +5 ps at FF in shift and capture, +8 ps at FF outside the `tool:` rows' ports | `make flat-timing` |
-| Shift hold at FF across all four phases | clean | +5 to +8 ps within a phase, at least 2.456 ns between phases, +19 ps from the top's phase-0 registers to stops 0 and 4 | `make flat-timing` |
-| Static IR, functional workload, 3% at 1.25 x power | tile 0.6%, top 1.8% | tile VDD 0.40%, VSS 0.33%; top VDD 0.93%, VSS 1.14%; sum at 1.25 x VDD 1.66%, VSS 1.84% | sign-off runs, `make ir-sum` |
-| Static IR, shift workload | as above | tile VDD 0.073%, VSS 0.064%; top VDD 0.25%, VSS 0.30%; sum at 1.25 x VDD 0.40%, VSS 0.46% | shift runs, `make ir-sum` |
-| Worst instance and bump, functional | named | tile: `hold4009` (VDD, M6 strap at y 37.26), `input353` (VSS, strap at y 66.96); top: `clkbuf_leaf_57__06842_` (VDD bump at 326.3, 28.7), `hold6493` (VSS bump at 23.7, 178.7) | `make ir-sum` |
-| Worst instance and bump, shift | named | tile: `clkbuf_0__04984_` (VDD, strap at y 58.86), `clkbuf_0__04989_` (VSS, strap at y 56.16); top: `hold6511` (VDD bump at 326.3, 28.7), `hold3255` (VSS bump at 23.7, 178.7) | `make ir-sum` |
+| Controller shift | phases low during it, each resuming at its own `clk_test` edge in order, main chains kept | controller bench passes on release 1.2's RTL and fails on release 1.1's (2,515 failures); the layout's scan shift simulation keeps every main chain through 16 controller shifts, one of each chain state (0 wrong bits; release 1.1's layout: 134 chains fail) | `make eco-controller-test`, `make eco-scan-sim` |
+| The ECO | the controller's cones only, no other instance moved | 16 cells added, 1 removed, 0 moved or resized, 22 nets routed again; ports, pins, pin order, outline, placement and clock tree frozen against release 1.1 outside the controller | top sign-off (frozen, equiv, goals) |
+| Flat timing across both levels | met, every mode | setup +5 ps at SS, hold +2 ps at FF in shift and capture (release 1.1: +5 ps), +8 ps at FF outside the `tool:` rows' ports | `make eco-flat-timing` |
+| Shift hold at FF across all four phases | clean | +2 to +8 ps within a phase, at least 2.455 ns between phases, +19 ps from the top's phase-0 registers to stops 0 and 4 | `make eco-flat-timing` |
+| Static IR, functional workload, 3% at 1.25 x power | tile 0.6%, top 1.8% | tile VDD 0.40%, VSS 0.33%; top VDD 0.93%, VSS 1.14%; sum at 1.25 x VDD 1.66%, VSS 1.84% | sign-off runs, `make eco-ir-sum` |
+| Static IR, shift workload | as above | tile VDD 0.073%, VSS 0.064%; top VDD 0.25%, VSS 0.30%; sum at 1.25 x VDD 0.40%, VSS 0.46% | shift runs, `make eco-ir-sum` |
+| Worst instance and bump, functional | named | tile: `hold4009` (VDD, M6 strap at y 37.26), `input353` (VSS, strap at y 66.96); top: `clkbuf_leaf_57__06842_` (VDD bump at 326.3, 28.7), `hold6493` (VSS bump at 23.7, 178.7) | `make eco-ir-sum` |
+| Worst instance and bump, shift | named | tile: `clkbuf_0__04984_` (VDD, strap at y 58.86), `clkbuf_0__04989_` (VSS, strap at y 56.16); top: `hold6511` (VDD bump at 326.3, 28.7), `hold3255` (VSS bump at 23.7, 178.7) | `make eco-ir-sum` |
 | Power | | tile 10.57 mW function, 2.19 mW shift; top 94.6 mW function (10.1 of its own), 19.4 mW shift (1.9 of its own) | sign-off and shift runs |
 | Clock slew, skew at port registers | 60 ps; 5% of the period | tile 28.7 ps, 7.6 ps; top 28.0 ps, 9.4 ps | sign-off clocks |
 | Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 54.3% placed | tile sign-off |
-| Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows; every tile on the site grid and every tile pin on a track | `make check-floorplan-ring` |
-| SLVT share | at most 25% a level | 0% tile, 0% top | `make check-vt` |
-| Scan chains | at most 400 flops, tile chains within 10%, a lockup latch at each phase crossing | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4 | `make chains` |
-| Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top | `make scan-sim` |
+| Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows; every tile on the site grid and every tile pin on a track | `make eco-check-targets` |
+| SLVT share | at most 25% a level | 0% tile, 0% top | `make eco-check-targets` |
+| Scan chains | at most 400 flops, tile chains within 10%, a lockup latch at each phase crossing | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4, and its 4 phase enables on no chain | `make eco-chains` |
+| Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top, with 16 controller shifts between load and unload at the top | `make eco-scan-sim` |
 | DRC, LVS | clean | clean at both levels | sign-off runs |
 | Mutants | 85% at each level | tile 29 of 30 (26 by the top's bench alone), control 20 of 20; top 29 of 30 (3 more proved equivalent), control 18 of 20 | sign-off runs; the top's at `6ecbbbb` (runs record 021) |
 | Coverage | 90% of lines and branches | tile 100% and 99.6%, top 100% and 99.7% | sign-off runs |
-| Cells | about 206,000 placed (estimate) | 210,288 placed: 8 x 24,084 in the tiles and 17,616 of the top's own | sign-off runs, `make cell-parts` |
+| Cells | about 206,000 placed (estimate) | 210,303 placed: 8 x 24,084 in the tiles and 17,631 of the top's own | sign-off runs |
 
 ## Closed
 
@@ -96,15 +109,24 @@ figures.
   one-instance chip netlist and fails unless every pin has a model port
   and the corners order the clock-to-output range (runs record 017).
 - CI (`make ci`): lock, bench and mutants of both levels, the reference
-  model, the reset simulation, the tile flow through global placement with
-  its equivalence and floorplan checks, and early sign-off of both levels.
+  model, the reset simulation, the controller test on both releases' RTL
+  and release 1.2's bench, the tile flow through global placement with its
+  equivalence and floorplan checks, and early sign-off of both levels.
+- Release 1.2's controller fix: the specification, interface and
+  integration notes state the new behaviour and the tester's sequence, the
+  controller bench checks it at the phase outputs and every tile's clock
+  pin, and the ECO stage (`make fix-ring`) carries the changed cones from
+  the patched RTL's synthesis into release 1.1's routed top. Sign-off's
+  frozen and equivalence checks pass on it, and the flat timing, IR sum,
+  scan shift simulation with controller shifts, chains, reset simulation,
+  floorplan, scan and Vt checks pass on the ECO's layout.
 
 ## Open
 
 Every open item stands in `signoff/pending` with its figure.
 
-- `bf_ring:slack:hold/shift/*` and `bf_ring:slack:hold/capture/*`
-  (`tool:`). The command's port reference leaves hardened blocks out of the
+- `bf_ring_fix:slack:hold/shift/*` and `bf_ring_fix:slack:hold/capture/*`
+  (`tool:`), as `bf_ring:...` for release 1.1. The command's port reference leaves hardened blocks out of the
   mean clock arrival, so phases 1 to 3, which clock only tiles, have no
   register at the top to count from, and the constraints count them from
   each tile's clock pin, 95 ps (FF) to 155 ps (SS) ahead of its registers.
@@ -125,13 +147,17 @@ Every open item stands in `signoff/pending` with its figure.
   the router alone, and no chip floorplan has used them; the `bump` named
   for an instance is the nearest feed point along the grid's axes, with no
   current traced.
-- Known weaknesses: a shift of the controller's chain makes two phases rise
-  together when `scan_tcc_en` falls, so the tester reloads the main chains
-  after it, as the integration notes say. The simulator never makes a flop
-  metastable, so the extra synchronizer edge in each derived reset length
-  is argued and not simulated, and the register-port reset alone passes
-  the bench even at one edge, since the bench raises no request while it
-  is low.
+- Known weaknesses: the simulator never makes a flop metastable, so the
+  extra synchronizer edge in each derived reset length is argued and not
+  simulated, and the register-port reset alone passes the bench even at
+  one edge, since the bench raises no request while it is low. The
+  controller's four phase enables sit on no scan chain, so their faults
+  are not tested by scan. The enables' logic loads the divider's outputs,
+  where the phase clocks start, and flat hold on the `tool:` rows' ports
+  fell from +5 ps to +2 ps at FF; the phase arrivals at each tile were not
+  compared one by one. The top has no spare cells, so a fix like this one
+  changes every layer (runs record 023 lists the spares that would have
+  made it metal-only).
 
 ## Using it
 
@@ -142,7 +168,11 @@ Every open item stands in `signoff/pending` with its figure.
 | `make bench` | every bench run in the simulator |
 | `make place-tile`, `make final-tile`, `make final-ring` | the layout flow through placement, or to GDS |
 | `make eco-ring` | the top's hold ECO after routing, one session a mode, the layout that sign-off reads |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make signoff` | release 1.2 from a clean checkout: release 1.1's layouts, the controller ECO, the sign-off command on the tile and the fixed top, and the project's own scripts on release 1.2 |
+| `make signoff-1.1` | release 1.1 alone, as its release run made it |
+| `make fix-ring` | the controller ECO on release 1.1's routed top (`eco/`, `flow/bf_ring/fix.tcl`) |
+| `make eco-controller-test` | the controller bench on release 1.1's RTL, which must fail, and on release 1.2's |
+| `make eco-handoff` | release 1.2's hand-off views in `build/eco/handoff`, and each file marked changed or same against release 1.1's manifest |
 | `make handoff` | GDS, netlists, parasitics, constraints, LEF and Liberty of the tile and of the top as one block, timing and IR reports, the chain description, pin order and a manifest, in `build/handoff` |
 | `make flat-timing`, `make ir-sum`, `make cell-parts` | flat timing across both levels, the IR sum of the levels, the top's cells by part |
 
