@@ -24,7 +24,7 @@ index 1c3e882..dbcf2c4 100644
 -      } elseif {$flop ni $controller} {
 +      } elseif {$flop in $controller} {
 +        continue
-+      } elseif {[string match {u_tcc.phase_en\[*} [$flop getName]]} {
++      } elseif {[string match {u_tcc.phase_en*} [$flop getName]]} {
 +        incr enables
 +      } else {
          lappend plain [$flop getName]

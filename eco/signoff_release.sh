@@ -36,6 +36,7 @@ step unchanged make eco-unchanged
 # SIGN-OFF COMMAND
 step signoff_tile signoff run signoff/bf_tile.toml -j "$jobs"
 step signoff_tile_shift signoff run signoff/bf_tile_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
+step eco_design make eco-design
 step signoff_fix signoff run signoff/bf_ring_fix.toml -j "$jobs"
 step signoff_fix_shift signoff run signoff/bf_ring_fix_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
 
