@@ -285,3 +285,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,256
      - ead4e87
+   * - `024 <024-release-1.2-first.rst>`_
+     - 2026-12-24
+     - both
+     - clean ``make signoff``, release 1.2; stopped by the release script
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 1d8acc7

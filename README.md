@@ -18,28 +18,40 @@ no register sits, and not from the tiles' registers. Every other check of
 the top passes, and flat timing across both levels, which sees the tiles'
 registers, meets those ports.
 
-**Release 1.2** is commit `RELEASE_COMMIT` (2026-12-24). It is release 1.1
-with one late fix of the test clock controller, made as an ECO on release
-1.1's routed top: after a shift of the controller's own chain the four
-shift phases now resume one by one at their own `clk_test` edges, and the
-main chains keep their contents, so the tester no longer reloads them
+**Release 1.2 is not yet made by one clean run.** It is release 1.1 with
+one late fix of the test clock controller, made as an ECO on release 1.1's
+routed top: after a shift of the controller's own chain the four shift
+phases now resume one by one at their own `clk_test` edges, and the main
+chains keep their contents, so the tester no longer reloads them
 (integration notes, "Controller chain"; review row L25; runs record 023).
 The RTL and bench change is the patch set in `eco/`, which make applies to
 a copy of the sources, so `rtl/` and the scripts still build release 1.1.
 The ECO adds 16 cells next to the controller, removes one buffer, moves no
-other instance and routes 22 nets again. The tile's layout and views are
-release 1.1's, bit for bit by their hashes. One `make signoff` from a clean
-checkout (RELEASE_TIMES) built release 1.1, applied the ECO and signed off
-the tile and the fixed top; its figures are below (runs record 024).
-The verdicts of the release are:
+other instance and routes 22 nets again.
 
-RELEASE_VERDICTS
+The first clean `make signoff` of release 1.2 (commit `1d8acc7`, runs
+record 024) rebuilt release 1.1 with its hashes, applied the ECO to a
+bit-identical fixed layout, and passed the tile's sign-off, the controller
+test, the scan shift simulation with controller shifts, the chains and the
+reset simulation, but five steps failed on the release script itself: the
+patched copy's design file was not made before the fixed top's sign-off
+(which then could not run, and so neither could flat timing and the IR
+sum), and the chain check did not find the enables by their escaped names.
+Both are fixed at `107c694`, and the next clean run is the open item. The
+fixed top's figures below come from its whole development run at `ead4e87`
+(runs record 023) and the development build's own checks, on the same
+layout (DEF `526411a`):
 
-Release 1.1 is commit `95a95d6` (runs record 022); `make signoff-1.1`
-builds and signs off it alone, and its layouts and figures equal release
-1.0's (`97dca9d`).
+    SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (release 1.2 clean run)
+    bf_ring_fix-func (development run): 28 passed; open: slack (the two tool: rows); failed: goals (nets_rerouted 22 against a first target of 21, now 22)
 
-CI_LINE
+Release 1.1 is commit `95a95d6` (runs record 022) and stays the signed-off
+release; `make signoff-1.1` builds and signs off it alone, and its
+layouts and figures equal release 1.0's (`97dca9d`).
+
+CI was not run whole since `8da8f99`; its new steps (controller test,
+release 1.2's bench) passed in a fresh clone with an empty HOME at
+`1d8acc7`.
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test; release 1.2's controller change has
@@ -47,8 +59,9 @@ review row L25.
 
 ## Targets and results
 
-Every figure comes from release 1.2's run at `RELEASE_COMMIT` unless another
-run is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
+Every figure comes from release 1.1's release run at `95a95d6` where the
+tile or an unchanged figure is meant, and from the fixed top's development
+run at `ead4e87` (runs record 023) for the top, unless another run is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
 figures. The top's sign-off is the fixed top's (`signoff/bf_ring_fix.toml`).
 
 | Target | Specification | Measured | Run |
