@@ -106,6 +106,47 @@ eco-ir-sum: eco-src
 eco-reset-sim: eco-src
 	$(ECO_MAKE) reset-sim
 
+# SHIFT PHASE ARRIVAL BEFORE AND AFTER
+# The phases' arrival at each tile's clock pin and registers, in shift mode
+# at SS and FF, on release 1.1's top and on the fixed top, each read flat
+# with the tile. Release 1.1's top views come from a run of the sign-off
+# command limited to parasitics and slack, in a folder of its own, which
+# also shows its slack items as they stand; the fixed top's come from its
+# whole run.
+ECO_PHASES     := $(BUILD)/eco/phase_arrival
+ECO_OLD_VIEWS  := $(BUILD)/eco/bf_ring-1.1-timing
+ECO_NEW_VIEWS  ?= $(SIGNOFF_RUNS)/bf_ring_fix-func
+ECO_TILE_VIEWS ?= $(SIGNOFF_RUNS)/bf_tile-func
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: eco-phase-arrival eco-phase-arrival-cases
+$(ECO_OLD_VIEWS)/report.json:
+	-signoff run signoff/bf_ring.toml --only parasitics,slack --out $(ECO_OLD_VIEWS) -j $(SIGNOFF_JOBS) \
+	  > $(BUILD)/eco/bf_ring-1.1-timing.log 2>&1
+	@tail -n 3 $(BUILD)/eco/bf_ring-1.1-timing.log
+	@test -f $(ECO_OLD_VIEWS)/parasitics/FF.spef
+
+$(ECO_PHASES)/%.tsv: $(FLAT_GATE_LIBS) scripts/phase_arrival.tcl
+	@mkdir -p $(ECO_PHASES)
+	PHASE_CORNER=$(lastword $(subst -, ,$*)) PHASE_OUT=$@ \
+	  PHASE_LIBS='$(call flat_libs,$(lastword $(subst -, ,$*)))' \
+	  PHASE_SDC='$(if $(filter old-%,$*),$(call flat_sdc,shift),$(ECO_SRC)/constraints/bf_ring_shift.sdc)' \
+	  PHASE_TOP_NETLIST=$(if $(filter old-%,$*),$(ECO_OLD_VIEWS),$(ECO_NEW_VIEWS))/layout/final.v \
+	  PHASE_TOP_SPEF=$(if $(filter old-%,$*),$(ECO_OLD_VIEWS),$(ECO_NEW_VIEWS))/parasitics/$(lastword $(subst -, ,$*)).spef \
+	  PHASE_TILE_NETLIST=$(ECO_TILE_VIEWS)/layout/final.v \
+	  PHASE_TILE_SPEF=$(ECO_TILE_VIEWS)/parasitics/$(lastword $(subst -, ,$*)).spef \
+	  $(HIER_PNR) scripts/phase_arrival.tcl > $(ECO_PHASES)/$*.log 2>&1 || { tail -5 $(ECO_PHASES)/$*.log; exit 1; }
+
+eco-phase-arrival: eco-src $(ECO_OLD_VIEWS)/report.json
+	rm -rf $(ECO_PHASES)
+	$(MAKE) --no-print-directory -j4 $(foreach corner,$(FLAT_CORNERS),$(ECO_PHASES)/old-$(corner).tsv $(ECO_PHASES)/new-$(corner).tsv)
+	set -o pipefail; python3 scripts/phase_arrival.py --before $(foreach corner,$(FLAT_CORNERS),$(ECO_PHASES)/old-$(corner).tsv) \
+	  --after $(foreach corner,$(FLAT_CORNERS),$(ECO_PHASES)/new-$(corner).tsv) | tee $(BUILD)/eco/phase_arrival.log
+
+# The comparison on bad rows, each of which must fail.
+eco-phase-arrival-cases:
+	CASES_OUT=$(BUILD)/eco/phase_arrival_cases tests/cases/phase_arrival/run_cases.sh
+
 
 # RELEASE 1.1 UNCHANGED
 # The tile's layout and views and the top's start database, as release 1.1

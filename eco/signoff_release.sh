@@ -47,6 +47,7 @@ step scan_sim make eco-scan-sim
 step chains make eco-chains
 step flat_timing make eco-flat-timing
 step ir_sum make eco-ir-sum
+step phase_arrival make eco-phase-arrival SIGNOFF_JOBS="$jobs"
 step reset_sim make eco-reset-sim
 
 echo "missed: ${missed[*]:-none}"
