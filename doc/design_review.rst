@@ -486,7 +486,10 @@ model of the whole ring.
      - Controller bench ``make bench-tcc`` (fails on release 1.1's RTL,
        passes on release 1.2's), the scan shift simulation with 16
        controller shifts between the main chains' load and unload (fails
-       on release 1.1's layout, passes on the ECO's), runs record 023.
+       on release 1.1's layout, passes on the ECO's), runs record 023;
+       the phase arrival at every tile before and after the ECO
+       (``make eco-phase-arrival``, balance kept, every phase later by up
+       to 22 ps at SS) and the release run, runs record 025.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

@@ -529,6 +529,13 @@ raised phases 2 and 3 together. With that release the tester reloads the
 main chains and realigns after every controller shift. Release 1.1 is
 still built by ``make signoff-1.1``.
 
+The fix's enable logic loads the divider's outputs, where the phase clocks
+start. In release 1.2 every shift phase reaches the tiles 8 to 10 ps later
+at FF and 15 to 22 ps later at SS than in release 1.1, with the two tiles
+of each phase as balanced as before (runs record 025). The top's timing
+views of release 1.2 hold these latencies, and flat timing still finds at
+least 2.455 ns of shift hold between phases at FF.
+
 Views
 -----
 

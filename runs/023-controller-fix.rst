@@ -177,4 +177,6 @@ clocks, the chain description and the shift simulation's setup stayed as
 they were. The only new load on a clock net is the enables' inverter on
 ``clknet_0_clk_test``, ahead of the divider. The phase arrivals at the
 tiles were not compared one by one; the clock check passed with the same
-bounds, and setup and hold in every mode equal release 1.1's to 0.1 ps.
+bounds, and setup and hold in every mode equal release 1.1's to 0.1 ps. Runs
+record 025 compares them: each phase keeps its balance between its two
+tiles, and arrives up to 22 ps later at SS.

@@ -296,3 +296,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 
      - 1d8acc7
+   * - `025 <025-release-1.2.rst>`_
+     - 2026-12-24
+     - both
+     - clean ``make signoff``, release 1.2; phase arrival, hand-off views
+     - +12.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,256
+     - 5a15dad

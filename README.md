@@ -18,40 +18,35 @@ no register sits, and not from the tiles' registers. Every other check of
 the top passes, and flat timing across both levels, which sees the tiles'
 registers, meets those ports.
 
-**Release 1.2 is not yet made by one clean run.** It is release 1.1 with
-one late fix of the test clock controller, made as an ECO on release 1.1's
-routed top: after a shift of the controller's own chain the four shift
-phases now resume one by one at their own `clk_test` edges, and the main
-chains keep their contents, so the tester no longer reloads them
-(integration notes, "Controller chain"; review row L25; runs record 023).
-The RTL and bench change is the patch set in `eco/`, which make applies to
-a copy of the sources, so `rtl/` and the scripts still build release 1.1.
-The ECO adds 16 cells next to the controller, removes one buffer, moves no
-other instance and routes 22 nets again.
+**Release 1.2 is commit `5a15dad`**, made by one clean `make signoff`
+(runs record 025, 2026-12-24, 17 of 17 steps passed). It is release 1.1
+with one late fix of the test clock controller, made as an ECO on release
+1.1's routed top: after a shift of the controller's own chain the four
+shift phases now resume one by one at their own `clk_test` edges, and the
+main chains keep their contents, so the tester no longer reloads them
+(integration notes, "Controller chain"; review row L25; runs records 023
+and 025). The RTL and bench change is the patch set in `eco/`, which make
+applies to a copy of the sources, so `rtl/` and the scripts still build
+release 1.1. The ECO adds 16 cells next to the controller, removes one
+buffer, moves no other instance and routes 22 nets again; the tile is
+untouched (its DEF, netlist, LEF and Liberty hashes equal release 1.1's).
+The release's verdicts, from that run:
 
-The first clean `make signoff` of release 1.2 (commit `1d8acc7`, runs
-record 024) rebuilt release 1.1 with its hashes, applied the ECO to a
-bit-identical fixed layout, and passed the tile's sign-off, the controller
-test, the scan shift simulation with controller shifts, the chains and the
-reset simulation, but five steps failed on the release script itself: the
-patched copy's design file was not made before the fixed top's sign-off
-(which then could not run, and so neither could flat timing and the IR
-sum), and the chain check did not find the enables by their escaped names.
-Both are fixed at `107c694`, and the next clean run is the open item. The
-fixed top's figures below come from its whole development run at `ead4e87`
-(runs record 023) and the development build's own checks, on the same
-layout (DEF `526411a`):
+    SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bf_ring_fix-func (not signed off): 30 passed; open: slack; not applicable: antenna, rebuilt, faults
 
-    SIGNOFF PASS bf_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults (release 1.2 clean run)
-    bf_ring_fix-func (development run): 28 passed; open: slack (the two tool: rows); failed: goals (nets_rerouted 22 against a first target of 21, now 22)
+The top's only open items are the two `tool:` rows, with the same 810
+ports and figures as release 1.1; its frozen, equivalence and goals checks
+pass. The tile's verdict is the release's sign-off; the top's is OPEN on
+the command's port reference alone, with flat timing standing in.
 
-Release 1.1 is commit `95a95d6` (runs record 022) and stays the signed-off
-release; `make signoff-1.1` builds and signs off it alone, and its
-layouts and figures equal release 1.0's (`97dca9d`).
+Release 1.1 is commit `95a95d6` (runs record 022); `make signoff-1.1`
+builds and signs off it alone, and its layouts and figures equal release
+1.0's (`97dca9d`).
 
-CI was not run whole since `8da8f99`; its new steps (controller test,
-release 1.2's bench) passed in a fresh clone with an empty HOME at
-`1d8acc7`.
+CI (`.ci/run`) passed whole on commit `d48f2c9` in 2,845 s; commit
+`5a15dad` added one step (the phase arrival comparison's bad inputs),
+which passed on its own.
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test; release 1.2's controller change has
@@ -59,10 +54,10 @@ review row L25.
 
 ## Targets and results
 
-Every figure comes from release 1.1's release run at `95a95d6` where the
-tile or an unchanged figure is meant, and from the fixed top's development
-run at `ead4e87` (runs record 023) for the top, unless another run is named; `runs/` holds the records, and `runs/signoff.csv` the recorded
-figures. The top's sign-off is the fixed top's (`signoff/bf_ring_fix.toml`).
+Every figure comes from release 1.2's release run at `5a15dad` (runs
+record 025) unless another run is named; `runs/` holds the records, and
+`runs/signoff.csv` the recorded figures. The top's sign-off is the fixed
+top's (`signoff/bf_ring_fix.toml`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,19 +72,20 @@ figures. The top's sign-off is the fixed top's (`signoff/bf_ring_fix.toml`).
 | The ECO | the controller's cones only, no other instance moved | 16 cells added, 1 removed, 0 moved or resized, 22 nets routed again; ports, pins, pin order, outline, placement and clock tree frozen against release 1.1 outside the controller | top sign-off (frozen, equiv, goals) |
 | Flat timing across both levels | met, every mode | setup +5 ps at SS, hold +2 ps at FF in shift and capture (release 1.1: +5 ps), +8 ps at FF outside the `tool:` rows' ports | `make eco-flat-timing` |
 | Shift hold at FF across all four phases | clean | +2 to +8 ps within a phase, at least 2.455 ns between phases, +19 ps from the top's phase-0 registers to stops 0 and 4 | `make eco-flat-timing` |
+| Shift phase arrival at the tiles, before and after the ECO | the trees below the phase gates keep their balance to the tiles' registers | each phase's two stops keep their difference to 0.01 ps; every phase arrives 7.8 to 10.3 ps later at FF and 14.7 to 22.1 ps later at SS (bar 30 ps), since the enables load the divider outputs | `make eco-phase-arrival` |
 | Static IR, functional workload, 3% at 1.25 x power | tile 0.6%, top 1.8% | tile VDD 0.40%, VSS 0.33%; top VDD 0.93%, VSS 1.14%; sum at 1.25 x VDD 1.66%, VSS 1.84% | sign-off runs, `make eco-ir-sum` |
 | Static IR, shift workload | as above | tile VDD 0.073%, VSS 0.064%; top VDD 0.25%, VSS 0.30%; sum at 1.25 x VDD 0.40%, VSS 0.46% | shift runs, `make eco-ir-sum` |
 | Worst instance and bump, functional | named | tile: `hold4009` (VDD, M6 strap at y 37.26), `input353` (VSS, strap at y 66.96); top: `clkbuf_leaf_57__06842_` (VDD bump at 326.3, 28.7), `hold6493` (VSS bump at 23.7, 178.7) | `make eco-ir-sum` |
 | Worst instance and bump, shift | named | tile: `clkbuf_0__04984_` (VDD, strap at y 58.86), `clkbuf_0__04989_` (VSS, strap at y 56.16); top: `hold6511` (VDD bump at 326.3, 28.7), `hold3255` (VSS bump at 23.7, 178.7) | `make eco-ir-sum` |
 | Power | | tile 10.57 mW function, 2.19 mW shift; top 94.6 mW function (10.1 of its own), 19.4 mW shift (1.9 of its own) | sign-off and shift runs |
-| Clock slew, skew at port registers | 60 ps; 5% of the period | tile 28.7 ps, 7.6 ps; top 28.0 ps, 9.4 ps | sign-off clocks |
+| Clock slew, skew at port registers | 60 ps; 5% of the period | tile 28.7 ps, 7.6 ps; top 28.0 ps, 10.8 ps (release 1.1: 9.4 ps) | sign-off clocks |
 | Tile outline | about 1.2:1 at 52% | 78.192 x 93.96 um (1.20), 54.3% placed | tile sign-off |
 | Top outline and channels | channels at most 12 um | 371.088 x 205.74 um; 11.664 um between tiles, 11.88 um between rows; every tile on the site grid and every tile pin on a track | `make eco-check-targets` |
 | SLVT share | at most 25% a level | 0% tile, 0% top | `make eco-check-targets` |
 | Scan chains | at most 400 flops, tile chains within 10%, a lockup latch at each phase crossing | tile 16 x 311 to 312; top 6 x 375 to 376; controller 4, and its 4 phase enables on no chain | `make eco-chains` |
 | Scan shift simulation, every chain, staggered phases | passes on the final netlists | passes, 16 chains in the tile and 135 at the top, with 16 controller shifts between load and unload at the top | `make eco-scan-sim` |
 | DRC, LVS | clean | clean at both levels | sign-off runs |
-| Mutants | 85% at each level | tile 29 of 30 (26 by the top's bench alone), control 20 of 20; top 29 of 30 (3 more proved equivalent), control 18 of 20 | sign-off runs; the top's at `6ecbbbb` (runs record 021) |
+| Mutants | 85% at each level | tile 29 of 30 (26 by the top's bench alone), control 20 of 20; top 29 of 30, control 18 of 20, survivors 25, 107 and 108 (3 more proved equivalent in runs record 021) | sign-off runs |
 | Coverage | 90% of lines and branches | tile 100% and 99.6%, top 100% and 99.7% | sign-off runs |
 | Cells | about 206,000 placed (estimate) | 210,303 placed: 8 x 24,084 in the tiles and 17,631 of the top's own | sign-off runs |
 
@@ -129,10 +125,15 @@ figures. The top's sign-off is the fixed top's (`signoff/bf_ring_fix.toml`).
   integration notes state the new behaviour and the tester's sequence, the
   controller bench checks it at the phase outputs and every tile's clock
   pin, and the ECO stage (`make fix-ring`) carries the changed cones from
-  the patched RTL's synthesis into release 1.1's routed top. Sign-off's
-  frozen and equivalence checks pass on it, and the flat timing, IR sum,
-  scan shift simulation with controller shifts, chains, reset simulation,
-  floorplan, scan and Vt checks pass on the ECO's layout.
+  the patched RTL's synthesis into release 1.1's routed top. In the release
+  run (runs record 025), sign-off's frozen, equivalence and goals checks
+  pass on it, the top is open on its two `tool:` rows alone, and the flat
+  timing, IR sum, scan shift simulation with controller shifts, chains,
+  reset simulation, floorplan, scan and Vt checks and the phase arrival
+  comparison pass on the ECO's layout. `make eco-handoff` writes release
+  1.2's views and marks each file same or changed against release 1.1's
+  manifest (60 same, 59 changed; the tile's files marked changed differ
+  only in their dates and paths).
 
 ## Open
 
@@ -146,7 +147,9 @@ Every open item stands in `signoff/pending` with its figure.
   All 810 agent inputs of stops 1 to 3 and 5 to 7 miss against that pin, by
   up to 99.3 ps at SS and 70.0 ps at FF, and nothing else misses. Flat
   timing stands in and meets them. Holding them from the pin instead cost
-  functional setup (flat -11.0 ps, runs record 013).
+  functional setup (flat -11.0 ps, runs record 013). Tried again with the
+  command at version 1.6d in runs record 025, on release 1.2 and on
+  release 1.1's top: the same ports and figures.
 - Top mutant 25 survives. It inverts a constant bit of stop 5's
   wrap-around count for one stop, which a flop loaded with the stop's
   number every cycle masks from the first edge after reset, so it is
@@ -165,10 +168,11 @@ Every open item stands in `signoff/pending` with its figure.
   simulated, and the register-port reset alone passes the bench even at
   one edge, since the bench raises no request while it is low. The
   controller's four phase enables sit on no scan chain, so their faults
-  are not tested by scan. The enables' logic loads the divider's outputs,
-  where the phase clocks start, and flat hold on the `tool:` rows' ports
-  fell from +5 ps to +2 ps at FF; the phase arrivals at each tile were not
-  compared one by one. The top has no spare cells, so a fix like this one
+  are not tested by scan. The enables' logic hangs on the divider's
+  outputs, where the phase clocks start, with no buffer between: every
+  phase reaches the tiles up to 22 ps later at SS than in release 1.1
+  (balance kept), and flat hold on the `tool:` rows' ports fell from +5 ps
+  to +2 ps at FF, a change not traced path by path. The top has no spare cells, so a fix like this one
   changes every layer (runs record 023 lists the spares that would have
   made it metal-only).
 
@@ -185,6 +189,7 @@ Every open item stands in `signoff/pending` with its figure.
 | `make signoff-1.1` | release 1.1 alone, as its release run made it |
 | `make fix-ring` | the controller ECO on release 1.1's routed top (`eco/`, `flow/bf_ring/fix.tcl`) |
 | `make eco-controller-test` | the controller bench on release 1.1's RTL, which must fail, and on release 1.2's |
+| `make eco-phase-arrival` | each shift phase's arrival at every tile's clock pin and registers, read flat at SS and FF, on release 1.1's top and on the fixed top, and their comparison |
 | `make eco-handoff` | release 1.2's hand-off views in `build/eco/handoff`, and each file marked changed or same against release 1.1's manifest |
 | `make handoff` | GDS, netlists, parasitics, constraints, LEF and Liberty of the tile and of the top as one block, timing and IR reports, the chain description, pin order and a manifest, in `build/handoff` |
 | `make flat-timing`, `make ir-sum`, `make cell-parts` | flat timing across both levels, the IR sum of the levels, the top's cells by part |
