@@ -82,6 +82,15 @@ and FF)::
    * - power, function; shift
      - 94.621 mW; 19.405 mW
      - 94.624 mW; 19.408 mW
+   * - top's own static drop, function; shift (worst rail)
+     - 1.142%; 0.302%
+     - 1.142%; 0.302%
+   * - IR sum at 1.25 x, function (VDD, VSS)
+     - 1.661%, 1.838%
+     - 1.661%, 1.838%
+   * - IR sum at 1.25 x, shift (VDD, VSS)
+     - 0.399%, 0.457%
+     - 0.399%, 0.458%
    * - mutants, all and control
      - 29 of 30, 18 of 20 (record 021)
      - 29 of 30, 18 of 20
