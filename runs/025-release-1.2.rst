@@ -104,6 +104,15 @@ and FF)::
      - 17,616
      - 17,631
 
+Worst paths of the run's reports (``timing/MODE/CORNER``)::
+
+    func SS setup   +0.0120  ag_ej_ready[0] (input port clocked by clk_ring) -> u_stop0 (clk_ring)
+    func SS setup   +0.0137  ag_ej_ready[4] -> u_stop4
+    func FF hold    +0.0107  u_reset.u_reg_sync.stage1 -> u_reset.u_reg_sync.stage2
+    tcc_shift FF hold +0.0186  scan_tcc_in (input port clocked by clk_test) -> u_tcc.u_divider_reset.stage1
+    shift FF hold   -0.0701  ag_inj_payload[505] (input port clocked by clk_sh3) -> u_stop3 (tool: row)
+    shift FF hold   -0.0698  ag_inj_payload[1017] -> u_stop7 (tool: row)
+
 The ``tool:`` rows were tried again at version 1.6d on both releases. On
 release 1.2 they are the items above. On release 1.1's top, a run limited
 to parasitics and slack (``build/eco/bf_ring-1.1-timing``, made by ``make
