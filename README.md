@@ -44,9 +44,9 @@ Release 1.1 is commit `95a95d6` (runs record 022); `make signoff-1.1`
 builds and signs off it alone, and its layouts and figures equal release
 1.0's (`97dca9d`).
 
-CI (`.ci/run`) passed whole on commit `d48f2c9` in 2,845 s; commit
-`5a15dad` added one step (the phase arrival comparison's bad inputs),
-which passed on its own.
+CI (`.ci/run`, with an empty HOME from a fresh clone) passed whole on
+commit `d5cff7d`: 16 of 16 steps in about 2,710 s, the phase arrival
+comparison's bad inputs among them.
 
 The RTL is frozen at commit `2279e2d`. Later RTL changes need a reason from a
 report, a review or a failing test; release 1.2's controller change has
