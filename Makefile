@@ -6,7 +6,7 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all help ci signoff signoff-1.1
+.PHONY: all help ci signoff
 all: help
 
 # The test command of the README: every CI step on this checkout.
@@ -14,13 +14,9 @@ ci:
 	.ci/steps
 
 # Every level from a clean checkout to GDS, the sign-off command and the
-# project's own scripts. It runs outside CI. make signoff builds release 1.2,
-# which is release 1.1 with the controller fix of eco/; make signoff-1.1
-# builds and signs off release 1.1 alone.
+# project's own scripts. It runs outside CI. Earlier releases build from
+# their own commits (see README).
 signoff:
-	eco/signoff_release.sh
-
-signoff-1.1:
 	scripts/signoff_all.sh
 
 help:
@@ -31,7 +27,6 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include $(wildcard scripts/*.mk)
--include eco/eco.mk
 
 # CI VIEWS OF THE TOP
 # CI times the top's constraints on a netlist synthesized with the tile as a

@@ -29,7 +29,7 @@ handoff_libs     = $(foreach vt,$(FLOW_VTS),\
                      $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
                      $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 
-HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --workloads $(IR_WORKLOADS) \
+HANDOFF_ARGS = --out $(HANDOFF) --runs $(HANDOFF_RUNS) --run-name bf_ring=$(RING_RUN) $(HANDOFF_LEVEL_ROOTS) --workloads $(IR_WORKLOADS) \
                --flat-timing $(FLAT_OUT)/compare.log --ir-sum $(HIER)/ir_sum.log \
                --view-corners $(HANDOFF_VIEWS) --database bf_tile $(HANDOFF_TILE_DB) --database bf_ring $(HANDOFF_RING_DB) \
                $(if $(filter 1,$(HANDOFF_WAIVE)),--waive)
@@ -73,10 +73,10 @@ handoff-abstract:
 handoff-timing-%:
 	@mkdir -p $(HANDOFF_LOGS)
 	VIEW_KIND=timing VIEW_CORNER=$* VIEW_OUT=$(HANDOFF)/bf_ring VIEW_WORK=$(HANDOFF_LOGS) \
-	  VIEW_DB=$(HANDOFF_RUNS)/bf_ring-func/layout/final.def \
+	  VIEW_DB=$(HANDOFF_RUNS)/$(RING_RUN)-func/layout/final.def \
 	  VIEW_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(TILE_RESULTS)/bf_tile.lef' \
 	  VIEW_LIBS='$(call handoff_libs,$(call handoff_corner,$*)) $(TILE_RESULTS)/bf_tile_$*.lib' \
-	  VIEW_SPEF=$(HANDOFF_RUNS)/bf_ring-func/parasitics/$(call handoff_corner,$*).spef \
+	  VIEW_SPEF=$(HANDOFF_RUNS)/$(RING_RUN)-func/parasitics/$(call handoff_corner,$*).spef \
 	  VIEW_SDC='$(HANDOFF_RING_SDC)' VIEW_SDC_HELPERS=$(SIGNOFF_SDC_DIR)/sdc.tcl \
 	  $(HANDOFF_PNR) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/timing_$*.log; exit 1; }

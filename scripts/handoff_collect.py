@@ -78,10 +78,10 @@ def failed_checks(folder, report):
 
 
 # Every input that a run recorded must still hold the contents that it judged.
-def stale_inputs(folder, report):
+def stale_inputs(folder, report, root=ROOT):
     changed = []
     for name, recorded in sorted(report.get("inputs", {}).items()):
-        path = ROOT / name
+        path = root / name
         if not path.is_file():
             changed.append(f"{name} is gone since {folder.name}")
         elif sha256(path) != recorded:
@@ -187,9 +187,11 @@ class Handoff:
         self.stale = []
         self.configs = {level: load_config(level) for level in LEVELS}
         self.reports = {}
+        self.names = dict(entry.split("=", 1) for entry in self.args.run_name)
+        self.roots = {level: Path(path) for level, path in (entry.split("=", 1) for entry in self.args.level_root)}
 
     def run_folder(self, level, workload):
-        return self.runs / f"{level}-{workload}"
+        return self.runs / f"{self.names.get(level, level)}-{workload}"
 
     # INPUTS
     def check(self):
@@ -211,11 +213,11 @@ class Handoff:
             attempt(lambda: need(config["files"]["def"].with_suffix(".odb")))
             for workload in self.args.workloads:
                 folder = self.run_folder(level, workload)
-                report = attempt(lambda: read_run(folder, f"{level}-{workload}"))
+                report = attempt(lambda: read_run(folder, folder.name))
                 if report is None:
                     continue
                 self.reports[(level, workload)] = report
-                self.stale += failed_checks(folder, report) + stale_inputs(folder, report)
+                self.stale += failed_checks(folder, report) + stale_inputs(folder, report, self.roots.get(level, ROOT))
                 attempt(lambda: [need(folder / "ir" / f"{item['name'].removeprefix('drop/')}.log")
                                  for item in items(report, "ir")])
             report = self.reports.get((level, "func"))
@@ -481,6 +483,10 @@ def main():
     parser.add_argument("step", choices=["check", "collect"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--runs", required=True, help="folder of the sign-off runs LEVEL-WORKLOAD")
+    parser.add_argument("--run-name", action="append", default=[], metavar="LEVEL=NAME",
+                        help="a level whose runs are named NAME-WORKLOAD")
+    parser.add_argument("--level-root", action="append", default=[], metavar="LEVEL=PATH",
+                        help="a level whose runs are judged against the sources in PATH")
     parser.add_argument("--workloads", nargs="+", required=True)
     parser.add_argument("--flat-timing", required=True)
     parser.add_argument("--ir-sum", required=True)

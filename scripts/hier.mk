@@ -3,8 +3,9 @@
 # named on the command line (TILE_SIGNOFF=build/signoff/bf_tile-func, say).
 HIER         := $(BUILD)/hier
 SIGNOFF_RUNS ?= $(BUILD)/signoff
+RING_RUN     ?= bf_ring
 TILE_SIGNOFF ?= $(SIGNOFF_RUNS)/bf_tile-func
-RING_SIGNOFF ?= $(SIGNOFF_RUNS)/bf_ring-func
+RING_SIGNOFF ?= $(SIGNOFF_RUNS)/$(RING_RUN)-func
 HIER_PNR      = $(PNR_EXE) -threads 1 -no_init -no_splash -exit
 
 .PHONY: flat-timing flat-timing-placed ir-sum hier-cases
@@ -109,7 +110,7 @@ ir-sum:
 	@mkdir -p $(HIER)
 	set -o pipefail; python3 scripts/ir_sum.py --tile $(SIGNOFF_RUNS)/bf_tile-{workload} \
 	  --tile-def $(SIGNOFF_RUNS)/bf_tile-{workload}/layout/final.def \
-	  --top $(SIGNOFF_RUNS)/bf_ring-{workload} --sources signoff/bf_ring.toml --tile-copies 8 --workloads $(IR_WORKLOADS) \
+	  --top $(SIGNOFF_RUNS)/$(RING_RUN)-{workload} --sources signoff/bf_ring.toml --tile-copies 8 --workloads $(IR_WORKLOADS) \
 	  --supply $(IR_SUPPLY_V) --limit 3.0 --power-factor 1.25 2>&1 | tee $(HIER)/ir_sum.log
 
 # FAILING INPUTS

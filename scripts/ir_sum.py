@@ -41,7 +41,7 @@ def main():
             else:
                 pins = {rail: [("(no tile DEF given)", [(0.0, 0.0, 0.0, 0.0)])] for rail in bumps}
             tile = named_level(tile_run, f"bf_tile-{workload}", args.supply, pins)
-            top = named_level(top_run, f"bf_ring-{workload}", args.supply, bumps)
+            top = named_level(top_run, top_run.name, args.supply, bumps)
         except (Missing, OSError, json.JSONDecodeError) as error:
             problems.append(f"{workload}: {error}")
             continue

@@ -69,13 +69,23 @@ $(SCAN_SIM)/cells/%: $(KIT_MODELS)
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$source > $@
 
 # SIMULATION
-# Arguments: level, netlists, log folder, level define.
+# The top's run also shifts the controller's chain TCC_SHIFTS times between
+# segments of TCC_SEGMENT cycles, with the main chains loaded.
+TCC_SHIFTS  ?= 16
+TCC_SEGMENT ?= 24
+
+# The top's run took 4 to 7 minutes with the controller shifts, against a
+# limit of 10 for other simulations.
+SCAN_TIMEOUT ?= 1200
+
+# Arguments: level, netlists, log folder, level define, chain description
+# (the level's hand-off description if empty), further plusargs.
 define scan_simulation
 	@mkdir -p $(3)
 	printf '%s\n' $(4) > $(3)/level.svh
 	{ echo $(3)/level.svh; echo $(ROOT)/scripts/scan_shift_tb.sv; printf -- '-v %s\n' $(SCAN_MODELS) $(2); } > $(3)/files.f
-	SIM_EXE=$(SIM_EXE) SEED=$(SCAN_SEED) $(ROOT)/tools/sim_four_state.sh $(3)/files.f scan_shift_tb $(3)/run.log \
-	  +chains=$(HANDOFF)/$(1)/chains.txt
+	SIM_EXE=$(SIM_EXE) SEED=$(SCAN_SEED) SIM_TIMEOUT=$(SCAN_TIMEOUT) $(ROOT)/tools/sim_four_state.sh $(3)/files.f scan_shift_tb $(3)/run.log \
+	  +chains=$(or $(strip $(5)),$(HANDOFF)/$(1)/chains.txt) $(6)
 	grep -E '^(pass|FAIL|ERROR) ' $(3)/run.log | grep -v '^pass' | head -20 || true
 	grep -q '^SCAN SHIFT PASS' $(3)/run.log
 endef
@@ -85,7 +95,24 @@ scan-sim-tile: chains-tile $(TILE_SCAN_NETLIST) $(SCAN_MODELS)
 
 # The top runs on its own netlist with the tile's netlist for all eight stops.
 scan-sim-ring: chains-ring $(TILE_SCAN_NETLIST) $(RING_SCAN_NETLIST) $(SCAN_MODELS)
-	$(call scan_simulation,bf_ring,$(RING_SCAN_NETLIST) $(TILE_SCAN_NETLIST),$(SCAN_SIM)/bf_ring,'`define SCAN_RING')
+	$(call scan_simulation,bf_ring,$(RING_SCAN_NETLIST) $(TILE_SCAN_NETLIST),$(SCAN_SIM)/bf_ring,'`define SCAN_RING',,\
+	  +tcc_shifts=$(TCC_SHIFTS) +tcc_segment=$(TCC_SEGMENT))
+
+# The same run on netlists and a chain description given by path, which
+# are taken as they are: an ECO layout's, or a release build's. Both
+# netlists come from the router's write_verilog.
+TCC_RING_NETLIST ?= $(RING_SCAN_NETLIST)
+TCC_TILE_NETLIST ?= $(TILE_SCAN_NETLIST)
+TCC_CHAINS       ?= $(HANDOFF)/bf_ring/chains.txt
+TCC_SCAN_OUT     ?= $(SCAN_SIM)/bf_ring_tcc
+
+.PHONY: scan-sim-tcc
+scan-sim-tcc: $(SCAN_MODELS)
+	@for file in $(TCC_RING_NETLIST) $(TCC_TILE_NETLIST) $(TCC_CHAINS); do \
+	  [ -f $$file ] || { echo "missing $$file"; exit 1; }; \
+	done
+	$(call scan_simulation,bf_ring,$(TCC_RING_NETLIST) $(TCC_TILE_NETLIST),$(TCC_SCAN_OUT),'`define SCAN_RING',\
+	  $(TCC_CHAINS),+tcc_shifts=$(TCC_SHIFTS) +tcc_segment=$(TCC_SEGMENT))
 
 # FAILING INPUTS
 # A tile netlist with one chain link cut, and descriptions with a wrong

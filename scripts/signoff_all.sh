@@ -44,6 +44,8 @@ step chains make chains
 step flat_timing make flat-timing
 step ir_sum make ir-sum
 step reset_sim make reset-sim
+step controller_test make controller-test
+step phase_arrival make phase-arrival
 
 echo "missed: ${missed[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

@@ -63,3 +63,40 @@ bench-tile-verilator: $(BENCH_DIR)/verilator_tile/bench
 	  printf '%-12s %-5s\n' $$test $$result; \
 	done; \
 	exit $$failed
+
+# CONTROLLER SHIFT BENCH
+# TCC_RTL names the RTL folder, so that another copy of rtl/ can be run
+# into its own output folder (TCC_BENCH_DIR).
+TCC_RTL        ?= rtl
+TCC_BENCH_DIR  ?= $(BENCH_DIR)/tcc
+TCC_SEED       ?= 1
+TCC_BENCH_TOP  := bf_ring_tcc_tb
+TCC_BENCH_FILE := tb/bf_ring_tcc_tb.sv
+TCC_BENCH_RTL   = $(wildcard $(TCC_RTL)/bf_pkg.sv) $(sort $(filter-out $(TCC_RTL)/bf_pkg.sv,$(wildcard $(TCC_RTL)/*.sv)))
+
+.PHONY: bench-tcc bench-tcc-verilator
+
+bench-tcc: $(TCC_BENCH_FILE) $(TCC_BENCH_RTL)
+	@mkdir -p $(TCC_BENCH_DIR)/sim
+	@printf '%s\n' $(abspath $(TCC_BENCH_RTL) $(BENCH_CELLS) $(TCC_BENCH_FILE)) > $(TCC_BENCH_DIR)/sim/files.f
+	@SIM_EXE=$(SIM_EXE) SEED=$(TCC_SEED) tools/bench_sim.sh $(TCC_BENCH_DIR)/sim/files.f $(TCC_BENCH_TOP) $(TCC_BENCH_DIR)/sim $(BENCH_PERIOD) tcc
+
+# Every $error would end the run at the first, so the limit is raised to
+# let the bench print its summary.
+$(TCC_BENCH_DIR)/verilator/bench: $(TCC_BENCH_FILE) $(TCC_BENCH_RTL)
+	@mkdir -p $(TCC_BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -Wno-UNOPTFLAT --top-module $(TCC_BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(TCC_BENCH_DIR)/verilator -o bench \
+	  -DFUNCTIONAL -I$(TCC_RTL) $(TCC_BENCH_RTL) $(BENCH_CELLS) $(TCC_BENCH_FILE) > $(TCC_BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(TCC_BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-tcc-verilator: $(TCC_BENCH_DIR)/verilator/bench
+	@log=$(TCC_BENCH_DIR)/verilator/tcc.log; \
+	start=$$(date +%s%N); \
+	$(TCC_BENCH_DIR)/verilator/bench +verilator+seed+$(TCC_SEED) +verilator+error+limit+100000 > $$log 2>&1; \
+	code=$$?; \
+	time=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$(grep -v -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; fi; \
+	printf '%-12s %-5s %6d ms  seed %s\n' tcc $$result $$time $(TCC_SEED); \
+	[ $$result = pass ]

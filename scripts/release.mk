@@ -1,0 +1,46 @@
+# CHECKS AGAINST EARLIER RELEASES
+
+# CONTROLLER TEST
+# The controller bench must fail on release 1.1's controller, whose phases
+# resume when scan_tcc_en falls, and pass on this RTL.
+CONTROLLER_BAD := tests/cases/controller/ring_tcc_1.1.sv
+
+.PHONY: controller-test
+controller-test:
+	@rm -rf $(BUILD)/controller/rtl_1.1 && mkdir -p $(BUILD)/controller/rtl_1.1
+	@cp rtl/*.sv $(BUILD)/controller/rtl_1.1/ && cp $(CONTROLLER_BAD) $(BUILD)/controller/rtl_1.1/ring_tcc.sv
+	@if $(MAKE) --no-print-directory bench-tcc TCC_RTL=$(BUILD)/controller/rtl_1.1 TCC_BENCH_DIR=$(BUILD)/controller/tcc_1.1 \
+	    > $(BUILD)/controller/tcc_1.1.log 2>&1; then \
+	  echo "FAIL the controller bench passes on release 1.1's controller"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(BUILD)/controller/tcc_1.1/sim/tcc.log \
+	  || { echo "FAIL the controller bench did not run on release 1.1's controller"; exit 1; }
+	@echo "release 1.1's controller: $$(grep '^BENCH FAIL' $(BUILD)/controller/tcc_1.1/sim/tcc.log)"
+	$(MAKE) --no-print-directory bench-tcc TCC_BENCH_DIR=$(BUILD)/controller/tcc
+	@echo "this RTL: $$(tail -n 1 $(BUILD)/controller/tcc/sim/tcc.log)"
+
+# PHASE ARRIVAL AGAINST RELEASE 1.1
+# Each shift phase's arrival at every tile's clock pin and registers, read
+# flat in shift mode at SS and FF from the sign-off runs of both levels,
+# beside release 1.1's figures in tests/ref.
+PHASES         := $(BUILD)/phase_arrival
+PHASE_REF       = $(foreach corner,$(FLAT_CORNERS),tests/ref/phase_arrival_1.1_$(corner).tsv)
+PHASE_TOP_RUN  ?= $(SIGNOFF_RUNS)/bf_ring-func
+PHASE_TILE_RUN ?= $(SIGNOFF_RUNS)/bf_tile-func
+
+.PHONY: phase-arrival phase-arrival-cases
+$(PHASES)/%.tsv: $(FLAT_GATE_LIBS) scripts/phase_arrival.tcl
+	@mkdir -p $(PHASES)
+	PHASE_CORNER=$* PHASE_OUT=$@ PHASE_LIBS='$(call flat_libs,$*)' PHASE_SDC='$(call flat_sdc,shift)' \
+	  PHASE_TOP_NETLIST=$(PHASE_TOP_RUN)/layout/final.v PHASE_TOP_SPEF=$(PHASE_TOP_RUN)/parasitics/$*.spef \
+	  PHASE_TILE_NETLIST=$(PHASE_TILE_RUN)/layout/final.v PHASE_TILE_SPEF=$(PHASE_TILE_RUN)/parasitics/$*.spef \
+	  $(HIER_PNR) scripts/phase_arrival.tcl > $(PHASES)/$*.log 2>&1 || { tail -5 $(PHASES)/$*.log; exit 1; }
+
+phase-arrival:
+	rm -rf $(PHASES)
+	$(MAKE) --no-print-directory -j2 $(foreach corner,$(FLAT_CORNERS),$(PHASES)/$(corner).tsv)
+	set -o pipefail; python3 scripts/phase_arrival.py --before $(PHASE_REF) \
+	  --after $(foreach corner,$(FLAT_CORNERS),$(PHASES)/$(corner).tsv) | tee $(BUILD)/phase_arrival.log
+
+# The comparison on bad rows, each of which must fail.
+phase-arrival-cases:
+	CASES_OUT=$(BUILD)/phase_arrival_cases tests/cases/phase_arrival/run_cases.sh
