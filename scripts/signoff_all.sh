@@ -6,21 +6,25 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_all
 jobs=${SIGNOFF_JOBS:-8}
-passed=0
-failed=0
-missed=()
+shift_jobs=${SIGNOFF_SHIFT_JOBS:-3}
+results=build/signoff_all/results
+: > "$results"
+
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, after a
+# change that moves them.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+fi
 
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "build/signoff_all/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
     else
-        failed=$((failed + 1))
-        missed+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s)"
+        echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$results"
         tail -n 8 "build/signoff_all/$name.log" | sed 's/^/    /'
     fi
 }
@@ -31,11 +35,17 @@ step layout_ring make eco-ring
 
 # SIGN-OFF COMMAND
 # The functional workload is the main run of each level; the shift workload
-# has a configuration of its own that includes it, for power and IR.
-step signoff_tile signoff run signoff/bf_tile.toml -j "$jobs"
-step signoff_tile_shift signoff run signoff/bf_tile_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
-step signoff_ring signoff run signoff/bf_ring.toml -j "$jobs"
-step signoff_ring_shift signoff run signoff/bf_ring_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" --only power,ir -j "$jobs"
+# has a configuration of its own that includes it, for power and IR, and
+# runs beside the main run. Only the main runs record, since both would
+# write runs/signoff.csv.
+step signoff_tile_shift signoff run signoff/bf_tile_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" \
+    --only power,ir -j "$shift_jobs" &
+step signoff_tile signoff run signoff/bf_tile.toml -j "$jobs" "${record[@]}"
+wait
+step signoff_ring_shift signoff run signoff/bf_ring_shift.toml -D power_mode=shift -D "power_run=test=shift +period_ns=10" \
+    --only power,ir -j "$shift_jobs" &
+step signoff_ring signoff run signoff/bf_ring.toml -j "$jobs" "${record[@]}"
+wait
 
 # OWN SCRIPTS
 step targets make check-targets
@@ -47,6 +57,8 @@ step reset_sim make reset-sim
 step controller_test make controller-test
 step phase_arrival make phase-arrival
 
-echo "missed: ${missed[*]:-none}"
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "missed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
