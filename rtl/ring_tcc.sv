@@ -18,6 +18,9 @@ module ring_tcc (
   logic       divider_rst_n;
   logic [1:0] divider;
   logic [3:0] phase_n;
+  logic       clk_test_tap;
+  logic [1:0] divider_tap;
+  logic [3:0] phase_low;
   logic [3:0] phase_en;
   logic [3:0] phase_stop;
   logic [3:0] clk_shift;
@@ -27,7 +30,7 @@ module ring_tcc (
     .clk         (clk_test),
     .rst_async_n (rst_ring_n),
     .shift_en    (scan_tcc_en),
-    .shift_in    (scan_tcc_in),
+    .shift_in    (phase_en[3]),
     .rst_sync_n  (divider_rst_n)
   );
 
@@ -47,27 +50,51 @@ module ring_tcc (
     end
   end
 
-  assign scan_tcc_out = divider[1];
-
   // PHASE GATES
   assign phase_n[0] = ~divider[0];
   assign phase_n[1] = ~divider[1];
   assign phase_n[2] = divider[0];
   assign phase_n[3] = divider[1];
 
+  // TAPS
+  // The enables and scan_tcc_out read clk_test and the divider through
+  // buffers of their own, so that the nets that start the phase clocks carry
+  // only the phase gates and the divider's next state.
+  bf_tap_buffer u_clk_test_tap (
+    .source (clk_test),
+    .tap    (clk_test_tap)
+  );
+
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_divider_tap
+    bf_tap_buffer u_tap (
+      .source (divider[bit_index]),
+      .tap    (divider_tap[bit_index])
+    );
+  end
+
+  assign scan_tcc_out = divider_tap[1];
+
+  assign phase_low[0] = ~divider_tap[0];
+  assign phase_low[1] = ~divider_tap[1];
+  assign phase_low[2] = divider_tap[0];
+  assign phase_low[3] = divider_tap[1];
+
   // PHASE ENABLES
   // An enable changes only on a falling edge of clk_test, where the divider
   // is steady, and is set only while its phase is low. A phase therefore
   // resumes at its own rising edge of clk_test with full high and low times,
-  // never when scan_tcc_en falls, and never on an edge that the divider's
-  // reset or a shifted state takes out of its sequence. The enables are
-  // cleared while the controller shifts and while the divider is in reset,
-  // a half period before the divider's first reset edge.
-  always_ff @(negedge clk_test) begin
-    if (scan_tcc_en || !divider_rst_n) begin
+  // never on an edge that the divider's reset takes out of its sequence.
+  // The enables head the controller's chain, so scan_tcc_in reaches
+  // phase_en[0] half a clk_test period after the rising edge. A shift leaves
+  // its own bits in them, and a 1 in the enable of a phase that is high
+  // starts that phase when scan_tcc_en falls, so the tester loads 0 there.
+  always_ff @(negedge clk_test_tap) begin
+    if (scan_tcc_en) begin
+      phase_en <= {phase_en[2:0], scan_tcc_in};
+    end else if (!divider_rst_n) begin
       phase_en <= 4'b0000;
     end else begin
-      phase_en <= phase_en | phase_n;
+      phase_en <= phase_en | phase_low;
     end
   end
 
