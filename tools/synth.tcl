@@ -34,7 +34,7 @@ set_design_rules -same_polarity
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # KIT-CELL WRAPPERS
-foreach module {bf_clock_gate bf_clock_mux bf_clock_phase_gate bf_sync* bf_reset_sync} {
+foreach module {bf_clock_gate bf_clock_mux bf_clock_phase_gate bf_tap_buffer bf_sync* bf_reset_sync} {
   set wrappers [get_cells -hierarchical -quiet -filter "ref_name =~ $module"]
   if {[llength $wrappers] > 0} {
     set_dont_touch $wrappers
