@@ -44,3 +44,32 @@ phase-arrival:
 # The comparison on bad rows, each of which must fail.
 phase-arrival-cases:
 	CASES_OUT=$(BUILD)/phase_arrival_cases tests/cases/phase_arrival/run_cases.sh
+
+# FOOTPRINT AGAINST RELEASE 1.2
+# The chip floorplan and the tile's abstract were made for release 1.2, so
+# the tile's outline, pins and LEF, and the top's outline and ports, must
+# stay exactly as they were. The references are the digests of release
+# 1.2's layouts (tests/ref/README.rst). The top is read from the layout that
+# sign-off reads.
+FOOTPRINT          := $(BUILD)/footprint
+FOOTPRINT_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+FOOTPRINT_TILE_LEF ?= $(TILE_RESULTS)/bf_tile.lef
+FOOTPRINT_RING_DEF ?= $(call toml_file,signoff/bf_ring.toml,def)
+
+footprint_compare = python3 scripts/footprint.py compare --reference tests/ref/footprint_1.2_$(1).tsv \
+                      --def $(2) $(if $(3),--lef $(3)) --out $(FOOTPRINT)/$(1).tsv > $(FOOTPRINT)/$(1).log 2>&1 \
+                      || { status=1; head -n -1 $(FOOTPRINT)/$(1).log | sed -n '3,22p'; }; \
+                    echo "$(1): $$(tail -n 1 $(FOOTPRINT)/$(1).log)";
+
+.PHONY: footprint footprint-cases
+footprint:
+	@rm -rf $(FOOTPRINT) && mkdir -p $(FOOTPRINT)
+	@status=0; \
+	$(call footprint_compare,bf_tile,$(FOOTPRINT_TILE_DEF),$(FOOTPRINT_TILE_LEF)) \
+	$(call footprint_compare,bf_ring,$(FOOTPRINT_RING_DEF),) \
+	[ $$status -eq 0 ] || echo "every difference is listed in $(FOOTPRINT)/bf_tile.log and bf_ring.log"; \
+	exit $$status
+
+# Bad layouts and digests, each of which must fail.
+footprint-cases:
+	CASES_OUT=$(BUILD)/footprint_cases tests/cases/footprint/run_cases.sh
