@@ -73,3 +73,18 @@ footprint:
 # Bad layouts and digests, each of which must fail.
 footprint-cases:
 	CASES_OUT=$(BUILD)/footprint_cases tests/cases/footprint/run_cases.sh
+
+# HAND-OFF AGAINST RELEASE 1.2
+# Each file of the last make handoff marked same, changed, new or dropped
+# against release 1.2's manifest. Note that files whose contents hold their
+# own date or path count as changed.
+HANDOFF_REFERENCE := tests/ref/handoff_1.2.tsv
+
+.PHONY: handoff-changes handoff-changes-cases
+handoff-changes:
+	python3 scripts/handoff_changes.py --reference $(HANDOFF_REFERENCE) --release "release 1.2" \
+	  --manifest $(HANDOFF)/MANIFEST.tsv --out $(HANDOFF)/changes.tsv
+
+# Bad and missing manifests, each of which must fail.
+handoff-changes-cases:
+	CASES_OUT=$(BUILD)/handoff_changes_cases tests/cases/handoff/run_cases.sh
