@@ -41,13 +41,17 @@ HANDOFF_TIMING := $(foreach view,$(HANDOFF_VIEWS),handoff-timing-$(firstword $(s
 .PHONY: handoff handoff-views handoff-gds handoff-abstract handoff-read
 
 # The inputs are checked before the last hand-off is cleared, and the
-# chains are traced on the final databases alone.
+# chains are traced on the final databases alone. The spare lists are
+# written into the hand-off after it is cleared, so that every list is
+# read from the databases being handed off.
 handoff:
 	python3 scripts/handoff_collect.py check $(HANDOFF_ARGS)
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(MAKE) --no-print-directory chains TILE_SCAN_STAGE=6_final RING_SCAN_STAGE=6_final > $(HANDOFF_LOGS)/chains.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/chains.log; exit 1; }
+	$(MAKE) --no-print-directory spares > $(HANDOFF_LOGS)/spares.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/spares.log; exit 1; }
 	$(MAKE) --no-print-directory -j3 handoff-views
 	$(MAKE) --no-print-directory handoff-read
 	python3 scripts/handoff_collect.py collect $(HANDOFF_ARGS)
