@@ -15,6 +15,11 @@ tile's registers, before and after, in ps. The check passes when
 - no stop's mean arrival moves by more than SHIFT ps (30, the setup
   uncertainty that the constraints hold on every clock).
 
+With --new-tile the tile itself was rebuilt, so the register counts and
+each tile's own spread are reported and not held to the earlier layout.
+Every stop after must then have one register count, above zero, since the
+eight stops are copies of one tile. The balance and move rules still hold.
+
 A line that doesn't parse, a missing row or a missing file fails.
 """
 import argparse
@@ -57,9 +62,11 @@ def main():
     parser.add_argument("--after", nargs="+", required=True)
     parser.add_argument("--balance", type=float, default=2.0)
     parser.add_argument("--shift", type=float, default=30.0)
+    parser.add_argument("--new-tile", action="store_true",
+                        help="the tile was rebuilt: report register counts and spreads, do not compare them")
     args = parser.parse_args()
 
-    problems = []
+    problems, notes = [], []
     try:
         before, after = read(args.before), read(args.after)
     except (OSError, ValueError) as error:
@@ -72,17 +79,27 @@ def main():
     print("corner stop clock     registers  pin before  pin after  mean before  mean after  moved  spread before/after")
     for key in keys:
         old, new = before[key], after[key]
-        if old["clock"] != new["clock"] or old["registers"] != new["registers"]:
+        if old["clock"] != new["clock"] or (old["registers"] != new["registers"] and not args.new_tile):
             problems.append(f"stop {key[1]} at {key[0]}: {old['clock']} with {old['registers']} registers "
                             f"before, {new['clock']} with {new['registers']} after")
+        elif old["registers"] != new["registers"]:
+            notes.append(f"stop {key[1]} at {key[0]}: {old['registers']} registers before, {new['registers']} after")
         moved = new["mean"] - old["mean"]
         spread_old, spread_new = old["max"] - old["min"], new["max"] - new["min"]
-        print(f"{key[0]:6} {key[1]:4} {old['clock']:9} {old['registers']:9} {old['pin']:11.2f} {new['pin']:10.2f} "
+        registers = str(old["registers"]) if old["registers"] == new["registers"] else f"{old['registers']}/{new['registers']}"
+        print(f"{key[0]:6} {key[1]:4} {old['clock']:9} {registers:9} {old['pin']:11.2f} {new['pin']:10.2f} "
               f"{old['mean']:12.2f} {new['mean']:11.2f} {moved:+6.2f}  {spread_old:.2f}/{spread_new:.2f}")
         if abs(moved) > args.shift:
             problems.append(f"stop {key[1]} at {key[0]}: mean arrival moved {moved:+.2f} ps, over {args.shift}")
         if abs(spread_new - spread_old) > 0.5:
-            problems.append(f"stop {key[1]} at {key[0]}: register spread {spread_old:.2f} ps before, {spread_new:.2f} after")
+            (notes if args.new_tile else problems).append(
+                f"stop {key[1]} at {key[0]}: register spread {spread_old:.2f} ps before, {spread_new:.2f} after")
+
+    # A rebuilt tile is still one layout under every stop.
+    if args.new_tile:
+        counts = sorted({row["registers"] for row in after.values()})
+        if len(counts) != 1 or counts[0] <= 0:
+            problems.append(f"new tile: the stops after hold {', '.join(map(str, counts))} registers, not one count above zero")
 
     # Balance within each phase: the stops that share a clock at one corner.
     print("\ncorner clock     stops  difference before  after  moved")
@@ -101,12 +118,15 @@ def main():
             problems.append(f"{clock} at {corner}: stops {first[1]} and {last[1]} {old:+.2f} ps apart before, "
                             f"{new:+.2f} after, over {args.balance}")
 
+    for note in notes:
+        print(f"  new tile, not compared: {note}")
     for problem in problems:
         print(f"  {problem}")
     if problems:
         print(f"PHASE ARRIVAL FAIL: {len(problems)} problem(s)")
         return 1
-    print(f"PHASE ARRIVAL PASS: {len(keys)} stop rows; balance within {args.balance} ps, no stop moved over {args.shift} ps")
+    print(f"PHASE ARRIVAL PASS: {len(keys)} stop rows; balance within {args.balance} ps, no stop moved over {args.shift} ps"
+          + (f"; new tile, {len(notes)} register count or spread change(s) reported" if args.new_tile else ""))
     return 0
 
 

@@ -21,7 +21,9 @@ controller-test:
 # PHASE ARRIVAL AGAINST RELEASE 1.1
 # Each shift phase's arrival at every tile's clock pin and registers, read
 # flat in shift mode at SS and FF from the sign-off runs of both levels,
-# beside release 1.1's figures in tests/ref.
+# beside release 1.1's figures in tests/ref. The tile was rebuilt after
+# release 1.1, so its register count and its own spread are reported and
+# not compared, while the balance within each phase and the move bar hold.
 PHASES         := $(BUILD)/phase_arrival
 PHASE_REF       = $(foreach corner,$(FLAT_CORNERS),tests/ref/phase_arrival_1.1_$(corner).tsv)
 PHASE_TOP_RUN  ?= $(SIGNOFF_RUNS)/bf_ring-func
@@ -38,7 +40,7 @@ $(PHASES)/%.tsv: $(FLAT_GATE_LIBS) scripts/phase_arrival.tcl
 phase-arrival:
 	rm -rf $(PHASES)
 	$(MAKE) --no-print-directory -j2 $(foreach corner,$(FLAT_CORNERS),$(PHASES)/$(corner).tsv)
-	set -o pipefail; python3 scripts/phase_arrival.py --before $(PHASE_REF) \
+	set -o pipefail; python3 scripts/phase_arrival.py --new-tile --before $(PHASE_REF) \
 	  --after $(foreach corner,$(FLAT_CORNERS),$(PHASES)/$(corner).tsv) | tee $(BUILD)/phase_arrival.log
 
 # The comparison on bad rows, each of which must fail.
