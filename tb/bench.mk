@@ -100,3 +100,12 @@ bench-tcc-verilator: $(TCC_BENCH_DIR)/verilator/bench
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=FAIL; fi; \
 	printf '%-12s %-5s %6d ms  seed %s\n' tcc $$result $$time $(TCC_SEED); \
 	[ $$result = pass ]
+
+# FAILING CONTROLLERS
+# Release 1.2's controller and two changed copies of rtl/ring_tcc.sv, on each
+# of which named checks of the controller bench must fail.
+CONTROLLER_CASES_OUT ?= $(BUILD)/controller/cases
+
+.PHONY: controller-cases
+controller-cases:
+	CASES_OUT=$(CONTROLLER_CASES_OUT) tests/cases/controller/run_cases.sh

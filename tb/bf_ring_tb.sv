@@ -2290,12 +2290,12 @@ module bf_ring_tb;
     scan_en = 4'h0;
     wait_for_phase_mark("after shifting each phase alone");
 
-    // the controller's own chain
+    // the controller's own chain, ending with 0s for the four phase enables
     @(negedge clk_test);
     scan_tcc_en = 1'b1;
     for (int e = 0; e < 48; e++) begin
       @(negedge clk_test);
-      scan_tcc_in = $urandom_range(1, 0);
+      scan_tcc_in = e < 40 ? $urandom_range(1, 0) : 1'b0;
     end
     scan_tcc_en = 1'b0;
     wait_for_phase_mark("after the controller's own shift");

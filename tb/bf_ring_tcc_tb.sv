@@ -9,15 +9,19 @@ module bf_ring_tcc_tb;
   localparam int  SHOWN       = 6;        // failures printed per check
   localparam int  ALIGNMENTS  = 4;
   localparam int  SHORT_RUNS  = 16;
+  localparam int  LOADED_RUNS = 16;
+  localparam int  CHAIN_BITS  = 8;
 
   // CHECKS
-  typedef enum int {QUIET, ALIGN, SINGLE, ORDER, WIDTH, FIRST, TILE, CHAIN, MARK, CHECKS} check_t;
+  typedef enum int {QUIET, ALIGN, SINGLE, ORDER, WIDTH, FIRST, TILE, CHAIN, MARK, MODEL, CAPTURE, LOADED, CHECKS} check_t;
 
-  string check_name [CHECKS] = '{"quiet", "align", "single", "order", "width", "first", "tile", "chain", "mark"};
+  string check_name [CHECKS] = '{"quiet", "align", "single", "order", "width", "first", "tile", "chain", "mark",
+                                 "model", "capture", "loaded"};
   int    failures   [CHECKS];
   int    checked    [CHECKS];
   int    shown      [CHECKS];                // cleared for each part of the run
   bit    checks_on;
+  bit    model_on;                           // chain, model, capture and loaded checks
 
   function automatic void fail(check_t check, string text);
     failures[check]++;
@@ -173,8 +177,9 @@ module bf_ring_tcc_tb;
   endtask
 
   // FIRST EDGE TABLE
-  // State bits in chain order: [0] stage1, [1] stage2, [2] divider[0],
-  // [3] divider[1]. The divider runs 00, 01, 11, 10 (divider[1:0]) and
+  // The state is the rising-edge part of the chain after the shift, in chain
+  // order: [0] stage1, [1] stage2, [2] divider[0], [3] divider[1], with
+  // every phase enable loaded 0. The divider runs 00, 01, 11, 10 (divider[1:0]) and
   // raises phases 0, 1, 2 and 3 on those steps. Its reset is the
   // synchronizer's stage2, which takes stage1 and then rst_ring_n; in reset
   // it is 00 and every phase is stopped, so a 0 in either synchronizer flop
@@ -357,34 +362,77 @@ module bf_ring_tcc_tb;
                            scan_phase_mark, $realtime - phase0_time));
   end
 
-  // CONTROLLER CHAIN MODEL
-  // Position 0 takes scan_tcc_in, position 3 drives scan_tcc_out.
-  logic [3:0] chain_model;
-  logic [3:0] chain_known;
+  // CONTROLLER MODEL
+  // The controller's eight flops in chain order: [3:0] phase_en[3:0],
+  // [4] stage1, [5] stage2, [6] divider[0], [7] divider[1]. Position 0 takes
+  // scan_tcc_in and position 7 drives scan_tcc_out. The enables shift and
+  // capture on the falling edge of clk_test, the rest on the rising edge, so
+  // one clk_test period moves the whole chain by one position. Unknown bits
+  // stay unknown until a shift or a reset defines them.
+  logic [CHAIN_BITS-1:0] model;
 
-  // Where the divider runs, stage1 and stage2 hold 1 and the last phase to
-  // rise gives the divider's state.
-  task automatic chain_from_phases();
-    logic [1:0] divider;
-    if (window && baseline[0]) begin
-      case (last_phase[0])
-        0:       divider = 2'b01;
-        1:       divider = 2'b11;
-        2:       divider = 2'b10;
-        default: divider = 2'b00;
-      endcase
-      chain_model = {divider[1], divider[0], 2'b11};
-      chain_known = 4'b1111;
-    end else begin
-      chain_known = 4'b0000;
+  function automatic logic [3:0] model_enables();
+    return model[3:0];
+  endfunction
+
+  function automatic logic [3:0] model_phases();
+    return {~model[7], ~model[6], model[7], model[6]};
+  endfunction
+
+  always @(posedge clk_test) begin
+    if (scan_tcc_en === 1'b1)
+      model[7:4] <= model[6:3];
+    else
+      model[7:4] <= {model[6] & model[5], ~model[7] & model[5], model[4], rst_ring_n};
+  end
+
+  always @(negedge clk_test) begin
+    if (scan_tcc_en === 1'b1)
+      model[3:0] <= {model[2:0], scan_tcc_in};
+    else
+      model[3:0] <= model[5] ? model[3:0] | ~model_phases() : 4'b0000;
+  end
+
+  // A phase runs while its enable is set and scan_tcc_en is low.
+  function automatic logic [3:0] model_clocks();
+    return model_phases() & model_enables() & {4{~scan_tcc_en}};
+  endfunction
+
+  always @(clk_test or scan_tcc_en) begin
+    #(EDGE_WINDOW / 2.0);
+    if (model_on) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        if (model_clocks()[phase] !== 1'bx) begin
+          checked[MODEL]++;
+          if (clocks[phase] !== model_clocks()[phase])
+            fail(MODEL, $sformatf("%s is %b, the model gives %b (%s, enables %b, scan_tcc_en %b)", clock_name(phase),
+                                  clocks[phase], model_clocks()[phase], state_text(model[7:4]), model[3:0], scan_tcc_en));
+        end
+      end
     end
-  endtask
+  end
 
-  task automatic check_chain_out();
-    if (chain_known[3] && checks_on) begin
-      checked[CHAIN]++;
-      if (scan_tcc_out !== chain_model[3])
-        fail(CHAIN, $sformatf("scan_tcc_out %b, the chain holds %b", scan_tcc_out, chain_model[3]));
+  // Bit j of an unload is chain position 7 - j at the start of the shift, so
+  // bits 4 to 7 are what the enables captured in function.
+  int captured_ones;
+  int captured_zeros;
+
+  task automatic check_chain_out(int bit_number);
+    if (!model_on || $isunknown(model[CHAIN_BITS-1]))
+      return;
+    checked[CHAIN]++;
+    if (scan_tcc_out !== model[CHAIN_BITS-1])
+      fail(CHAIN, $sformatf("unload bit %0d: scan_tcc_out %b, the chain holds %b", bit_number, scan_tcc_out,
+                            model[CHAIN_BITS-1]));
+    if (bit_number >= 4 && bit_number < CHAIN_BITS) begin
+      checked[CAPTURE]++;
+      if (scan_tcc_out !== model[CHAIN_BITS-1])
+        fail(CAPTURE, $sformatf("phase_en[%0d] unloaded as %b, it captured %b", CHAIN_BITS - 1 - bit_number,
+                                scan_tcc_out, model[CHAIN_BITS-1]));
+      if (model[CHAIN_BITS-1])
+        captured_ones++;
+      else
+        captured_zeros++;
     end
   endtask
 
@@ -413,21 +461,27 @@ module bf_ring_tcc_tb;
   endtask
 
   // Tester's sequence: with clk_test low, raise scan_tcc_en and shift at
-  // 100 MHz, then lower scan_tcc_en while clk_test is low and return to 400 MHz.
-  task automatic controller_shift(int count, logic [15:0] bits, int after_edges);
-    real fall_at;
-    chain_from_phases();
+  // 100 MHz, with the four enable bits last and 0, then lower scan_tcc_en
+  // while clk_test is low and return to 400 MHz. A loaded run breaks the
+  // rule on purpose and keeps the shifted enables.
+  int early_starts;
+
+  task automatic controller_shift(int count, logic [15:0] bits, int after_edges, bit loaded = 1'b0);
+    real        fall_at;
+    logic [3:0] early;
+    if (!loaded)
+      for (int j = count - 4; j < count; j++)
+        bits[j] = 1'b0;
     #(random_ns(0.1, 2.0));
     window      = 1'b0;
+    checks_on   = 1'b1;
     scan_tcc_en = 1'b1;
     #(random_ns(0.1, 2.0));
     for (int j = 0; j < count; j++) begin
-      check_chain_out();
+      check_chain_out(j);
       scan_tcc_in = bits[j];
       #(SLOW_HALF / 2.0);
       clk_test    = 1'b1;
-      chain_model = {chain_model[2:0], bits[j]};
-      chain_known = {chain_known[2:0], 1'b1};
       #(SLOW_HALF);
       clk_test = 1'b0;
       if (j < count - 1)
@@ -435,12 +489,30 @@ module bf_ring_tcc_tb;
     end
     fall_at = random_ns(0.1, SLOW_HALF - 0.1);
     #(fall_at);
-    check_chain_out();
-    run_state   = chain_model;
+    check_chain_out(count);
+    run_state   = model[7:4];
+    early       = model_phases() & model_enables();
+    checks_on   = !loaded;
     scan_tcc_en = 1'b0;
     open_window(1'b1);
-    #(SLOW_HALF - fall_at);
+
+    // A 1 loaded into the enable of a high phase starts it at once.
+    #(EDGE_WINDOW / 2.0);
+    checked[LOADED]++;
+    if ($isunknown(early) || clocks[3:0] !== early)
+      fail(LOADED, $sformatf("phases %b when scan_tcc_en fell with enables %b loaded and %s, expected %b",
+                             clocks[3:0], model_enables(), state_text(run_state), early));
+    early_starts += $countones(early);
+    #(SLOW_HALF - fall_at - EDGE_WINDOW / 2.0);
     clock_edges(after_edges);
+    if (loaded) begin
+      window    = 1'b0;
+      checks_on = 1'b1;
+      clock_edges(4);
+      return;
+    end
+    if (after_edges < 4)
+      return;
     checked[FIRST]++;
     if (first_pending[0] || first_pending[1])
       fail(FIRST, $sformatf("%s: no phase resumed within %0d clk_test edges", state_text(run_state), after_edges));
@@ -514,32 +586,54 @@ module bf_ring_tcc_tb;
     test_mode = 1'b1;
     #5.0;
 
-    // First controller shift, from an unknown divider
+    // First controller shift, from an unknown controller
     checks_on = 1'b1;
-    controller_shift(6, 16'h0030, 16);
+    model_on  = 1'b1;
+    controller_shift(10, 16'h0030, 16);
 
     // Every shifted state from every alignment of the running divider
     for (int alignment = 0; alignment < ALIGNMENTS; alignment++) begin
       for (int target = 0; target < 16; target++) begin
         state = 4'(target);
-        count = 4 + $urandom_range(2, 0);
+        count = CHAIN_BITS + $urandom_range(2, 0);
         bits  = 16'($urandom());
-        bits[count - 4] = state[3];
-        bits[count - 3] = state[2];
-        bits[count - 2] = state[1];
-        bits[count - 1] = state[0];
+        bits[count - 8] = state[3];
+        bits[count - 7] = state[2];
+        bits[count - 6] = state[1];
+        bits[count - 5] = state[0];
         run_to_phase((alignment + target) % 4);
         controller_shift(count, bits, 12);
         controller_runs++;
       end
     end
 
-    // Short shifts mix the running state with the shifted bits
+    // Shorter shifts mix the captured state with the shifted bits
     for (int run = 0; run < SHORT_RUNS; run++) begin
       run_to_phase($urandom_range(3, 0));
-      controller_shift(1 + run % 3, 16'($urandom()), 12);
+      controller_shift(4 + run % 4, 16'($urandom()), 12);
       controller_runs++;
     end
+
+    // Short windows leave some enables clear for the next unload
+    for (int run = 0; run < SHORT_RUNS; run++) begin
+      controller_shift(CHAIN_BITS + run % 3, 16'($urandom()), 1 + run % 3);
+      controller_runs++;
+    end
+    run_to_phase(0);
+    controller_shift(CHAIN_BITS, 16'($urandom()), 12);
+    controller_runs++;
+
+    // Enables loaded with 1, against the tester's rule
+    for (int run = 0; run < LOADED_RUNS; run++) begin
+      bits = 16'($urandom());
+      bits[CHAIN_BITS - 4 +: 4] = 4'(1 + run % 15);
+      run_to_phase($urandom_range(3, 0));
+      controller_shift(CHAIN_BITS, bits, 12, 1'b1);
+      controller_runs++;
+    end
+    run_to_phase(0);
+    controller_shift(CHAIN_BITS, 16'($urandom()), 12);
+    controller_runs++;
 
     shift_failures = sum_failures();
     shown = '{default: 0};
@@ -577,6 +671,10 @@ module bf_ring_tcc_tb;
         ran_all = 1'b0;
     end
     $display("SUMMARY %0d controller shifts, %0d ring resets, %0d clk_test edges", controller_runs, reset_runs, edge_count);
+    $display("SUMMARY enables unloaded as 1 %0d times and as 0 %0d times, %0d phases started by a loaded 1",
+             captured_ones, captured_zeros, early_starts);
+    if (captured_ones == 0 || captured_zeros == 0 || early_starts == 0)
+      ran_all = 1'b0;
     if (!ran_all) begin
       $error("a check did not run or a state was never shifted in");
       total++;
