@@ -49,6 +49,7 @@ wait
 
 # OWN SCRIPTS
 step targets make check-targets
+step footprint make footprint
 step scan_sim make scan-sim
 step chains make chains
 step flat_timing make flat-timing
