@@ -600,6 +600,11 @@ puts $file "# CHAINS"
 puts $file "# index scan_in scan_out clock enable length inversion lockup_latches \[tile reference\]"
 puts $file "# Length counts the scan flops, which is the number of shift cycles from"
 puts $file "# scan_in to scan_out. Inversion is the parity of the inverting stages."
+if {$level eq "bf_ring"} {
+  puts $file "# The controller's chain (tcc) starts with the four phase enables, which"
+  puts $file "# shift on the falling edge of clk_test, so scan_tcc_in is taken half a"
+  puts $file "# cycle after the rising edge. The last four bits shifted in must be 0."
+}
 foreach line $chains {
   puts $file $line
 }

@@ -485,7 +485,8 @@ proc flops_of {insts} {
   return $flops
 }
 
-# Flops on no chain, or on more than one.
+# Flops on no chain, or on more than one, and the spare flops (instances
+# named spare_*) among them and on chains.
 proc chain_coverage {chains flops} {
   set count {}
   foreach chain $chains {
@@ -495,15 +496,22 @@ proc chain_coverage {chains flops} {
   }
   set missing 0
   set repeated 0
+  set spares_missing 0
+  set spares 0
   foreach flop $flops {
     set name [$flop getName]
+    set spare [string match spare_* $name]
     if {![dict exists $count $name]} {
       incr missing
-    } elseif {[dict get $count $name] > 1} {
-      incr repeated
+      incr spares_missing $spare
+    } else {
+      incr spares $spare
+      if {[dict get $count $name] > 1} {
+        incr repeated
+      }
     }
   }
-  return [list $missing $repeated]
+  return [list $missing $repeated $spares $spares_missing]
 }
 
 # Clock roots of each chain. A chain with more than one needs a lockup latch
@@ -858,11 +866,20 @@ if {$level eq "tile"} {
     set lengths [chain_lengths $::chains]
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    lassign [chain_coverage $::chains $flops] missing repeated
+    lassign [chain_coverage $::chains $flops] missing repeated spares spares_missing
     set spread [expr {100.0 * ($longest - $shortest) / $longest}]
-    set ok [expr {[llength $::chains] == 16 && $longest <= 400 && $spread <= 10.0 && $missing == 0 && $repeated == 0}]
-    list $ok [format "%d chains (16) of %d to %d flops (400 at most), spread %.1f%% (10%% at most), %d flops off chains, %d on two" \
-      [llength $::chains] $shortest $longest $spread $missing $repeated]
+    set ok [expr {[llength $::chains] == 16 && $longest <= 400 && $spread <= 10.0}]
+    list $ok [format "%d chains (16) of %d to %d flops (400 at most), spread %.1f%% (10%% at most)" \
+      [llength $::chains] $shortest $longest $spread]
+  }
+
+  rule chain_coverage {
+    if {[llength $chains] == 0} {
+      error "no chains traced"
+    }
+    lassign [chain_coverage $chains $flops] missing repeated spares spares_missing
+    list [expr {$missing == 0 && $repeated == 0}] \
+      "$missing flops off chains ($spares_missing spare), $repeated on two, $spares spare flops on chains"
   }
 
   # SCAN CLOCKS
@@ -1257,45 +1274,53 @@ if {$level eq "ring"} {
       "6 chains on scan_in\[133:128\] of $shortest to $longest flops (400 at most)"
   }
 
+  # The controller's chain shifts on both edges of clk_test. A falling-edge
+  # flop after a rising-edge one would take the same bit in the same period
+  # and add no shift stage, so the falling-edge flops must come first.
   rule controller_chain {
     set ::controller [logic_chain scan_tcc_in scan_tcc_out]
     set roots {}
+    set falling 0
+    set links 0
+    set previous 1
     foreach flop $::controller {
-      dict set roots [tree_root [$flop findITerm CLK]] 1
+      lassign [trace_back [$flop findITerm CLK]] root inversion
+      dict set roots $root 1
+      set edge [expr {$inversion ^ [string match DFFL* [master_of $flop]]}]
+      incr falling $edge
+      if {$edge && !$previous} {
+        incr links
+      }
+      set previous $edge
     }
     set roots [dict keys $roots]
-    list [expr {[llength $::controller] == 4 && $roots eq "clk_test"}] \
-      "[llength $::controller] flops (4), clocked from [join $roots {, }] (clk_test)"
+    list [expr {[llength $::controller] == 8 && $falling == 4 && $links == 0 && $roots eq "clk_test"}] \
+      "[llength $::controller] flops (8), $falling on the falling edge (4), $links rising-to-falling links,\
+      clocked from [join $roots {, }] (clk_test)"
   }
 
-  # Every flop of the top is a scan flop on one of its chains, one of the
-  # controller's own chain, or one of the controller's four phase enables,
-  # which every controller shift clears.
+  # Every flop of the top is a scan flop on one of its chains or a flop of
+  # the controller's own chain.
   rule chain_coverage {
     if {[llength $top_chains] == 0 || [llength $controller] == 0} {
       error "top chains not traced"
     }
     set scan {}
     set plain {}
-    set enables 0
     foreach flop $flops {
       if {[string match SDFH* [master_of $flop]]} {
         lappend scan $flop
-      } elseif {$flop in $controller} {
-        continue
-      } elseif {[string match {u_tcc.phase_en*} [$flop getName]]} {
-        incr enables
-      } else {
+      } elseif {$flop ni $controller} {
         lappend plain [$flop getName]
       }
     }
-    lassign [chain_coverage $top_chains $scan] missing repeated
-    set figure "$missing scan flops off chains, $repeated on two, $enables phase enables (4),\
+    lassign [chain_coverage $top_chains $scan] missing repeated spares spares_missing
+    set figure "$missing scan flops off chains ($spares_missing spare), $repeated on two, $spares spare flops on chains,\
       [llength $plain] other flops off the controller chain"
     if {[llength $plain] > 0} {
       append figure ", first [lindex $plain 0]"
     }
-    list [expr {$missing == 0 && $repeated == 0 && $enables == 4 && [llength $plain] == 0}] $figure
+    list [expr {$missing == 0 && $repeated == 0 && [llength $plain] == 0}] $figure
   }
 
   rule scan_clocks {

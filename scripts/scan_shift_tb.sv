@@ -141,23 +141,27 @@ module scan_shift_tb;
   // stops clk_test low, shifts the controller's chain at 100 MHz with every
   // scan_en low, lowers scan_tcc_en while clk_test is low and returns to
   // 400 MHz. It takes the first phase edge from the bits it shifted in, so
-  // every chain must go on where it stopped.
+  // every chain must go on where it stopped. The four phase enables are
+  // loaded 0, and the next shift unloads what they captured.
   localparam int STREAM_BITS = 4096;
 
-  // States as {divider[1], divider[0], stage2, stage1}
+  // States as {divider[1], divider[0], stage2, stage1}, the enables at 0
   localparam logic [3:0] TCC_ORDER [16] = '{4'h3, 4'h7, 4'hf, 4'hb, 4'h2, 4'h6, 4'he, 4'ha,
                                             4'h1, 4'h5, 4'hd, 4'h9, 4'h0, 4'h4, 4'hc, 4'h8};
+
+  localparam int TCC_FLOPS = 8;
 
   function automatic string tcc_flop(int flop);
     case (flop)
       0:       return "u_divider_reset.stage1";
       1:       return "u_divider_reset.stage2";
       2:       return "u_tcc.divider[0]";
-      default: return "u_tcc.divider[1]";
+      3:       return "u_tcc.divider[1]";
+      default: return $sformatf("u_tcc.phase_en[%0d]", flop - 4);
     endcase
   endfunction
 
-  int   tcc_position [4] = '{-1, -1, -1, -1};
+  int   tcc_position [TCC_FLOPS] = '{default: -1};
   int   tcc_shifts;
   int   tcc_segment;
   int   tcc_done;
@@ -193,7 +197,7 @@ module scan_shift_tb;
       errors++;
       return;
     end
-    for (int flop = 0; flop < 4; flop++) begin
+    for (int flop = 0; flop < TCC_FLOPS; flop++) begin
       if (has_text(instance_name, tcc_flop(flop))) begin
         tcc_position[flop] = position;
       end
@@ -300,6 +304,18 @@ module scan_shift_tb;
     int   loaded_bits;
 
     loaded_bits = longest + MARGIN;
+    if (controller_length != TCC_FLOPS) begin
+      $display("ERROR the controller chain has %0d flops, not %0d", controller_length, TCC_FLOPS);
+      errors++;
+      return;
+    end
+    for (int flop = 0; flop < TCC_FLOPS; flop++) begin
+      if (tcc_position[flop] < 0) begin
+        $display("ERROR %s is not on the controller chain", tcc_flop(flop));
+        errors++;
+        return;
+      end
+    end
     if (2 * loaded_bits + shifts * segment > STREAM_BITS) begin
       $display("ERROR %0d controller shifts of %0d cycles need more than %0d pattern bits", shifts, segment,
                STREAM_BITS);
@@ -335,8 +351,8 @@ module scan_shift_tb;
       for (int j = 0; j < count; j++) begin
         bits[j] = $urandom_range(1);
       end
-      for (int flop = 0; flop < 4; flop++) begin
-        bits[count - 1 - tcc_position[flop]] = state[flop];
+      for (int flop = 0; flop < TCC_FLOPS; flop++) begin
+        bits[count - 1 - tcc_position[flop]] = flop < 4 ? state[flop] : 1'b0;
       end
       for (int j = 0; j < count; j++) begin
         #2.5;
@@ -386,7 +402,8 @@ module scan_shift_tb;
                shift, tcc_model[tcc_position[0]], tcc_model[tcc_position[1]], tcc_model[tcc_position[3]],
                tcc_model[tcc_position[2]], phase, edge_number, segment_wrong, segment_unknown, cycles);
 
-      // The last phase to rise gives the divider, and rst_ring_n is high.
+      // The last phase to rise gives the divider, rst_ring_n is high, and
+      // every enable has been set while its phase was low.
       last_phase = (phase + 3) % 4;
       for (int flop = 0; flop < controller_length; flop++) begin
         tcc_known[flop] = 1'b0;
@@ -395,7 +412,10 @@ module scan_shift_tb;
       tcc_model[tcc_position[1]] = 1'b1;
       tcc_model[tcc_position[2]] = last_phase == 0 || last_phase == 1;
       tcc_model[tcc_position[3]] = last_phase == 1 || last_phase == 2;
-      for (int flop = 0; flop < 4; flop++) begin
+      for (int flop = 4; flop < TCC_FLOPS; flop++) begin
+        tcc_model[tcc_position[flop]] = 1'b1;
+      end
+      for (int flop = 0; flop < TCC_FLOPS; flop++) begin
         tcc_known[tcc_position[flop]] = 1'b1;
       end
     end
@@ -405,7 +425,7 @@ module scan_shift_tb;
     string verdict;
     int    states;
     states  = $countones(tcc_states);
-    verdict = (tcc_done == tcc_shifts && states == (tcc_shifts < 16 ? tcc_shifts : 16) && tcc_checked >= 4 * tcc_shifts &&
+    verdict = (tcc_done == tcc_shifts && states == (tcc_shifts < 16 ? tcc_shifts : 16) && tcc_checked >= TCC_FLOPS * tcc_shifts &&
                tcc_wrong == 0 && tcc_unknown == 0) ? "pass" : "FAIL";
     $display("%s scan_tcc_in to scan_tcc_out in %0d of %0d controller shifts with the chains loaded, %0d of 16 states: %0d bits checked, %0d wrong, %0d unknown",
              verdict, tcc_done, tcc_shifts, states, tcc_checked, tcc_wrong, tcc_unknown);
@@ -513,7 +533,7 @@ module scan_shift_tb;
       $display("ERROR no controller chain");
       errors++;
     end
-    for (int flop = 0; flop < 4; flop++) begin
+    for (int flop = 0; flop < TCC_FLOPS; flop++) begin
       if (tcc_position[flop] < 0 || tcc_position[flop] >= controller_length) begin
         $display("ERROR controller flop %s at position %0d of %0d", tcc_flop(flop), tcc_position[flop],
                  controller_length);
@@ -667,22 +687,24 @@ module scan_shift_tb;
       for (int cycle = 0; cycle < controller_length + MARGIN; cycle++) begin
         pattern[cycle] = $urandom_range(1);
       end
+      // The chain's first flop is a phase enable, which takes scan_tcc_in
+      // on the falling edge, so the input is valid only around that edge.
       for (int cycle = 0; cycle < controller_length + MARGIN; cycle++) begin
         edge_time = start + 10.0 * cycle;
-        wait_until(edge_time - WINDOW);
-        scan_tcc_in = pattern[cycle];
         wait_until(edge_time + WINDOW);
+        loaded = cycle - controller_length;
+        if (loaded >= 0) begin
+          bits++;
+          if ($isunknown(scan_tcc_out)) begin
+            unknown++;
+          end else if (scan_tcc_out !== (pattern[loaded] ^ controller_inversion[0])) begin
+            wrong++;
+          end
+        end
+        wait_until(edge_time + 5.0 - WINDOW);
+        scan_tcc_in = pattern[cycle];
+        wait_until(edge_time + 5.0 + WINDOW);
         scan_tcc_in = 1'bx;
-        loaded = cycle - controller_length + 1;
-        if (loaded < 0) begin
-          continue;
-        end
-        bits++;
-        if ($isunknown(scan_tcc_out)) begin
-          unknown++;
-        end else if (scan_tcc_out !== (pattern[loaded] ^ controller_inversion[0])) begin
-          wrong++;
-        end
       end
       if (controller_listed) begin
         report_chain("scan_tcc_in to scan_tcc_out", "clk_test", controller_length, controller_inversion,

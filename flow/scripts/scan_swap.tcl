@@ -6,6 +6,35 @@ if {[info exists ::env(SCAN_EXCLUDE)]} {
   set exclude $::env(SCAN_EXCLUDE)
 }
 
+# CONTROLLER FLOPS
+# The test clock controller's flops shift on its own chain, which the RTL
+# builds, so a flop clocked from clk_test through buffers and inverters alone
+# keeps its plain flop and stays off the stitched chains. This also holds
+# the phase enables, whose falling-edge clock runs through an inverter.
+set controller_clock [$block findBTerm clk_test]
+
+proc on_controller_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk_test"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # SCAN ENABLE NET
 set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
 if {$enable_port eq "NULL"} {
@@ -34,6 +63,9 @@ foreach inst [$block getInsts] {
     if {[string match $pattern $name]} {
       set skip 1
     }
+  }
+  if {$controller_clock ne "NULL" && [on_controller_clock $inst]} {
+    set skip 1
   }
   if {$skip} {
     incr kept

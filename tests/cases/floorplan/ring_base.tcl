@@ -164,21 +164,31 @@ proc chain {name length scan_in scan_out clock enable} {
   }
 }
 
+# Chain 133 holds spare flops.
 for {set index 128} {$index < 134} {incr index} {
   set ::column_x [expr {2 * $side_channel}]
   incr ::row_y $row_height
-  chain top_chain$index 3 [$block findNet "scan_in\[$index\]"] [$block findNet "scan_out\[$index\]"] \
+  set name [expr {$index == 133 ? "spare_chain$index" : "top_chain$index"}]
+  chain $name 3 [$block findNet "scan_in\[$index\]"] [$block findNet "scan_out\[$index\]"] \
     $phase_clock [$block findNet {scan_en[0]}]
 }
-# The controller's chain is a plain shift register, as the RTL builds it.
+
+# The controller's chain is a plain shift register, as the RTL builds it,
+# with four falling-edge flops behind a tap buffer and an inverter first.
 set ::column_x [expr {2 * $side_channel}]
 incr ::row_y $row_height
+set tap [cell BUFx2_ASAP7_75t_L tcc_clock_tap]
+[$tap findITerm A] connect [$block findNet clk_test]
+[$tap findITerm Y] connect [odb::dbNet_create $block tcc_clock_tap]
+set inverter [cell INVx2_ASAP7_75t_L tcc_clock_inverter]
+[$inverter findITerm A] connect [$block findNet tcc_clock_tap]
+[$inverter findITerm Y] connect [odb::dbNet_create $block tcc_clock_falling]
 set net [$block findNet scan_tcc_in]
-for {set index 0} {$index < 4} {incr index} {
+for {set index 0} {$index < 8} {incr index} {
   set flop [cell DFFHQNx1_ASAP7_75t_L tcc_chain_$index]
   [$flop findITerm D] connect $net
-  [$flop findITerm CLK] connect [$block findNet clk_test]
-  if {$index == 3} {
+  [$flop findITerm CLK] connect [$block findNet [expr {$index < 4 ? "tcc_clock_falling" : "clk_test"}]]
+  if {$index == 7} {
     set net [$block findNet scan_tcc_out]
   } else {
     set net [odb::dbNet_create $block tcc_chain_q$index]

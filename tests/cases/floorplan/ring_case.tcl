@@ -107,6 +107,17 @@ switch $::env(CASE) {
     # The controller's second flop taken out of its chain
     [[$block findInst tcc_chain_2] findITerm D] connect [[[$block findInst tcc_chain_0] findITerm QN] getNet]
   }
+  controller_edge {
+    # A rising-edge flop of the controller's chain moved to the falling edge
+    [[$block findInst tcc_chain_5] findITerm CLK] connect [$block findNet tcc_clock_falling]
+  }
+  spare_flop {
+    # A spare scan flop on no chain
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] spare_case_flop]
+    [$flop findITerm CLK] connect [[[$block findInst top_chain128_0] findITerm CLK] getNet]
+    $flop setLocation {*}[corner [$block findInst top_chain128_0]]
+    $flop setPlacementStatus PLACED
+  }
   tile_chain {
     set inst [tile 2]
     [$inst findITerm {scan_in[3]}] connect [$block findNet {scan_in[36]}]

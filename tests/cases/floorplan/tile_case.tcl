@@ -107,6 +107,16 @@ switch $::env(CASE) {
   scan_enable {
     [[first_flop] findITerm SE] disconnect
   }
+  spare_flop {
+    # A spare scan flop beside the first flop, on no chain
+    set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+    set flop [odb::dbInst_create $block $master spare_case_flop]
+    foreach pin {CLK SE} {
+      [$flop findITerm $pin] connect [[[first_flop] findITerm $pin] getNet]
+    }
+    $flop setLocation [[[first_flop] getBBox] xMin] [[[first_flop] getBBox] yMin]
+    $flop setPlacementStatus PLACED
+  }
   broken_chain {
     set flop [lindex [chain_flops 4 100] 50]
     puts "case: SI of [$flop getName] left open"
