@@ -1,6 +1,9 @@
 # CONTROLLER SHIFT MODE
-# Only the divider and its reset synchronizer shift, on clk_test. scan_tcc_en
-# holds the phase gates low, so every other flop has a stopped clock.
+# Only the controller's chain shifts, on clk_test. scan_tcc_en holds the phase
+# gates low, so every other flop has a stopped clock. The chain's four phase
+# enables take the falling edge, so scan_tcc_in has half a period to reach
+# the first and the last hands on to the synchronizer in half a period. Both
+# are timed as they stand, with no exception.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_en[*]}]
 set_case_analysis 1 [get_ports scan_tcc_en]
