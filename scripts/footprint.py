@@ -499,9 +499,9 @@ def main():
     try:
         if args.command == "digest":
             rows = digest_layout(args.def_path, args.lef)
-            tabulate(rows, args.def_path)
+            tables = tabulate(rows, args.def_path)
             write_digest(rows, args.out)
-            print(f"FOOTPRINT DIGEST: {summary(tabulate(rows, args.out))} in {args.out}")
+            print(f"FOOTPRINT DIGEST: {summary(tables)} in {args.out}")
             return 0
         reference = tabulate(read_digest(args.reference), args.reference)
         if args.digest:
@@ -515,6 +515,9 @@ def main():
         current = tabulate(rows, label)
     except (OSError, Unreadable, UnicodeDecodeError) as error:
         print(f"FOOTPRINT FAIL: {error}")
+        return 1
+    except (IndexError, ValueError) as error:
+        print(f"FOOTPRINT FAIL: an input ends inside a statement or holds a bad value ({error!r})")
         return 1
 
     found = differences(reference, current)
