@@ -7,6 +7,7 @@
     "rtl/bf_clock_phase_gate.sv",
     "rtl/bf_sync.sv",
     "rtl/bf_reset_sync.sv",
+    "rtl/bf_tap_buffer.sv",
     "rtl/stop_config.sv",
     "rtl/stop_estimate.sv",
     "rtl/stop_message.sv",

@@ -33,6 +33,7 @@
       "rtl/bf_clock_phase_gate.sv",
       "rtl/bf_sync.sv",
       "rtl/bf_reset_sync.sv",
+      "rtl/bf_tap_buffer.sv",
       "rtl/ring_link.sv",
       "rtl/ring_regport.sv",
       "rtl/ring_counter_bank.sv",
