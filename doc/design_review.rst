@@ -489,7 +489,49 @@ model of the whole ring.
        on release 1.1's layout, passes on the ECO's), runs record 023;
        the phase arrival at every tile before and after the ECO
        (``make eco-phase-arrival``, balance kept, every phase later by up
-       to 22 ps at SS) and the release run, runs record 025.
+       to 22 ps at SS) and the release run, runs record 025. Release 2.0
+       keeps the enables and builds them from the RTL (rows L26 and L27).
+       The controller bench now checks the phases against a model of the
+       controller's eight flops at every ``clk_test`` edge, and fails on
+       release 1.1's and 1.2's controllers (``make controller-test``,
+       ``make controller-cases``).
+   * - L26
+     - Found in release 1.2's chain check. The four phase enables sit on no
+       chain, against the requirement that every flop is on a chain, and
+       the check counted them apart. What the enables capture is never
+       observed, so a fault in their set or clear logic escapes test. They
+       also need a rule of their own, because a shift that loads a 1 into
+       the enable of a high phase raises that phase as soon as
+       ``scan_tcc_en`` falls.
+     - serious
+     - RTL change for release 2.0: the enables head the controller's
+       chain, falling-edge flops first, so that every flop is a shift stage
+       of its own (8 flops). The tester loads 0 into them, because no
+       logic on the chain can make a loaded 1 harmless (specification,
+       section Test clock controller and scan). The chain check wants the
+       8 flops with no exemption, and the flow's scan swap leaves every
+       flop on ``clk_test`` as it is.
+     - Chain check rules ``controller_chain`` and ``chain_coverage`` with
+       their failing cases (``make check-floorplan-cases``); controller
+       bench checks ``chain``, ``capture`` and ``loaded``, which fail on
+       release 1.2's controller (``make controller-cases``). The scan
+       shift simulation of the top's layout is not yet run on release 2.0.
+   * - L27
+     - Found in release 1.2's release run (runs record 025). The enable
+       logic hangs on the divider's outputs and on the root of
+       ``clk_test``, the nets that start the phase clocks, and every phase
+       reaches the tiles 15 to 22 ps later at SS than in release 1.1. Flat
+       hold at the tiles' agent inputs in shift fell from +5 ps to +2 ps at
+       FF.
+     - serious
+     - RTL change for release 2.0: the enables and ``scan_tcc_out`` read
+       ``clk_test`` and both divider flops through buffers of their own
+       (``bf_tap_buffer``, a BUFx2 kept through synthesis). On the
+       synthesized top the divider outputs carry only the phase gates, the
+       divider's next state and the buffers, and ``clk_test`` only the four
+       rising-edge controller flops and its buffer.
+     - Synthesized netlist read by hand (no committed check). Phase arrival
+       is measured again in release 2.0's release run, which has not run.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to

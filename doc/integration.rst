@@ -446,26 +446,22 @@ release, after the shift and after the controller's shift.
 Controller chain
 ~~~~~~~~~~~~~~~~
 
-The controller's chain runs from ``scan_tcc_in`` through the divider's
-reset synchronizer (``stage1``, then ``stage2``) and the divider
-(``divider[0]``, then ``divider[1]``) to ``scan_tcc_out``. After a full
-load the first bit shifted in sits in ``divider[1]`` and the last in
-``stage1``. The four phase enables are on no chain, and every controller
-shift clears them. The tester shifts the chain as follows:
+In release 2.0 the controller's chain holds eight flops. The four phase
+enables come first, on the falling edge of ``clk_test``, followed by the
+divider's reset synchronizer (``stage1``, then ``stage2``) and the divider
+(``divider[0]``, then ``divider[1]``) on the rising edge. The
+Bellflower-RS interface, section Clocks and test, gives the order and the
+tester's sequence. Eight periods of ``clk_test`` load the whole chain, and
+all four phases stay low, so the main chains see no edge and keep their
+contents.
 
-#. With ``clk_test`` held low, set it to 100 MHz and raise
-   ``scan_tcc_en``.
-#. Shift at 10 ns per bit. Four rising edges of ``clk_test`` load the whole
-   chain. All four phases stay low, so the main chains see no edge and keep
-   their contents.
-#. With ``clk_test`` low, lower ``scan_tcc_en``.
-#. Run ``clk_test`` at 400 MHz again.
-
-The shift must contain at least one falling edge of ``clk_test`` while
-``scan_tcc_en`` is high, because that edge clears the enables. Every shift
-of one bit or more contains one. A pulse on ``scan_tcc_en`` with no
-falling edge of ``clk_test`` inside it leaves the enables as they were, so
-the phases that the divider holds high can rise together when it falls.
+The pattern must end with four 0 bits, which are left in the enables. A
+1 there raises a phase that the divider holds high as soon as
+``scan_tcc_en`` falls, and every chain on that phase takes an edge out of
+step. A pulse on ``scan_tcc_en`` with no ``clk_test`` period inside it
+shifts nothing and leaves the enables as they were, which after a run are
+all set. The phases that the divider holds high then rise together when
+it falls, so every controller shift must have at least four periods.
 
 After ``scan_tcc_en`` falls, every phase stays low until its enable is set
 at a falling edge of ``clk_test``. We count the rising edges of
@@ -509,16 +505,17 @@ shifted in as follows (divider written as ``divider[1]`` ``divider[0]``):
      - phase 3 at edge 2
      - phase 0 at edge 2
 
-A 0 in either synchronizer flop resets the divider, so a full load that
-leaves one there restarts the phases at phase 0, as after a reset. Phase 0,
+The table holds with the enables loaded 0. A 0 in either synchronizer flop
+resets the divider, so a full load that leaves one there restarts the
+phases at phase 0, as after a reset. Phase 0,
 and with it ``scan_phase_mark``, therefore first rises at edge 2 or 3 where
 the table gives phase 0, at edge 3 after phase 3, at edge 4 after phase 2
 and at edge 5 after phase 1. The tester aligns to ``scan_phase_mark`` as
 after a reset, or takes the alignment from this table and the bits it
 shifted in. It does not reload the main chains. While ``scan_tcc_en`` is
-high the synchronizer takes ``scan_tcc_in`` instead of ``rst_ring_n``. A
-ring reset after the shift takes every phase low and restarts the phases at
-phase 0 as any other reset does.
+high the synchronizer takes the last enable's bit instead of
+``rst_ring_n``. A ring reset after the shift takes every phase low and
+restarts the phases at phase 0 as any other reset does.
 
 Release 1.1 of the block stopped the phases with ``scan_tcc_en`` alone and
 held phases 2 and 3 high while the divider was in reset. When
@@ -532,7 +529,9 @@ still built by ``make signoff-1.1``.
 The fix's enable logic loads the divider's outputs, where the phase clocks
 start. In release 1.2 every shift phase reaches the tiles 8 to 10 ps later
 at FF and 15 to 22 ps later at SS than in release 1.1, with the two tiles
-of each phase as balanced as before (runs record 025). The top's timing
+of each phase as balanced as before (runs record 025). Release 2.0 moves
+that load onto tap buffers of its own, and its phase arrival is measured
+again in its release run. The top's timing
 views of release 1.2 hold these latencies, and flat timing still finds at
 least 2.455 ns of shift hold between phases at FF.
 

@@ -179,7 +179,7 @@ Agent buses are stop-index major: bit ``b`` of stop ``s`` on a port of width
      - in
      - 1
      - test
-     - controller chain input
+     - controller chain input, taken on the falling edge of ``clk_test``
    * - ``scan_tcc_out``
      - out
      - 1
@@ -388,6 +388,39 @@ After every release of the divider's reset, the tester finds phase 0 from
 cycle to it before it shifts. Within each cycle the phases capture in the
 order 0, 1, 2, 3.
 
+The controller's chain holds eight flops. From ``scan_tcc_in`` to
+``scan_tcc_out`` they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Flop
+     - Edge of ``clk_test``
+   * - 0 to 3
+     - ``phase_en[0]`` to ``phase_en[3]``
+     - falling
+   * - 4, 5
+     - ``stage1``, ``stage2`` of the divider's reset synchronizer
+     - rising
+   * - 6, 7
+     - ``divider[0]``, ``divider[1]``
+     - rising
+
+One ``clk_test`` period shifts the chain by one bit. ``scan_tcc_in`` is
+taken on the falling edge and ``scan_tcc_out`` changes after the rising
+edge, so the bit shifted in at period ``j`` reaches ``scan_tcc_out`` after
+the rising edge of period ``j + 8``. After a full load the first bit
+shifted in sits in ``divider[1]`` and the last in ``phase_en[0]``. The
+tester shifts the chain as follows:
+
+#. With ``clk_test`` held low, set it to 100 MHz and raise
+   ``scan_tcc_en``.
+#. Shift at 10 ns per bit, at least four bits. The last four bits are 0,
+   because they are left in the enables.
+#. With ``clk_test`` low, lower ``scan_tcc_en``.
+#. Run ``clk_test`` at 400 MHz again.
+
 While ``scan_tcc_en`` is high every phase is low, so a shift of the
 controller's chain leaves the other chains as they were. After
 ``scan_tcc_en`` falls, each phase resumes at a rising edge of ``clk_test``
@@ -396,8 +429,18 @@ another phase. The first phase rises at the second or third ``clk_test``
 edge after the fall, as the bits shifted in determine. The tester then
 aligns to ``scan_phase_mark`` again or derives the alignment from those
 bits, and need not reload the other chains. The Bellflower-RS integration
-notes, section Controller chain, give the sequence and the first edge for
-every state of the chain.
+notes, section Controller chain, give the first edge for every state of
+the chain.
+
+A 1 left in an enable breaks this. The phase rises as soon as
+``scan_tcc_en`` falls if the divider holds it high, and one ``clk_test``
+edge ahead of its slot if the divider raises it at the first edge.
+
+The next controller shift unloads what the enables captured. An enable
+reads 1 once its phase has been low at a falling edge of ``clk_test`` with
+the divider out of reset, so a shift after the phases have run unloads
+four 1 bits at positions 3 to 0 (the fifth to eighth bits out), and a
+shift while the divider is in reset unloads four 0 bits.
 
 Resets
 ------
@@ -553,6 +596,6 @@ register port take their state from the chains, and the reset needs one
 ``clk_test`` edge. All four phases are low from half a ``clk_test`` period
 before that edge until the release, and phase 0 first rises two
 ``clk_test`` edges after the edge at which the first synchronizer flop
-takes the release. In ``tcc_shift`` the divider's synchronizer shifts
-``scan_tcc_in`` instead of sampling ``rst_ring_n``, which then has no
+takes the release. In ``tcc_shift`` the divider's synchronizer shifts the
+controller's chain instead of sampling ``rst_ring_n``, which then has no
 effect.

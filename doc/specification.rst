@@ -534,7 +534,10 @@ the clock tree, and the hold and setup repair.
 
 These figures are those of release 1.1. Release 1.2 changes the test clock
 controller by an ECO on the routed top, which adds four flops and twelve
-gates (16 cells) to the controller and removes one buffer.
+gates (16 cells) to the controller and removes one buffer. Release 2.0
+builds the controller from its RTL, with the four enables on the
+controller's chain and three tap buffers (see Test clock controller and
+scan).
 
 Register chain
 ~~~~~~~~~~~~~~
@@ -641,13 +644,36 @@ Every step changes one bit.
 
 Each phase leaves through a gate that stops it while ``scan_tcc_en`` is
 high or while the phase's enable is clear, and the generated clocks sit on
-the gates' outputs. The four enables are flops on the falling edge of
-``clk_test``. They are cleared at every falling edge while ``scan_tcc_en``
-is high or while the divider's reset (``stage2`` of its synchronizer) is
-low. Otherwise an enable is set at a falling edge at which its phase is
-low. An enable thus changes only while the divider is steady and rises
-only while its phase is low, so a stopped phase comes back at a rising edge
-of ``clk_test`` of its own. The enables are on no chain.
+the gates' outputs. The four enables (``phase_en[3:0]``) are flops on the
+falling edge of ``clk_test``. While ``scan_tcc_en`` is high they shift as
+the first four stages of the controller's chain. Otherwise they are
+cleared at every falling edge while the divider's reset (``stage2`` of its
+synchronizer) is low, and an enable is set at a falling edge at which its
+phase is low. An enable thus changes only while the divider is steady and
+rises only while its phase is low, so a stopped phase comes back at a
+rising edge of ``clk_test`` of its own.
+
+The enables read ``clk_test`` and both divider flops through buffers of
+their own (``bf_tap_buffer``, a BUFx2 kept through synthesis), and
+``scan_tcc_out`` takes the buffered ``divider[1]``. The nets that start
+the phase clocks then carry only the phase gates, the divider's next-state
+logic and the buffers. In release 1.2 the enable logic hung on those nets
+and on the root of ``clk_test``, and every phase reached the tiles 15 to
+22 ps later at SS than in release 1.1 (runs record 025).
+
+A controller shift leaves its own bits in the enables. When
+``scan_tcc_en`` falls, a 1 in the enable of a phase that the divider holds
+high raises that phase at once, out of step with ``clk_test``, which is
+the fault that the enables exist to prevent. The tester therefore loads 0
+into the four enables. We chose this rule over logic that would make a
+loaded 1 harmless, because no such logic fits on the chain:
+
+- A shift can load any state of the eight flops, including every running
+  state in which a phase is high and enabled.
+- In such a state the gate must pass the phase, so no function of the
+  eight flops can hold every phase low until the next edge.
+- Holding them low would take a further flop or latch off the chain, and
+  the scan requirement puts every flop on a chain.
 
 The divider's reset synchronizer has two flops (``stage1`` and ``stage2``)
 on ``clk_test``. While ``stage2`` is low the divider is forced to 00 at
@@ -670,12 +696,18 @@ The controller must behave as follows in test mode:
   ``clk_test`` in its own slot of the divider sequence, with a full high
   time (two ``clk_test`` periods) and a low time of at least two periods.
   The phases resume in divider order and no two phases rise at one edge,
-  whatever state was shifted into the divider and its reset synchronizer.
+  whatever state was shifted into the divider and its reset synchronizer,
+  as long as the enables were loaded 0.
   A full load that leaves a 0 in either synchronizer flop restarts the
   phases at phase 0, as a reset does.
-- A controller shift must contain at least one falling edge of
-  ``clk_test`` while ``scan_tcc_en`` is high, because that edge clears the
-  enables. Every shift of one bit or more contains one.
+- A controller shift must be at least four bits long and end with four 0
+  bits, which the enables hold when ``scan_tcc_en`` falls. A 1 in the
+  enable of a phase that is high at that moment raises the phase at once.
+  A 1 in the enable of a low phase lets it rise at the first rising edge of
+  ``clk_test``, if the divider raises it there, one edge ahead of its slot.
+- The enables' state is seen on the next controller shift. An enable reads
+  1 once its phase has been low at a falling edge with the divider out of
+  reset, and 0 while the divider is in reset.
 - While the divider is in reset, all four phases are low. A phase that is
   high when the reset reaches ``stage2`` falls at the next falling edge of
   ``clk_test``, so its high time can end early (after half a period at the
@@ -728,11 +760,20 @@ placement.
      - ``scan_en[0]``
      - ``scan_in[133:128]``, ``scan_out[133:128]``
      - about 325 (1,950 / 6)
-   * - 1 controller chain (divider and its reset synchronizer)
-     - ``clk_test``
+   * - 1 controller chain (phase enables, the divider's reset
+       synchronizer, divider)
+     - ``clk_test``, the enables on its falling edge
      - ``scan_tcc_en``
      - ``scan_tcc_in``, ``scan_tcc_out``
-     - 4
+     - 8
+
+The controller's chain is built in the RTL, with a shift select in front of
+each flop, and the flow's scan swap leaves its flops as they are. Its four
+falling-edge flops come first. A falling-edge flop after a rising-edge one
+would take the same bit within the same period and add no stage, whereas
+each falling-to-rising link is a stage of half a period. Every flop is
+therefore a shift stage of its own, and one ``clk_test`` period moves the
+chain by one bit.
 
 Every chain holds at most 400 flops. No chain crosses phases in this plan,
 because each one stays within its tile or within the top. Where stitching
@@ -1179,6 +1220,13 @@ Beyond the bench and sign-off at each level, our own scripts cover:
   the staggered clocks,
 - a four-state simulation in which no control output is unknown after
   reset,
+- the controller bench (``make bench-tcc``), which shifts the controller's
+  chain from every state of its rising-edge flops at every alignment of the
+  divider. It checks the phases against a model of the eight flops at
+  every ``clk_test`` edge, every unloaded bit including the enables'
+  capture, the first phase edge after each shift, and what a loaded 1
+  does. It must fail on release 1.1's controller (``make controller-test``)
+  and on release 1.2's and two changed copies (``make controller-cases``),
 - flat timing of all nine netlists with their parasitics, in every mode at
   SS and FF, which judges the hop across tiles and the paths between
   phases,
