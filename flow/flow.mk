@@ -121,7 +121,8 @@ endef
 TILE_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_tile/config.mk $(FLOW_DIR)/bf_tile/pins.tcl $(FLOW_DIR)/scripts/pin_band.tcl $(FLOW_DIR)/bf_tile/pdn.tcl \
                          $(FLOW_DIR)/bf_tile/tracks.tcl $(FLOW_DIR)/scripts/tracks.tcl \
                          $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/parasitics.tcl
-TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl
+TILE_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/bf_tile/post_global_place.tcl \
+                         $(FLOW_DIR)/scripts/spares.tcl $(FLOW_DIR)/scripts/spare_plan.tcl $(FLOW_DIR)/bf_tile/spare_groups.tcl
 
 place-tile: synth-tile
 	$(call restart_on_change,$(TILE_DIR)/stamps/floorplan,$(TILE_FLOORPLAN_INPUTS),$(TILE_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))
@@ -137,7 +138,8 @@ RING_FLOORPLAN_INPUTS := $(FLOW_DIR)/bf_ring/config.mk $(FLOW_DIR)/bf_ring/floor
                          $(FLOW_DIR)/scripts/check_end_channels.tcl $(FLOW_DIR)/scripts/parasitics.tcl \
                          $(FLOW_DIR)/bf_ring/banks.tcl $(ROUTER_HOOK) $(RING_MACROS)/bf_tile.lef
 RING_PLACE_INPUTS     := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/bf_ring/post_global_place.tcl \
-                         $(FLOW_DIR)/bf_ring/port_buffers.tcl
+                         $(FLOW_DIR)/bf_ring/port_buffers.tcl $(FLOW_DIR)/scripts/spares.tcl \
+                         $(FLOW_DIR)/scripts/spare_plan.tcl $(FLOW_DIR)/bf_ring/spare_groups.tcl
 
 place-ring: synth-ring
 	$(call restart_on_change,$(RING_DIR)/stamps/floorplan,$(RING_FLOORPLAN_INPUTS),$(RING_RESULTS)/2_1_floorplan.odb,$(FLOW_DONT_USE) $(FLOW_ARGS))

@@ -59,6 +59,7 @@ export PLACE_DENSITY          = 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/bf_ring/post_global_place.tcl
+export SPARE_GROUPS           = $(FLOW_DIR)/bf_ring/spare_groups.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # LATER STAGES

@@ -28,7 +28,8 @@ export SCAN_MAX_LENGTH  = 400
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bf_tile/post_global_place.tcl
+export SPARE_GROUPS          = $(FLOW_DIR)/bf_tile/spare_groups.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # VIEWS FOR THE TOP
