@@ -535,6 +535,84 @@ again in its release run. The top's timing
 views of release 1.2 hold these latencies, and flat timing still finds at
 least 2.455 ns of shift hold between phases at FF.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made by changing
+only the metal layers. Each group holds scan flops (SDFHx1), NAND2, NOR2,
+AOI21, OAI21, inverters (INVx2) and buffers (BUFx2), with its own tie
+cells. A group of two units has 6 flops, 6 NAND2, 6 NOR2, 4 AOI21, 4 OAI21,
+10 inverters, 2 buffers and 9 tie cells, and a group of one unit half as
+many gates and 5 tie cells. The sizes are derived in the Bellflower-RS
+specification, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Units
+     - Place
+   * - tile (in each of the eight copies)
+     - ``ring_cw``, ``ring_ccw``
+     - 2 each
+     - at the west and east ring stages
+   * - tile
+     - ``route``
+     - 2
+     - at the direction arbiter
+   * - tile
+     - ``inject``, ``eject``
+     - 2 each
+     - at the injection queue and the reorder buffer, near the outer edge
+   * - tile
+     - ``config``
+     - 2
+     - at the register block, near the inner edge
+   * - top
+     - ``tcc``
+     - 2
+     - at the test clock controller in the west end channel
+   * - top
+     - ``regport``
+     - 1
+     - at the register port in the east end channel
+   * - top
+     - ``bank0`` to ``bank7``
+     - 1 each
+     - at each stop's counter bank in the channel between the rows
+   * - top
+     - ``north``, ``south``
+     - 1 each
+     - in the middle rows of each outer strip, below the agent pins
+
+``make spares`` writes ``build/handoff/bf_tile/spares.tsv`` and
+``build/handoff/bf_ring/spares.tsv`` with every spare's name, group, kind,
+cell and place, and checks that each is still unused. A spare is named
+``spare_<group>_<kind>_<index>``, and its tie cells
+``spare_<group>_tielo_<index>`` and ``spare_<group>_tiehi_<index>`` drive
+the nets ``spare_<group>_low_<index>`` and ``spare_<group>_high_<index>``.
+
+A metal-only fix reaches a spare as follows:
+
+- A gate is freed by cutting its inputs from the tie net and wiring them to
+  the new signals, and its open output is wired to the new loads. The ties
+  of the group stay, and serve as constants for the fix.
+- A spare flop is clocked by the level's main clock tree (``clk`` in the
+  tile, phase 0 and ``clk_ring`` at the top) and sits on an ordinary chain,
+  between two flops of the chain description. A fix wires its D to the new
+  logic and its QN, which is inverted, to the new loads. QN keeps driving
+  the next flop's SI, so the chains and their description are unchanged.
+  The flop's scan state then follows the new logic, and the test patterns
+  must be generated again.
+- A flop on another clock, such as the controller's falling edge of
+  ``clk_test``, takes its clock through a spare inverter. Such a clock is
+  not balanced by the tree, and its timing must be signed off again.
+
+A fix in the tile changes all eight copies and the tile's views. After a
+fix, ``make spares`` fails on each spare that the fix used and names it,
+so that the fix's run record can list them.
+
 Views
 -----
 

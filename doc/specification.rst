@@ -931,6 +931,116 @@ and come back east in the upper half, which puts 92 nets, with the resets
 and test signals beside them, in any cross-section against 578 horizontal
 tracks.
 
+Spare cells
+-----------
+
+Release 1.2's fix of the test clock controller had to change every layer,
+because neither level had spare cells (runs record 023). Done in metal
+alone, that fix would have needed four flops with a clock inverter, five
+OR2, four AOI21 and three inverters beside the controller. From release 2.0
+both levels carry groups of spares, which a later fix can wire up by
+changing only the metal layers.
+
+We size a group from that fix. A spare gate set holds NAND2, NOR2, AOI21,
+OAI21, inverters and buffers, so an OR2 takes a NOR2 and an inverter. The
+controller fix is then four flops, five NOR2, four AOI21 and nine
+inverters (five for the OR2, one for the clock and three of its own). We
+build groups from a unit of 19 cells, and two units hold the whole fix
+with the NAND2 and OAI21 of its other polarity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per unit
+     - Used by the controller fix (two units)
+   * - SDFHx1 (RVT), the scan swap's flop
+     - 3
+     - 4
+   * - NAND2x1 (LVT)
+     - 3
+     - 0
+   * - NOR2x1 (LVT)
+     - 3
+     - 5
+   * - AOI21x1 (LVT)
+     - 2
+     - 4
+   * - OAI21x1 (LVT)
+     - 2
+     - 0
+   * - INVx2 (LVT)
+     - 5
+     - 9
+   * - BUFx2 (LVT)
+     - 1
+     - 0
+   * - total
+     - 19
+     - 22
+
+A full group of two units is 38 cells with 3 TIEHI and 6 TIELO, 47 cells
+and 5.29 um2, and a group of one unit is 19 cells with 2 TIEHI and 3 TIELO,
+24 cells and 2.67 um2. The inputs of NAND2 and OAI21 are tied high and
+every other input low, so that no spare output switches, and no tie cell
+drives more than 8 pins. The spare gates are LVT, the faster of the two
+thresholds in the design, because a fix in metal cannot change a cell's
+threshold and a late fix is usually short of time.
+
+Every unit of the floorplan that a fix is likely to touch gets a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups (units each)
+     - Cells
+     - Share of the level's cells
+   * - tile
+     - ring stages ``u_ring_cw`` and ``u_ring_ccw``, arbiter ``u_route``,
+       injection queue ``u_inject``, reorder buffer ``u_eject``, register
+       block ``u_config`` (2 each)
+     - 6 x 47 = 282
+     - 1.2% of 24,084
+   * - top
+     - test clock controller ``u_tcc`` (2), register port ``u_regport``,
+       counter banks ``u_bank0`` to ``u_bank7``, north strip, south strip
+       (1 each)
+     - 47 + 11 x 24 = 311
+     - 1.8% of 17,616
+
+The cell counts are those of release 1.1's sign-off run (runs record 016).
+Each tile group can take a fix of the controller fix's size alone, and so
+can the controller's group. The smaller groups at the top take a fix of
+half that size, or a larger one with a neighbour's cells. The spares add
+32 um2 to the tile, 0.5% of its core, and 35 um2 to the top.
+
+The groups are placed after global placement and before the scan stitch.
+A group sits at the centroid of its unit's cells, found by their
+instance names (``u_inject.*``, say), in four rows, and detailed placement
+legalizes it. A strip group sits in the middle rows of its strip, below
+the centroid of that edge's pins, clear of the port buffers in the
+outermost three rows. Every spare is named ``spare_<group>_<kind>_<index>``
+(``spare_inject_nand2_0``, ``spare_tcc_tielo_2``).
+
+The spare flops take D from a tie low and their clock from the net that
+clocks most of the level's scan flops: ``clk`` in the tile, and at the top
+the clock mux output that carries ``clk_ring`` in function and phase 0 in
+test. They take the scan enable of the nearest flop, and the stitch puts
+them on the ordinary chains, so the tile's chains grow from 311 or 312 to 313
+or 314 flops and the top's from 376 to 382 or 383 (runs record 026). The clock tree builder takes them
+as sinks. Spare gates, tie cells and tie nets are dont_touch, so that the
+repairs neither use nor remove them. The flops are not, because the tree
+builder refuses a dont_touch sink.
+
+``make spares`` lists every spare of each level's last database with its
+group, kind, cell and place, and fails unless every planned spare is there,
+unresized, with its inputs on a tie of its own group and its outputs open.
+The equivalence check of the placed tile compares a copy of the netlist
+without the spares, each spare flop bridged on its chain, because the
+spare flops, which load a constant, keep the check from pairing the
+registers. The copy is refused if a spare drives anything but a scan input.
+
 Power grid and IR drop
 ----------------------
 

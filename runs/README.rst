@@ -307,3 +307,25 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,256
      - 5a15dad
+   * - `026 <026-spares.rst>`_
+     - 2026-12-24
+     - tile
+     - detailed route, views; spare cells
+     - +7.2
+     - 0
+     - +2.6
+     - 3
+     - 0
+     - 3,763
+     - 811f673
+   * - `026 <026-spares.rst>`_
+     - 2026-12-24
+     - top
+     - hold ECO; spare cells
+     - -442.5
+     - -2,651.5
+     - +10.6
+     - 5
+     - 0
+     - 2,375
+     - 811f673
