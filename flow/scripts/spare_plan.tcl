@@ -35,13 +35,18 @@ proc spare_tied_inputs {master} {
 
 # PLAN
 # Every planned spare of a level as {name group kind cell tie}, ties last in
-# each group. A tie cell has its value as its tie.
+# each group. A tie cell has its value as its tie. A group whose units are
+# given as {N gates} holds no flops.
 proc spare_plan {groups} {
   set db [ord::get_db]
   set plan {}
   foreach {group units unit} $groups {
+    lassign $units units only
     set loads {low 0 high 0}
     foreach {kind cell count tie} $::spare_unit {
+      if {$only eq "gates" && $kind eq "flop"} {
+        continue
+      }
       set master [$db findMaster $cell]
       if {$master eq "NULL"} {
         error "no cell $cell"
