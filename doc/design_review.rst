@@ -15,6 +15,11 @@ ejection model are the two Murphi models (the ring protocol's messages, and
 the ejection pipeline cycle by cycle), and the reference model is the cycle
 model of the whole ring.
 
+A review of release 2.0's changed plan (the test clock controller, scan,
+the floorplans and the spare cells) found twelve cases, P1 to P12, which
+close the table. Release 2.0's layout runs had not finished when they were
+answered, so a row that those runs cover names the check without a figure.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 8 30 23
@@ -532,6 +537,190 @@ model of the whole ring.
        rising-edge controller flops and its buffer.
      - Synthesized netlist read by hand (no committed check). Phase arrival
        is measured again in release 2.0's release run, which has not run.
+   * - P1
+     - ``scan_tcc_en`` is a case constant in every timing mode, so its
+       changes are never timed, and the plan did not say where in the
+       ``clk_test`` cycle it may change. With the divider at 00, the
+       synchronizer at 11 and the enables at 0, a fall while ``clk_test`` is
+       high lets the falling edge set two enables first, and phases 0 to 3
+       rise at the next four rising edges. A fall while it is low leaves
+       phase 0 stopped at the first rising edge, so tiles 0 and 4 and the
+       top get one phase-0 pulse fewer in the first 10 ns. A change inside
+       an edge's setup or hold window can load the reset input into
+       ``stage1``, and a rise cuts a phase that rose 50 ps before to a
+       50 ps pulse.
+     - serious
+     - The interface's shift sequence: ``scan_tcc_en`` and ``scan_en[3:0]``
+       change only while ``clk_test`` is stopped low, at least 1 ns from
+       either edge, and ``clk_test`` restarts with a rising edge. With the
+       clock stopped no phase can rise, so the order of ``scan_en`` and
+       ``scan_tcc_en`` at entry and exit is free. The integration notes list
+       the untimed port as a known weakness.
+     - Controller bench (``make controller-test``), which drives this
+       waveform in every controller shift, with ``scan_tcc_en`` changing
+       0.1 to 4.9 ns after a falling edge of the stopped clock. No timing
+       mode and no gate-level sweep of the edge cover it.
+   * - P2
+     - A load with ``stage1`` = 0 and ``stage2`` = 1, divider 00 and
+       ``scan_tcc_en`` falling while ``clk_test`` is high: the falling edge
+       sets the enables of phases 0 and 1, phase 0 rises at the next rising
+       edge while ``stage2`` takes the 0, and the next falling edge clears
+       the enables. Tiles 0 and 4 and the top see a 1.25 ns pulse and phase
+       0 again 3.75 ns later (divider 10 gives the same on phase 3). The
+       specification promised full high times whatever state was shifted
+       in.
+     - serious
+     - Excluded by P1's waveform, since ``clk_test`` restarts with a rising
+       edge, at which every enable is still 0, and ``stage2``'s 0 clears
+       them before any is set. The specification's promise now names that
+       waveform and states the runt that a tester gets when it breaks it.
+     - Controller bench first-edge table, which meets all 16 states of
+       ``stage1``, ``stage2`` and the divider at four alignments of the
+       running divider, with checks ``first``, ``width`` and ``model``.
+   * - P3
+     - The specification held that no logic could make a 1 loaded into an
+       enable harmless. A clock gate cell per phase, enabled by the phase's
+       enable while ``scan_tcc_en`` is low, would do it, because its latch
+       is closed while the phase is high. The tester's rule to load 0 is
+       then the only guard.
+     - serious
+     - Not taken in release 2.0. It would replace the phase gates and with
+       them every phase's arrival at the tiles, which release 2.0 is to
+       bring back to release 1.1's (runs record 025 gives release 1.2's
+       delay against it). The tester's rule stays, and the specification
+       gives this reason.
+     - Controller bench check ``loaded`` (16 shifts with a 1 in the
+       enables, checked against the model).
+   * - P4
+     - The controller's spare group was sized for release 1.2's controller
+       fix, which needs four flops on the falling edge of ``clk_test`` on
+       the controller's chain. The group's six flops are clocked by phase 0
+       and sit on phase-0 chains with the scan enable of the nearest flop.
+       Moved to ``clk_test`` in place, a flop would shift four times in
+       each phase-0 period and break its chain.
+     - serious
+     - The integration notes give the metal-only steps: cut the flop out
+       of its phase-0 chain, clock it from ``clk_test`` through a spare
+       buffer or inverter of its group, select its shift with
+       ``scan_tcc_en`` (or tie SE low behind a select of spare gates),
+       splice it into the controller's chain and write the chain
+       description again. The phase-0 chain loses a flop and the
+       controller's chain gains one, and a flop on the inverted clock must
+       come first.
+     - No metal-only fix was tried. The chain check's ``controller_chain``
+       rule, which wants exactly 8 flops, would fail on such a fix until
+       changed with it.
+   * - P5
+     - The spare check holds a flop only to its planned cell, a tied D and
+       a connected clock, and leaves its SE, SI and QN unchecked. The flops
+       are not dont_touch, so a repair that resizes one (SDFHx1 to SDFHx2)
+       fails the check, and so does any fix that wires a spare. The placed
+       tile's equivalence netlist refuses a spare that drives logic.
+     - minor
+     - The integration notes state exactly what the check holds. It reads
+       its plan from the level's spare group file and keeps no list of used
+       spares, and that file cannot exempt one spare, so the check
+       describes the release as built and a metal-only fix must bring its
+       own change to it and to the equivalence netlist.
+     - Spare check and its failing cases (``make spares``,
+       ``make spares-cases``). Sign-off's equivalence on the routed
+       netlists in the release run.
+   * - P6
+     - The tile was sized without the spares: 3,436 um2 placed at 49% of a
+       6,980 um2 core, routed at 53.8% before them. The spares add 32 um2,
+       and the routed tile misses the requirement's 52% by about two
+       points.
+     - minor
+     - No larger core, because release 2.0 keeps release 1.2's outline and
+       pins. The specification gives the figures with spares (placed
+       51.0%, routed 53.9%, runs record 026) and that reason.
+     - Footprint check against release 1.2 (``make footprint``), floorplan
+       check rule ``utilization``, sign-off's placement figure in the
+       release run.
+   * - P7
+     - The north and south strip groups each held three spare flops at the
+       die's edge (y near 204 um and 1.5 um), about 95 um from the clock
+       roots in the channel between the rows (y 97 to 109 um). They added
+       six far sinks to the phase-0 tree and about 190 um of chain detour,
+       for port-buffer fixes that are unlikely to need a flop.
+     - minor
+     - Fixed in the flow: the strip groups hold gates only (21 cells each).
+       The top has twelve groups, ten with flops, 305 spares and 33 spare
+       flops.
+     - Spare check (``make spares``) and the top's chain check in the
+       release run.
+   * - P8
+     - The plan gave no rule for a ring reset during or right after a
+       shift. During a controller shift the divider's synchronizer shifts
+       and never sees ``rst_ring_n``. During a shift of the main chains the
+       reset stops the phases, and ``scan_phase_mark``, by which the tester
+       realigns, toggles only while ``scan_en[0]`` is low. A reset seen at
+       one ``clk_test`` edge lets phase 0 rise again 1.5 periods after it
+       fell.
+     - minor
+     - The interface's reset section gives the rules: no effect during a
+       controller shift, at least two rising ``clk_test`` edges after
+       ``scan_tcc_en`` falls to reset the divider, and after a reset in a
+       main-chain shift the shift is lost, the tester realigns on
+       ``scan_phase_mark`` in a cycle with ``scan_en[0]`` low and reloads
+       every chain.
+     - Controller bench ring resets (1 to 12 ``clk_test`` periods at each
+       divider alignment, asserted and released at random points of the
+       period, every phase edge checked against the model), and
+       ``make reset-sim``. No bench case resets during a controller shift
+       or a main-chain shift.
+   * - P9
+     - The plan gave the tile's M5 and M6 track offsets but not M4's, and
+       not the numbers that show both rows' pins on the top's tracks. A
+       worked case put row 0's M6 pins at 38 nm and row 1's at 6 nm (mod
+       64), off the top's 22 nm. With the tiles' places in the floorplan
+       both come to 22 nm. The end channels are
+       11.664 um wide, not 12, which gives 749 vertical tracks (561
+       usable) and not 770 (578).
+     - minor
+     - The specification gives each layer's offset in the tile and at the
+       top (M4, M5 and M6 at 12, 24 and 12 nm in the tile and at 6, 24 and
+       22 nm at the top).
+       The tiles' place on the site grid brings both rows' pins onto them.
+       The end channel table uses 11.664 um, and the ring's 352 U-turn
+       nets still fit (63%).
+     - Floorplan check rules ``tile_pin_tracks`` (every side and edge pin
+       of both rows on a top track) and ``end_channels``.
+   * - P10
+     - The plan's fallback put a DLLx1 lockup latch, open while the
+       launching phase is low, at any crossing between phases. From phase
+       ``p`` to ``p+2`` the latch opens at the falling edge of ``p``, the
+       ``clk_test`` edge at which ``p+2`` captures, so hold has no margin,
+       against 5 ns without the latch.
+     - minor
+     - No chain crosses phases. The specification now gives the hold of
+       each crossing. Without a latch it is 7.5, 5 and 2.5 ns at ``p+1``,
+       ``p+2`` and ``p+3``, and with one it is 2.5 ns at ``p+1`` and 7.5 ns
+       at ``p+3``. A chain from ``p`` to ``p+2`` is not allowed.
+     - Chain check rule ``scan_clocks`` at both levels (one clock root per
+       chain, no lockup latch). Flat timing's shift hold by phase pair at
+       FF.
+   * - P11
+     - The scan table gave about 322 flops per tile chain and 325 at the
+       top, figures of the trial synthesis. With the spares a tile has
+       5,014 scan flops (313 or 314 a chain) and the top about 2,295
+       (382 or 383), 17 short of the limit of 400.
+     - minor
+     - The table gives the lengths of release 2.0's chain description (313
+       or 314 in a tile, 380 or 381 at the top after P7), the headroom
+       under 400, and that a seventh top chain with a port pair of its own
+       is added when the top would hold more than 2,400 scan flops.
+     - ``make chains``, floorplan check rule ``scan_chains`` at both
+       levels.
+   * - P12
+     - The specification called LVT the faster of the design's two
+       thresholds while it allows SLVT up to 25%, and gave no reason for
+       the spare flops' RVT.
+     - minor
+     - The specification lists the thresholds in use (LVT and RVT, no
+       SLVT), each level's share, and why the spare gates are LVT and the
+       spare flops and ties RVT.
+     - Vt check (``make check-vt``, rule ``slvt_share``) at both levels.
 
 The review also recomputed these points and found them sound: the 24-bit
 header, the 5-bit sequence window, an uncontended next-stop latency of 3 to
