@@ -665,15 +665,14 @@ A controller shift leaves its own bits in the enables. When
 ``scan_tcc_en`` falls, a 1 in the enable of a phase that the divider holds
 high raises that phase at once, out of step with ``clk_test``, which is
 the fault that the enables exist to prevent. The tester therefore loads 0
-into the four enables. We chose this rule over logic that would make a
-loaded 1 harmless, because no such logic fits on the chain:
+into the four enables.
 
-- A shift can load any state of the eight flops, including every running
-  state in which a phase is high and enabled.
-- In such a state the gate must pass the phase, so no function of the
-  eight flops can hold every phase low until the next edge.
-- Holding them low would take a further flop or latch off the chain, and
-  the scan requirement puts every flop on a chain.
+A clock gate cell per phase, enabled by ``phase_en`` while ``scan_tcc_en``
+is low, would make a loaded 1 harmless, since its latch is closed while the
+phase is high. Release 2.0 does not use it, because it would replace the
+phase gates and with them every phase's arrival at the tiles, which the tap
+buffers above are to bring back to release 1.1's figures (runs record 025
+gives release 1.2's delay against release 1.1). The tester's rule stays.
 
 The divider's reset synchronizer has two flops (``stage1`` and ``stage2``)
 on ``clk_test``. While ``stage2`` is low the divider is forced to 00 at
@@ -697,7 +696,16 @@ The controller must behave as follows in test mode:
   time (two ``clk_test`` periods) and a low time of at least two periods.
   The phases resume in divider order and no two phases rise at one edge,
   whatever state was shifted into the divider and its reset synchronizer,
-  as long as the enables were loaded 0.
+  as long as the enables were loaded 0 and the tester keeps to its
+  waveform: ``scan_tcc_en`` falls while ``clk_test`` is stopped low, and
+  ``clk_test`` restarts with a rising edge, at which every enable is still
+  clear.
+- A tester that lowers ``scan_tcc_en`` while ``clk_test`` is high lets the
+  next falling edge set the enables of the low phases while ``stage2``
+  still holds its loaded bit. With ``stage1`` at 0 and ``stage2`` at 1,
+  the phase that the divider raises at the following rising edge is
+  cleared again at the falling edge after it, a runt of half a ``clk_test``
+  period (1.25 ns), and the phases then restart at phase 0.
   A full load that leaves a 0 in either synchronizer flop restarts the
   phases at phase 0, as a reset does.
 - A controller shift must be at least four bits long and end with four 0
@@ -754,18 +762,25 @@ placement.
      - the tile's own phase
      - ``scan_en[s mod 4]`` for stop ``s``
      - ``scan_in[16s+c]``, ``scan_out[16s+c]``
-     - about 322 (5,152 / 16 at the trial synthesis), balanced within 10%
+     - 313 or 314 (5,014 / 16, the 36 spare flops included), balanced
+       within 10%
    * - 6 at the top
      - phase 0
      - ``scan_en[0]``
      - ``scan_in[133:128]``, ``scan_out[133:128]``
-     - about 325 (1,950 / 6)
+     - 380 or 381 (2,285 / 6, the 33 spare flops included)
    * - 1 controller chain (phase enables, the divider's reset
        synchronizer, divider)
      - ``clk_test``, the enables on its falling edge
      - ``scan_tcc_en``
      - ``scan_tcc_in``, ``scan_tcc_out``
      - 8
+
+The lengths are those of the chain description of release 2.0's layout
+at ``6fb88d3`` (``make chains``). A tile chain is 86 flops short of the 400 limit. The
+top's longest chains are 19 short, 115 flops in all, so a seventh top
+chain, with a port pair of its own, is added when a change would put more
+than 2,400 scan flops on the top. That changes the top's pins.
 
 The controller's chain is built in the RTL, with a shift select in front of
 each flop, and the flow's scan swap leaves its flops as they are. Its four
@@ -775,11 +790,18 @@ each falling-to-rising link is a stage of half a period. Every flop is
 therefore a shift stage of its own, and one ``clk_test`` period moves the
 chain by one bit.
 
-Every chain holds at most 400 flops. No chain crosses phases in this plan,
-because each one stays within its tile or within the top. Where stitching
-joins two phases after all, a DLLx1 lockup latch on the launching clock is
-placed at the crossing and the chain description lists it. Clock gates are
-ICG cells with SE on the tile's ``scan_en``.
+Every chain holds at most 400 flops. No chain crosses phases, because
+each one stays within its tile or within the top, and the chain check
+(rule ``scan_clocks`` at both levels) fails a chain whose flops have more
+than one clock root or that holds a lockup latch. Should a chain ever have
+to join two phases, the crossing is judged as follows. Without a latch, a
+path from phase ``p`` to ``p+1``, ``p+2`` or ``p+3`` has 7.5, 5 or 2.5 ns
+of shift hold. A DLLx1 lockup latch that is open while the launching phase
+is low leaves 2.5 ns at ``p+1``, where it adds one shift stage, and 7.5 ns
+at ``p+3``, and the chain description lists it. At ``p+2`` the latch opens
+at the very ``clk_test`` edge at which ``p+2`` captures, so a chain never
+joins ``p`` to ``p+2``. Clock gates are ICG cells with SE on the tile's
+``scan_en``.
 
 The tester captures in the order 0, 1, 2, 3 within each 10 ns cycle. Paths
 between different phases have at least 2.5 ns of hold margin. The paths
@@ -815,6 +837,12 @@ bring the routed tile near 52%: 3,436 / 0.49 = 7,010 um2. Snapped to the
 (6,980 um2) and the die, with a 1.08 um margin, 78.192 x 93.96 um, 1.20
 times as tall as wide. The tile placed at 50.7% and routed at 53.8%
 (whole sign-off run, runs record 007).
+
+Release 2.0 keeps release 1.2's outline and pins, so that the top and the
+chip see the same footprint, and the spares (32 um2) therefore raise the
+utilization instead of the core. The tile with its spares placed at 51.0%,
+and its routed cells, taps aside, take 3,762.9 um2, 53.9% of the core
+(runs record 026), against the requirement's 52%.
 
 The tile is laid out in three bands from the outer edge inwards. The
 agent interface, injection queue and reorder buffer lie along the outer
@@ -860,9 +888,38 @@ The strips hold the buffers of the agent and scan ports, which sit over the
 tiles. Every tile sits on the site grid, and row 1 is turned by 180 degrees,
 which mirrors a tile's tracks about its center. The tile's M5 tracks lie
 half a pitch (24 nm) from its origin and its M6 tracks 12 nm up, so that
-the mirrored tracks fall on the upright ones. The top then lays its M4, M5
-and M6 tracks through the tiles' pins (offsets 6, 24 and 22 nm), and every
-side and edge pin of both rows lies on a track of the top.
+the mirrored tracks fall on the upright ones, and M4 keeps the kit's
+tracks, which already do. The top then lays its M4, M5 and M6 tracks
+through the tiles' pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch (nm)
+     - Offset in the tile (nm)
+     - Offset at the top (nm)
+   * - M4
+     - horizontal
+     - 48
+     - 12 (the kit's)
+     - 6
+   * - M5
+     - vertical
+     - 48
+     - 24
+     - 24
+   * - M6
+     - horizontal
+     - 64
+     - 12
+     - 22
+
+The top's floorplan script stops when the pins of the eight tiles fall on
+more than one offset of a layer, and the floorplan check (rule
+``tile_pin_tracks``) wants every side and edge pin of both rows on a track
+of the top.
 
 The tile's router keeps out of a 0.3 um band along the tile's edges, but
 for a hole on each pin's own layer, 75 nm to either side of the pin, which
@@ -899,28 +956,29 @@ remaining test ports sit on the west and east edges near that channel.
 
 The top routes signals on M2 to M7, and over the tiles only on M7. M8 and
 M9 carry power only. So a net that must turn from one row to the other
-does so inside an end channel, on its vertical layers:
+does so inside an end channel (27 sites, 11.664 um), on its vertical
+layers:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Pitch (um)
-     - Tracks in 12 um
+     - Tracks in 11.664 um
    * - M3
      - 0.036
-     - 333
+     - 324
    * - M5
      - 0.048
-     - 250
+     - 243
    * - M7
      - 0.064
-     - 187
+     - 182
    * - total, after the router's 25% adjustment
      - 
-     - 770, 578 usable
+     - 749, 561 usable
 
-The ring's U-turn needs 2 x 176 = 352 of the 578 tracks (61%). The bus's
+The ring's U-turn needs 2 x 176 = 352 of the 561 tracks (63%). The bus's
 U-turn would need 256 more, 608 in all, so the I/O fabric makes that turn
 outside the block between ``pt_east_out`` and ``pt_east_in``. The floorplan
 script counts the nets that cross each end channel against its tracks before
@@ -981,11 +1039,17 @@ with the NAND2 and OAI21 of its other polarity:
 
 A full group of two units is 38 cells with 3 TIEHI and 6 TIELO, 47 cells
 and 5.29 um2, and a group of one unit is 19 cells with 2 TIEHI and 3 TIELO,
-24 cells and 2.67 um2. The inputs of NAND2 and OAI21 are tied high and
-every other input low, so that no spare output switches, and no tie cell
-drives more than 8 pins. The spare gates are LVT, the faster of the two
-thresholds in the design, because a fix in metal cannot change a cell's
-threshold and a late fix is usually short of time.
+24 cells and 2.67 um2. A group of one unit without flops has 16 gates with
+2 TIEHI and 3 TIELO, 21 cells and 1.57 um2. The inputs of NAND2 and OAI21
+are tied high and every other input low, so that no spare output switches,
+and no tie cell drives more than 8 pins.
+
+The spare gates are LVT, the faster of the design's two thresholds (see Vt
+mix), because a fix in metal cannot change a cell's threshold and a late
+fix is usually short of time. The spare flops are SDFHx1 in RVT, the cell
+that the scan swap gives nearly every flop of the design, so that a spare
+flop times like the flops beside it. The tie cells are RVT, since they
+never switch and RVT leaks less.
 
 Every unit of the floorplan that a fix is likely to touch gets a group.
 
@@ -1004,38 +1068,46 @@ Every unit of the floorplan that a fix is likely to touch gets a group.
      - 1.2% of 24,084
    * - top
      - test clock controller ``u_tcc`` (2), register port ``u_regport``,
-       counter banks ``u_bank0`` to ``u_bank7``, north strip, south strip
-       (1 each)
-     - 47 + 11 x 24 = 311
-     - 1.8% of 17,616
+       counter banks ``u_bank0`` to ``u_bank7`` (1 each), north strip,
+       south strip (1 each, without flops)
+     - 47 + 9 x 24 + 2 x 21 = 305
+     - 1.7% of 17,616
 
 The cell counts are those of release 1.1's sign-off run (runs record 016).
 Each tile group can take a fix of the controller fix's size alone, and so
 can the controller's group. The smaller groups at the top take a fix of
 half that size, or a larger one with a neighbour's cells. The spares add
-32 um2 to the tile, 0.5% of its core, and 35 um2 to the top.
+32 um2 to the tile, 0.5% of its core, and 32 um2 to the top. The tile has
+36 spare flops and the top 33.
 
 The groups are placed after global placement and before the scan stitch.
 A group sits at the centroid of its unit's cells, found by their
 instance names (``u_inject.*``, say), in four rows, and detailed placement
 legalizes it. A strip group sits in the middle rows of its strip, below
 the centroid of that edge's pins, clear of the port buffers in the
-outermost three rows. Every spare is named ``spare_<group>_<kind>_<index>``
-(``spare_inject_nand2_0``, ``spare_tcc_tielo_2``).
+outermost three rows. The strip groups hold gates only. They lie about
+95 um from the clock roots in the channel between the rows, and flops there
+would draw the phase-0 tree and the chains out to the die's edge for the
+port buffers' fixes, which are unlikely to need a flop. Every spare is
+named ``spare_<group>_<kind>_<index>`` (``spare_inject_nand2_0``,
+``spare_tcc_tielo_2``).
 
 The spare flops take D from a tie low and their clock from the net that
 clocks most of the level's scan flops: ``clk`` in the tile, and at the top
 the clock mux output that carries ``clk_ring`` in function and phase 0 in
 test. They take the scan enable of the nearest flop, and the stitch puts
-them on the ordinary chains, so the tile's chains grow from 311 or 312 to 313
-or 314 flops and the top's from 376 to 382 or 383 (runs record 026). The clock tree builder takes them
-as sinks. Spare gates, tie cells and tie nets are dont_touch, so that the
-repairs neither use nor remove them. The flops are not, because the tree
-builder refuses a dont_touch sink.
+them on the ordinary chains, so the tile's chains grow from 311 or 312 to
+313 or 314 flops (runs record 026) and the top's to 380 or 381 (see
+Scan). The clock tree builder takes them as sinks. Spare gates, tie cells
+and tie nets are dont_touch, so that the repairs neither use nor remove
+them. The flops are not, because the tree builder refuses a dont_touch
+sink.
 
 ``make spares`` lists every spare of each level's last database with its
 group, kind, cell and place, and fails unless every planned spare is there,
-unresized, with its inputs on a tie of its own group and its outputs open.
+unresized, with every gate input and each flop's D on a tie of its own
+group and every gate output open. It describes the release as built and
+keeps no list of spares that a fix has used.
 The equivalence check of the placed tile compares a copy of the netlist
 without the spares, each spare flop bridged on its chain, because the
 spare flops, which load a constant, keep the check from pairing the
@@ -1193,6 +1265,32 @@ Vt mix
 SLVT cells may be at most 25% of the cells at each level, counting the
 top's own cells at the top. LVT is unrestricted. The hop's select tree and
 muxes are the first claim on the SLVT share.
+
+The design closes timing with two of ASAP7's three thresholds, LVT and RVT,
+and uses no SLVT cell. The placed layouts of release 2.0 at ``6fb88d3``
+give these shares (Vt check, ``make check-vt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - tile
+     - 21,533
+     - 17.7%
+     - 82.3%
+     - 0
+   * - top, its own cells
+     - 14,976
+     - 36.7%
+     - 63.3%
+     - 0
+
+The spare gates are LVT, and the spare flops and tie cells RVT (see Spare
+cells).
 
 Limits of the protocol
 ----------------------
