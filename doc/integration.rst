@@ -201,11 +201,11 @@ configuration lists them.
      - func
      - 283 / 377 ps
      - ``clk_ring`` at the top's registers
-   * - ``scan_tcc_en``, ``scan_tcc_in``, ``scan_tcc_out``
+   * - ``scan_tcc_in``, ``scan_tcc_out``
      - func
      - 1.0 / 1.0 ns
      - ``clk_test`` at the divider
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``, ``scan_tcc_en``, ``test_mode``
      - func
      - held at 0
      - 
@@ -246,8 +246,9 @@ configuration lists them.
      - 
 
 ``scan_en`` is held at 1 in shift, and in capture each bit is timed as an
-input of its own phase. ``scan_tcc_en`` is held at 0 in shift and capture
-and at 1 in ``tcc_shift``.
+input of its own phase. ``scan_tcc_en`` is held at 0 in func, shift and
+capture and at 1 in ``tcc_shift``, so no mode times its changes (see Known
+weaknesses).
 
 Phases 1 to 3 clock no register of the top, so sign-off counts the ports of
 stops 1 to 3 and 5 to 7 from each tile's clock pin, which is ahead of the
@@ -395,7 +396,7 @@ and the capture order.
    * - 6 of the top
      - ``scan_in[133:128]``, ``scan_out[133:128]``
      - 0, enable ``scan_en[0]``
-   * - the controller's chain (4 flops)
+   * - the controller's chain (8 flops)
      - ``scan_tcc_in``, ``scan_tcc_out``
      - ``clk_test``, enable ``scan_tcc_en``
 
@@ -535,6 +536,28 @@ again in its release run. The top's timing
 views of release 1.2 hold these latencies, and flat timing still finds at
 least 2.455 ns of shift hold between phases at FF.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- ``scan_tcc_en`` is a case constant in every timing mode (0 in func,
+  shift and capture, 1 in ``tcc_shift``), so static timing never sees it
+  change. The tester's waveform in the Bellflower-RS interface, section
+  Clocks and test, keeps its changes away from every ``clk_test`` edge.
+  The controller bench (``make controller-test``) drives that waveform in
+  every controller shift. It raises ``scan_tcc_en`` 1.35 to 3.25 ns after
+  a falling edge of ``clk_test`` with the clock stopped, lowers it 0.1 to
+  4.9 ns after the last falling edge of the shift, and restarts
+  ``clk_test`` at 400 MHz with a rising edge 5 ns after that edge. The
+  bench runs the RTL without delays and holds ``scan_en[3:0]`` at 0
+  throughout, so the 1 ns margin and the order against ``scan_en`` are
+  not tried. No gate-level simulation sweeps the edge.
+- The tester's four 0 bits are the only guard against a phase that rises
+  out of step when ``scan_tcc_en`` falls. The controller bench's
+  ``loaded`` check shows what a 1 there does.
+- No bench case asserts the ring reset during a controller shift or a
+  shift of the main chains. The controller bench resets the ring only
+  with the divider running.
+
 Spare cells
 -----------
 
@@ -543,8 +566,9 @@ only the metal layers. Each group holds scan flops (SDFHx1), NAND2, NOR2,
 AOI21, OAI21, inverters (INVx2) and buffers (BUFx2), with its own tie
 cells. A group of two units has 6 flops, 6 NAND2, 6 NOR2, 4 AOI21, 4 OAI21,
 10 inverters, 2 buffers and 9 tie cells, and a group of one unit half as
-many gates and 5 tie cells. The sizes are derived in the Bellflower-RS
-specification, section Spare cells.
+many gates and 5 tie cells. The two strip groups at the top hold no flops.
+The sizes are derived in the Bellflower-RS specification, section Spare
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -583,15 +607,35 @@ specification, section Spare cells.
      - at each stop's counter bank in the channel between the rows
    * - top
      - ``north``, ``south``
-     - 1 each
+     - 1 each, gates only
      - in the middle rows of each outer strip, below the agent pins
 
 ``make spares`` writes ``build/handoff/bf_tile/spares.tsv`` and
 ``build/handoff/bf_ring/spares.tsv`` with every spare's name, group, kind,
-cell and place, and checks that each is still unused. A spare is named
-``spare_<group>_<kind>_<index>``, and its tie cells
-``spare_<group>_tielo_<index>`` and ``spare_<group>_tiehi_<index>`` drive
-the nets ``spare_<group>_low_<index>`` and ``spare_<group>_high_<index>``.
+cell and place. A spare is named ``spare_<group>_<kind>_<index>``, and its
+tie cells ``spare_<group>_tielo_<index>`` and
+``spare_<group>_tiehi_<index>`` drive the nets ``spare_<group>_low_<index>``
+and ``spare_<group>_high_<index>``. The check reads the level's last
+database against the plan that the level's spare group file gives, and
+fails unless:
+
+- every planned spare is there, of its planned cell, so a resized spare
+  fails, and no other instance is named ``spare_*``,
+- every input of a gate and the D input of a flop lie on a tie of the
+  planned value from the spare's own group, and a gate's outputs drive
+  nothing,
+- every spare but the flops is dont_touch, and every flop has a net on its
+  clock pin,
+- each tie cell drives only spares of its own group, at most 8 pins.
+
+A flop's SE, SI and QN are not checked, so a fix that takes only a spare
+flop's output passes. The check keeps no list of used spares, and the group
+file cannot exempt one, because a smaller group drops the highest indices,
+which then fail as unplanned, and the same file places the groups when the
+level is built again. The check thus describes the release as built. A
+metal-only fix that wires a spare fails it on that spare and must bring its
+own change to the check, and to the placed tile's equivalence netlist,
+which refuses a spare that drives anything but a scan input.
 
 A metal-only fix reaches a spare as follows:
 
@@ -605,13 +649,31 @@ A metal-only fix reaches a spare as follows:
   the next flop's SI, so the chains and their description are unchanged.
   The flop's scan state then follows the new logic, and the test patterns
   must be generated again.
-- A flop on another clock, such as the controller's falling edge of
-  ``clk_test``, takes its clock through a spare inverter. Such a clock is
-  not balanced by the tree, and its timing must be signed off again.
+- A flop on another clock is not balanced by the tree, and its timing
+  must be signed off again.
 
-A fix in the tile changes all eight copies and the tile's views. After a
-fix, ``make spares`` fails on each spare that the fix used and names it,
-so that the fix's run record can list them.
+The controller group's six flops (``spare_tcc_flop_0`` to ``_5``) are
+clocked by phase 0 like the others and sit on phase-0 chains, so none can
+take a ``clk_test`` function as it stands. A fix that needs one does the
+following in metal:
+
+#. Cut the flop out of its phase-0 chain by joining the net on its SI to
+   the input that its QN drove (the next flop's SI or a scan output).
+#. Clock it from ``clk_test`` through a spare buffer or inverter of the
+   group, so that the root of ``clk_test`` gains one input only.
+#. Connect its SE to ``scan_tcc_en``, or tie SE low and build the shift
+   select from spare gates in front of D as the controller's own flops
+   have it, and splice the flop into the controller's chain.
+#. Write the chain description again.
+
+The phase-0 chain is then one flop shorter and the controller's chain one
+longer (9 flops), and the chain check, which wants exactly 8 controller
+flops, must change with the fix. A flop clocked through an inverter shifts
+on the falling edge of ``clk_test`` and must come ahead of the rising-edge
+flops, among the phase enables. QN inverts, so the controller chain's
+parity changes.
+
+A fix in the tile changes all eight copies and the tile's views.
 
 Views
 -----

@@ -414,12 +414,23 @@ the rising edge of period ``j + 8``. After a full load the first bit
 shifted in sits in ``divider[1]`` and the last in ``phase_en[0]``. The
 tester shifts the chain as follows:
 
-#. With ``clk_test`` held low, set it to 100 MHz and raise
-   ``scan_tcc_en``.
-#. Shift at 10 ns per bit, at least four bits. The last four bits are 0,
-   because they are left in the enables.
-#. With ``clk_test`` low, lower ``scan_tcc_en``.
-#. Run ``clk_test`` at 400 MHz again.
+#. Stop ``clk_test`` low after a falling edge. Raise ``scan_tcc_en`` and
+   set ``scan_en[3:0]`` to 0 while it is stopped, at least 1 ns from either
+   ``clk_test`` edge.
+#. Restart ``clk_test`` at 100 MHz with a rising edge and shift at 10 ns
+   per bit, at least four bits. The last four bits are 0, because they are
+   left in the enables.
+#. Stop ``clk_test`` low after the last falling edge and lower
+   ``scan_tcc_en`` while it is stopped, again at least 1 ns from either
+   edge.
+#. Restart ``clk_test`` at 400 MHz with a rising edge.
+
+``scan_tcc_en`` and ``scan_en[3:0]`` change only while ``clk_test`` is
+stopped low, because no timing mode checks ``scan_tcc_en``. Raising
+``scan_tcc_en`` brings every high phase low at once, after it has been high
+for at least half a ``clk_test`` period, and with the enables at 0 lowering
+it raises no phase. No phase rises while ``clk_test`` is stopped, so the
+order of ``scan_en`` and ``scan_tcc_en`` at entry and exit is free.
 
 While ``scan_tcc_en`` is high every phase is low, so a shift of the
 controller's chain leaves the other chains as they were. After
@@ -596,6 +607,20 @@ register port take their state from the chains, and the reset needs one
 ``clk_test`` edge. All four phases are low from half a ``clk_test`` period
 before that edge until the release, and phase 0 first rises two
 ``clk_test`` edges after the edge at which the first synchronizer flop
-takes the release. In ``tcc_shift`` the divider's synchronizer shifts the
-controller's chain instead of sampling ``rst_ring_n``, which then has no
-effect.
+takes the release.
+
+A ring reset around a shift follows these rules:
+
+- During a controller shift the divider's synchronizer shifts the
+  controller's chain instead of sampling ``rst_ring_n``, which then does
+  not reach the divider.
+- To reset the divider at the end of a controller shift, ``rst_ring_n``
+  stays low for at least two rising edges of ``clk_test`` after
+  ``scan_tcc_en`` falls. ``stage1`` samples it only from the first of
+  them, and a reset that it sees at one edge only resets the divider but
+  can raise phase 0 again 1.5 ``clk_test`` periods after it fell.
+- A ring reset during a shift of the main chains stops all four phases and
+  restarts them at phase 0 after the release, at an edge that depends on
+  the release's timing. The shift is lost. The tester aligns to
+  ``scan_phase_mark`` again, which toggles only while ``scan_en[0]`` is
+  low and so costs a capture cycle, and then reloads every chain.
