@@ -410,7 +410,8 @@ The controller's chain holds eight flops. From ``scan_tcc_in`` to
 One ``clk_test`` period shifts the chain by one bit. ``scan_tcc_in`` is
 taken on the falling edge and ``scan_tcc_out`` changes after the rising
 edge, so the bit shifted in at period ``j`` reaches ``scan_tcc_out`` after
-the rising edge of period ``j + 8``. After a full load the first bit
+the rising edge of period ``j + 7``, as on an eight-flop chain of rising-edge
+flops, and the tester strobes it before the rising edge of period ``j + 8``. After a full load the first bit
 shifted in sits in ``divider[1]`` and the last in ``phase_en[0]``. The
 tester shifts the chain as follows:
 

@@ -692,7 +692,7 @@ module scan_shift_tb;
       for (int cycle = 0; cycle < controller_length + MARGIN; cycle++) begin
         edge_time = start + 10.0 * cycle;
         wait_until(edge_time + WINDOW);
-        loaded = cycle - controller_length;
+        loaded = cycle - controller_length + 1;
         if (loaded >= 0) begin
           bits++;
           if ($isunknown(scan_tcc_out)) begin
