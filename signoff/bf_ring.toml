@@ -76,12 +76,6 @@ from = ["u_stop*.cfg_rdata"]
 reason = "each tile ties read-data bits 31 to 12 low, above its widest register, so they never switch"
 
 [[crossing]]
-scheme = "static"
-from = ["scan_tcc_in"]
-modes = ["shift", "capture"]
-reason = "scan_tcc_en is held low in these modes, which masks scan_tcc_in at the divider's reset synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.request*", "u_regport.done*"]
 modes = ["func"]
