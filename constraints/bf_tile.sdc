@@ -69,12 +69,15 @@ set_input_delay {*}$ring -max 450 $agent_inputs
 # The injection inputs reach the queue's entries and select with no setup
 # room for the clock pin's budget (flat timing missed by up to 11 ps at SS
 # with it, at the end columns), and ag_ej_ready reaches the read select of
-# the reorder buffer and the credit messages. They hold 20 ps past the mean
+# the reorder buffer and the credit messages. They hold 30 ps past the mean
 # arrival, which covers the spread of the tiles' registers and the top's
 # port paths about the mean of a phase (flat timing missed by up to 13 ps in
 # shift at FF with 0 ps). The top's test modes miss hold on them at stops 1
-# to 3 and 5 to 7 when counted from the clock pin.
-set_input_delay {*}$ring -min -20 $agent_inputs
+# to 3 and 5 to 7 when counted from the clock pin. At 20 ps the tile with
+# spares gave those pins hold arcs of up to 88 ps at SS, against 68 ps in
+# release 1.2, and the top's misses grew from -99 to -111 ps; at 30 ps they
+# are -79 ps at SS and -61 ps at FF.
+set_input_delay {*}$ring -min -30 $agent_inputs
 set_output_delay {*}$ring -max 450 $agent_outputs
 set_output_delay {*}$ring -min 0 $agent_outputs
 
