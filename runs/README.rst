@@ -317,15 +317,15 @@ area is the standard cells' (tiles left out at the top).
      - 3
      - 0
      - 3,763
-     - 811f673
+     - 61fc27b
    * - `026 <026-spares.rst>`_
      - 2026-12-24
      - top
      - hold ECO; spare cells
-     - -442.5
-     - -2,651.5
-     - +10.6
-     - 5
+     - +19.1
      - 0
-     - 2,375
-     - 811f673
+     - +12.0
+     - 1
+     - 0
+     - 2,339
+     - 61fc27b
