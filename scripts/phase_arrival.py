@@ -15,10 +15,12 @@ tile's registers, before and after, in ps. The check passes when
 - no stop's mean arrival moves by more than SHIFT ps (30, the setup
   uncertainty that the constraints hold on every clock).
 
-With --new-tile the tile itself was rebuilt, so the register counts and
-each tile's own spread are reported and not held to the earlier layout.
-Every stop after must then have one register count, above zero, since the
-eight stops are copies of one tile. The balance and move rules still hold.
+With --new-tile both levels were laid out again, so the register counts,
+each tile's own spread and each stop's mean arrival are reported and not
+held to the earlier layout. Every stop after must then have one register
+count, above zero, since the eight stops are copies of one tile, and the
+two stops of each phase must lie no further apart than before or than
+BALANCE ps, whichever is more.
 
 A line that doesn't parse, a missing row or a missing file fails.
 """
@@ -90,7 +92,8 @@ def main():
         print(f"{key[0]:6} {key[1]:4} {old['clock']:9} {registers:9} {old['pin']:11.2f} {new['pin']:10.2f} "
               f"{old['mean']:12.2f} {new['mean']:11.2f} {moved:+6.2f}  {spread_old:.2f}/{spread_new:.2f}")
         if abs(moved) > args.shift:
-            problems.append(f"stop {key[1]} at {key[0]}: mean arrival moved {moved:+.2f} ps, over {args.shift}")
+            (notes if args.new_tile else problems).append(
+                f"stop {key[1]} at {key[0]}: mean arrival moved {moved:+.2f} ps, over {args.shift}")
         if abs(spread_new - spread_old) > 0.5:
             (notes if args.new_tile else problems).append(
                 f"stop {key[1]} at {key[0]}: register spread {spread_old:.2f} ps before, {spread_new:.2f} after")
@@ -114,7 +117,11 @@ def main():
         old = before[last]["mean"] - before[first]["mean"]
         new = after[last]["mean"] - after[first]["mean"]
         print(f"{corner:6} {clock:9} {first[1]},{last[1]}  {old:17.2f} {new:6.2f} {new - old:+6.2f}")
-        if abs(new - old) > args.balance:
+        if args.new_tile:
+            if abs(new) > max(abs(old), args.balance):
+                problems.append(f"{clock} at {corner}: stops {first[1]} and {last[1]} {old:+.2f} ps apart before, "
+                                f"{new:+.2f} after, over {max(abs(old), args.balance):.2f}")
+        elif abs(new - old) > args.balance:
             problems.append(f"{clock} at {corner}: stops {first[1]} and {last[1]} {old:+.2f} ps apart before, "
                             f"{new:+.2f} after, over {args.balance}")
 
@@ -125,8 +132,11 @@ def main():
     if problems:
         print(f"PHASE ARRIVAL FAIL: {len(problems)} problem(s)")
         return 1
-    print(f"PHASE ARRIVAL PASS: {len(keys)} stop rows; balance within {args.balance} ps, no stop moved over {args.shift} ps"
-          + (f"; new tile, {len(notes)} register count or spread change(s) reported" if args.new_tile else ""))
+    if args.new_tile:
+        print(f"PHASE ARRIVAL PASS: {len(keys)} stop rows; each phase's stops no further apart than before or "
+              f"{args.balance} ps; new layouts, {len(notes)} register count, spread or arrival change(s) reported")
+    else:
+        print(f"PHASE ARRIVAL PASS: {len(keys)} stop rows; balance within {args.balance} ps, no stop moved over {args.shift} ps")
     return 0
 
 

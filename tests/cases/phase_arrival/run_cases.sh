@@ -82,17 +82,19 @@ run_case no_file 1 'No such file' "$out/none-FF.tsv" "$out/after-SS.tsv"
 
 # NEW TILE
 # A rebuilt tile changes the register count and the tile's own spread,
-# which --new-tile reports and does not compare. It still holds the balance,
-# the move bar and the stops' clocks, and all stops must have one count.
+# and both levels' trees, which --new-tile reports and does not compare. It
+# still holds each phase's two stops no further apart than before or 2 ps,
+# and the stops' clocks, and all stops must have one count.
 run_case new_tile_plain 1 'stop 0 at FF: clk_sh0 with 4978 registers before, clk_sh0 with 5010 after' "$out/new-FF.tsv" "$out/new-SS.tsv"
-OPTIONS=--new-tile run_case new_tile 0 '^PHASE ARRIVAL PASS: .*; new tile, 32 register count or spread change\(s\) reported' \
+OPTIONS=--new-tile run_case new_tile 0 '^PHASE ARRIVAL PASS: .*; new layouts, 32 register count, spread or arrival change\(s\) reported' \
     "$out/new-FF.tsv" "$out/new-SS.tsv"
 
-edit new_balance '$1 == 6 { $6 -= 2.5 } { print }' "$out/new-FF.tsv"
-OPTIONS=--new-tile run_case new_tile_balance 1 'clk_sh2 at FF: stops 2 and 6 .* over 2' "$out/new_balance-FF.tsv" "$out/new-SS.tsv"
+edit new_balance '$1 == 6 { $6 -= 4 } { print }' "$out/new-FF.tsv"
+OPTIONS=--new-tile run_case new_tile_balance 1 'clk_sh2 at FF: stops 2 and 6 -7.00 ps apart before, -11.00 after, over 7.00' "$out/new_balance-FF.tsv" "$out/new-SS.tsv"
 
 edit new_shift '{ $6 += 27; $7 += 27; $8 += 27; print }' "$out/new-FF.tsv"
-OPTIONS=--new-tile run_case new_tile_shift 1 'mean arrival moved \+33.00 ps, over 30' "$out/new_shift-FF.tsv" "$out/new-SS.tsv"
+OPTIONS=--new-tile run_case new_tile_shift 0 'new tile, not compared: stop 0 at FF: mean arrival moved \+33.00 ps, over 30' \
+    "$out/new_shift-FF.tsv" "$out/new-SS.tsv"
 
 edit new_counts '$1 == 5 { $5 = 5009 } { print }' "$out/new-FF.tsv"
 OPTIONS=--new-tile run_case new_tile_counts 1 'new tile: the stops after hold 5009, 5010 registers' "$out/new_counts-FF.tsv" "$out/new-SS.tsv"
