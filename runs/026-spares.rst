@@ -121,8 +121,11 @@ What failed or was not checked
 
 - The scan shift simulation passes through all 16 chains of the routed
   tile. At the top all 134 main chains pass, but the controller's chain
-  fails with and without spares (31 and 36 of 64 bits wrong,
+  failed with and without spares (31 and 36 of 64 bits wrong,
   ``scan_tcc_in`` to ``scan_tcc_out``), so that failure is not the spares'.
+  The simulation read the chain one bit late, since the first phase enable
+  takes ``scan_tcc_in`` on the falling edge; with that mended (``cac5800``)
+  the chain passes, 65 of 65 bits, on the layout of ``6fb88d3``.
 - Sign-off was not run on either level, nor the static IR drop or the flat
   timing.
 - No metal-only fix was tried on the spares.
