@@ -90,3 +90,14 @@ handoff-changes:
 # Bad and missing manifests, each of which must fail.
 handoff-changes-cases:
 	CASES_OUT=$(BUILD)/handoff_changes_cases tests/cases/handoff/run_cases.sh
+
+# PICTURE OF THE CONTROLLER CORNER
+# The top's controller and its spare group, 12 um square at the west end of
+# the channel between the rows (doc/img/bf_ring_controller.png, scaled).
+.PHONY: picture-controller
+picture-controller:
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(RING_MACROS)/bf_tile.lef' \
+	  PICTURE_DEF=$(RING_DIR)/results/asap7/bf_ring/eco/6_final.def PICTURE_FILE=$(BUILD)/pictures/bf_ring_controller.png \
+	  PICTURE_AREA='0 100 12 112' PICTURE_HIGHLIGHT='u_tcc.* spare_tcc_*' \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture_area.tcl > $(BUILD)/pictures/controller.log 2>&1
