@@ -152,7 +152,7 @@ place-ring: synth-ring
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage keeps its database, and the judgement is made at global route:
 # detailed routing is started only from a global route without overflow.
-TILE_CTS_INPUTS := $(FLOW_DIR)/bf_tile/closure.mk $(FLOW_DIR)/bf_tile/pre_cts.tcl $(FLOW_DIR)/scripts/pre_cts.tcl \
+TILE_CTS_INPUTS := $(FLOW_DIR)/bf_tile/closure.mk $(FLOW_DIR)/bf_tile/pre_cts.tcl $(FLOW_DIR)/bf_tile/post_cts.tcl $(FLOW_DIR)/scripts/pre_cts.tcl \
                    $(FLOW_DIR)/scripts/post_cts.tcl
 
 .PHONY: cts-tile grt-tile route-tile final-tile

@@ -21,7 +21,7 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -buf_list BUFx1
 # for the top, which reads the tile's port holds from its views and times
 # the tile's clock pin with its own tree's derates.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/bf_tile/post_cts.tcl
 export CLOCK_TREE_SDC         = $(LEVEL_SDC)
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
