@@ -78,6 +78,7 @@ proc flow_part {name} {
   switch -regexp -- $name {
     {_port_buffer$}                 { return "port buffers" }
     {^scan_out_buffer_}             { return "chain end buffers" }
+    {^spare_}                       { return "spare cells" }
     {^clkbuf_}                      { return "clock tree buffers" }
     {_clock_delay[0-9]*$}           { return "clock balance buffers" }
     {_clock_trim[0-9]*$}            { return "clock balance buffers" }
@@ -237,7 +238,7 @@ if {$total == 0} {
 
 # TABLE
 set order {"port buffers" "counter banks" "wrap-around registers" "register port" "test clock controller"
-  "reset synchronizers" "stop number ties" "chain end buffers" "clock tree buffers" "clock balance buffers"
+  "reset synchronizers" "stop number ties" "chain end buffers" "spare cells" "clock tree buffers" "clock balance buffers"
   "hold buffers" "hold buffers (flow)" "hold buffers (ECO)" "repair buffers (setup)" "repair buffers (slew and load)"}
 foreach part [lsort [dict keys $counted]] {
   if {$part ni $order} {
