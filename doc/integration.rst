@@ -610,6 +610,14 @@ cells.
      - 1 each, gates only
      - in the middle rows of each outer strip, below the agent pins
 
+.. image:: img/bf_ring_controller.png
+   :width: 300
+   :alt: The controller (green) and its spare group (yellow) at the west end of the channel between the rows
+
+The picture shows the top's controller and its spare group, 12 um square at
+the west end of the channel between the rows, from release 2.0's layout
+(``make picture-controller``).
+
 ``make spares`` writes ``build/handoff/bf_tile/spares.tsv`` and
 ``build/handoff/bf_ring/spares.tsv`` with every spare's name, group, kind,
 cell and place. A spare is named ``spare_<group>_<kind>_<index>``, and its
