@@ -10,4 +10,4 @@ include = "signoff/bf_ring.toml"
 [power]
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-macro_mw.bf_tile = 2.1918
+macro_mw.bf_tile = 2.1629             # the tile's shift run in runs record 027
