@@ -140,12 +140,13 @@ switch $::env(CASE) {
     [$flop findITerm CLK] connect [[$block findBTerm {stop_id[0]}] getNet]
   }
   slvt {
-    # Every third logic cell swapped for its SLVT twin
+    # Every third logic cell swapped for its SLVT twin. The spare gates are
+    # dont_touch, so they keep their cells.
     read_lef $::env(CASE_SLVT_LEF)
     set count 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || [incr count] % 3 != 0} {
+      if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [incr count] % 3 != 0} {
         continue
       }
       regsub {_(L|R)$} [$master getName] _SL twin
