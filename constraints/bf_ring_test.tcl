@@ -88,9 +88,9 @@ set_output_delay {*}$test -max 4000 [get_ports scan_tcc_out]
 set_output_delay {*}$test -min 0 [get_ports scan_tcc_out]
 
 # The controller's chain shifts only in its own mode, and scan_tcc_en is held
-# low here. scan_tcc_in is then masked at the first phase enable, but the
-# select is built from AND-OR gates in which the timer cannot see the masking.
-set_false_path -from [get_ports scan_tcc_in]
+# low here, which masks scan_tcc_in at the first phase enable. The timer
+# sees that masking through the enable's select, so scan_tcc_in needs no
+# exception.
 
 # scan_tcc_out carries the phase-1 divider flop here, which the tester never
 # strobes, so the port is not timed.
