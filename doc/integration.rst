@@ -253,9 +253,9 @@ weaknesses).
 Phases 1 to 3 clock no register of the top, so sign-off counts the ports of
 stops 1 to 3 and 5 to 7 from each tile's clock pin, which is ahead of the
 tile's registers by the tile's own tree (95 ps at FF to 155 ps at SS). The
-tile's agent inputs (``ag_inj_*``, ``ag_ej_ready``) hold 20 ps past the
+tile's agent inputs (``ag_inj_*``, ``ag_ej_ready``) hold 30 ps past the
 mean clock arrival at their tile's registers, which is their true
-reference. In shift and capture the top's sign-off therefore reports hold
+reference (20 ps before release 2.0). In shift and capture the top's sign-off therefore reports hold
 misses on every agent input of stops 1 to 3 and 5 to 7. These are listed as
 tool items in the pending list, and flat timing across both levels, which
 sees the tiles' registers, stands in for them. The chip's timing of these

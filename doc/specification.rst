@@ -1248,11 +1248,13 @@ The ring and pass-through inputs hold 40 ps past the mean arrival, since a
 register of the neighbour drives each of them. In shift and capture no
 register of the top runs on phases 1 to 3, so the top counts the tester's
 ports of those stops from the tile's clock pin, which is the tile's own
-tree ahead of its registers. The agent and chain inputs therefore hold from
-the clock pin, less the 8 ps that the top's port buffer gives at FF.
-``ag_ej_ready`` is the exception. It reaches the reorder buffer's read
-select and the credit messages with no setup room for hold delay, so it
-holds 20 ps past the mean arrival only.
+tree ahead of its registers. The chain inputs therefore hold from the clock
+pin, less the 8 ps that the top's port buffer gives at FF. The agent inputs
+reach the injection queue, the reorder buffer's read select and the credit
+messages with no setup room for that much hold delay (review row L17), so
+they hold 30 ps past the mean arrival only. With 20 ps, release 2.0's tile
+gave their pins hold arcs of up to 88 ps at SS, and 30 ps keeps the top's
+misses against the clock pin within release 1.2's (runs record 027).
 
 In test modes a tile sees only its own phase. Neighbouring phases are 2.5 ns
 apart, so 8.8 ns budgets on a 10 ns clock hold each side to 1.17 ns and

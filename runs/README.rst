@@ -329,3 +329,25 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,339
      - 61fc27b
+   * - `027 <027-release-2.0.rst>`_
+     - 2026-12-25
+     - tile
+     - ``make signoff``, release 2.0; SIGNOFF PASS
+     - +7.3
+     - 0
+     - +2.2
+     - 1
+     - 0
+     - 3,774
+     - 618e865
+   * - `027 <027-release-2.0.rst>`_
+     - 2026-12-25
+     - top
+     - ``make signoff``, release 2.0; sign-off run again at 648f6d9
+     - +31.1
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - 2,302
+     - 648f6d9
