@@ -446,6 +446,7 @@ class Handoff:
             self.made(f"{level}/chains.txt", f"scripts/chain_description.tcl on {self.args.databases[level]}")
             self.made(f"{level}/chain_description.log", f"scripts/chain_description.tcl on {self.args.databases[level]}")
             self.made(f"{level}/spares.tsv", f"make spares on {self.args.databases[level]}")
+            self.made(f"{level}/spares.log", f"make spares on {self.args.databases[level]}")
         self.copy(self.args.flat_timing, "flat_timing.log", f"make flat-timing, {self.args.flat_timing}")
         self.copy(self.args.ir_sum, "ir_sum.log", f"make ir-sum, {self.args.ir_sum}")
         for path in (self.args.flat_timing, self.args.ir_sum):
