@@ -394,7 +394,18 @@ Flat shift hold on the 810 agent inputs of the ``tool:`` rows is
 Hand-off
 --------
 
-``make handoff`` and ``make handoff-changes`` were started on this build after the runs; their result is given below when they end.
+``make handoff`` on this build, with the clone at ``f73d7b0`` (a clean
+tree; the first try failed because the spare check's logs were not in the
+manifest, mended in that commit), wrote 124 files, and
+``make handoff-changes`` marked them against release 1.2's manifest::
+
+    HANDOFF INPUTS: the layouts and 4 sign-off runs are in place
+    HANDOFF PASS: 124 files in .../build/handoff, listed in MANIFEST.tsv
+    HANDOFF CHANGES: 22 same, 97 changed, 5 new, 0 dropped against release 1.2 (commit 5a15dad)
+
+The new files are both levels' spare lists and logs. Among the files that
+stay the same are both levels' LEF views, pin order and pin lists, so the
+chip sees the same block.
 
 Review
 ------

@@ -142,10 +142,12 @@ are in runs record 025, and record 027 sets both side by side.
   controller shifts, chains, spare lists, reset simulation, floorplan, scan
   and Vt checks, the footprint against release 1.2 and the phase arrival
   against release 1.1, all on the release layouts.
-- Hand-off views from the release run (`make handoff`), with the top as a
-  whole block (LEF, Liberty by corner, each corner written in a session of
-  its own) and both levels' spare lists, and each file marked same, changed
-  or new against release 1.2's manifest (`make handoff-changes`).
+- Hand-off views from the release build (`make handoff`, 124 files at
+  `f73d7b0`), with the top as a whole block (LEF, Liberty by corner, each
+  corner written in a session of its own) and both levels' spare lists;
+  against release 1.2's manifest 22 files are the same (both LEF views, pin
+  orders and pin lists among them), 97 changed and 5 new
+  (`make handoff-changes`, runs record 027).
 - CI (`make ci`): lock, bench and mutants of both levels, the reference
   model, the reset simulation, the controller bench and its failing
   copies, the bad inputs of the phase arrival, footprint and hand-off
