@@ -18,7 +18,7 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk_sh]
 
 # HOLD FROM THE CLOCK PIN
-# The chain inputs hold from the tile's clock pin, and the agent inputs 20 ps
+# The chain inputs hold from the tile's clock pin, and the agent inputs 30 ps
 # past the mean arrival, as in function.
 set pin_hold [expr {min(0, 8 - [mean_clock_arrival clk_sh])}]
 
@@ -55,7 +55,7 @@ set_input_delay {*}$shift -min 0 [get_ports rst_n]
 set agent_inputs [get_ports {ag_inj_valid ag_inj_dest* ag_inj_type* ag_inj_payload* ag_ej_ready}]
 set agent_outputs [get_ports {ag_inj_ready ag_ej_valid ag_ej_src* ag_ej_class ag_ej_payload*}]
 set_input_delay {*}$shift -max 4025 $agent_inputs
-set_input_delay {*}$shift -min -20 $agent_inputs
+set_input_delay {*}$shift -min -30 $agent_inputs
 set_output_delay {*}$shift -max 4025 $agent_outputs
 set_output_delay {*}$shift -min 0 $agent_outputs
 
