@@ -148,7 +148,7 @@ are in runs record 025, and record 027 sets both side by side.
   against release 1.2's manifest 22 files are the same (both LEF views, pin
   orders and pin lists among them), 97 changed and 5 new
   (`make handoff-changes`, runs record 027).
-- CI (`make ci`): lock, bench and mutants of both levels, the reference
+- CI (`make ci`): lock, bench, coverage and mutants of both levels, the reference
   model, the reset simulation, the controller bench and its failing
   copies, the bad inputs of the phase arrival, footprint and hand-off
   comparisons, the tile flow through global placement with its
