@@ -68,7 +68,7 @@ reason = "asynchronous inputs, each released through a two-flop synchronizer in 
 scheme = "other"
 from = ["rst_ring_n", "rst_reg_n"]
 modes = ["shift", "capture", "tcc_shift"]
-reason = "the tester holds both resets steady through shift and capture, and the synchronizer flops sit on scan chains"
+reason = "each reset is released through a two-flop synchronizer in its own domain; the divider's release reaches phase 0 only after the divider restarts; in capture the assertion can reach the ring side, after which the tester reloads every chain"
 
 [[crossing]]
 scheme = "static"
