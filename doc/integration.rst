@@ -299,7 +299,7 @@ low.
        tile's inner edge on ``clk_ring``, and two synchronizer flops on
        ``clk_test`` for the divider
    * - ``rst_reg_n``
-     - 40 ns (8 ``clk_reg`` cycles)
+     - 40 ns (8 ``clk_reg`` cycles), and at least 16 ``clk_ring`` cycles
      - the register port's ``clk_reg`` side
      - two synchronizer flops on ``clk_reg``
 
@@ -316,8 +316,10 @@ Resets, gives the outcome of each.
 
 In test mode the ring reset serves the divider. Its synchronizer on the
 ring side runs on phase 0, which does not rise while the divider is in
-reset, so it does not initialize the tiles and the top's flops, which take
-their state from the shift instead.
+reset, so the tiles and the top's flops take their state from the shift.
+A ring reset can still clear the ring side if phase 0 rises with
+``scan_en[0]`` low before the phases stop, so the tester reloads every
+chain after a ring reset (Bellflower-RS interface, section Resets).
 
 Agents
 ------

@@ -189,7 +189,7 @@ Agent buses are stop-index major: bit ``b`` of stop ``s`` on a port of width
      - out
      - 1
      - shift
-     - toggles at every rising edge of phase 0 while ``test_mode`` is 1 and the phase-0 enable is 0
+     - toggles at every rising edge of phase 0 while ``test_mode`` is 1 and ``scan_en[0]`` is 0
 
 Injection port
 --------------
@@ -233,8 +233,9 @@ wherever their agents do not offer flits for the stalled stop.
 At most one flit leaves an eject port per cycle. When flits of different
 flows reach one stop together (one from each direction, or one from the
 ring while the buffer holds another that is next in order), the order in
-which they are presented is free, and either may pass the stop once more
-and be counted in ``BOUNCE``.
+which they are presented is free, and, when the reorder buffer has fewer
+than two free entries, either may pass the stop once more and be counted in
+``BOUNCE``.
 
 Latency and throughput
 ----------------------
@@ -268,13 +269,14 @@ The port runs a four-phase handshake on ``clk_reg``:
 #. The block performs the access and raises ``rp_ack``. For a read,
    ``rp_rdata`` is valid while ``rp_ack`` is high.
 #. The requester lowers ``rp_req``.
-#. The block lowers ``rp_ack``. The requester may raise ``rp_req`` again at
-   the next edge after it sees ``rp_ack`` low.
+#. The block lowers ``rp_ack``. The requester may raise ``rp_req`` right
+   after the ``clk_reg`` edge at which it samples ``rp_ack`` low.
 
 An access takes about 21 ``clk_ring`` cycles (18 for a top register) and 6
 ``clk_reg`` cycles.
 Accesses are one at a time, so two requests never meet. Reads of unused
-words give 0, and writes to them and to read-only words are ignored. An
+words give 0, and writes to them and to read-only words are ignored. Bits that
+the tables do not name read 0, and writes to them are ignored. An
 address with ``[11:8]`` above 8 is acknowledged, reads 0 and writes
 nothing.
 
@@ -291,8 +293,8 @@ applied after the update:
 
 A read in the cycle of an update may return the value from before or
 after it. A write to ``ARB``, ``FILTER``, ``CLASSMAP`` or
-``STARVE`` acts on the stop's decisions from a cycle shortly after the
-access, and the exact cycle is free.
+``STARVE`` acts on the stop's decisions no later than 8 ``clk_ring`` cycles
+after ``rp_ack`` rises, and the exact cycle is free.
 
 Stop registers (``rp_addr[11:8]`` = stop number)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,6 +343,9 @@ Stop registers (``rp_addr[11:8]`` = stop number)
      - ``[3:0]`` estimate table entry: word ``0x10 + 2*stop + dir`` (dir 0 clockwise)
      - 0
 
+``STATUS.self_dest`` is set at the ``clk_ring`` edge after the one that
+accepts the flit.
+
 Top registers (``rp_addr[11:8]`` = 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -372,6 +377,7 @@ Top registers (``rp_addr[11:8]`` = 8)
      - RW
      - ``[0]`` enable (reset 1). Writing 1 to ``[1]`` clears every counter.
 
+A counter counts a transfer or an event at the ``clk_ring`` edge after it.
 A write to a counter loads it. Counters reset to 0.
 
 Clocks and test
@@ -475,7 +481,7 @@ synchronously, so its clock must run while the reset is low.
        the test clock divider
      - the register port's ``clk_reg`` side, the pass-through stages
    * - ``rst_reg_n``
-     - 40 ns
+     - 40 ns, and at least 16 ``clk_ring`` cycles
      - the register port's ``clk_reg`` side
      - everything on the ring clock
 
@@ -489,9 +495,10 @@ Ring reset alone:
   so a write may take effect twice and the second time lands on reset
   values.
 - An access that the ring side had finished before the reset reached it
-  can still be acknowledged up to 3 ``clk_reg`` cycles after
-  ``rst_ring_n`` falls. Its write is then lost with the reset and is not
-  performed again.
+  can still be acknowledged up to 4 ``clk_ring`` cycles and 2 ``clk_reg``
+  cycles after ``rst_ring_n`` falls, which is within 3 ``clk_reg`` cycles
+  at the specification's clocks. Its write is then lost with the reset and
+  is not performed again.
 
 Register-port reset alone:
 
@@ -522,8 +529,9 @@ resolves it to either value, so an edge at either end of the pulse may or
 may not count. A pulse shorter than the minimum is seen at fewer edges or
 at none. One edge clears every flop that has a reset, and the minimums below
 come from the register port's handshake, which crosses between the clocks.
-We count edges at the specification's clocks: ``clk_ring`` 943 ps,
-``clk_reg`` 5 ns and ``clk_test`` 2.5 ns.
+We count edges in both clocks of the handshake and give the times at the
+specification's clocks: ``clk_ring`` 943 ps, ``clk_reg`` 5 ns and
+``clk_test`` 2.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -543,17 +551,17 @@ We count edges at the specification's clocks: ``clk_ring`` 943 ps,
      - 1 ``clk_test`` (2.5 ns)
    * - 
      - a second run of an acknowledged access
-     - 14 ``clk_ring`` (13.2 ns)
+     - 2 ``clk_reg`` and 3 ``clk_ring`` (12.8 ns)
    * - ``rst_reg_n``
      - ``rp_ack``, ``rp_rdata`` and the held request
      - 1 ``clk_reg``
    * - 
      - the end of an abandoned access meeting the next request, register-port
        reset alone
-     - 2 ``clk_reg`` (10 ns)
+     - 2 ``clk_reg`` (10 ns), and 16 ``clk_ring``
    * - 
      - the same with both resets together
-     - 3 ``clk_reg`` (15 ns)
+     - 3 ``clk_reg`` (15 ns), and 16 ``clk_ring``
 
 The ring reset clears the ring side's done flag at its first edge. The
 ``clk_reg`` side may have sampled the flag just before. It then drops its
@@ -562,21 +570,28 @@ three ``clk_ring`` edges after that, three when the synchronizer's first
 flop goes metastable. A ring side that left reset before then would run the
 acknowledged access once more, and the end of that run could acknowledge
 the requester's next request with the old read data, without performing
-it. The ring side must therefore stay in reset for 2 x 5 ns + 3 x 0.943 ns,
-which is 13.6 edges, so 14.
+it. The ring side must therefore stay in reset for 2 ``clk_reg`` cycles and
+3 ``clk_ring`` cycles, which is 2 x 5 ns + 3 x 0.943 ns = 12.8 ns or 13.6
+edges at the specification's clocks, so 14.
 
 The register-port reset leaves the ring side running, so an access that the
 ``clk_reg`` side took in its last cycle before the reset runs to the end.
 That request is high for at least one ``clk_reg`` cycle, which the ring side
 always sees. The ring side launches it at most 4 ``clk_ring`` edges after it
 rises, a stop register's access comes back 11 edges later, and the done
-flag rises and falls on the next two edges. A request raised in the first
-cycle after the reset must not reach the ring side before then, which needs
-2 ``clk_reg`` edges of reset with 0.85 ns to spare. With both resets, a
-ring reset that ends first can let the ring side launch the abandoned
+flag rises and falls on the next two edges, 17 ``clk_ring`` edges in all.
+The ``clk_reg`` side takes a new request as soon as its copy of the done
+flag is low, so a request raised in the first cycle after the reset must
+not reach the ring side before then. At the specification's clocks that
+needs 2 ``clk_reg`` edges of reset with 0.85 ns to spare. With both resets,
+a ring reset that ends first can let the ring side launch the abandoned
 access once more, up to 3 ``clk_ring`` edges after the register port's side
 entered reset, and the same count then needs 3 ``clk_reg`` edges with
-1.8 ns to spare.
+1.8 ns to spare. At a slower ring clock the ring side's edges bind. The new
+request takes one ``clk_reg`` cycle to be raised and two ``clk_ring`` edges
+through the ring side's synchronizer, so a reset of 16 ``clk_ring`` cycles
+covers the 17 edges, and the 20 with both resets, with a cycle of each clock
+to spare for the sampling windows.
 
 .. list-table::
    :header-rows: 1
@@ -586,26 +601,33 @@ entered reset, and the same count then needs 3 ``clk_reg`` edges with
      - Stated minimum
      - Margin
    * - ``rst_ring_n``
-     - 14 ``clk_ring`` edges, 13.2 ns and the first flop's sampling window
+     - 2 ``clk_reg`` and 3 ``clk_ring`` cycles, 14 ``clk_ring`` edges
+       (13.2 ns), and the first flop's sampling window
      - 32 ns, 33 edges
      - 19 edges, 18.8 ns
    * - ``rst_reg_n``
-     - 3 ``clk_reg`` edges, 15 ns and the first flop's sampling window
-     - 40 ns, 8 edges
+     - 3 ``clk_reg`` edges (15 ns) and 16 ``clk_ring`` cycles (15.1 ns), and
+       the first flop's sampling window
+     - 40 ns, 8 edges, and at least 16 ``clk_ring`` cycles
      - 5 edges, 25 ns
 
 We keep the stated figures, which give each reset more than twice the
-derived time and are what the integration notes, the testbench and the
-four-state simulation use. The ring reset's 32 ns also covers the
-handshake for a ring clock slowed to 5.5 ns. The testbench's reset runs
+derived time at the specification's clocks and are what the integration
+notes, the testbench and the four-state simulation use. For a ring clock
+slowed to 5.5 ns the ring reset's 32 ns still covers its 2 ``clk_reg`` and
+3 ``clk_ring`` cycles (26.5 ns). The register-port reset's 40 ns covers 16
+``clk_ring`` cycles only up to a ring clock of 2.5 ns, and beyond that the
+16 cycles set its length. The testbench's reset runs
 hold both resets at the stated figures. At shorter pulses they fail where
 the table predicts, except that the simulator has no metastable flop and
 so finds the ring reset's limit one edge lower (runs record 020).
 
-In shift and capture the ring reset serves the divider alone. Phase 0
-does not rise while the divider is in reset, so the ring side and the
-register port take their state from the chains, and the reset needs one
-``clk_test`` edge. All four phases are low from half a ``clk_test`` period
+In shift and capture the ring reset serves the divider, and it needs one
+``clk_test`` edge. Phase 0 does not rise while the divider is in reset, so
+the ring side and the register port take their state from the chains. In
+test mode a ring reset can also clear the ring side at the first phase-0
+edge after the release, if phase 0 rises with ``scan_en[0]`` low before the
+phases stop, so the tester reloads every chain after a ring reset. All four phases are low from half a ``clk_test`` period
 before that edge until the release, and phase 0 first rises two
 ``clk_test`` edges after the edge at which the first synchronizer flop
 takes the release.

@@ -349,6 +349,9 @@ What the models leave out
 - The pipeline model has two flows and two slots per direction. Wrap of the
   5-bit sequence number is checked only in its modulo 4 form.
 - Reservation of message halves is in the reference model only.
+- The ejection model does not hold the design's stall that keeps flits of
+  one flow at least two edges apart at the eject register (specification,
+  Ejection).
 
 Commands
 --------

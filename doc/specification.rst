@@ -67,7 +67,10 @@ Ejection and reorder (``stop_eject``)
   (one per direction) and one read port, which moves a flit that is next in
   order for its flow through a ``DEPTH``-to-1 mux into the eject register.
   The eject register is loaded from the ring or from the buffer whenever it
-  is empty or its flit leaves at the same edge. For each of the 16 flows
+  is empty or its flit leaves at the same edge. The buffer marks a flit ready
+  from a registered copy of the move, to keep the read loop short, so a
+  buffered flit waits for the second edge after the flit before it in its
+  flow entered (see Ejection). For each of the 16 flows
   (source and class) the unit keeps the expected sequence number, which
   advances when a flit enters the eject register. It also counts the
   credit returns owed to each source, holds the stop's reversal credit and
@@ -304,7 +307,9 @@ Flow state
   K = 3), which the reference model showed.
 - Each flow has a direction, held at the source. A flow whose source holds
   all K credits for its destination has no flit in flight, and it takes the
-  cheaper direction at once, without the reversal protocol.
+  cheaper direction at once, without the reversal protocol. A flow whose
+  source lacks any of its K credits for the destination, even one held by
+  the other class, is busy and reverses only by the protocol.
 
 Direction choice
 ~~~~~~~~~~~~~~~~
@@ -365,7 +370,9 @@ free flag, the reservation compare and the staging register's valid bit.
 The in-order test gates only the outgoing valid bit and the buffer and
 eject write enables, so a slot freed by the in-order bypass leaves empty.
 The eject register is loaded with the flit that is next in order for its
-flow, from the buffer or from the ring.
+flow, from the buffer or from the ring. A buffered flit can enter the eject
+register from the second edge after the flit before it in its flow entered
+it, so flits of one flow enter the eject register at least two edges apart.
 
 Injection
 ~~~~~~~~~
@@ -392,15 +399,19 @@ waited ``STARVE.limit`` cycles.
 Estimates
 ~~~~~~~~~
 
-A stop's occupancy ``occ`` in a direction is the number of the last 15
-cycles in which its outgoing data slot in that direction was full. Every
-flit that a stop drives carries the stop's ``occ`` and one entry of its
-estimate table in the relay field, the entries taken in turn. The table
-has 16 entries (stop by direction) and starts at zero. A stop's own entries
-are its own ``occ``. Every valid flit that arrives updates the entry of the
-stop that drove it and the entry named in its relay field by
-``est += (field - est) >>> shift``, rounding towards the field. An entry
-that no field has updated for ``2^decay`` cycles loses one, down to zero.
+A stop's occupancy ``occ`` in a direction is the number of the 15 cycles
+before the current one in which its outgoing data slot in that direction
+was full. Every flit that a stop drives carries the stop's ``occ`` and one
+entry of its estimate table in the relay field. Each direction's relay
+field takes the next entry every cycle, whether or not a flit is driven.
+The table has 16 entries (stop by direction) and starts at zero. A stop's
+own entries are its own ``occ``. Every valid flit that arrives updates the
+entry of the stop that drove it and the entry named in its relay field:
+est moves by (field - est) / 2^shift, rounded away from zero. An entry
+named by several fields in one cycle takes one update, in this order of
+priority: the driving stop's ``occ``, then the relay field of the flit
+arriving clockwise. An entry that no field has updated for ``2^decay``
+cycles loses one, down to zero.
 
 The top level
 -------------
@@ -1210,11 +1221,13 @@ driven by BUFx4 cells.
 Ports of the tile
 ~~~~~~~~~~~~~~~~~
 
-The tile budgets follow from the top's and from the hop. A ring output at
-200 ps and input at 750 ps give the driving tile 713 ps to its pin, the
-channel 37 ps and the receiving tile 163 ps to its register, which adds up
-to the hop's 913 ps. The bus uses 500 ps on both sides, which also covers
-the top's ports at 470 ps with 30 ps of end-channel wire.
+The tile budgets follow from the top's and from the hop, and are the ones
+the tile's constraints give. A ring input at 813 ps and output at 130 ps
+give the driving tile 783 ps from its ring register to its pin, the 12 um
+channel 30 ps and the receiving tile 100 ps from its pin to its ring
+register, which adds up to the hop's 913 ps. The bus uses 500 ps on both
+sides, which also covers the top's ports at 470 ps with 30 ps of
+end-channel wire.
 
 .. list-table::
    :header-rows: 1
@@ -1224,25 +1237,39 @@ the top's ports at 470 ps with 30 ps of end-channel wire.
      - shift and capture in / out
      - Basis
    * - ring (``cw_*``, ``ccw_*``)
-     - 750 / 200 ps
-     - 8.8 / 8.8 ns
+     - 813 / 130 ps
+     - 8.313 / 7.63 ns
      - the hop split above
-   * - ``pt_in``, ``pt_out``
+   * - ``pt_in*``, ``pt_out*``
      - 500 / 500 ps
-     - 8.8 / 8.8 ns
+     - 8.0 / 8.0 ns
      - top's 470 ps plus 30 ps of end-channel wire
    * - ``ag_*``
      - 450 / 450 ps
-     - 5.0 / 5.0 ns
-     - top's budget plus 25 ps (func) or 1 ns (test) for the top's wiring
-   * - ``cfg_*``, ``rst_n``, ``stop_id``, ``ev_*``
-     - 500 / 500 ps
-     - 8.8 / 8.8 ns
-     - registers of the top in the middle channel, 413 ps on each side
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``scan_en`` held at 0
-     - 5.0 / 5.0 ns
-     - top's 4 ns plus 1 ns for the wiring in the middle channel
+     - 4.025 / 4.025 ns
+     - top's budget plus 25 ps for the top's wiring
+   * - ``cfg_*``, ``ev_*``
+     - 400 / 400 ps
+     - 7.9 / 7.9 ns
+     - the stop's counter bank in the middle channel, driving and sampling
+       from its own flops
+   * - ``rst_n``
+     - 300 ps
+     - 7.8 ns
+     - a top flop beside the tile, leaving 613 ps for the reset tree
+   * - ``stop_id``
+     - no input delay, at most 943 ps from the port
+     - no input delay, at most 10 ns from the port
+     - tied at the top, so it is bounded without loading the hop
+   * - ``scan_en``, ``scan_out*``
+     - 530 / 530 ps
+     - 4.15 / 4.15 ns
+     - top's 4 ns of the 10 ns shift period (377 ps in function) plus 150 ps
+       of wiring in the middle channel
+   * - ``scan_in*``
+     - 433 ps
+     - 4.15 ns
+     - 283 ps at the top's pins in function, plus the same 150 ps
 
 The ring and pass-through inputs hold 40 ps past the mean arrival, since a
 register of the neighbour drives each of them. In shift and capture no
@@ -1252,13 +1279,14 @@ tree ahead of its registers. The chain inputs therefore hold from the clock
 pin, less the 8 ps that the top's port buffer gives at FF. The agent inputs
 reach the injection queue, the reorder buffer's read select and the credit
 messages with no setup room for that much hold delay (review row L17), so
-they hold 30 ps past the mean arrival only. With 20 ps, release 2.0's tile
-gave their pins hold arcs of up to 88 ps at SS, and 30 ps keeps the top's
-misses against the clock pin within release 1.2's (runs record 027).
+they hold 30 ps past the mean arrival in every mode.
 
-In test modes a tile sees only its own phase. Neighbouring phases are 2.5 ns
-apart, so 8.8 ns budgets on a 10 ns clock hold each side to 1.17 ns and
-leave 130 ps of the 2.5 ns window, less uncertainty, for the channel. The paths between
+In test modes a tile sees only its own phase. A neighbour may sit on the
+phase before or after, 2.5 ns away on the 10 ns clock, so the ring,
+pass-through and configuration ports keep their functional budgets counted
+from a launch 7.5 ns after the tile's edge. The tester drives and strobes
+the agent and scan ports 4 ns from the tile's own phase at the top's pins,
+and the tile adds the top's wiring (25 ps and 150 ps). The paths between
 phases are then judged at the top and in flat timing.
 
 Vt mix
@@ -1312,13 +1340,12 @@ window.
 Credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With D = 12 and K = 3, at most 7 x 3 - 12 - 1 = 8 flits for a stalled stop
-circulate, which leaves two registers of each direction free. At D = 8, K
-= 2 leaves 5. Under uniform random traffic every stop must accept at least
-0.7 flits per cycle. From reset estimates the reference model gives the
-least stop 0.804 at D = 12 and K = 3, and 0.724 at D = 8 and K = 2
-(Bellflower-RS models, section Reference model of the ring). Below K = 3
-the credits limit the rate, and above it the links do.
+With D = 12 and K = 3, at most 7 x 3 - 12 = 9 flits for a stalled stop
+circulate, one fewer than the 10 registers of one direction. At D = 8, K =
+2 gives 6. Under uniform random traffic every stop must accept at least 0.7
+flits per cycle. The reference model's least stop at both sizes is given in
+Bellflower-RS models, section Reference model of the ring. Below K = 3 the
+credits limit the rate, and above it the links do.
 
 Latency
 ~~~~~~~
@@ -1347,7 +1374,11 @@ edges after the edge at which it was accepted. The plan's pipeline uses 3:
      - the next stop's eject register, with ``ag_ej_valid`` high
      - ``stop_eject``
 
-A flit that goes through the buffer takes one edge more. Every register
+A flit that goes through the buffer takes one edge more, and a flit whose
+predecessor in its flow entered the eject register at the edge before takes
+one more edge. Three flits of one flow accepted at consecutive edges of an
+idle ring are therefore presented 3, 4 and 5 edges after their acceptance.
+Every register
 added for timing counts against the spare edges. A wrap-around link adds one
 edge to the pairs 3 to 4 and 7 to 0. An idle flow takes the cheaper
 direction at once and idle estimates decay, so the count also holds after
