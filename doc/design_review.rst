@@ -389,14 +389,12 @@ answered, so a row that those runs cover names the check without a figure.
        budget, and flat setup at SS missed by 11.0 ps at the end columns'
        agent inputs.
      - serious
-     - Agent inputs hold 20 ps past the tile's mean clock arrival, their
-       true reference with the spread of a phase's registers; the chain
-       inputs keep the pin's budget. The 810 agent inputs of stops 1 to 3
-       and 5 to 7 stay open against the pin as ``tool:`` rows. Release 2.0
-       holds them 30 ps past the mean, since its tile with spares gave
-       them hold arcs up to 88 ps at SS at 20 ps (release 1.2: 68 ps).
-     - Flat timing in every mode and corner, tile sign-off (runs record
-       013).
+     - Agent inputs hold 30 ps past the tile's mean clock arrival in every
+       mode, their true reference with the spread of a phase's registers,
+       and the chain inputs keep the pin's budget. The 810 agent inputs of
+       stops 1 to 3 and 5 to 7 stay open against the pin as ``tool:`` rows.
+     - Flat timing in every mode and corner, tile sign-off (runs records
+       013 and 028).
    * - L18
      - Found at the top's sign-off. A tile a few ps early got a trim
        buffer that left it 26.5 ps late, and with the agent inputs no

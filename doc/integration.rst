@@ -255,12 +255,12 @@ stops 1 to 3 and 5 to 7 from each tile's clock pin, which is ahead of the
 tile's registers by the tile's own tree (95 ps at FF to 155 ps at SS). The
 tile's agent inputs (``ag_inj_*``, ``ag_ej_ready``) hold 30 ps past the
 mean clock arrival at their tile's registers, which is their true
-reference (20 ps before release 2.0). In shift and capture the top's sign-off therefore reports hold
+reference. In shift and capture the top's sign-off therefore reports hold
 misses on every agent input of stops 1 to 3 and 5 to 7. These are listed as
 tool items in the pending list, and flat timing across both levels, which
 sees the tiles' registers, stands in for them. The chip's timing of these
 ports in the test modes must count from the tiles' registers, as flat
-timing does:
+timing does (figures from runs record 028):
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +270,10 @@ timing does:
      - Hold
    * - sign-off of the top
      - the tile's clock pin
-     - misses at all 810 ports, by up to 99.3 ps at SS and 70.0 ps at FF
+     - misses at all 810 ports, by up to 78.1 ps at SS and 62.7 ps at FF
    * - flat timing of both levels
      - the tile's registers
-     - met, +5 ps at FF
+     - met, +6 ps at FF
 
 Resets
 ------

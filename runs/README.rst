@@ -351,3 +351,25 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,302
      - 648f6d9
+   * - `028 <028-release-2.1.rst>`_
+     - 2026-12-25
+     - tile
+     - ``make signoff``, release 2.1; SIGNOFF PASS
+     - +7.3
+     - 0
+     - +2.2
+     - 1
+     - 0
+     - 3,774
+     - bf5745d
+   * - `028 <028-release-2.1.rst>`_
+     - 2026-12-25
+     - top
+     - ``make signoff``, release 2.1; SIGNOFF OPEN on the ``tool:`` rows
+     - +31.1
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - 2,302
+     - bf5745d

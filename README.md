@@ -18,19 +18,15 @@ no register sits, and not from the tiles' registers. Every other check of
 the top passes, and flat timing across both levels, which sees the tiles'
 registers, meets those ports.
 
-**Release 2.0 is commit `f27d2ef`**, the sources of `648f6d9` with its recorded
-figures. Its layouts were built and judged by
-`make signoff` of commit `618e865` with `SIGNOFF_RECORD=1` from an empty
-build (runs record 027, 2026-12-25), which passed 13 of 15 steps: the top's
-sign-off failed on one exception that matched no path (a false path from
-`scan_tcc_in` that the new netlist no longer needs) and the IR sum on the
-tile's shift power, which the top's shift configuration still gave as
-release 1.2's. Both were mended (`648f6d9`, `deb3e94`), the top's layout
-stage was run again with the mended constraints and gave the same DEF, and
-the top's two sign-off runs, flat timing, IR sum and phase arrival were run
-again on that build at `648f6d9`. No single clean `make signoff` of the
-release commit has run yet. Release 2.0 is the next base revision after
-release 1.2, with every layer of both levels laid out again:
+**Release 2.1 is commit `bf5745d`**, built and judged by one `make signoff`
+of that commit with `SIGNOFF_RECORD=1` from an empty build, which passed all
+15 steps (runs record 028, 2026-12-25). Its layouts are built from the
+same sources as release 2.0's (`f27d2ef`, runs record 027). The tile's
+shift and capture constraints now hold the agent inputs 30 ps past the mean
+clock arrival, as the function mode does, which the layout flow does not
+read, and every recorded figure came out equal to release 2.0's. Release
+2.0 is the next base revision after release 1.2, with every layer of both
+levels laid out again:
 
 - The controller fix of release 1.2 is in the RTL (`rtl/ring_tcc.sv`). The
   four phase enables head the controller's own chain, falling-edge flops
@@ -45,18 +41,17 @@ release 1.2, with every layer of both levels laid out again:
   by the floorplan's units. The spare flops sit on the ordinary chains.
   The integration notes list them and the metal steps that reach them, and
   the hand-off holds each level's spare list.
-- The tile's agent inputs hold 30 ps past the mean clock arrival (was
-  20 ps), so that the top's `tool:` rows stay within release 1.2's
-  figures.
+- The tile's agent inputs hold 30 ps past the mean clock arrival in every
+  mode (was 20 ps), so that the top's `tool:` rows stay within release
+  1.2's figures.
 - The tile's outline, pins and pin order, and the top's ports, pins, pin
   order and outline equal release 1.2's (`make footprint`, against digests
   of release 1.2's layouts in `tests/ref`).
 
 A review of the changed plan found twelve cases (rows P1 to P12); the
 strip groups lost their flops after it, and the rest were answered in the
-documents. The release's verdicts (the tile's from the make signoff run,
-the top's from its run again at `648f6d9`; `record` is not applicable
-because the runs wrote `runs/signoff.csv`):
+documents. Release 2.1's verdicts (`record` is not applicable because the
+runs wrote `runs/signoff.csv`):
 
     SIGNOFF PASS bf_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN bf_ring-func (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
@@ -73,22 +68,21 @@ pending list are in commit `8fad4fb`.
 
 CI (`.ci/run`, with an empty HOME from a fresh clone) passed whole on
 commit `9db3841`: 18 of 18 steps, the new bad-input cases among them.
-Later commits change the test constraints' false path, figures and
-documents.
 
 ## Targets and results
 
-Every figure comes from release 2.0's release run of
-`a82f9d7` (runs record 027) unless another run is named; `runs/` holds the
-records, and `runs/signoff.csv` the recorded figures. Release 1.2's figures
-are in runs record 025, and record 027 sets both side by side.
+Every figure comes from release 2.1's `make signoff` of `bf5745d` (runs
+record 028) unless another run is named; `runs/` holds the records, and
+`runs/signoff.csv` the recorded figures. Release 1.2's figures are in runs
+record 025, and record 027 sets them beside release 2.0's, which release
+2.1 equals.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, least stop | at least 0.7 flits per cycle | 0.771 | sign-off bench `+test=sustained` |
 | Next-stop latency without contention | at most 7 cycles | 3 | bench `+test=latency` |
 | Tile setup at SS, 943 ps, 5% OCV, 30 ps uncertainty | met, every mode | +7.3 ps (function); +1.56 ns (shift, capture) | tile sign-off |
-| Tile hold at SS, TT and FF | met, every mode | +2.2 ps (function at FF; release 1.2: +5.0 ps) | tile sign-off |
+| Tile hold at SS, TT and FF | met, every mode | +2.2 ps at FF in function, shift and capture (release 1.2: +5.0 ps) | tile sign-off |
 | Top setup at SS | met, every mode | +31.1 ps (function); +0.84 ns (test modes) | top sign-off |
 | Top hold in function | met | +9.9 ps at FF | top sign-off |
 | Top hold in shift and capture | met | -78.1 ps at SS, -62.7 ps at FF at the 810 agent inputs of stops 1 to 3 and 5 to 7 counted from the tiles' clock pins (`tool:` rows; release 1.2: -99.5 and -70.0), and at no other endpoint; +9.9 ps at FF on the report's other paths | top sign-off |
@@ -143,11 +137,11 @@ are in runs record 025, and record 027 sets both side by side.
   and Vt checks, the footprint against release 1.2 and the phase arrival
   against release 1.1, all on the release layouts.
 - Hand-off views from the release build (`make handoff`, 124 files at
-  `f73d7b0`), with the top as a whole block (LEF, Liberty by corner, each
+  `bf5745d`), with the top as a whole block (LEF, Liberty by corner, each
   corner written in a session of its own) and both levels' spare lists;
-  against release 1.2's manifest 22 files are the same (both LEF views, pin
-  orders and pin lists among them), 97 changed and 5 new
-  (`make handoff-changes`, runs record 027).
+  against release 1.2's manifest 21 files are the same (both LEF views, pin
+  orders and pin lists among them), 98 changed and 5 new
+  (`make handoff-changes`, runs record 028).
 - CI (`make ci`): lock, bench, coverage and mutants of both levels, the reference
   model, the reset simulation, the controller bench and its failing
   copies, the bad inputs of the phase arrival, footprint and hand-off
@@ -158,11 +152,6 @@ are in runs record 025, and record 027 sets both side by side.
 ## Open
 
 Every open item stands in `signoff/pending` with its figure.
-
-- Release 2.0 has no single clean `make signoff` of its commit. The run of
-  `618e865` failed two steps on a stale exception and a stale shift power,
-  both mended, and the top's steps were run again on that build; a whole
-  run of the release commit is the next step.
 
 - `bf_ring:slack:hold/shift/*` and `bf_ring:slack:hold/capture/*`
   (`tool:`). The command's port reference leaves hardened blocks out of
@@ -175,7 +164,7 @@ Every open item stands in `signoff/pending` with its figure.
   (+6 ps at FF; release 1.1 +5 ps, release 1.2 +2 ps). Holding them
   from the pin instead cost functional setup (flat -11.0 ps, runs record
   013). The command at version 1.6d gives the same rows as in runs records
-  017 and 025.
+  017, 025, 027 and 028.
 - Top mutant 26 (25 before the controller change renumbered the list)
   survives. It inverts a constant bit of stop 5's wrap-around count for
   one stop, which a flop loaded with the stop's number every cycle masks
