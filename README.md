@@ -67,7 +67,8 @@ them, at `95a95d6` release 1.1). The corrected figures of release 1.2's
 pending list are in commit `8fad4fb`.
 
 CI (`.ci/run`, with an empty HOME from a fresh clone) passed whole on
-commit `9db3841`: 18 of 18 steps, the new bad-input cases among them.
+commit `359d12a`: 18 of 18 steps, with coverage passing in both levels'
+bench steps. Later commits change documents and run records only.
 
 ## Targets and results
 
