@@ -107,5 +107,5 @@ too.
 
 The one hand-off file that moved from same to changed is
 ``bf_tile/sdc/constraints/bf_tile_test.tcl``. Nothing failed, and nothing
-was left unchecked beyond what the verdicts name. The whole CI of the
-commit ran separately (see the README).
+was left unchecked beyond what the verdicts name. CI passed whole on
+``359d12a``, which holds these sources with the documents' changes.
