@@ -590,8 +590,10 @@ entered reset, and the same count then needs 3 ``clk_reg`` edges with
 1.8 ns to spare. At a slower ring clock the ring side's edges bind. The new
 request takes one ``clk_reg`` cycle to be raised and two ``clk_ring`` edges
 through the ring side's synchronizer, so a reset of 16 ``clk_ring`` cycles
-covers the 17 edges, and the 20 with both resets, with a cycle of each clock
-to spare for the sampling windows.
+covers the 17 edges with a cycle of each clock to spare for the sampling
+windows. With both resets the relaunched access ends at most 16 ``clk_ring``
+edges after the register port's side entered reset, which the same 16
+cycles cover.
 
 .. list-table::
    :header-rows: 1
@@ -617,20 +619,20 @@ notes, the testbench and the four-state simulation use. For a ring clock
 slowed to 5.5 ns the ring reset's 32 ns still covers its 2 ``clk_reg`` and
 3 ``clk_ring`` cycles (26.5 ns). The register-port reset's 40 ns covers 16
 ``clk_ring`` cycles only up to a ring clock of 2.5 ns, and beyond that the
-16 cycles set its length. The testbench's reset runs
-hold both resets at the stated figures. At shorter pulses they fail where
+16 cycles set its length. The testbench's reset runs hold both resets at
+the stated figures. At shorter pulses they fail where
 the table predicts, except that the simulator has no metastable flop and
 so finds the ring reset's limit one edge lower (runs record 020).
 
 In shift and capture the ring reset serves the divider, and it needs one
 ``clk_test`` edge. Phase 0 does not rise while the divider is in reset, so
-the ring side and the register port take their state from the chains. In
-test mode a ring reset can also clear the ring side at the first phase-0
-edge after the release, if phase 0 rises with ``scan_en[0]`` low before the
-phases stop, so the tester reloads every chain after a ring reset. All four phases are low from half a ``clk_test`` period
-before that edge until the release, and phase 0 first rises two
-``clk_test`` edges after the edge at which the first synchronizer flop
-takes the release.
+the ring side and the register port take their state from the chains. All
+four phases are low from half a ``clk_test`` period before that edge until
+the release, and phase 0 first rises two ``clk_test`` edges after the edge
+at which the first synchronizer flop takes the release. In test mode a ring
+reset can also clear the ring side at the first phase-0 edge after the
+release, if phase 0 rises with ``scan_en[0]`` low before the phases stop,
+so the tester reloads every chain after a ring reset.
 
 A ring reset around a shift follows these rules:
 
