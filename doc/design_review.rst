@@ -537,6 +537,20 @@ answered, so a row that those runs cover names the check without a figure.
        rising-edge controller flops and its buffer.
      - Synthesized netlist read by hand (no committed check). Phase arrival
        is measured again in release 2.0's release run, which has not run.
+   * - L28
+     - Found by a one-line fault that passed every CI run: with the reset
+       taken off the 15-cycle history behind each stop's occupancy
+       (``stop_estimate``), a ring reset that meets full slots leaves the
+       history holding them, and as they shift out the occupancy counts
+       down from 0 and wraps to as much as 15. No bench run read an estimate after a
+       reset in traffic.
+     - minor
+     - No design change. The ring reset run stops the agents' offers just
+       before its first reset in full traffic, offers no flit until the
+       register checks after it are done, and then reads all 16 estimate
+       entries of every stop, which must be 0.
+     - Top bench ``+test=reset_ring``, which fails on that fault with all
+       16 own-occupancy entries nonzero (runs record 029).
    * - P1
      - ``scan_tcc_en`` is a case constant in every timing mode, so its
        changes are never timed, and the plan did not say where in the

@@ -1437,7 +1437,9 @@ It ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
      - ring reset alone at its minimum length, in mid-traffic from random
        values in every register and counter, in each ``clk_reg`` cycle and
        then in each ``clk_ring`` cycle of a register write, access in the
-       first cycle after, and no acknowledged write performed again
+       first cycle after, and no acknowledged write performed again; after
+       a reset that meets full slots with no flit offered since, every
+       estimate entry of every stop, its own occupancy included, reads 0
    * - ``+test=reset_reg``
      - register-port reset alone at its minimum length, mid-handshake, a
        read in the first cycle after that the abandoned access cannot answer

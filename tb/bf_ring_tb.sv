@@ -2015,6 +2015,40 @@ module bf_ring_tb;
     end
   endtask
 
+  // The agents stop offering flits while the ring is full of traffic, so
+  // that the reset falls with the stops' outgoing slots full in the cycles
+  // before it and no flit enters the ring after it. The fall follows within
+  // a few cycles of the last flit taken.
+  task automatic stop_injection_in_traffic();
+    int waited;
+    for (int s = 0; s < 8; s++)
+      agents.generate_on[s] = 0;
+    waited = 0;
+    while (agents.ag_inj_valid !== 8'h00 && waited < 30) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (agents.ag_inj_valid !== 8'h00)
+      fail($sformatf("ag_inj_valid %b still high 30 cycles after the agents stopped offering flits", agents.ag_inj_valid));
+    note($sformatf("agents idle %0d cycles before the ring reset, %0d flits in the block", waited, agents.outstanding));
+  endtask
+
+  // A ring reset clears every stop's estimates, the occupancy that counts
+  // the last 15 cycles included, and a stop's outgoing slot has not been
+  // full since. With no flit in the ring since the reset, every entry of
+  // every stop, its own occupancy included, must read 0 however full the
+  // slots were before it.
+  task automatic expect_estimates_reset();
+    logic [31:0] data;
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 16; i++) begin
+        reg_read(s, EST + i, data);
+        if (data[3:0] != 0)
+          fail($sformatf("stop %0d EST word %h read %0d after a ring reset with no flit since",
+                         s, EST + i, data[3:0]));
+      end
+  endtask
+
   // A write acknowledged before the ring side left reset is wiped by the
   // reset and must not be performed again. One acknowledged after the reset
   // was held and is performed once.
@@ -2046,14 +2080,21 @@ module bf_ring_tb;
     for (int i = 0; i < 3; i++) begin
       reg_write(i + 2, ARB, 32'h3A5);
       wait_ring($urandom_range(350, 150));
+      if (i == 0)
+        stop_injection_in_traffic();
       #($urandom_range(900, 0) / 1000.0);
       rst_ring_n = 1'b0;
       #(ring_reset_ns);
       rst_ring_n = 1'b1;
       reg_expect(i + 2, ID, 32'h3C0 | (i + 2), "ID in the first cycle after a ring reset");
       reg_expect(i + 2, ARB, ARB_RESET, "ARB after a ring reset");
-      if (i == 0)
+      if (i == 0) begin
         expect_registers_reset();
+        expect_estimates_reset();
+        traffic_uniform(70, 85);
+        for (s = 0; s < 8; s++)
+          agents.self_percent[s] = 2;
+      end
     end
 
     // mid-handshake, at each register-port cycle of the access
