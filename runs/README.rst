@@ -373,3 +373,14 @@ area is the standard cells' (tiles left out at the top).
      - 0
      - 2,302
      - bf5745d
+   * - `029 <029-occupancy-reset.rst>`_
+     - 2026-12-26
+     - top
+     - bench ring reset run reads every estimate after a reset in traffic
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - e1dd86e

@@ -1,0 +1,69 @@
+029: the occupancy history's reset in the ring reset run
+=========================================================
+
+A one-line fault in ``rtl/stop_estimate.sv`` passed every CI run at
+``000b1d5``: line 43, ``history[d] <= '0;`` in the reset branch of the
+occupancy count, replaced by an empty statement. The count itself still
+resets to 0, but the 15-cycle history of full outgoing slots keeps what it
+held when the reset came. If a ring reset meets full slots, those bits
+shift out in the first 15 cycles after it, each counts the occupancy down
+by one, and the count wraps from 0 to as much as 15. It then stays off by
+that amount for as long as the stop runs. The fault shows at the ports of
+``bf_ring`` through each stop's own estimate entries (register words
+``0x10 + 2*stop + dir``) and through the ``occ`` field of every flit the
+stop drives, which the other stops' tables and direction choice take up.
+
+No bench run read an estimate after a ring reset in traffic, so the fault
+escaped. The design is unchanged.
+
+Test
+----
+
+``+test=reset_ring`` (``e1dd86e``). Before its first ring reset in
+mid-traffic, the agents stop offering new flits. The reset falls as soon
+as every offer already made has been taken (1 cycle later in this run,
+with 82 flits in the block), so the stops' outgoing slots were full in the
+cycles before it. No flit is offered again until the checks after the
+reset are done. Then, with no flit in the ring since the reset, all 16
+estimate entries of each of the eight stops must read 0 (the interface's
+reset table: a ring reset clears the estimates). Traffic then resumes as
+before, and the rest of the run is unchanged.
+
+The fault, applied to a copy of ``rtl/`` and run through the same bench
+build::
+
+    M=build/dev/mut28; cp -r rtl $M/rtl
+    sed -i '43s/.*/        ;/' $M/rtl/stop_estimate.sv
+    make bench-verilator BUILD=$M BENCH_TESTS=reset_ring \
+      BENCH_RTL="$M/rtl/bf_pkg.sv $(ls $M/rtl/*.sv | grep -v bf_pkg | sort | tr '\n' ' ')"
+
+fails::
+
+    NOTE 2903.997 ns cycle 3079: agents idle 1 cycles before the ring reset, 82 flits in the block
+    ERROR 5972.300 ns cycle 6333: stop 0 EST word 00000010 read 2 after a ring reset with no flit since
+    ERROR 6012.300 ns cycle 6375: stop 0 EST word 00000011 read 2 after a ring reset with no flit since
+    ERROR 6692.300 ns cycle 7097: stop 1 EST word 00000012 read 7 after a ring reset with no flit since
+    ...
+    BENCH FAIL (16 errors)
+
+All 16 own-occupancy entries (two per stop) read 1 to 7, and every other
+entry reads 0, since no flit carried the wrong counts. On the RTL the run
+passes in Verilator (``make bench-verilator``, all eleven runs) and in the
+simulator (``make bench BENCH_TESTS=reset_ring``).
+
+Sign-off's bench steps
+----------------------
+
+``signoff run signoff/bf_ring.toml --only lock,design,bench,coverage,mutants``
+on ``e1dd86e`` (version 1.6d) passed with the figures of runs record 028:
+sustained throughput 0.7708 flits per cycle at the least stop, lines 100%
+(753 of 753), branches 99.70% (335 of 336), mutants 29 of 30 and control
+mutants 18 of 20, with the same survivors 26, 107 and 108. Sign-off's
+mutant draw does not hold this fault.
+
+CI
+--
+
+``.ci/run`` with an empty HOME in a fresh clone of ``e1dd86e`` passed 18 of
+18 steps on 2026-12-26, 05:57 to 06:25 UTC, coverage and mutants passing
+in both levels' bench steps.

@@ -66,8 +66,14 @@ it, make `build/` a link to an empty folder and run `make signoff` (at
 them, at `95a95d6` release 1.1). The corrected figures of release 1.2's
 pending list are in commit `8fad4fb`.
 
+After release 2.1 the top's bench gained one check (`e1dd86e`, runs record
+029, review row L28): the ring reset run reads every estimate entry of
+every stop after a reset in full traffic, which must be 0. A fault that
+leaves the occupancy history without its reset had passed every run, and
+now fails that one. The design and layouts are unchanged.
+
 CI (`.ci/run`, with an empty HOME from a fresh clone) passed whole on
-commit `359d12a`: 18 of 18 steps, with coverage passing in both levels'
+commit `e1dd86e`: 18 of 18 steps, with coverage passing in both levels'
 bench steps. Later commits change documents and run records only.
 
 ## Targets and results
