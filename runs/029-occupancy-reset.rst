@@ -67,3 +67,40 @@ CI
 ``.ci/run`` with an empty HOME in a fresh clone of ``e1dd86e`` passed 18 of
 18 steps on 2026-12-26, 05:57 to 06:25 UTC, coverage and mutants passing
 in both levels' bench steps.
+
+Whole sign-off
+--------------
+
+One ``make signoff`` from a clean clone of ``e1dd86e``, with ``build/`` a
+link to an empty folder, ``SIGNOFF_JOBS=12`` and ``SIGNOFF_RECORD=1``, on
+2026-12-26 from 06:26 to 07:47 UTC::
+
+    PASS layout_tile (136 s)
+    PASS layout_ring (213 s)
+    PASS signoff_tile_shift (1359 s)
+    PASS signoff_tile (1812 s)
+    PASS signoff_ring_shift (618 s)
+    PASS signoff_ring (2214 s)
+    PASS targets (1 s)
+    PASS footprint (3 s)
+    PASS scan_sim (229 s)
+    PASS chains (2 s)
+    PASS flat_timing (147 s)
+    PASS ir_sum (3 s)
+    PASS reset_sim (1 s)
+    PASS controller_test (2 s)
+    PASS phase_arrival (65 s)
+    signoff: 15 passed, 0 failed
+
+    SIGNOFF PASS bf_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN bf_ring-func (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off command was version 1.6d, as in runs record 028. Its two
+``tool:`` rows came out as before, and nothing else in ``slack`` failed::
+
+    fail hold/shift/SS: -0.078089 ns (at least 0), ag_inj_payload[900] to u_stop7/ag_inj_payload[4]; 810 of 10799 endpoints miss
+    fail hold/shift/FF: -0.062744 ns (at least 0), ag_inj_payload[900] to u_stop7/ag_inj_payload[4]; 810 of 10799 endpoints miss
+    fail hold/capture/FF: -0.062744 ns (at least 0), ag_inj_payload[900] to u_stop7/ag_inj_payload[4]; 810 of 13092 endpoints miss
+
+Every figure written to ``runs/signoff.csv`` came out equal to release
+2.1's, so that file is unchanged.

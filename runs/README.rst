@@ -375,8 +375,8 @@ area is the standard cells' (tiles left out at the top).
      - bf5745d
    * - `029 <029-occupancy-reset.rst>`_
      - 2026-12-26
-     - top
-     - bench ring reset run reads every estimate after a reset in traffic
+     - both
+     - bench ring reset run reads every estimate after a reset in traffic; clean ``make signoff`` with record 028's figures
      - 
      - 
      - 

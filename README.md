@@ -70,7 +70,9 @@ After release 2.1 the top's bench gained one check (`e1dd86e`, runs record
 029, review row L28): the ring reset run reads every estimate entry of
 every stop after a reset in full traffic, which must be 0. A fault that
 leaves the occupancy history without its reset had passed every run, and
-now fails that one. The design and layouts are unchanged.
+now fails that one. The design and layouts are unchanged, and one clean
+`make signoff` of `e1dd86e` (15 of 15 steps) gave release 2.1's verdicts
+and every recorded figure unchanged.
 
 CI (`.ci/run`, with an empty HOME from a fresh clone) passed whole on
 commit `e1dd86e`: 18 of 18 steps, with coverage passing in both levels'
@@ -171,7 +173,7 @@ Every open item stands in `signoff/pending` with its figure.
   (+6 ps at FF; release 1.1 +5 ps, release 1.2 +2 ps). Holding them
   from the pin instead cost functional setup (flat -11.0 ps, runs record
   013). The command at version 1.6d gives the same rows as in runs records
-  017, 025, 027 and 028.
+  017, 025, 027, 028 and 029.
 - Top mutant 26 (25 before the controller change renumbered the list)
   survives. It inverts a constant bit of stop 5's wrap-around count for
   one stop, which a flop loaded with the stop's number every cycle masks
