@@ -32,7 +32,7 @@ before, and the rest of the run is unchanged.
 The fault, applied to a copy of ``rtl/`` and run through the same bench
 build::
 
-    M=build/dev/mut28; cp -r rtl $M/rtl
+    M=build/dev/mut28; mkdir -p $M; cp -r rtl $M/rtl
     sed -i '43s/.*/        ;/' $M/rtl/stop_estimate.sv
     make bench-verilator BUILD=$M BENCH_TESTS=reset_ring \
       BENCH_RTL="$M/rtl/bf_pkg.sv $(ls $M/rtl/*.sv | grep -v bf_pkg | sort | tr '\n' ' ')"
